@@ -32,11 +32,12 @@ Clocks and resets
        domain.
    * - ``scan_enable``
      - in
-     - Scan shift enable. Hold at 0 in functional operation.
+     - Scan shift enable. It also opens every clock gate, so that the whole
+       chain shifts. Hold at 0 in functional operation.
    * - ``test_mode``
      - in
-     - Bypasses both reset synchronizers and enables every clock gate. Hold at
-       0 in functional operation.
+     - Bypasses both reset synchronizers, so that scan controls every
+       register's reset. Hold at 0 in functional operation.
    * - ``scan_in[18:0]``, ``scan_out[18:0]``
      - in, out
      - Scan chains 0 to 15 are in the slices (four each, slice 0 first),

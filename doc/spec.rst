@@ -13,8 +13,8 @@ The block is a top, ``pwt_top``, around four identical hardened slices,
 of the line addresses and 128 tags. The top holds the intake and tag allocator,
 the transmit merge, the backoff scheduler, the snoop and response units, the
 completion unit and the register ring node. The ports and registers are
-specified in the interface document; this document specifies how the block
-works inside.
+specified in the Larawag-PWT interface. This document tells you how the block
+works inside and how it is laid out.
 
 Tags and memories
 -----------------
@@ -124,6 +124,157 @@ Per-tag state is in slice flops.
 Every decision in the slice reads the per-tag state after that cycle's frees.
 A predecessor acknowledged in the cycle of a new write's compare does not block
 the new write, and a snoop compare never finds a way freed in its cycle.
+
+Line flow
+---------
+
+The tables below follow one write through the block when nothing else
+competes for the same resources. Each row is one ``core_clk`` cycle and ends
+at a register. Every step between a strip and a slice is one cycle of wire.
+
+Intake and store
+~~~~~~~~~~~~~~~~
+
+The intake buffer in the east strip holds two lines, so ``in_ready`` can come
+from a register. The allocator keeps a busy map of all 512 tags and gives each
+complete line the lowest free way of its set. The line is then broadcast west
+along the north strip, one beat per cycle, and only the slice of address bits
+[7:6] takes it. Cycle 0 is the cycle in which the first beat is taken on
+``in_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Place
+     - Step
+   * - 0
+     - east edge
+     - The first beat is taken into the intake buffer.
+   * - 1
+     - east edge
+     - The second beat is taken.
+   * - 2
+     - east strip
+     - The allocator takes the lowest free way of the set, sets its busy bit
+       and loads beat 0 into the broadcast register.
+   * - 3
+     - north strip
+     - Beat 0 crosses to the slice's ``wr_*`` pins.
+   * - 4
+     - slice
+     - Beat 0 is written to the data memories. The address is written to the
+       allocated way's address memory, and the other three ways of the set are
+       read. Beat 1 is on the pins.
+   * - 5
+     - slice
+     - Beat 1 and the 64 byte enables are written. The compare makes the write
+       blocked or ready, and a ready write that finds room in the staging
+       queue is staged from the intake beats.
+
+A line whose set has no free way waits at the head of the intake, and the
+lines behind it wait with it.
+
+Transmit
+~~~~~~~~
+
+The same write continues on the south side of the slice. The merge in the west
+strip sees the request, grants the slice and forwards the two beats to
+``tx_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Place
+     - Step
+   * - 6
+     - south strip
+     - ``xmit_request`` crosses to the merge.
+   * - 7
+     - west strip
+     - The merge grants the slice, round robin among slices with lines, and
+       takes two credits.
+   * - 8
+     - south strip
+     - ``xmit_grant`` crosses to the slice. This is cycle ``g`` of the slice
+       timing rules.
+   * - 9
+     - slice
+     - The write is in flight, and the head line's beat 0 is loaded.
+   * - 10
+     - south strip
+     - Beat 0 crosses on ``xmit_*`` to the merge.
+   * - 11
+     - west strip
+     - Beat 1 crosses. The merge fills the slice number into beat 0 and loads
+       the ``tx_*`` output register.
+   * - 12
+     - west edge
+     - Beat 0 is on ``tx_*``.
+   * - 13
+     - west edge
+     - Beat 1 is on ``tx_*``.
+
+A write that is not staged from the intake beats (released from blocked, woken,
+promoted, or new when the queue was full) is staged from the memories instead,
+in cycles that no write or snoop uses, and then requests the merge in the same
+way.
+
+Answers
+~~~~~~~
+
+Cycle 0 is the cycle in which the answer is on ``rsp_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Place
+     - Step
+   * - 0
+     - west edge
+     - The answer is captured, and ``rsp_tag[8:7]`` selects the slice.
+   * - 1
+     - north strip
+     - The answer crosses to the slice's ``rsp_*`` pins.
+   * - 2
+     - slice
+     - An acknowledge frees the tag and loads ``release_*``. A retry puts the
+       write into backoff and loads ``retry_*``.
+   * - 3
+     - north strip
+     - ``release_*`` crosses to the completion unit in the east strip and to
+       the snoop unit in the west strip. ``retry_*`` crosses to the scheduler.
+   * - 4
+     - east strip
+     - The completion unit loads ``cpl_*`` and the busy-bit clear. The
+       scheduler queues the retry.
+   * - 5
+     - east edge
+     - ``cpl_*`` is presented, and the allocator sees the way free.
+
+Backoff and wake
+~~~~~~~~~~~~~~~~
+
+The scheduler in the west strip keeps the head of each class queue in a
+register and compares its due time with the 24-bit cycle counter. One due head
+per cycle becomes a wake, round robin among the classes, and crosses the north
+strip to its slice. A wake that finds the write in backoff with the same
+generation makes it ready, and the write is then staged from the memories and
+sent with the reissue bit at 1.
+
+Snoops
+~~~~~~
+
+The snoop unit in the west strip takes a snoop while a table entry is free,
+reserves the entry, and sends the snoop with its entry number to the slice of
+address bits [7:6]. The slice looks the line up and returns the ways that it
+found. A miss is answered at once. A hit waits in its entry until every way in
+its mask has been released. The cycles of the lookup are given under Budgets.
 
 Slice ports
 -----------
@@ -344,3 +495,449 @@ Configuration crossing
   The core asks with a level, synchronized into ``ring_clk``, from the end of
   its reset until the first set arrives. The counters cross the other way as a
   snapshot with the same kind of handshake.
+
+Floorplan
+---------
+
+The four slices stand in one row, slice 0 at the west, with a strip of top
+logic on each side of the row. Every slice is placed in R0, so all four have
+the same pin positions. The sizes below are first estimates. You set them from
+the first synthesis and the first global route, and the slice outline is then
+fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Part
+     - Size (um)
+     - Contents
+   * - west strip
+     - 45 wide
+     - Transmit merge, scheduler with its four class queue macros, snoop unit
+       and response routing. Pins ``tx_*``, ``rsp_*`` and ``snp_*``.
+   * - slice row
+     - 4 x 72 wide, 165 high
+     - ``u_slice0`` to ``u_slice3``, starting at 54% utilization.
+   * - channels
+     - 3 x 12 wide
+     - Plain channels between the slices for north-south wiring.
+   * - east strip
+     - 15 wide
+     - Intake, allocator and completion unit. Pins ``in_*`` and ``cpl_*``.
+   * - north strip
+     - 25 high
+     - Intake broadcast, the control buses to and from the slices, and the
+       register ring node. Pins ``ring_*``, ``scan_*``, ``test_mode``,
+       ``ring_clk`` and ``ring_rst_n``.
+   * - south strip
+     - 45 high
+     - The four ``xmit_*`` buses on their way west to the merge, and the clock
+       trunk.
+   * - die
+     - 384 x 235
+     - 45 + 288 + 36 + 15 wide and 25 + 165 + 45 high, an aspect ratio of
+       1.63:1. Pins ``core_clk`` and ``core_rst_n`` at the south-west corner.
+
+The top routes M1 to M7 and the slices use M1 to M6, so above a slice the top
+has only vertical M7 wires. Every east-west top bus therefore runs in a strip.
+At its west end the south strip carries the four slices' ``xmit_*``,
+``xmit_request`` and ``xmit_grant`` wires, about 1,290 in all, against about
+2,900 horizontal tracks on M2, M4 and M6. The north strip carries at most about
+730 wires above slice 0 (the 338-bit broadcast and about 98 control wires for
+each slice) against about 1,600 tracks. The height of both strips is set from
+global-route congestion.
+
+Inside the slice
+~~~~~~~~~~~~~~~~
+
+The slice's north edge takes the intake broadcast and the control buses, 436
+signal pins in all. Its south edge drives ``xmit_*`` and takes the clock, reset
+and scan, 335 pins in all. The Edge column under Slice ports gives each port's
+side. The pin order on the south edge follows the bus order in the south strip.
+
+The two data memories (``fakeram_256x128``, 16.7 um x 84 um) stand along the
+west and east edges with their pins facing a central logic column. The macro's
+pins are on its west side, so the memory at the west edge is mirrored (MY). The
+four address memories sit in a row near the north edge beside the snoop compare
+logic, and the byte-enable memory sits below them. Spare cells and a few spare
+flops are placed beside the address memories, because a late change is
+expected in the snoop-hit logic there.
+
+Budgets
+-------
+
+Tag occupancy
+~~~~~~~~~~~~~
+
+A sequential stream at one line every two cycles gives each slice a line every
+8 cycles, so it reaches a given set of a slice every 256 cycles. With four
+ways, the fifth line to a set needs the way of the first, 1,024 cycles after
+that way was allocated. The host's round trip, from a write's first beat on
+``tx_*`` to its answer on ``rsp_*``, is at most 999 cycles. The rest belongs to
+the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cycles
+   * - Way turnover, 4 ways x 256 cycles
+     - 1,024
+   * - Host round trip
+     - 999
+   * - Left for the block
+     - 25
+   * - Allocation to the first beat on ``tx_*``, no contention
+     - 12
+   * - Transmit arbitration
+     - 4
+   * - Answer on ``rsp_*`` to the busy-map clear
+     - 8
+   * - Reserve
+     - 1
+
+The plan uses 24 of the 25 cycles and keeps one in reserve. The line flow
+above takes 10 cycles from allocation to the first beat and 5 from the answer
+to the clear.
+
+With 64 tags per slice the round trip scales to 499 cycles and the way turnover
+to 512, which leaves 13 cycles. The plan needs 24, so ``TAGS`` stays at 128.
+
+Snoop lookup
+~~~~~~~~~~~~
+
+The lookup is measured pin to pin. Cycle 0 is the cycle in which the snoop is
+on ``snp_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Place
+     - Step
+   * - 0
+     - west edge
+     - The snoop is presented and captured, with its slice and its table
+       entry.
+   * - 1
+     - north strip
+     - The top input register drives the slice's ``snp_*`` pins.
+   * - 2
+     - slice
+     - The slice input register launches the read of the four address
+       memories.
+   * - 3
+     - slice
+     - The memories deliver the set after their 218 ps access. The four
+       compares run and the hit mask is registered.
+   * - 4
+     - slice
+     - The per-tag state is updated and the result register at the slice edge
+       is loaded.
+   * - 5
+     - north strip
+     - The result crosses to the result register in the west strip.
+   * - 6
+     - west strip
+     - A miss is answered, or a hit is entered in the table. The answer output
+       register is loaded.
+   * - 7
+     - west edge
+     - The answer is presented.
+
+The lookup takes 7 cycles, one fewer than the limit of 8. If
+the far slice ever needs a repeater register in each direction, merge the west
+strip result register with the answer output register to stay within 8.
+
+Wire hops
+~~~~~~~~~
+
+Every top path between a strip register and a slice register crosses at most
+about 380 um of wire in one cycle. The longest hops run from a strip to the far
+end of the farthest slice. Place the strip registers that drive or capture
+slice pins at the strip's inner edge, and the slice's own port registers next
+to their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Hop
+     - East-west (um)
+     - North-south (um)
+     - Total (um)
+   * - West strip edge (x = 45) to the north pins of slice 3 (up to x = 369)
+     - 324
+     - up to 25
+     - 349
+   * - East strip edge (x = 369) to the north pins of slice 0 (from x = 45)
+     - 324
+     - up to 25
+     - 349
+   * - South pins of slice 3 to the merge at the west strip edge
+     - 324
+     - up to 45
+     - 369
+
+The worst hop is about 370 um, which leaves about 10 um for detours.
+
+Slice port budget
+~~~~~~~~~~~~~~~~~
+
+The slice has one constraint set, which holds in all four placements because
+it is derived from the worst hop. Delays count from the mean clock arrival at
+the slice's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Delay (ps)
+   * - Clock to output of the top register (``DFFHQNx1``, LVT, SS)
+     - 80
+   * - Buffered wire, 370 um at about 0.7 ps/um
+     - 260
+   * - Clock skew between the two registers
+     - 100
+   * - Needed by the top
+     - 440
+   * - Input delay given to the top, 60% of 941 ps
+     - 565
+   * - Reserve
+     - 125
+
+The wire figure comes from ``BUFx4f`` repeaters in the kit's SS Liberty and the
+flow's layer resistance and capacitance. Both figures are estimates until the
+first routed top.
+
+An output needs less from the top, because the setup time of the top register
+(about 25 ps) takes the place of the clock to output. Outputs get the same 60%,
+so one rule covers every slice port except ``core_clk``. The slice keeps
+941 - 565 - 28 = 348 ps (28 ps is the setup uncertainty) from pin to register
+and from register to pin, about three times what a register beside its pin
+needs. The minimum input and output delays are 0, and hold across the boundary
+is checked in flat timing of both levels. In scan shift the same shares apply
+to the 10 ns period.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is at most 595 ps at SS from the ``core_clk`` pin to every flop
+and macro. Skew is at most 80 ps within a slice and 100 ps across the
+hierarchy. The trunk and each slice's own tree share them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Budget (ps)
+   * - Pin to each slice's clock pin, trunk and tap
+     - 250
+   * - Slice clock pin to every flop and macro in the slice
+     - 300
+   * - Reserve
+     - 45
+   * - Insertion delay
+     - 595
+   * - Spread of the four slice clock pins
+     - 20
+   * - Spread within one slice
+     - 80
+   * - Skew across the hierarchy
+     - 100
+
+The four slices are one hardened block with one tree, so their inner spreads
+line up and the 20 ps between their clock pins adds to them. The top's own
+flops and macros are balanced to the slices' sinks, so they fall inside the
+same 100 ps window. With the clock pin at the middle of the south
+edge, the farthest slice clock pin is about 380 um of trunk from the corner
+(333 um east and 45 um north).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static drop is at most 3% of the supply in total. The slice takes 1%,
+measured from its M6 supply pins, and the top takes 2%, measured from the M9
+feed points to the slices' pins and the top's own cells. The feed points stand
+for the chip's bumps and lie on a 50 um grid, about 8 by 5 over the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Level
+     - Drop
+     - Macro power for IR analysis
+   * - slice
+     - 1%
+     - Two ``fakeram_256x128`` at 3 mW and five other macros at 1.5 mW each,
+       13.5 mW
+   * - top
+     - 2%
+     - Four ``fakeregfile_128x64`` at 1.5 mW each, 6 mW, and the current of
+       the four slices
+
+Cell power comes from the activity of the workload run.
+
+Clocking
+--------
+
+``core_clk`` enters at the south-west corner. A trunk on M6, with a
+non-default rule of wider wires and spacing, runs east along the south strip.
+Taps on M7 rise from it to each slice's clock pin on the south edge, to the
+west and east strips, and through the channels to the north strip. The taps to
+the four slice pins are balanced to within 20 ps. Each slice builds its own
+tree from its clock pin. Once a slice is built, its measured insertion delay is
+given to the top as the latency of its clock pin, and the top's tree balances
+its own sinks against it.
+
+``ring_clk`` enters on the north edge and has its own small tree for the ring
+node and the ring side of the configuration crossing, which sit near the north
+pins. It is asynchronous to ``core_clk``, and the only paths between the two
+domains are the two crossings through two-stage synchronizers.
+
+Two modes are timed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 26 26
+
+   * - Mode
+     - Controls
+     - ``core_clk``
+     - ``ring_clk``
+   * - ``func``
+     - ``scan_enable`` and ``test_mode`` at 0
+     - 941 ps
+     - 10 ns
+   * - ``shift``
+     - ``scan_enable`` and ``test_mode`` at 1
+     - 10 ns
+     - 10 ns
+
+Clock gates are inserted in synthesis as integrated clock gate cells with
+``scan_enable`` on their test enable, so every gate is open during shift.
+
+Scan
+----
+
+Scan is full, and every chain belongs to one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Chains
+     - Place
+     - Clock
+   * - 0 to 15
+     - four in each slice, slice 0 first
+     - ``core_clk``
+   * - 16, 17
+     - top
+     - ``core_clk``
+   * - 18
+     - top
+     - ``ring_clk``
+
+The slice's RTL declares its four chains and ties them off. Each level's flow
+stitches its chains after placement, in placement order. A chain never ends on
+the first stage of a synchronizer, to keep a flop that may be resolving
+metastability off the path to ``scan_out``.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Grid
+   * - slice
+     - M1 and M2 rails, M5 and M6 straps. The M6 straps are the slice's
+       supply pins.
+   * - top
+     - The strips carry the same rails and straps as the slice. M7 connects
+       them and the slices' M6 pins to a mesh on M8 and M9 over the whole die,
+       fed at the M9 points.
+
+Resets
+------
+
+Each clock domain has its own reset port, asserted asynchronously and released
+through a two-stage synchronizer in its own domain. ``test_mode`` bypasses both
+synchronizers. Every other flop has a synchronous reset or none, because no
+ASAP7 scan flop has an asynchronous reset. The top drives each slice's
+``rst_n`` from a register, like every other slice input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Core reset alone
+     - Ring reset alone
+   * - Writes, lines and snoops
+     - Dropped without a completion or an answer. Every tag becomes free, and
+       the queues, the busy map and the snoop table empty.
+     - Go on.
+   * - Credit count
+     - Loaded from the first configuration set that arrives after the reset.
+     - Unchanged.
+   * - Backoff values
+     - Taken from the next set, which holds the ring's current values.
+     - Return to their reset values for later retries.
+   * - Configuration registers
+     - Unchanged.
+     - Return to their reset values. A frame in progress is dropped.
+   * - Counters
+     - Cleared.
+     - Unchanged.
+   * - Ports
+     - ``in_ready``, ``snp_ready``, ``tx_valid``, ``cpl_valid`` and
+       ``snp_answer_valid`` are 0 from the cycle after the reset is asserted
+       until the ports are ready again.
+     - ``ring_out_valid`` is 0 while the ring is in reset. Traffic on every
+       ``core_clk`` port goes on.
+   * - After the reset
+     - The core asks for the configuration. ``in_ready`` and ``snp_ready``
+       rise within 64 ``core_clk`` cycles plus 16 ``ring_clk`` cycles.
+     - The ring node sends a set, and a frame that starts in the first
+       ``ring_clk`` cycle is handled.
+
+Start the block in this order:
+
+#. With ``core_rst_n`` and the link's reset held low, release ``ring_rst_n``
+   and write ``BACKOFF0`` to ``BACKOFF3`` and ``TX_CREDITS`` over the ring.
+#. Release ``core_rst_n`` and the link's reset together.
+#. Wait for ``in_ready`` and ``snp_ready``, or for bit 0 of ``STATUS``.
+
+The link's tag and credit state must always be reset with the core, because a
+stale answer would otherwise match a reused tag. To change ``TX_CREDITS``
+later, write it and then reset the core and the link together.
+
+Threshold voltages and routing layers
+-------------------------------------
+
+Cells come in the LVT and SLVT flavours. Synthesis maps to LVT, and timing
+repair may use SLVT, which must stay at or below 32% of the cells at each
+level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Signal layers
+   * - slice
+     - M1 to M6
+   * - top
+     - M1 to M7
+
+M8 and M9 carry only the power mesh.
