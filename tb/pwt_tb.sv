@@ -1,0 +1,1169 @@
+`timescale 1ns/1ps
+// Larawag-PWT top-level testbench
+module pwt_tb;
+  import pwt_reference::*;
+
+  // Clocks and the core reset
+  real period_ns = 0.941;
+  real core_high_ns = 0.470;
+  real core_low_ns = 0.471;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    forever begin
+      #(core_low_ns);
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // The ring clock runs at 10 ns with an odd phase to the core clock
+  initial begin
+    #3.217;
+    forever begin
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // Assert the core reset before the first edge so that it acts asynchronously
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+  end
+
+  // Port nets
+  logic ring_rst_n;
+  logic in_valid;
+  logic in_ready;
+  logic in_last;
+  logic [255:0] in_data;
+  logic [63:0] in_byte_enable;
+  logic [45:0] in_address;
+  logic [7:0] in_source;
+  logic cpl_valid;
+  logic [7:0] cpl_source;
+  logic tx_valid;
+  logic [255:0] tx_data;
+  logic [31:0] tx_byte_enable;
+  logic [31:0] tx_header;
+  logic tx_credit;
+  logic rsp_valid;
+  logic [8:0] rsp_tag;
+  logic rsp_retry;
+  logic snp_valid;
+  logic snp_ready;
+  logic [7:0] snp_id;
+  logic [45:0] snp_address;
+  logic snp_answer_valid;
+  logic [7:0] snp_answer_id;
+  logic snp_answer_hit;
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+  logic [18:0] scan_out;
+
+  pwt_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .scan_enable      (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (19'h0),
+    .scan_out         (scan_out),
+    .in_valid         (in_valid),
+    .in_ready         (in_ready),
+    .in_last          (in_last),
+    .in_data          (in_data),
+    .in_byte_enable   (in_byte_enable),
+    .in_address       (in_address),
+    .in_source        (in_source),
+    .cpl_valid        (cpl_valid),
+    .cpl_source       (cpl_source),
+    .tx_valid         (tx_valid),
+    .tx_data          (tx_data),
+    .tx_byte_enable   (tx_byte_enable),
+    .tx_header        (tx_header),
+    .tx_credit        (tx_credit),
+    .rsp_valid        (rsp_valid),
+    .rsp_tag          (rsp_tag),
+    .rsp_retry        (rsp_retry),
+    .snp_valid        (snp_valid),
+    .snp_ready        (snp_ready),
+    .snp_id           (snp_id),
+    .snp_address      (snp_address),
+    .snp_answer_valid (snp_answer_valid),
+    .snp_answer_id    (snp_answer_id),
+    .snp_answer_hit   (snp_answer_hit),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data)
+  );
+
+  pwt_fabric fabric (
+    .core_clk       (core_clk),
+    .in_ready       (in_ready),
+    .in_valid       (in_valid),
+    .in_last        (in_last),
+    .in_data        (in_data),
+    .in_byte_enable (in_byte_enable),
+    .in_address     (in_address),
+    .in_source      (in_source)
+  );
+
+  pwt_host host (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .tx_valid       (tx_valid),
+    .tx_data        (tx_data),
+    .tx_byte_enable (tx_byte_enable),
+    .tx_header      (tx_header),
+    .tx_credit      (tx_credit),
+    .rsp_valid      (rsp_valid),
+    .rsp_tag        (rsp_tag),
+    .rsp_retry      (rsp_retry)
+  );
+
+  pwt_snooper snooper (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .snp_ready        (snp_ready),
+    .snp_answer_valid (snp_answer_valid),
+    .snp_answer_id    (snp_answer_id),
+    .snp_answer_hit   (snp_answer_hit),
+    .snp_valid        (snp_valid),
+    .snp_id           (snp_id),
+    .snp_address      (snp_address)
+  );
+
+  pwt_ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data)
+  );
+
+  pwt_scoreboard scoreboard (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .in_valid         (in_valid),
+    .in_ready         (in_ready),
+    .in_last          (in_last),
+    .in_data          (in_data),
+    .in_byte_enable   (in_byte_enable),
+    .in_address       (in_address),
+    .in_source        (in_source),
+    .cpl_valid        (cpl_valid),
+    .cpl_source       (cpl_source),
+    .tx_valid         (tx_valid),
+    .tx_data          (tx_data),
+    .tx_byte_enable   (tx_byte_enable),
+    .tx_header        (tx_header),
+    .tx_credit        (tx_credit),
+    .rsp_valid        (rsp_valid),
+    .rsp_tag          (rsp_tag),
+    .rsp_retry        (rsp_retry),
+    .snp_valid        (snp_valid),
+    .snp_ready        (snp_ready),
+    .snp_id           (snp_id),
+    .snp_address      (snp_address),
+    .snp_answer_valid (snp_answer_valid),
+    .snp_answer_id    (snp_answer_id),
+    .snp_answer_hit   (snp_answer_hit)
+  );
+
+  // Run state
+  string test_name = "workload";
+  int seed = 1;
+  int next_id = 1;
+  pwt_random random = null;
+  longint watchdog_cycles = 120000;
+
+  // Cycle of the next core_clk edge, read between edges
+  function automatic longint now();
+    return scoreboard.cycle;
+  endfunction
+
+  function automatic void fail(string message);
+    model.error(message);
+  endfunction
+
+  function automatic void progress(string message);
+    $display("[%0d] %s: %s", now(), test_name, message);
+  endfunction
+
+  // Advance to the middle of a later core_clk cycle
+  task automatic step(input int cycles);
+    repeat (cycles)
+      @(negedge core_clk);
+  endtask
+
+  task automatic step_to(input longint cycle);
+    while (now() < cycle)
+      @(negedge core_clk);
+  endtask
+
+  // Address of a line from its upper bits, set and slice
+  function automatic logic [45:0] line_address(int upper, int set, int slice);
+    return (46'(upper) << 13) | (46'(set) << 8) | (46'(slice) << 6);
+  endfunction
+
+  function automatic logic [63:0] random_byte_enable();
+    if (random.chance(60))
+      return '1;
+    return {random.next(), random.next()};
+  endfunction
+
+  // New line for the fabric; the host answers it as planned
+  function automatic pwt_line make_line(logic [45:0] address, logic [63:0] byte_enable);
+    pwt_line line = new(next_id, address, byte_enable);
+    next_id++;
+    return line;
+  endfunction
+
+  function automatic pwt_line send_line(logic [45:0] address, logic [63:0] byte_enable);
+    pwt_line line = make_line(address, byte_enable);
+    fabric.push(line);
+    return line;
+  endfunction
+
+  function automatic pwt_write written(int id);
+    if (!model.writes_by_id.exists(id))
+      return null;
+    return model.writes_by_id[id];
+  endfunction
+
+  // Wait for a write to reach a state, with a limit
+  task automatic wait_sent(input int id, input int limit);
+    longint start = now();
+    while ((written(id) == null || written(id).first_send < 0) && now() - start < limit)
+      step(1);
+    if (written(id) == null || written(id).first_send < 0)
+      fail($sformatf("write %0d not sent within %0d cycles", id, limit));
+  endtask
+
+  task automatic wait_completed(input int id, input int limit);
+    longint start = now();
+    while ((written(id) == null || written(id).cpl_time < 0) && now() - start < limit)
+      step(1);
+    if (written(id) == null || written(id).cpl_time < 0)
+      fail($sformatf("write %0d not completed within %0d cycles", id, limit));
+  endtask
+
+  task automatic wait_snoops(input int limit);
+    longint start = now();
+    while ((snooper.pending() > 0 || model.snoops_pending.size() > 0) && now() - start < limit)
+      step(1);
+    if (snooper.pending() > 0 || model.snoops_pending.size() > 0)
+      fail($sformatf("%0d snoops still open after %0d cycles", snooper.pending() + model.snoops_pending.size(),
+                     limit));
+  endtask
+
+  task automatic wait_ready(input int limit);
+    longint start = now();
+    while (!(in_ready && snp_ready) && now() - start < limit)
+      step(1);
+    if (!(in_ready && snp_ready))
+      fail($sformatf("ports not ready within %0d cycles", limit));
+    step(1);
+  endtask
+
+  // Wait until every line, write and snoop has finished
+  task automatic drain(input int limit);
+    longint start = now();
+    while (now() - start < limit) begin
+      if (fabric.pending() == 0 && snooper.pending() == 0 && model.snoops_pending.size() == 0 &&
+          model.open_writes() == 0)
+        break;
+      step(8);
+    end
+    if (model.open_writes() != 0 || fabric.pending() != 0 || snooper.pending() != 0)
+      fail($sformatf("not drained after %0d cycles: %0d lines queued, %0d writes open, %0d snoops open", limit,
+                     fabric.pending(), model.open_writes(), model.snoops_pending.size() + snooper.pending()));
+    step(16);
+  endtask
+
+  // Core reset with the link, held for some cycles
+  task automatic core_reset_pulse(input int cycles);
+    step(1);
+    core_rst_n = 1'b0;
+    step(cycles);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Registers
+  task automatic write_register(input logic [7:0] address, input logic [15:0] value);
+    ring.write_register(address, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    ring.read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("register %02h (%s) reads %h, expected %h", address, what, value, expected));
+  endtask
+
+  task automatic check_config();
+    expect_register(REG_BACKOFF0, model.config_value(REG_BACKOFF0), "BACKOFF0");
+    expect_register(REG_BACKOFF1, model.config_value(REG_BACKOFF1), "BACKOFF1");
+    expect_register(REG_BACKOFF2, model.config_value(REG_BACKOFF2), "BACKOFF2");
+    expect_register(REG_BACKOFF3, model.config_value(REG_BACKOFF3), "BACKOFF3");
+    expect_register(REG_TX_CREDITS, model.config_value(REG_TX_CREDITS), "TX_CREDITS");
+  endtask
+
+  // Counters are snapshots, so let them settle before reading
+  task automatic check_counters();
+    step(320);
+    expect_register(REG_ERR_ANSWER, model.counter_value(REG_ERR_ANSWER), "ERR_ANSWER");
+    expect_register(REG_ERR_OFFSET, model.counter_value(REG_ERR_OFFSET), "ERR_OFFSET");
+    expect_register(REG_ERR_BEAT, model.counter_value(REG_ERR_BEAT), "ERR_BEAT");
+    expect_register(REG_LINES, model.counter_value(REG_LINES), "LINES");
+    expect_register(REG_RETRIES, model.counter_value(REG_RETRIES), "RETRIES");
+    expect_register(REG_SNOOPS, model.counter_value(REG_SNOOPS), "SNOOPS");
+    expect_register(REG_STATUS, 16'h0001, "STATUS");
+    progress($sformatf("counters: %0d lines, %0d retries, %0d snoops, errors answer %0d offset %0d beat %0d",
+                       model.count_lines, model.count_retries, model.count_snoops, model.count_err_answer,
+                       model.count_err_offset, model.count_err_beat));
+  endtask
+
+  // Host memory against the acknowledged writes
+  function automatic void check_memory();
+    int lines = 0;
+    foreach (model.expected_memory[line]) begin
+      lines++;
+      if (!host.memory.exists(line))
+        fail($sformatf("host memory never written at line %h", line));
+      else if (host.memory[line] !== model.expected_memory[line])
+        fail($sformatf("host memory at line %h differs from the acknowledged writes", line));
+    end
+    foreach (host.memory[line])
+      if (!model.expected_memory.exists(line))
+        fail($sformatf("host memory written at line %h without an acknowledged write", line));
+    progress($sformatf("host memory matches at %0d lines", lines));
+  endfunction
+
+  // Snoops one at a time with nothing else running, to measure the lookup
+  task automatic probe_snoops(input int upper);
+    scoreboard.probe_snoops = 1;
+    for (int i = 0; i < 8; i++) begin
+      int answered = snooper.answered;
+      snooper.push(line_address(upper + i, (i * 7) % 32, i % 4));
+      while (snooper.answered == answered)
+        step(1);
+      step(12);
+    end
+    scoreboard.probe_snoops = 0;
+  endtask
+
+  // Start of every run
+  task automatic start_run();
+    model = new();
+    void'($value$plusargs("print_errors=%d", model.print_limit));
+    random = new(seed);
+    scoreboard.ring_allowance = $rtoi(READY_RING_CYCLES * 10.0 / period_ns) + 4;
+    scoreboard.enabled = 1;
+    ring.checking = 1;
+    step(24);
+    ring.release_reset();
+    step(4);
+    core_rst_n = 1'b1;
+    progress("resets released");
+    wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
+    progress($sformatf("ports ready %0d cycles after the core reset ended", scoreboard.in_ready_rise -
+                       scoreboard.release_cycle_last));
+  endtask
+
+  // End of every run
+  task automatic finish_run();
+    progress("final checks");
+    model.final_check();
+    check_memory();
+    progress($sformatf("%0d lines, %0d transmissions, %0d acknowledges, %0d retries, %0d snoops (%0d hit)",
+                       model.write_count, host.transmissions, host.acknowledges, host.retries,
+                       model.snoop_answers, model.snoop_hits));
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first at %s", model.errors, model.first_error);
+    $finish;
+  endtask
+
+  // Steady-state rate over a window of accepted lines
+  function automatic real window_rate(int first, int last);
+    longint times[$] = scoreboard.lines_accepted_at;
+    longint longest = 0;
+    int slow = 0;
+    if (times.size() <= last) begin
+      fail($sformatf("only %0d lines accepted, the window needs %0d", times.size(), last + 1));
+      return 99.0;
+    end
+    for (int i = first + 1; i <= last; i++) begin
+      if (times[i] - times[i-1] > longest)
+        longest = times[i] - times[i-1];
+      if (times[i] - times[i-1] > 2)
+        slow++;
+    end
+    progress($sformatf("window of %0d lines from cycle %0d: %0d cycles, %0d gaps above 2, longest %0d",
+                       last - first, times[first], times[last] - times[first], slow, longest));
+    return real'(times[last] - times[first]) / real'(last - first);
+  endfunction
+
+  // Sequential streams interleaved line by line at a 999-cycle round trip
+  task automatic run_streams(input logic [45:0] bases[$], input int total, input int first, input int last,
+                             input string figure);
+    real rate;
+    scoreboard.lines_accepted_at.delete();
+    scoreboard.clear_tags();
+    for (int i = 0; i < total; i++)
+      void'(send_line(bases[i % bases.size()] + 46'(64 * (i / bases.size())), random_byte_enable()));
+    progress($sformatf("%0d lines queued in %0d streams", total, bases.size()));
+    for (int k = 0; fabric.pending() > 0; k++) begin
+      step(150);
+      if (test_name == "workload")
+        snooper.push(line_address(16'h7000 + k, (k * 5) % 32, k % 4));
+      if (k % 10 == 0)
+        progress($sformatf("%0d lines taken, %0d acknowledged", fabric.lines_taken, host.acknowledges));
+    end
+    drain(3000);
+    rate = window_rate(first, last);
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (rate > 2.0)
+      fail($sformatf("%s is %0.3f, above one line every two cycles", figure, rate));
+  endtask
+
+  // 1. Sustained workload
+  task automatic test_workload();
+    logic [45:0] bases[$];
+    int tags_max = 0;
+    model.strict = 1;
+    progress("probing uncontended snoop misses");
+    probe_snoops(16'h6000);
+    progress("streaming sequential lines");
+    bases.push_back(line_address(16'h0100, 0, 0));
+    run_streams(bases, 2900, 700, 2700, "cycles_per_line");
+    progress("probing uncontended snoop misses after the stream");
+    probe_snoops(16'h6100);
+    for (int s = 0; s < 4; s++)
+      if (scoreboard.tags_in_slice(s) > tags_max)
+        tags_max = scoreboard.tags_in_slice(s);
+    if (host.round_trip_min != host.round_trip_max)
+      fail($sformatf("round trip varied from %0d to %0d", host.round_trip_min, host.round_trip_max));
+    if (model.probe_slices != 15)
+      fail("snoop probes did not reach every slice");
+    $display("FIGURE round_trip_cycles %0d", host.round_trip_max);
+    $display("FIGURE tags_per_slice %0d", tags_max);
+    $display("FIGURE snoop_cycles %0d", model.probe_latency_max);
+    $display("FIGURE snoop_cycles_streaming %0d", scoreboard.snoop_latency_max);
+    check_counters();
+  endtask
+
+  // 2. Two streams 4 KB apart
+  task automatic test_interleave();
+    logic [45:0] bases[$];
+    model.strict = 1;
+
+    // Add a megabyte as well, or stream A would rewrite stream B's lines after 64 lines
+    bases.push_back(line_address(16'h0200, 0, 0));
+    bases.push_back(line_address(16'h0200, 0, 0) + 46'h1000 + 46'h10_0000);
+    run_streams(bases, 2400, 600, 2300, "interleave_cycles_per_line");
+    check_counters();
+  endtask
+
+  // 3. Four streams 8 KB apart
+  task automatic test_streams();
+    logic [45:0] bases[$];
+    model.strict = 1;
+
+    // Add a megabyte per stream as well, so that no stream runs into the next one's lines
+    for (int k = 0; k < 4; k++)
+      bases.push_back(line_address(16'h0300, 0, 0) + 46'(k) * (46'h2000 + 46'h10_0000));
+    run_streams(bases, 2400, 600, 2300, "streams_cycles_per_line");
+    check_counters();
+  endtask
+
+  // 4. Several writes to one line, and an acknowledge on a younger write's compare
+  task automatic test_same_line();
+    pwt_line first[6];
+    pwt_line second[6];
+    pwt_line third[6];
+    pwt_line fourth[6];
+    int lower_way_rounds = 0;
+    int offset_low = 1000;
+    int offset_high = -1000;
+    model.strict = 1;
+    host.round_trip_low = 40;
+    host.round_trip_high = 40;
+
+    // Chains of writes to line A among lines B and C of the same set
+    progress("writes to one line among other lines of its set");
+    for (int r = 0; r < 6; r++) begin
+      int slice = r % 4;
+      int set = 3 + r;
+      first[r] = send_line(line_address(16'h0100 + r, set, slice), 64'h00FF_00FF_00FF_00FF);
+      host.plan(first[r].id, 30, 1);
+      host.plan(first[r].id, 30, 1);
+      host.plan(first[r].id, 60, 0);
+      second[r] = send_line(line_address(16'h0200 + r, set, slice), '1);
+      host.plan(second[r].id, 20, 0);
+      third[r] = send_line(line_address(16'h0100 + r, set, slice), 64'h0F0F_0F0F_F0F0_F0F0);
+      host.plan(third[r].id, 25, 1);
+      host.plan(third[r].id, 40, 0);
+    end
+    for (int r = 0; r < 6; r++)
+      wait_completed(second[r].id, 400);
+    for (int r = 0; r < 6; r++) begin
+      fourth[r] = send_line(line_address(16'h0100 + r, 3 + r, r % 4), 64'hFFFF_0000_FFFF_0000);
+      host.plan(fourth[r].id, 30, 0);
+    end
+    for (int r = 0; r < 6; r++) begin
+      pwt_line other = send_line(line_address(16'h0300 + r, 3 + r, r % 4), '1);
+      host.plan(other.id, 20, 1);
+      host.plan(other.id, 20, 0);
+    end
+    for (int r = 0; r < 6; r++) begin
+      pwt_line last = send_line(line_address(16'h0100 + r, 3 + r, r % 4), 64'h0000_0000_0000_FF00);
+      host.plan(last.id, 25, 0);
+    end
+    drain(4000);
+    for (int r = 0; r < 6; r++)
+      if (written(fourth[r].id) != null && written(third[r].id) != null &&
+          way_of_tag(written(fourth[r].id).tag) < way_of_tag(written(third[r].id).tag))
+        lower_way_rounds++;
+    progress($sformatf("younger write held a lower way than the older one in %0d of 6 chains", lower_way_rounds));
+    if (lower_way_rounds == 0)
+      fail("no chain put a younger write in a lower way");
+
+    // Acknowledge an older write around the cycle in which a younger write to its line is taken
+    progress("acknowledge swept around a same-line write's intake");
+    for (int offset = -10; offset <= 16; offset++) begin
+      int index = offset + 10;
+      logic [45:0] address = line_address(16'h0400 + index, 12 + index / 4, index % 4);
+      pwt_line older = send_line(address, '1);
+      pwt_line younger;
+      longint taken;
+      host.plan(older.id, -1, 0);
+      wait_sent(older.id, 200);
+      step(20);
+      taken = now() + 12;
+      host.inject(written(older.id).tag, 0, taken + 2 + offset);
+      step_to(taken);
+      younger = send_line(address, '1);
+      host.plan(younger.id, 15, 0);
+      wait_completed(younger.id, 300);
+      if (written(younger.id) != null) begin
+        int achieved = int'(written(older.id).ack_time - written(younger.id).accept_time);
+        if (achieved < offset_low)
+          offset_low = achieved;
+        if (achieved > offset_high)
+          offset_high = achieved;
+      end
+    end
+    progress($sformatf("acknowledges landed from %0d to %0d cycles after the younger line was taken", offset_low,
+                       offset_high));
+    drain(2000);
+    check_counters();
+  endtask
+
+  // 5. Answers swept across a snoop's lookup
+  task automatic test_snoop_race();
+    string outcomes = "";
+    model.strict = 1;
+    write_register(REG_BACKOFF0, 16'd400);
+    step(CONFIG_SETTLE);
+
+    // Acknowledge at every offset, then reuse the freed tag
+    progress("acknowledge swept from 4 cycles before to 12 after a snoop");
+    for (int offset = -4; offset <= 12; offset++) begin
+      int index = offset + 4;
+      logic [45:0] address = line_address(16'h0500 + index, 2 + index, index % 4);
+      pwt_line write = send_line(address, '1);
+      pwt_line reuse;
+      int answered;
+      longint presented;
+      host.plan(write.id, -1, 0);
+      wait_sent(write.id, 200);
+      step(30);
+      presented = now() + 11;
+      host.inject(written(write.id).tag, 0, presented + offset);
+      step_to(presented - 1);
+      answered = snooper.answered;
+      snooper.push(address);
+      wait_completed(write.id, 200);
+      while (snooper.answered == answered)
+        step(1);
+      outcomes = {outcomes, $sformatf(" %0d:%0d", offset, model.snoop_log[$].hit)};
+      reuse = send_line(line_address(16'h0600 + index, 2 + index, index % 4), '1);
+      host.plan(reuse.id, 10, 1);
+      host.plan(reuse.id, 10, 0);
+      step(10);
+    end
+    progress($sformatf("hit flag per acknowledge offset:%s", outcomes));
+
+    // Retry at every offset; the write goes again at once
+    outcomes = "";
+    progress("retry swept from 4 cycles before to 12 after a snoop");
+    for (int offset = -4; offset <= 12; offset++) begin
+      int index = offset + 4;
+      logic [45:0] address = line_address(16'h0700 + index, 2 + index, index % 4);
+      pwt_line write = send_line(address, '1);
+      int answered;
+      longint presented;
+      host.plan(write.id, -1, 0);
+      host.plan(write.id, 30, 0);
+      wait_sent(write.id, 200);
+      step(30);
+      presented = now() + 11;
+      host.inject(written(write.id).tag, 1, presented + offset);
+      step_to(presented - 1);
+      answered = snooper.answered;
+      snooper.push(address);
+      wait_completed(write.id, 300);
+      while (snooper.answered == answered)
+        step(1);
+      outcomes = {outcomes, $sformatf(" %0d:%0d", offset, written(write.id).last_send - written(write.id).retry_time)};
+    end
+    progress($sformatf("reissue delays after the retry:%s", outcomes));
+    drain(3000);
+    check_counters();
+  endtask
+
+  // 6. Snoop table full, answers due together, and a snoop backlog in one slice
+  task automatic test_snoop_table();
+    pwt_line writes[4];
+    model.strict = 1;
+
+    // Fill the table with hitting snoops, misses mixed in
+    progress("filling the snoop table");
+    for (int k = 0; k < 4; k++) begin
+      writes[k] = send_line(line_address(16'h0800 + k, 20, k), '1);
+      host.plan(writes[k].id, -1, 0);
+    end
+    for (int k = 0; k < 4; k++)
+      wait_sent(writes[k].id, 200);
+    step(30);
+    for (int i = 0; i < 24; i++)
+      if (i % 6 == 5)
+        snooper.push(line_address(16'h0900 + i, 21, i % 4));
+      else
+        snooper.push(writes[i % 4].address);
+    step(80);
+    progress($sformatf("%0d snoops held, %0d waiting to be taken", model.snoops_pending.size(), snooper.pending()));
+    if (model.max_snoops_held != SNOOP_ENTRIES)
+      fail($sformatf("snoop table held at most %0d snoops", model.max_snoops_held));
+    if (snooper.pending() == 0 || snp_ready)
+      fail("snp_ready still high with the table full");
+    for (int k = 0; k < 4; k++)
+      host.inject(written(writes[k].id).tag, 0, now() + 3);
+    wait_snoops(400);
+
+    // Several snoops released by one acknowledge, with a miss swept across their answers
+    progress("three snoops released together, a miss swept across them");
+    for (int offset = -10; offset <= 4; offset++) begin
+      int index = offset + 10;
+      pwt_line write = send_line(line_address(16'h0A00 + index, 24 + index % 8, index % 4), '1);
+      longint acknowledge;
+      host.plan(write.id, -1, 0);
+      wait_sent(write.id, 200);
+      step(30);
+      for (int i = 0; i < 3; i++)
+        snooper.push(write.address);
+      step(12);
+      acknowledge = now() + 10;
+      host.inject(written(write.id).tag, 0, acknowledge);
+      step_to(acknowledge + offset - 1);
+      snooper.push(line_address(16'h0B00 + index, 25, (index + 1) % 4));
+      wait_snoops(200);
+    end
+
+    // Snoops in every cycle to one slice while its lines arrive back to back
+    progress("snoop backlog in slice 0 during back-to-back lines");
+    host.round_trip_low = 100;
+    host.round_trip_high = 100;
+    for (int i = 0; i < 64; i++)
+      void'(send_line(line_address(16'h0C00 + i / 32, i % 32, 0), '1));
+    for (int j = 0; j < 160; j++)
+      if (j % 2 == 1)
+        snooper.push(line_address(16'h0C00 + (j / 3) / 32, (j / 3) % 32, 0));
+      else
+        snooper.push(line_address(16'h0D00 + j, j % 32, 0));
+    drain(3000);
+    progress($sformatf("most snoops held at once: %0d", model.max_snoops_held));
+    check_counters();
+  endtask
+
+  // 7. Core reset alone
+  task automatic test_core_reset();
+    pwt_line split;
+    pwt_line early;
+    int taken;
+    model.strict = 0;
+    host.round_trip_low = 300;
+    host.round_trip_high = 300;
+
+    // Reset with tags in flight, snoops waiting and credits out
+    progress("core reset in mid-traffic");
+    for (int i = 0; i < 150; i++)
+      void'(send_line(line_address(16'h0E00, 0, 0) + 46'(64 * i), '1));
+    step(60);
+    host.credit_stall_until = now() + 100000;
+    step(60);
+    for (int i = 0; i < 6; i++)
+      snooper.push(line_address(16'h0E00, 0, 0) + 46'(64 * i));
+    step(12);
+    progress($sformatf("%0d writes open, %0d snoops held, %0d credits out", model.open_writes(),
+                       model.snoops_pending.size(), model.beats_sent - model.credits_returned));
+    core_reset_pulse(6);
+    wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
+    progress($sformatf("ready %0d cycles after the reset", scoreboard.in_ready_rise - scoreboard.release_cycle_last));
+    drain(4000);
+    check_counters();
+
+    // Reset between the two beats of a line
+    progress("core reset between the two beats of a line");
+    host.round_trip_low = 40;
+    host.round_trip_high = 40;
+    split = make_line(line_address(16'h0F00, 1, 1), '1);
+    split.gap_between = 40;
+    taken = fabric.beats_taken;
+    fabric.push(split);
+    while (fabric.beats_taken == taken)
+      step(1);
+    step(4);
+    core_reset_pulse(5);
+    wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
+    for (int i = 0; i < 10; i++)
+      void'(send_line(line_address(16'h0F01, i, i % 4), random_byte_enable()));
+    drain(2000);
+    if (model.count_err_beat != 1)
+      fail($sformatf("the second beat after the reset counted %0d times", model.count_err_beat));
+    check_counters();
+
+    // Beat and snoop offered in the first cycle of readiness
+    progress("beat and snoop waiting through a core reset");
+    step(1);
+    core_rst_n = 1'b0;
+    step(3);
+    early = send_line(line_address(16'h0F02, 2, 2), '1);
+    snooper.push(line_address(16'h0F03, 3, 3));
+    step(6);
+    core_rst_n = 1'b1;
+    wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
+    step(2);
+    if (written(early.id) == null || written(early.id).first_beat_time != scoreboard.in_ready_rise)
+      fail($sformatf("line offered through the reset not taken in the first ready cycle %0d",
+                     scoreboard.in_ready_rise));
+    if (snooper.last_accept != scoreboard.snp_ready_rise)
+      fail($sformatf("snoop taken in cycle %0d, snp_ready rose in cycle %0d", snooper.last_accept,
+                     scoreboard.snp_ready_rise));
+    drain(1000);
+    check_counters();
+  endtask
+
+  // One write retried once on a quiet link, reissued within its backoff window
+  task automatic quiet_retry(input logic [45:0] address, input string what);
+    pwt_line write = send_line(address, '1);
+    bit saved = model.strict;
+    model.strict = 1;
+    host.plan(write.id, 20, 1);
+    host.plan(write.id, 20, 0);
+    wait_completed(write.id, 6000);
+    if (written(write.id) != null)
+      progress($sformatf("%s: reissued %0d cycles after the retry", what,
+                         written(write.id).last_send - written(write.id).retry_time));
+    model.strict = saved;
+  endtask
+
+  // 8. Ring reset alone and register access
+  task automatic test_ring_reset();
+    logic [15:0] value;
+    progress("programming credits and backoffs");
+    write_register(REG_TX_CREDITS, 16'd8);
+    write_register(REG_BACKOFF0, 16'd100);
+    write_register(REG_BACKOFF1, 16'd300);
+    write_register(REG_BACKOFF2, 16'd500);
+    write_register(REG_BACKOFF3, 16'd700);
+    check_config();
+    core_reset_pulse(6);
+    wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
+    if (model.credit_limit != 8)
+      fail("bench: credit limit not reloaded");
+    step(CONFIG_SETTLE);
+    quiet_retry(line_address(16'h1000, 0, 0), "programmed BACKOFF0 100");
+
+    // Ring reset with lines flowing through an eight-beat link buffer
+    progress("ring reset in mid-traffic");
+    model.strict = 0;
+    host.round_trip_low = 150;
+    host.round_trip_high = 150;
+    host.credit_delay = 4;
+    for (int i = 0; i < 400; i++)
+      void'(send_line(line_address(16'h1100, 0, 0) + 46'(64 * i), random_byte_enable()));
+    step(200);
+    ring.reset_pulse(3);
+    progress("frame in the first ring cycle after the reset");
+    expect_register(REG_BACKOFF0, 16'd64, "BACKOFF0 after ring reset");
+    check_config();
+    step(150);
+    progress("TX_CREDITS rewritten in mid-traffic");
+    write_register(REG_TX_CREDITS, 16'd16);
+    drain(6000);
+    progress($sformatf("at most %0d beats unanswered by credits", model.max_unanswered_beats));
+    if (model.max_unanswered_beats > 8)
+      fail("link received more beats than its eight credits");
+    host.credit_delay = 1;
+    step(CONFIG_SETTLE);
+    quiet_retry(line_address(16'h1000, 1, 1), "BACKOFF0 back at 64");
+
+    // Register access
+    progress("register reads and writes");
+    write_register(REG_BACKOFF1, 16'h1234);
+    expect_register(REG_BACKOFF1, 16'h1234, "BACKOFF1");
+    write_register(REG_TX_CREDITS, 16'h0A10);
+    expect_register(REG_TX_CREDITS, 16'h0010, "TX_CREDITS upper bits");
+    write_register(REG_ERR_ANSWER, 16'h5555);
+    write_register(8'h05, 16'h7777);
+    expect_register(8'h05, 16'h0000, "unused 05");
+    expect_register(8'h07, 16'h0000, "unused 07");
+    expect_register(8'h0B, 16'h0000, "unused 0B");
+    expect_register(8'h10, 16'h0000, "unused 10");
+    expect_register(8'hFF, 16'h0000, "unused FF");
+
+    // Frames that must pass unchanged and do nothing
+    progress("frames for other nodes, responses and cut frames");
+    ring.frame(8'hC2, REG_BACKOFF2, 16'h0BAD, 4, value);
+    ring.frame(8'h80, REG_BACKOFF0, 16'h1111, 4, value);
+    ring.frame(8'h41, REG_BACKOFF0, 16'h0001, 4, value);
+    ring.frame(8'hC1, REG_BACKOFF3, 16'h0123, 3, value);
+    ring.frame(8'hC1, REG_BACKOFF3, 16'h0124, 2, value);
+    ring.frame_into_reset(REG_BACKOFF2, 16'h0777);
+    check_config();
+    check_counters();
+    progress($sformatf("%0d ring frames judged, %0d cut short", ring.frames_checked, ring.frames_cut));
+  endtask
+
+  // 9. Offsets, answers for tags not in flight, stray beats
+  task automatic test_errors();
+    pwt_line offset_lines[3];
+    pwt_line follower;
+    pwt_line backoff_write;
+    pwt_line ready_write;
+    pwt_line doubled;
+    pwt_line retried_then_acked;
+    pwt_line lone;
+    pwt_line replaced;
+    int ready_tag;
+    longint retry_at;
+    model.strict = 1;
+    write_register(REG_BACKOFF0, 16'd500);
+    step(CONFIG_SETTLE);
+
+    // Nonzero offsets on intake and on a snoop
+    progress("address offsets");
+    host.round_trip_low = 120;
+    host.round_trip_high = 120;
+    offset_lines[0] = send_line(line_address(16'h1200, 4, 0) | 46'h04, '1);
+    offset_lines[1] = send_line(line_address(16'h1201, 5, 1) | 46'h3F, '1);
+    offset_lines[2] = send_line(line_address(16'h1202, 6, 2) | 46'h20, 64'hFFFF_FFFF_0000_0000);
+    follower = send_line(line_address(16'h1200, 4, 0), 64'h0000_0000_FFFF_FFFF);
+    wait_sent(offset_lines[1].id, 200);
+    step(40);
+    snooper.push(line_address(16'h1201, 5, 1) | 46'h11);
+    drain(1000);
+    if (model.snoop_hits != 1)
+      fail("snoop with an offset did not find its write");
+
+    // Answers for a free tag
+    progress("answers for free, ready and backoff tags");
+    host.inject(make_tag(3, 2, 30), 0, now() + 2);
+    host.inject(make_tag(3, 2, 30), 1, now() + 4);
+    step(10);
+
+    // Answers while the write waits in backoff
+    backoff_write = send_line(line_address(16'h1203, 7, 3), '1);
+    host.plan(backoff_write.id, 20, 1);
+    host.plan(backoff_write.id, 20, 0);
+    wait_sent(backoff_write.id, 200);
+    while (written(backoff_write.id).state != WRITE_BACKOFF)
+      step(1);
+    retry_at = written(backoff_write.id).retry_time;
+    host.inject(written(backoff_write.id).tag, 0, retry_at + 100);
+    host.inject(written(backoff_write.id).tag, 1, retry_at + 110);
+
+    // Answers while the write waits for credits
+    step(20);
+    host.credit_stall_until = now() + 100000;
+    for (int i = 0; i < 8; i++)
+      void'(send_line(line_address(16'h1204, 8 + i, i % 4), '1));
+    step(60);
+    ready_write = send_line(line_address(16'h1205, 20, 1), '1);
+    ready_tag = make_tag(1, 0, 20);
+    step(40);
+    if (written(ready_write.id) == null || written(ready_write.id).first_send >= 0)
+      fail("write did not wait for credits");
+    host.inject(ready_tag, 0, now() + 2);
+    host.inject(ready_tag, 1, now() + 3);
+    step(20);
+    host.credit_stall_until = 0;
+    drain(2000);
+
+    // A second answer after the first
+    progress("second answers for one transmission");
+    doubled = send_line(line_address(16'h1206, 21, 2), '1);
+    host.plan(doubled.id, -1, 0);
+    wait_sent(doubled.id, 200);
+    step(20);
+    host.inject(written(doubled.id).tag, 0, now() + 2);
+    host.inject(written(doubled.id).tag, 1, now() + 3);
+    host.inject(written(doubled.id).tag, 0, now() + 5);
+    retried_then_acked = send_line(line_address(16'h1207, 22, 3), '1);
+    host.plan(retried_then_acked.id, -1, 0);
+    host.plan(retried_then_acked.id, 20, 0);
+    wait_sent(retried_then_acked.id, 200);
+    step(20);
+    host.inject(written(retried_then_acked.id).tag, 1, now() + 2);
+    host.inject(written(retried_then_acked.id).tag, 0, now() + 3);
+    drain(2000);
+
+    // Stray beats at the intake
+    progress("lone second beat and a replaced first beat");
+    lone = make_line(line_address(16'h1208, 9, 0), '1);
+    lone.last_only = 1;
+    fabric.push(lone);
+    replaced = make_line(line_address(16'h1209, 10, 1), '1);
+    replaced.first_only = 1;
+    fabric.push(replaced);
+    void'(send_line(line_address(16'h120A, 11, 2), '1));
+    void'(send_line(line_address(16'h120B, 12, 3), '1));
+    drain(1000);
+    if (model.count_err_answer != 9 || model.count_err_offset != 3 || model.count_err_beat != 2)
+      fail($sformatf("error counts %0d answer, %0d offset, %0d beat; the run made 9, 3 and 2",
+                     model.count_err_answer, model.count_err_offset, model.count_err_beat));
+    check_counters();
+  endtask
+
+  // 10. Backoff classes, reissue bit and spilling
+  task automatic test_backoff();
+    pwt_line writes[4];
+    pwt_line lines[$];
+    pwt_line promoted;
+    pwt_line late;
+    int classes_seen;
+    model.strict = 1;
+
+    // A backoff of 0 sends the write again within the reissue slack
+    progress("retry with BACKOFF0 at 0");
+    write_register(REG_BACKOFF0, 16'd0);
+    step(CONFIG_SETTLE);
+    quiet_retry(line_address(16'h12FF, 31, 3), "BACKOFF0 0");
+
+    // Five retries of one write in each slice against distinct backoffs
+    progress("five retries per write against BACKOFF0 to BACKOFF3");
+    write_register(REG_BACKOFF0, 16'd50);
+    write_register(REG_BACKOFF1, 16'd130);
+    write_register(REG_BACKOFF2, 16'd230);
+    write_register(REG_BACKOFF3, 16'd370);
+    check_config();
+    step(CONFIG_SETTLE);
+    for (int k = 0; k < 4; k++) begin
+      writes[k] = send_line(line_address(16'h1300 + k, k, k), '1);
+      for (int r = 0; r < 5; r++)
+        host.plan(writes[k].id, 20 + 3 * k, 1);
+      host.plan(writes[k].id, 20, 0);
+    end
+    drain(3000);
+    for (int k = 0; k < 4; k++)
+      if (written(writes[k].id) != null && (written(writes[k].id).sends != 6 || written(writes[k].id).retries != 5))
+        fail($sformatf("write %0d sent %0d times", writes[k].id, written(writes[k].id).sends));
+    classes_seen = model.reissue_classes_seen;
+    progress($sformatf("reissue windows met for classes %b", 4'(classes_seen)));
+    if (classes_seen != 15)
+      fail("not every backoff class was seen");
+
+    // Every tag retried once: class 0 spills into 1, 2 and 3 until all are full
+    progress("512 retries spilling through every class queue");
+    write_register(REG_BACKOFF0, 16'd3600);
+    write_register(REG_BACKOFF1, 16'd3000);
+    write_register(REG_BACKOFF2, 16'd2400);
+    write_register(REG_BACKOFF3, 16'd1800);
+    step(CONFIG_SETTLE);
+    for (int i = 0; i < 512; i++) begin
+      pwt_line line = send_line(line_address(16'h1400, 0, 0) + 46'(64 * i), '1);
+      host.plan(line.id, 30, 1);
+      host.plan(line.id, 30, 0);
+      lines.push_back(line);
+    end
+    while (host.retries < 512 + 20)
+      step(16);
+    step(60);
+    progress($sformatf("%0d writes in backoff", model.in_backoff.size()));
+
+    // Free one tag through a snoop, then retry its next write with all four queues full
+    promoted = lines[5];
+    snooper.push(promoted.address);
+    wait_completed(promoted.id, 400);
+    wait_snoops(200);
+    late = send_line(line_address(16'h1500, set_of(promoted.address), slice_of(promoted.address)), '1);
+    host.plan(late.id, 30, 1);
+    host.plan(late.id, 30, 0);
+    wait_completed(late.id, 400);
+    if (written(late.id) != null)
+      progress($sformatf("with every queue full the retried write went again after %0d cycles",
+                         written(late.id).last_send - written(late.id).retry_time));
+    if (model.at_once_reissues == 0)
+      fail("no reissue at once with every class queue full");
+    drain(6000);
+    check_counters();
+  endtask
+
+  // 11. Credit starvation and a full set
+  task automatic test_credits();
+    pwt_line set_lines[5];
+    pwt_line behind[4];
+    int low_cycles = 0;
+    longint first_acknowledge;
+    model.strict = 0;
+    host.round_trip_low = 200;
+    host.round_trip_high = 200;
+
+    // Credits withheld, then returned slowly
+    progress("credits withheld for 400 cycles");
+    for (int i = 0; i < 300; i++)
+      void'(send_line(line_address(16'h1600, 0, 0) + 46'(64 * i), random_byte_enable()));
+    step(100);
+    host.credit_stall_until = now() + 400;
+    step(500);
+    progress("credits returned one every seven cycles");
+    host.credit_interval = 7;
+    step(400);
+    host.credit_interval = 1;
+    drain(4000);
+    progress($sformatf("at most %0d beats unanswered by credits", model.max_unanswered_beats));
+
+    // Five writes to one set while the first four are unanswered
+    progress("five writes to one set");
+    for (int k = 0; k < 5; k++) begin
+      set_lines[k] = send_line(line_address(16'h1700 + k, 9, 2), '1);
+      host.plan(set_lines[k].id, k < 4 ? 300 + 10 * k : 20, 0);
+    end
+    for (int k = 0; k < 4; k++)
+      behind[k] = send_line(line_address(16'h1800 + k, 10 + k, k), '1);
+    while (written(set_lines[0].id) == null || written(set_lines[0].id).ack_time < 0) begin
+      step(1);
+      if (!in_ready)
+        low_cycles++;
+    end
+    first_acknowledge = written(set_lines[0].id).ack_time;
+    progress($sformatf("in_ready low for %0d cycles before the first acknowledge", low_cycles));
+    if (low_cycles < 200)
+      fail("in_ready did not fall with the set full and the intake holding lines");
+    drain(2000);
+    if (written(set_lines[4].id).first_send <= first_acknowledge)
+      fail("fifth write of the set sent before a tag was free");
+    for (int k = 0; k < 4; k++)
+      if (written(behind[k].id) != null && written(behind[k].id).first_send <= first_acknowledge)
+        fail($sformatf("line behind the waiting write sent in cycle %0d, before the acknowledge",
+                       written(behind[k].id).first_send));
+    check_counters();
+  endtask
+
+  // 12. Random traffic against the model
+  task automatic test_random();
+    logic [45:0] pool[$];
+    longint stop;
+    int backoff[4];
+    model.strict = 0;
+    for (int c = 0; c < 4; c++) begin
+      backoff[c] = random.range(20 + 60 * c, 70 + 60 * c);
+      write_register(8'(c), 16'(backoff[c]));
+    end
+    step(CONFIG_SETTLE);
+    for (int i = 0; i < 24; i++)
+      pool.push_back(line_address(16'h1900 + random.range(0, 3), random.range(0, 3), random.range(0, 3)));
+    host.random = random;
+    host.round_trip_low = 20;
+    host.round_trip_high = 300;
+    host.retry_percent = 15;
+    host.credit_jitter = 6;
+    progress($sformatf("seed %0d, backoffs %0d %0d %0d %0d", seed, backoff[0], backoff[1], backoff[2], backoff[3]));
+    stop = now() + 9000;
+    while (now() < stop) begin
+      if (fabric.pending() < 4) begin
+        logic [45:0] address;
+        pwt_line line;
+        if (random.chance(50))
+          address = pool[random.range(0, pool.size() - 1)];
+        else
+          address = line_address(16'h1A00 + random.range(0, 255), random.range(0, 31), random.range(0, 3));
+        if (random.chance(5))
+          address = address | 46'(random.range(1, 63));
+        line = make_line(address, random_byte_enable());
+        line.gap_before = random.chance(30) ? random.range(1, 12) : 0;
+        line.gap_between = random.chance(10) ? random.range(1, 4) : 0;
+        fabric.push(line);
+      end
+      if (random.chance(6) && snooper.pending() < 3)
+        snooper.push(random.chance(70) ? pool[random.range(0, pool.size() - 1)] :
+                     line_address(16'h1B00 + random.range(0, 255), random.range(0, 31), random.range(0, 3)));
+      if (random.chance(1))
+        host.credit_stall_until = now() + random.range(20, 120);
+      if ((now() & 1023) == 0)
+        progress($sformatf("%0d lines, %0d acknowledges, %0d retries, %0d snoops", fabric.lines_taken,
+                           host.acknowledges, host.retries, snooper.answered));
+      step(1);
+    end
+    progress("draining");
+    host.retry_percent = 0;
+    drain(8000);
+    check_counters();
+  endtask
+
+  // Watchdog
+  initial begin
+    real period;
+    longint limit;
+    period = 0.941;
+    limit = watchdog_cycles;
+    void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("watchdog=%d", limit));
+    #(real'(limit) * period + 2000.0);
+    $display("BENCH FAIL watchdog: run still going after %0d cycles", limit);
+    $finish;
+  end
+
+  // Run one test
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "interleave": test_interleave();
+      "streams": test_streams();
+      "same_line": test_same_line();
+      "snoop_race": test_snoop_race();
+      "snoop_table": test_snoop_table();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "errors": test_errors();
+      "backoff": test_backoff();
+      "credits": test_credits();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
