@@ -10,6 +10,7 @@ all: ci
 include protocol/protocol.mk
 include flow/slice/slice.mk
 include flow/top/top.mk
+include tb/bench.mk
 
 # CI entry
 ci:

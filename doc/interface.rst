@@ -240,6 +240,13 @@ is not full. When the class queue is full, the retry uses the next class with
 room (class+1 up to 3, then class-1 down to 0) and that class's backoff. When
 all four queues are full, the write is sent again at once.
 
+A queue entry that a snoop made stale (the write was promoted and sent before
+its backoff ended) stays queued until it falls due. The generation bit is one
+bit, so such an entry can match the same tag again after a later write to the
+tag has been retried, and then ends that write's backoff early. A reissue can
+therefore come before ``BACKOFFn`` on a tag that a snoop promoted while it had
+a queued entry. Every retry still leads to exactly one reissue.
+
 An answer for a tag that is not in flight (free, waiting to be sent, or in
 backoff) changes nothing and is counted in ``ERR_ANSWER``.
 

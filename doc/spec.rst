@@ -451,8 +451,10 @@ Snoops
   cycle's frees is not free. A hit in backoff is promoted to ready, and every
   hit sets the snoop-wait bit. Between the compare and the cycle in which the
   result leaves, the slice clears from the hit mask every way that an
-  acknowledge frees. A release that leaves the slice in the same cycle as a
-  result, or later, is for a free that the result has not already taken out.
+  acknowledge frees. A release can leave the slice in the same cycle as a
+  result whose mask has already lost that way. The snoop unit clears the way
+  again, which changes nothing, so the two rules overlap and either one alone
+  keeps a release from being lost.
 
 Snoop unit (top)
   The table has 16 entries. Each accepted snoop reserves one until its answer
