@@ -11,6 +11,7 @@ include protocol/protocol.mk
 include flow/slice/slice.mk
 include flow/top/top.mk
 include tb/bench.mk
+include scripts/checks.mk
 
 # CI entry
 ci:
