@@ -129,11 +129,18 @@ module pwt_slice #(
   logic [TAGS-1:0][1:0]  attempt;
   logic [TAGS-1:0]       generation;
 
+  logic                  reset_n;
+
+  // Register the reset at the slice edge like every other input
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   slice_store #(
     .TAGS (TAGS)
   ) u_store (
     .core_clk          (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .wr_valid          (wr_valid),
     .wr_last           (wr_last),
     .wr_way            (wr_way),
@@ -194,7 +201,7 @@ module pwt_slice #(
     .TAGS (TAGS)
   ) u_tag_state (
     .core_clk          (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .alloc_valid       (alloc_valid),
     .alloc_way         (alloc_way),
     .alloc_set         (alloc_set),
@@ -224,7 +231,7 @@ module pwt_slice #(
     .TAGS (TAGS)
   ) u_response (
     .core_clk         (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .rsp_valid        (rsp_valid),
     .rsp_retry        (rsp_retry),
     .rsp_way          (rsp_way),
@@ -264,7 +271,7 @@ module pwt_slice #(
     .TAGS (TAGS)
   ) u_lookup (
     .core_clk         (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .snp_valid        (snp_valid),
     .snp_entry        (snp_entry),
     .snp_set          (snp_set),
@@ -292,7 +299,7 @@ module pwt_slice #(
     .TAGS (TAGS)
   ) u_transmit (
     .core_clk              (core_clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .xmit_grant            (xmit_grant),
     .beat0_valid           (beat0_valid),
     .beat0_way             (beat0_way),

@@ -1,1 +1,89 @@
-# placeholder
+# Slice flow targets
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-early slice-check-floorplan check-floorplan-selftest
+
+SLICE_WORK := build/slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/pwt_slice/base
+SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/pwt_slice/base
+
+# Run ORFS out of tree, four threads, with the platform's cell list extended
+# on the command line because the platform overwrites it: DFFHQx4 has no scan twin.
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(CURDIR)/$(SLICE_WORK) \
+  SLICE_WORK=$(CURDIR)/$(SLICE_WORK) NUM_CORES=4 \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
+
+SLICE_SDC := constraints/slice/flow.sdc constraints/slice/margins.sdc constraints/slice/boundary.sdc \
+  constraints/slice/north.sdc constraints/slice/south.sdc
+
+# Join the constraint files into the one SDC that ORFS reads
+$(SLICE_WORK)/constraints/pwt_slice.sdc: $(SLICE_SDC)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+# Synthesize again when the script or the file list changes, which ORFS does not track
+$(SLICE_WORK)/synth.stamp: flow/common/synth.tcl designs/pwt_slice.json
+	mkdir -p $(@D)
+	$(SLICE_ORFS) clean_synth
+	touch $@
+
+slice-synth: $(SLICE_WORK)/constraints/pwt_slice.sdc $(SLICE_WORK)/synth.stamp
+	$(SLICE_ORFS) synth
+
+# Generate the die, pins and memory placement from the netlist
+slice-floorplan: slice-synth
+	python3 flow/slice/floorplan.py --netlist $(SLICE_RESULTS)/1_2_yosys.v \
+	  --stat $(SLICE_REPORTS)/synth_stat.txt --pdn flow/slice/pdn.tcl --out $(SLICE_WORK)/floorplan
+	$(SLICE_ORFS) floorplan
+
+# Place, then report SS timing and save a picture of each new placement
+slice-place: slice-floorplan
+	$(SLICE_ORFS) place
+	$(MAKE) --no-print-directory $(SLICE_REPORTS)/slice_place.png
+
+# The picture needs the GUI, which runs without a display on Qt's offscreen platform.
+$(SLICE_REPORTS)/slice_place.png: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_place.tcl CORNERS=slow
+	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_WIDTH=420 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/picture.tcl
+
+# Write the abstract for the top: one LEF, and one Liberty view per corner,
+# each from a session with only its own corner loaded
+SLICE_VIEW_SDC := constraints/slice/views.sdc constraints/slice/margins.sdc constraints/slice/boundary.sdc \
+  constraints/slice/north.sdc constraints/slice/south.sdc
+SLICE_VIEWS = $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl VIEW_STAGE=3_place \
+  VIEW_SDC=$(CURDIR)/$(SLICE_WORK)/constraints/pwt_slice_views.sdc VIEW_DIR=$(CURDIR)/$(SLICE_WORK)/abstract
+
+$(SLICE_WORK)/constraints/pwt_slice_views.sdc: $(SLICE_VIEW_SDC)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+slice-abstract: slice-place $(SLICE_WORK)/constraints/pwt_slice_views.sdc
+	$(SLICE_VIEWS) CORNERS=slow
+	$(SLICE_VIEWS) CORNERS=fast
+	cp $(SLICE_WORK)/abstract/pwt_slice_slow.lib $(SLICE_WORK)/abstract/pwt_slice.lib
+
+# Hold the constraints to the specification's limits before routing
+slice-early: slice-place
+	signoff run signoff/pwt_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff-slice-early
+
+# Hold the placed slice to the floorplan and scan rules
+slice-check-floorplan: slice-place
+	openroad -python -exit -no_splash scripts/check_floorplan.py --level slice \
+	  --odb $(SLICE_RESULTS)/3_place.odb --config flow/slice/config.mk
+
+# Show that the check fails a floorplan that breaks each of its rules
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+FLOORPLAN_FAULTS := die "macro count" "macro orientation" "halo setting" halo "pin sides" "pin plan" \
+  "routing layers" "supply pins" "scan chains"
+check-floorplan-selftest:
+	mkdir -p $(SLICE_WORK)
+	@echo "check-floorplan-selftest: running the check on $(FLOORPLAN_BAD)"
+	@if openroad -python -exit -no_splash scripts/check_floorplan.py --level slice --def $(FLOORPLAN_BAD)/pwt_slice.def \
+	  --config $(FLOORPLAN_BAD)/config.mk > $(SLICE_WORK)/check_floorplan_selftest.log 2>&1; then \
+	  echo "check-floorplan-selftest: FAIL, the check passed the bad floorplan"; exit 1; fi
+	@for rule in $(FLOORPLAN_FAULTS); do \
+	  grep -q "FAIL $$rule:" $(SLICE_WORK)/check_floorplan_selftest.log || \
+	  { echo "check-floorplan-selftest: FAIL, no failure for $$rule"; exit 1; }; \
+	  echo "check-floorplan-selftest: $$rule fails as planted"; done
+	@echo "check-floorplan-selftest: PASS"

@@ -1,0 +1,20 @@
+# Block abstract and timing view
+
+# Load the placed block at the one corner given, with the view constraints
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the Liberty view of this corner
+# A session holds one corner only, so each view keeps its own clock to output.
+set corner [lindex $::env(CORNERS) 0]
+file mkdir $::env(VIEW_DIR)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+puts "write_views: $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib"
+
+# Write the abstract LEF
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+puts "write_views: $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef"

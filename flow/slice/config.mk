@@ -1,0 +1,80 @@
+# Slice flow settings
+
+export DESIGN_NAME = pwt_slice
+export DESIGN_NICKNAME = pwt_slice
+export PLATFORM = asap7
+
+# Project paths, from this file's place in the checkout
+SLICE_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(SLICE_FLOW)/../..)
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+SLICE_WORK ?= $(PROJECT_ROOT)/build/slice
+KIT := $(FLOW_HOME)/platforms/asap7
+
+# Memories, referenced in the kit
+SLICE_MEMORIES = fakeram_256x128 fakeram7_128x64 fakeram_32x46
+export ADDITIONAL_LEFS = $(foreach name,$(SLICE_MEMORIES),$(KIT)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SLICE_MEMORIES),$(KIT)/lib/NLDM/$(name).lib)
+
+# Sources: the RTL files that the design's JSON names
+export VERILOG_FILES = $(foreach pattern,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/pwt_slice.json),$(wildcard $(PROJECT_ROOT)/$(pattern)))
+export SDC_FILE = $(SLICE_WORK)/constraints/pwt_slice.sdc
+
+# Timing corners for repair: SS and FF, memories in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# Synthesis maps to LVT alone, and repair may add SLVT. The adder map and
+# ABC's fast pass inside synth are left out, because the slow corner at
+# 941 ps wants the speed script on plain gates.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_DONT_USE = *_ASAP7_75t_SL
+export ADDER_MAP_FILE :=
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_SCRIPT = $(COMMON_FLOW)/synth.tcl
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_WIDTH = 8
+export CLOCK_GATE_TEST_PORT = scan_enable
+
+# Floorplan: die, pins and memories from the generator
+-include $(SLICE_WORK)/floorplan/area.mk
+export FOOTPRINT_TCL = $(SLICE_WORK)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_WORK)/floorplan/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+
+# Scan: swap flops after the floorplan, stitch four chains after placement
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export SCAN_ENABLE_PORT = scan_enable
+export SCAN_CHAINS = core_clk 0 4
+export SCAN_EXCLUDE =
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Reports: the placed timing report replaces the per-stage metrics
+export SKIP_REPORT_METRICS = 1
+
+# Placement
+# Global route of the placed slice uses a quarter of the M2 to M6 tracks with
+# no overflow, so the routability mode of the placer only costs time.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
+
+# Spare cells beside the address memories
+export SPARE_CELLS = NAND2x1 4 NOR2x1 4 INVx2 4 AND2x2 2 OR2x2 2 AOI22x1 2 OAI22x1 2 XOR2x1 2 BUFx2 2
+export SPARE_FLOPS = 4
+export SPARE_CLOCK_PORT = core_clk
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L L
+
+# Routing layers: M1 to M6, supply pins on M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
