@@ -1,0 +1,71 @@
+# Top flow settings
+
+export DESIGN_NAME = pwt_top
+export DESIGN_NICKNAME = pwt_top
+export PLATFORM = asap7
+
+# Project paths, from this file's place in the checkout
+TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+TOP_WORK ?= $(PROJECT_ROOT)/build/top
+KIT := $(FLOW_HOME)/platforms/asap7
+
+# Macros: the slice abstract and the kit's register file
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/slice/abstract
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/pwt_slice.lef $(KIT)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/pwt_slice_slow.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+# Timing corners for repair: SS and FF, macros in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pwt_slice_slow.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pwt_slice_fast.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+# Sources: the top's own RTL, the slice and register file stay black boxes
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,pwt_sync.sv pwt_reset_sync.sv pwt_regfile_class.sv \
+  $(notdir $(wildcard $(PROJECT_ROOT)/rtl/top_*.sv)) pwt_top.sv)
+export SDC_FILE = $(TOP_WORK)/constraints/pwt_top.sdc
+
+# Synthesis, as for the slice: LVT only, clock gates, no adder map
+# The gates' test enable is scan_enable, which opens every gate in shift.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_DONT_USE = *_ASAP7_75t_SL
+export ADDER_MAP_FILE :=
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_SCRIPT = $(COMMON_FLOW)/synth.tcl
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_WIDTH = 8
+export CLOCK_GATE_TEST_PORT = scan_enable
+
+# Floorplan: die, macros, pins and blockages from the generator
+include $(TOP_WORK)/floorplan/area.mk
+export FOOTPRINT_TCL = $(TOP_WORK)/floorplan/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_WORK)/floorplan/blockages.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+
+# Scan: swap flops after the floorplan, stitch two core chains and one ring chain after placement
+# Synchronizer stages stay out of the chains, so that no chain starts or ends on one.
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export SCAN_ENABLE_PORT = scan_enable
+export SCAN_CHAINS = core_clk 16 2 ring_clk 18 1
+export SCAN_EXCLUDE = *_sync.*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Placement
+# The strips are sized for wires, so the cells cover a few percent of the
+# core and routability-driven placement only spreads them; it is left off.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# Routing layers: M1 to M7, M8 and M9 for supply only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
