@@ -19,3 +19,17 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Threshold-voltage share of the placed netlists
+VT_NETLISTS ?= build/lead/slice/3_place.v build/lead/top/3_6_place_repair_timing.v
+
+vt-share:
+	python3 scripts/vt_share.py $(VT_NETLISTS)
+
+# The check must fail on a netlist with too many SLVT cells
+vt-share-selftest:
+	@if python3 scripts/vt_share.py tests/cases/vt_share_heavy.v; then \
+	  echo "vt-share-selftest: FAIL, the heavy netlist passed"; exit 1; \
+	else \
+	  echo "vt-share-selftest: PASS, the heavy netlist failed as it should"; \
+	fi

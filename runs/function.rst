@@ -1,0 +1,39 @@
+Bench, coverage and mutants
+===========================
+
+Run ``function-1`` is ``signoff run signoff/pwt_top.toml --only
+lock,design,bench,coverage,mutants`` at commit ``34d8afd``. The same bench runs
+at the slice level through ``dut.u_slice0`` to ``dut.u_slice3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, 12 runs
+     - PASS, 7.5 s of simulation in all
+   * - ``cycles_per_line`` (workload)
+     - 2.000
+   * - ``round_trip_cycles`` and ``tags_per_slice``
+     - 999 and 128, a tolerated round trip of 999 cycles
+   * - ``snoop_cycles``
+     - 7
+   * - ``interleave_cycles_per_line`` and ``streams_cycles_per_line``
+     - 2.000 and 2.000
+   * - coverage
+     - PASS, 99.7% of lines and 98.0% of branches
+   * - mutants
+     - FAIL, 23 of 30 caught (76.7%, the bar is 85%); control 85.0%
+
+The first bench runs failed in every test on register frames. The ring
+master drove its pins from tasks that resume after an event control, and
+Verilator did not settle the node's combinational decode of those pins before
+the next ``ring_clk`` edge, so the data lagged the valid by one cycle. The
+ring master now drives the pins from a clocked process, as the core-side
+models do. The ring node was also made to hold ``ring_out_valid`` at 0 during
+a ring reset, as the interface requires.
+
+The survivors sit in one slice's or one tag's copy of the logic (for example
+the attempt saturation of slice 1, the blocked-state compare of tag 85 in
+slice 3, the snoop queue pointer of slice 1) or in the credit count's top
+bit. Each needs a test that exercises that feature on every slice and tag.

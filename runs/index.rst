@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is a run that decided something. Times are at SS in the functional
+mode with ideal clocks unless the stage is after the clock tree. Cell area is
+standard cells without taps or fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - ``model-1``
+     - ``34d8afd``
+     - protocol
+     - both Murphi models and seven broken variants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - doc/protocol_models.rst
+   * - ``synth-1``
+     - ``fa6e4b2``
+     - slice, top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,215 (slice)
+     - first_synthesis.rst
+   * - ``function-1``
+     - ``34d8afd``
+     - top
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function.rst
+   * - ``slice-place-1``
+     - ``fa6e4b2`` RTL
+     - slice
+     - detailed placement
+     - +30.2
+     - 0
+     - not run
+     - 0 (trial route)
+     - not run
+     - 3,889 (synthesis)
+     - slice_place.rst
+   * - ``top-place-1``
+     - ``88900fb`` RTL
+     - top
+     - placement repair
+     - -0.8
+     - -0.8
+     - +11
+     - 0 (trial route)
+     - not run
+     - 3,549
+     - top_place.rst
