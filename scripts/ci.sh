@@ -44,7 +44,7 @@ step slice-early make slice-early
 
 # Synthesize the top and check its constraints
 step top-synth make top-synth
-step top-early make top-early
+step top-early make top-early-synth
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -24,6 +24,7 @@ export SDC_FILE = $(SLICE_WORK)/constraints/pwt_slice.sdc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 # Synthesis maps to LVT alone, and repair may add SLVT. The adder map and
