@@ -61,6 +61,7 @@ $(SLICE_WORK)/constraints/pwt_slice_views.sdc: $(SLICE_VIEW_SDC)
 slice-abstract: slice-place $(SLICE_WORK)/constraints/pwt_slice_views.sdc
 	$(SLICE_VIEWS) CORNERS=slow
 	$(SLICE_VIEWS) CORNERS=fast
+	$(SLICE_VIEWS) CORNERS=typical
 	cp $(SLICE_WORK)/abstract/pwt_slice_slow.lib $(SLICE_WORK)/abstract/pwt_slice.lib
 
 # Hold the constraints to the specification's limits before routing
