@@ -503,9 +503,12 @@ Floorplan
 
 The four slices stand in one row, slice 0 at the west, with a strip of top
 logic on each side of the row. Every slice is placed in R0, so all four have
-the same pin positions. The sizes below are first estimates. You set them from
-the first synthesis and the first global route, and the slice outline is then
-fixed at RTL freeze.
+the same pin positions. The plan's first estimate was a slice of 72 um x
+165 um in a die of 384 um x 235 um. At that size the first synthesis of the
+slice would have started at 67% utilization, so the slice was sized to start
+at 54% with the same aspect, and the strips kept their widths because a trial
+global route of the placed top had no overflow (runs ``synth-1`` and
+``top-place-1``). The slice outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -515,31 +518,31 @@ fixed at RTL freeze.
      - Size (um)
      - Contents
    * - west strip
-     - 45 wide
+     - 44.9 wide
      - Transmit merge, scheduler with its four class queue macros, snoop unit
        and response routing. Pins ``tx_*``, ``rsp_*`` and ``snp_*``.
    * - slice row
-     - 4 x 72 wide, 165 high
+     - 4 x 83.16 wide, 187.65 high
      - ``u_slice0`` to ``u_slice3``, starting at 54% utilization.
    * - channels
-     - 3 x 12 wide
+     - 3 x 11.88 wide
      - Plain channels between the slices for north-south wiring.
    * - east strip
      - 15 wide
      - Intake, allocator and completion unit. Pins ``in_*`` and ``cpl_*``.
    * - north strip
-     - 25 high
+     - 25.1 high
      - Intake broadcast, the control buses to and from the slices, and the
        register ring node. Pins ``ring_*``, ``scan_*``, ``test_mode``,
        ``ring_clk`` and ``ring_rst_n``.
    * - south strip
-     - 45 high
+     - 45.4 high
      - The four ``xmit_*`` buses on their way west to the merge, and the clock
        trunk.
    * - die
-     - 384 x 235
-     - 45 + 288 + 36 + 15 wide and 25 + 165 + 45 high, an aspect ratio of
-       1.63:1. Pins ``core_clk`` and ``core_rst_n`` at the south-west corner.
+     - 428.22 x 258.12
+     - An aspect ratio of 1.66:1. Pins ``core_clk`` and ``core_rst_n`` at the
+       south-west corner.
 
 The top routes M1 to M7 and the slices use M1 to M6, so above a slice the top
 has only vertical M7 wires. Every east-west top bus therefore runs in a strip.
@@ -671,20 +674,22 @@ to their pins.
      - East-west (um)
      - North-south (um)
      - Total (um)
-   * - West strip edge (x = 45) to the north pins of slice 3 (up to x = 369)
-     - 324
+   * - West strip edge (x = 44.9) to the north pins of slice 3 (up to x = 413.2)
+     - 368
      - up to 25
-     - 349
-   * - East strip edge (x = 369) to the north pins of slice 0 (from x = 45)
-     - 324
+     - 393
+   * - East strip edge (x = 413.2) to the north pins of slice 0 (from x = 44.9)
+     - 368
      - up to 25
-     - 349
+     - 393
    * - South pins of slice 3 to the merge at the west strip edge
-     - 324
+     - 368
      - up to 45
-     - 369
+     - 413
 
-The worst hop is about 370 um, which leaves about 10 um for detours.
+With the slice outline set from the first synthesis, the worst hop is about
+410 um, 30 um more than the planned 380 um. The slice port budget below still
+covers it, with the wire delay measured on a repeater chain.
 
 Slice port budget
 ~~~~~~~~~~~~~~~~~
@@ -699,25 +704,26 @@ the slice's registers.
 
    * - Part
      - Delay (ps)
-   * - Clock to output of the top register (``DFFHQNx1``, LVT, SS)
-     - 80
-   * - Buffered wire, 370 um at about 0.7 ps/um
-     - 260
+   * - Clock to output of the top register (``DFFHQNx2``, LVT, SS)
+     - 57
+   * - Buffered wire, 410 um at 0.82 ps/um
+     - 336
    * - Clock skew between the two registers
      - 100
    * - Needed by the top
-     - 440
+     - 493
    * - Input delay given to the top, 60% of 941 ps
      - 565
    * - Reserve
-     - 125
+     - 72
 
-The wire figure comes from ``BUFx4f`` repeaters in the kit's SS Liberty and the
-flow's layer resistance and capacitance. Both figures are estimates until the
-first routed top.
+The wire figure was measured with OpenSTA at SS on a chain of ``BUFx4``
+repeaters 95 um apart, with the kit's SS Liberty and the flow's layer
+resistance and capacitance: 380 um took 292 ps to 310 ps. It is an estimate
+until the first routed top.
 
 An output needs less from the top, because the setup time of the top register
-(about 25 ps) takes the place of the clock to output. Outputs get the same 60%,
+(about 17 ps) takes the place of the clock to output. Outputs get the same 60%,
 so one rule covers every slice port except ``core_clk``. The slice keeps
 941 - 565 - 28 = 348 ps (28 ps is the setup uncertainty) from pin to register
 and from register to pin, about three times what a register beside its pin
@@ -851,6 +857,13 @@ The slice's RTL declares its four chains and ties them off. Each level's flow
 stitches its chains after placement, in placement order. A chain never ends on
 the first stage of a synchronizer, to keep a flop that may be resolving
 metastability off the path to ``scan_out``.
+
+Every design register is on a chain. The only plain flops left are the four
+spare flops beside the address memories, whose inputs are tied until a late
+change uses them, and the first stages of the synchronizers at the top, which
+the flow keeps off the chains. The ASAP7 scan flop has an inverting output
+only, so every stage of a chain inverts and the scan shift simulation derives
+each chain's parity from its length.
 
 Power grid
 ----------
