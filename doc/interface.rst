@@ -195,7 +195,9 @@ below 0, so at most ``TX_CREDITS`` beats are ever unanswered by credits.
 
 Writes to one line are sent in the order in which they were accepted on
 ``in_*``, and a write is never sent while an older write to the same line is
-still unacknowledged. Writes to different lines may be sent in any order.
+still unacknowledged. Writes to different lines may be sent in any order, but a
+slice serves its writes in turn: while one of its writes is ready to be sent,
+no other write of the same slice is sent three times.
 
 When no older write to its line is outstanding, credits are available and no
 other write is waiting to be sent, a write's first beat appears on ``tx_*``

@@ -79,7 +79,8 @@ Per-tag state is in slice flops.
      - Retries so far, saturating at 3.
    * - generation
      - 1
-     - Flips on every retry. A wake whose generation differs is stale.
+     - Flips on every retry and is cleared by allocation. A wake whose
+       generation differs is stale.
    * - snoop wait
      - 1
      - A snoop has found this write and waits for its acknowledge. Cleared by

@@ -21,7 +21,7 @@ $(BENCH_DIR)/obj/Vpwt_tb: $(BENCH_DESIGN) $(BENCH_SOURCES) tb/bench.mk
 
 # Run every test, one log each; the random run uses seed 1
 bench-local: bench-build
-	@failed=0; \
+	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 	  arguments="+test=$$run"; \
 	  if [ $$run = random ]; then arguments="$$arguments +seed=1"; fi; \
@@ -29,6 +29,7 @@ bench-local: bench-build
 	  $(BENCH_DIR)/obj/Vpwt_tb $$arguments +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -n 1); \
 	  figures=$$(grep -E '^FIGURE ' $(BENCH_DIR)/$$run.log | cut -d' ' -f2- | paste -sd ',' -); \
 	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -qE '%Error|Assertion failed' $(BENCH_DIR)/$$run.log; then \
@@ -36,5 +37,6 @@ bench-local: bench-build
 	  fi; \
 	  printf 'bench %-12s %5.1f s  %s  %s\n' $$run $$seconds "$$verdict" "$$figures"; \
 	done; \
+	printf 'bench: %.1f s for all runs\n' $$total; \
 	if [ $$failed -ne 0 ]; then echo "bench: $$failed runs failed, logs in $(BENCH_DIR)"; exit 1; fi; \
 	echo "bench: every run passed"

@@ -55,6 +55,7 @@ module pwt_host
   int credit_jitter = 0;
   longint credit_stall_until = 0;
   int credit_interval = 1;
+  int credit_allowance = -1;
   longint last_credit = 0;
   longint buffer[$];
 
@@ -114,6 +115,15 @@ module pwt_host
 
   function automatic int outstanding();
     return flights.num();
+  endfunction
+
+  function automatic int credits_owed();
+    return buffer.size();
+  endfunction
+
+  // Hand back exactly this many more credits, or all of them with -1
+  function automatic void allow_credits(int count);
+    credit_allowance = count;
   endfunction
 
   // Choose the answer of a new transmission
@@ -180,9 +190,11 @@ module pwt_host
     // Return credits as the buffer drains
     tx_credit <= 1'b0;
     if (enabled && buffer.size() > 0 && buffer[0] <= cycle && cycle >= credit_stall_until &&
-        cycle - last_credit >= credit_interval) begin
+        cycle - last_credit >= credit_interval && credit_allowance != 0) begin
       void'(buffer.pop_front());
       last_credit = cycle;
+      if (credit_allowance > 0)
+        credit_allowance--;
       tx_credit <= 1'b1;
     end
 

@@ -174,6 +174,8 @@ package pwt_reference;
     bit overdue;
     bit isolated;
     int sends_at_accept;
+    longint ready_by;
+    int passed_by[int];
 
     function new();
       id = 0;
@@ -201,6 +203,7 @@ package pwt_reference;
       overdue = 0;
       isolated = 0;
       sends_at_accept = 0;
+      ready_by = 0;
     endfunction
 
     function string name();
@@ -288,6 +291,7 @@ package pwt_reference;
     pwt_history histories[logic [39:0]];
     pwt_write tag_owner[TAGS];
     int unsent[4];
+    pwt_write waiting_writes[$];
 
     // Intake pairing
     bit holding_first;
@@ -332,6 +336,7 @@ package pwt_reference;
     pwt_config_change config_history[$];
     int reissue_classes_seen;
     int at_once_reissues;
+    int stale_reissues;
 
     // Counters
     int count_err_answer;
@@ -385,6 +390,7 @@ package pwt_reference;
       tx_credits_register = 16;
       reissue_classes_seen = 0;
       at_once_reissues = 0;
+      stale_reissues = 0;
       clear_counters();
       record_config();
     endfunction
@@ -481,6 +487,7 @@ package pwt_reference;
         tag_owner[t] = null;
       for (int s = 0; s < 4; s++)
         unsent[s] = 0;
+      waiting_writes.delete();
       holding_first = 0;
       tx_expect_second = 0;
       tx_current = null;
@@ -555,6 +562,7 @@ package pwt_reference;
           older_open = 1;
       history.writes.push_back(w);
       unsent[slice_of(w.address)]++;
+      waiting_writes.push_back(w);
 
       // Note the conditions of the first-beat bound
       for (int way = 0; way < WAYS; way++)
@@ -639,6 +647,7 @@ package pwt_reference;
         error($sformatf("%s from before a core reset sent", w.name()));
         return;
       end
+      fair_service(w);
       case (w.state)
         WRITE_WAITING: first_transmission(w, tag);
         WRITE_BACKOFF: begin
@@ -674,6 +683,54 @@ package pwt_reference;
       end
     endfunction
 
+    // Ready writes of a slice are served in turn
+    // The reissue and first-beat bounds hold on a quiet link and give no number
+    // under contention. The bench asks only that no other write of the slice
+    // goes out three times while a write that is surely ready waits, which
+    // allows one line already staged and one turn of the round. A woken write
+    // is surely ready after its quiet reissue window, a new one after its
+    // first-beat limit once no older write of its line is outstanding.
+    function void count_passing(pwt_write waiting, pwt_write sent, longint since);
+      if (!waiting.passed_by.exists(sent.id))
+        waiting.passed_by[sent.id] = 0;
+      waiting.passed_by[sent.id]++;
+      if (waiting.passed_by[sent.id] == 3)
+        error($sformatf("%s sent three times while %s waited since cycle %0d", sent.name(), waiting.name(), since));
+    endfunction
+
+    function void fair_service(pwt_write sent);
+      foreach (in_backoff[i]) begin
+        pwt_write waiting = in_backoff[i];
+        if (waiting == sent || waiting.epoch != epoch || waiting.state != WRITE_BACKOFF || now <= waiting.ready_by ||
+            slice_of(waiting.address) != slice_of(sent.address))
+          continue;
+        count_passing(waiting, sent, waiting.ready_by);
+      end
+      foreach (waiting_writes[i]) begin
+        pwt_write waiting = waiting_writes[i];
+        pwt_history history;
+        longint ready_from;
+        bit blocked = 0;
+        if (waiting == sent || waiting.epoch != epoch || slice_of(waiting.address) != slice_of(sent.address))
+          continue;
+        history = histories[waiting.line];
+        ready_from = waiting.accept_time;
+        foreach (history.writes[j]) begin
+          if (history.writes[j] == waiting)
+            break;
+          if (history.writes[j].epoch != epoch)
+            continue;
+          if (history.writes[j].ack_time < 0)
+            blocked = 1;
+          else if (history.writes[j].ack_time > ready_from)
+            ready_from = history.writes[j].ack_time;
+        end
+        if (blocked || now <= ready_from + FIRST_BEAT_LIMIT)
+          continue;
+        count_passing(waiting, sent, ready_from + FIRST_BEAT_LIMIT);
+      end
+    endfunction
+
     function void first_transmission(pwt_write w, int tag);
       pwt_history history = histories[w.line];
       if ((tag >> 7) != slice_of(w.address) || (tag & 31) != set_of(w.address))
@@ -685,6 +742,11 @@ package pwt_reference;
       tag_owner[tag] = w;
       w.first_send = now;
       unsent[slice_of(w.address)]--;
+      foreach (waiting_writes[i])
+        if (waiting_writes[i] == w) begin
+          waiting_writes.delete(i);
+          break;
+        end
 
       // Check order within the line
       foreach (history.writes[i]) begin
@@ -730,6 +792,19 @@ package pwt_reference;
       return possible;
     endfunction
 
+    // Entries of earlier retries on the tag, whose generation may match this backoff
+    function bit stale_wake_possible(pwt_write w);
+      foreach (backoff_entries[i]) begin
+        pwt_backoff_entry e = backoff_entries[i];
+        if (e.epoch != epoch || e.write.tag != w.tag || (e.write == w && e.retry_time == w.retry_time))
+          continue;
+        for (int c = 0; c < CLASSES; c++)
+          if (e.class_mask[c] && now >= e.due_low[c] && now <= e.due_high[c])
+            return 1;
+      end
+      return 0;
+    endfunction
+
     function void reissue_transmission(pwt_write w, int tag);
       longint delay = now - w.retry_time;
       longint low;
@@ -762,6 +837,12 @@ package pwt_reference;
           fits = 1;
           fitting |= 1 << AT_ONCE;
         end
+      end
+
+      // A queued entry from an earlier retry on this tag may end the backoff early
+      if (!fits && stale_wake_possible(w)) begin
+        fits = 1;
+        stale_reissues++;
       end
 
       // A snoop may promote it earlier
@@ -851,6 +932,8 @@ package pwt_reference;
       in_backoff.push_back(w);
       w.retry_time = now;
       w.retries++;
+      w.passed_by.delete();
+      w.ready_by = now + REISSUE_SLACK;
       if (waited) begin
         w.outcome_mask = 1 << AT_ONCE;
         w.snoop_waited = 1;
@@ -907,6 +990,16 @@ package pwt_reference;
         w.attempt_low++;
       if (w.attempt_high < 3)
         w.attempt_high++;
+
+      // Latest cycle by which the write has been woken, on a quiet link
+      for (int c = 0; c < CLASSES; c++)
+        if (mask[c]) begin
+          longint low;
+          longint high;
+          backoff_bounds(now, c, low, high);
+          if (now + high + REISSUE_SLACK > w.ready_by)
+            w.ready_by = now + high + REISSUE_SLACK;
+        end
 
       // Enter the queue entry unless the write goes again at once for sure
       if ((mask & 15) == 0)

@@ -221,6 +221,18 @@ module pwt_tb;
     return (46'(upper) << 13) | (46'(set) << 8) | (46'(slice) << 6);
   endfunction
 
+  // Fresh upper address bits, one line each
+  int fresh_upper = 16'h2900;
+
+  function automatic int next_upper();
+    next_upper = fresh_upper;
+    fresh_upper++;
+  endfunction
+
+  function automatic logic [45:0] wide_address(logic [32:0] upper, int set, int slice);
+    return {upper, 5'(set), 2'(slice), 6'd0};
+  endfunction
+
   function automatic logic [63:0] random_byte_enable();
     if (random.chance(60))
       return '1;
@@ -272,6 +284,14 @@ module pwt_tb;
                      limit));
   endtask
 
+  task automatic wait_answers(input int count, input int limit);
+    longint start = now();
+    while (snooper.answered < count && now() - start < limit)
+      step(1);
+    if (snooper.answered < count)
+      fail($sformatf("%0d snoop answers missing after %0d cycles", count - snooper.answered, limit));
+  endtask
+
   task automatic wait_ready(input int limit);
     longint start = now();
     while (!(in_ready && snp_ready) && now() - start < limit)
@@ -294,6 +314,73 @@ module pwt_tb;
       fail($sformatf("not drained after %0d cycles: %0d lines queued, %0d writes open, %0d snoops open", limit,
                      fabric.pending(), model.open_writes(), model.snoops_pending.size() + snooper.pending()));
     step(16);
+  endtask
+
+  // Wait for every write of a list to be sent, or completed
+  task automatic wait_all_sent(input pwt_line lines[$], input int limit);
+    longint start = now();
+    foreach (lines[i])
+      while ((written(lines[i].id) == null || written(lines[i].id).first_send < 0) && now() - start < limit)
+        step(1);
+    foreach (lines[i])
+      if (written(lines[i].id) == null || written(lines[i].id).first_send < 0) begin
+        fail($sformatf("write %0d not sent within %0d cycles", lines[i].id, limit));
+        break;
+      end
+  endtask
+
+  task automatic wait_all_completed(input pwt_line lines[$], input int limit);
+    longint start = now();
+    foreach (lines[i])
+      while ((written(lines[i].id) == null || written(lines[i].id).cpl_time < 0) && now() - start < limit)
+        step(1);
+    foreach (lines[i])
+      if (written(lines[i].id) == null || written(lines[i].id).cpl_time < 0) begin
+        fail($sformatf("write %0d not completed within %0d cycles", lines[i].id, limit));
+        break;
+      end
+  endtask
+
+  task automatic wait_all_taken(input pwt_line lines[$], input int limit);
+    longint start = now();
+    foreach (lines[i])
+      while (written(lines[i].id) == null && now() - start < limit)
+        step(1);
+    foreach (lines[i])
+      if (written(lines[i].id) == null) begin
+        fail($sformatf("line %0d not taken within %0d cycles", lines[i].id, limit));
+        break;
+      end
+  endtask
+
+  // Present one answer per cycle for a list of sent writes
+  function automatic void answer_all(pwt_line lines[$], bit retry, int delay);
+    foreach (lines[i])
+      if (written(lines[i].id) != null && written(lines[i].id).tag >= 0)
+        host.inject(written(lines[i].id).tag, retry, now() + delay + i);
+  endfunction
+
+  // Send a batch, the last lines taking every credit the block holds
+  task automatic send_exhausting(input pwt_line lines[$], input int last);
+    pwt_line early[$];
+    pwt_line late[$];
+    foreach (lines[i])
+      if (i < lines.size() - last)
+        early.push_back(lines[i]);
+      else
+        late.push_back(lines[i]);
+    host.allow_credits(-1);
+    foreach (early[i])
+      fabric.push(early[i]);
+    wait_all_sent(early, 4000);
+    while (host.credits_owed() > 0)
+      step(1);
+    step(4);
+    host.allow_credits(0);
+    foreach (late[i])
+      fabric.push(late[i]);
+    wait_all_sent(late, 400);
+    step(8);
   endtask
 
   // Core reset with the link, held for some cycles
@@ -547,35 +634,95 @@ module pwt_tb;
       fail("no chain put a younger write in a lower way");
 
     // Acknowledge an older write around the cycle in which a younger write to its line is taken
-    progress("acknowledge swept around a same-line write's intake");
+    // Run the four slices together, two cycles apart
+    progress("acknowledge swept around a same-line write's intake on every slice");
     for (int offset = -10; offset <= 16; offset++) begin
       int index = offset + 10;
-      logic [45:0] address = line_address(16'h0400 + index, 12 + index / 4, index % 4);
-      pwt_line older = send_line(address, '1);
-      pwt_line younger;
+      pwt_line older[$];
+      pwt_line younger[$];
       longint taken;
-      host.plan(older.id, -1, 0);
-      wait_sent(older.id, 200);
+      for (int slice = 0; slice < 4; slice++) begin
+        older.push_back(send_line(line_address(16'h0400 + index, 12 + index / 4, slice), '1));
+        host.plan(older[slice].id, -1, 0);
+      end
+      wait_all_sent(older, 200);
       step(20);
       taken = now() + 12;
-      host.inject(written(older.id).tag, 0, taken + 2 + offset);
+      for (int slice = 0; slice < 4; slice++)
+        host.inject(written(older[slice].id).tag, 0, taken + 2 + offset + 2 * slice);
       step_to(taken);
-      younger = send_line(address, '1);
-      host.plan(younger.id, 15, 0);
-      wait_completed(younger.id, 300);
-      if (written(younger.id) != null) begin
-        int achieved = int'(written(older.id).ack_time - written(younger.id).accept_time);
-        if (achieved < offset_low)
-          offset_low = achieved;
-        if (achieved > offset_high)
-          offset_high = achieved;
+      for (int slice = 0; slice < 4; slice++) begin
+        younger.push_back(send_line(older[slice].address, '1));
+        host.plan(younger[slice].id, 15, 0);
       end
+      wait_all_completed(younger, 300);
+      foreach (younger[slice])
+        if (written(younger[slice].id) != null) begin
+          int achieved = int'(written(older[slice].id).ack_time - written(younger[slice].id).accept_time);
+          if (achieved < offset_low)
+            offset_low = achieved;
+          if (achieved > offset_high)
+            offset_high = achieved;
+        end
     end
     progress($sformatf("acknowledges landed from %0d to %0d cycles after the younger line was taken", offset_low,
                        offset_high));
     drain(2000);
+    chains_in_every_set();
     check_counters();
   endtask
+
+  // Six writes to one line in every set of every slice
+  // Writes 2 to 4 wait in ways 1 to 3, write 5 in way 0 behind way 3, and
+  // write 6 in way 1 behind way 0. Some chains retry their first or second
+  // write. Sixteen sets start together.
+  task automatic chains_in_every_set();
+    pwt_line chain[128][6];
+    pwt_line lines[$];
+    int retried = 0;
+    model.strict = 0;
+    host.round_trip_low = 40;
+    host.round_trip_high = 40;
+    progress("six writes to one line in every set of every slice");
+    for (int group = 0; group < 8; group++) begin
+      for (int member = 0; member < 16; member++) begin
+        int index = group * 16 + member;
+        for (int position = 0; position < 4; position++)
+          chain[index][position] = send_line(line_address(16'h2000 + index, index / 4, index % 4),
+                                             position == 0 ? '1 : random_byte_enable());
+        if (index % 3 != 2) begin
+          host.plan(chain[index][index % 3].id, 40, 1);
+          retried++;
+        end
+      end
+      for (int member = 0; member < 16; member++) begin
+        int index = group * 16 + member;
+        for (int position = 4; position < 6; position++)
+          chain[index][position] = send_line(line_address(16'h2000 + index, index / 4, index % 4),
+                                             random_byte_enable());
+      end
+    end
+    for (int index = 0; index < 128; index++)
+      for (int position = 0; position < 6; position++)
+        lines.push_back(chain[index][position]);
+    wait_all_completed(lines, 12000);
+    for (int index = 0; index < 128; index++)
+      for (int position = 1; position < 6; position++)
+        if (written(chain[index][position].id) != null && written(chain[index][position - 1].id) != null &&
+            written(chain[index][position].id).first_send <= written(chain[index][position - 1].id).ack_time)
+          fail($sformatf("write %0d of chain %0d sent before the acknowledge of the write before it", position + 1,
+                         index));
+    progress($sformatf("768 chained writes completed in order, %0d chains with a retry", retried));
+    model.strict = 1;
+  endtask
+
+  // The newest snoop of a line in the log
+  function automatic pwt_snoop snoop_of(logic [45:0] address);
+    for (int i = model.snoop_log.size() - 1; i >= 0; i--)
+      if (model.snoop_log[i].line == line_of(address))
+        return model.snoop_log[i];
+    return null;
+  endfunction
 
   // 5. Answers swept across a snoop's lookup
   task automatic test_snoop_race();
@@ -584,63 +731,196 @@ module pwt_tb;
     write_register(REG_BACKOFF0, 16'd400);
     step(CONFIG_SETTLE);
 
-    // Acknowledge at every offset, then reuse the freed tag
-    progress("acknowledge swept from 4 cycles before to 12 after a snoop");
+    // Acknowledge at every offset on every slice, then reuse the freed tag
+    // An acknowledge frees the write two cycles after it is presented, and the
+    // compare runs three cycles after the snoop and drops ways freed until the
+    // result leaves. Without contention an acknowledge up to two cycles after
+    // the snoop must give a miss, and any later one a hit.
+    progress("acknowledge swept from 4 cycles before to 12 after a snoop on every slice");
     for (int offset = -4; offset <= 12; offset++) begin
       int index = offset + 4;
-      logic [45:0] address = line_address(16'h0500 + index, 2 + index, index % 4);
-      pwt_line write = send_line(address, '1);
-      pwt_line reuse;
+      pwt_line writes[$];
       int answered;
       longint presented;
-      host.plan(write.id, -1, 0);
-      wait_sent(write.id, 200);
+      for (int slice = 0; slice < 4; slice++) begin
+        writes.push_back(send_line(line_address(16'h0500 + index, 2 + index, slice), '1));
+        host.plan(writes[slice].id, -1, 0);
+      end
+      wait_all_sent(writes, 200);
       step(30);
       presented = now() + 11;
-      host.inject(written(write.id).tag, 0, presented + offset);
+      for (int slice = 0; slice < 4; slice++)
+        host.inject(written(writes[slice].id).tag, 0, presented + offset + slice);
       step_to(presented - 1);
       answered = snooper.answered;
-      snooper.push(address);
-      wait_completed(write.id, 200);
-      while (snooper.answered == answered)
-        step(1);
-      outcomes = {outcomes, $sformatf(" %0d:%0d", offset, model.snoop_log[$].hit)};
-      reuse = send_line(line_address(16'h0600 + index, 2 + index, index % 4), '1);
-      host.plan(reuse.id, 10, 1);
-      host.plan(reuse.id, 10, 0);
-      step(10);
+      foreach (writes[slice])
+        snooper.push(writes[slice].address);
+      wait_all_completed(writes, 200);
+      wait_answers(answered + 4, 300);
+      foreach (writes[slice]) begin
+        pwt_snoop found = snoop_of(writes[slice].address);
+        int achieved;
+        if (found == null || written(writes[slice].id) == null)
+          continue;
+        achieved = int'(written(writes[slice].id).ack_time - found.accept_time);
+        if (slice == 0)
+          outcomes = {outcomes, $sformatf(" %0d:%0d", achieved, found.hit)};
+        if (found.hit != (achieved >= 3))
+          fail($sformatf("snoop in slice %0d answered hit %0d with the acknowledge %0d cycles after it", slice,
+                         found.hit, achieved));
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        pwt_line reuse = send_line(line_address(16'h0600 + index, 2 + index, slice), '1);
+        host.plan(reuse.id, 10, 1);
+        host.plan(reuse.id, 10, 0);
+      end
+      step(16);
     end
     progress($sformatf("hit flag per acknowledge offset:%s", outcomes));
 
-    // Retry at every offset; the write goes again at once
+    // Retry at every offset on every slice; the write goes again at once
     outcomes = "";
-    progress("retry swept from 4 cycles before to 12 after a snoop");
+    progress("retry swept from 4 cycles before to 12 after a snoop on every slice");
     for (int offset = -4; offset <= 12; offset++) begin
       int index = offset + 4;
-      logic [45:0] address = line_address(16'h0700 + index, 2 + index, index % 4);
-      pwt_line write = send_line(address, '1);
+      pwt_line writes[$];
       int answered;
       longint presented;
-      host.plan(write.id, -1, 0);
-      host.plan(write.id, 30, 0);
-      wait_sent(write.id, 200);
+      for (int slice = 0; slice < 4; slice++) begin
+        writes.push_back(send_line(line_address(16'h0700 + index, 2 + index, slice), '1));
+        host.plan(writes[slice].id, -1, 0);
+        host.plan(writes[slice].id, 30, 0);
+      end
+      wait_all_sent(writes, 200);
       step(30);
       presented = now() + 11;
-      host.inject(written(write.id).tag, 1, presented + offset);
+      for (int slice = 0; slice < 4; slice++)
+        host.inject(written(writes[slice].id).tag, 1, presented + offset + slice);
       step_to(presented - 1);
       answered = snooper.answered;
-      snooper.push(address);
-      wait_completed(write.id, 300);
-      while (snooper.answered == answered)
-        step(1);
-      outcomes = {outcomes, $sformatf(" %0d:%0d", offset, written(write.id).last_send - written(write.id).retry_time)};
+      foreach (writes[slice])
+        snooper.push(writes[slice].address);
+      wait_all_completed(writes, 300);
+      wait_answers(answered + 4, 300);
+      foreach (writes[slice]) begin
+        pwt_write write = written(writes[slice].id);
+        if (write == null)
+          continue;
+        if (slice == 0)
+          outcomes = {outcomes, $sformatf(" %0d:%0d", offset, write.last_send - write.retry_time)};
+        if (write.last_send - write.retry_time > REISSUE_SLACK)
+          fail($sformatf("%s reissued %0d cycles after a retry that met a snoop", write.name(),
+                         write.last_send - write.retry_time));
+      end
     end
     progress($sformatf("reissue delays after the retry:%s", outcomes));
     drain(3000);
+
+    snoop_at_grant();
+    snoop_every_tag();
     check_counters();
   endtask
 
-  // 6. Snoop table full, answers due together, and a snoop backlog in one slice
+  // Snoop around a new write's grant, retry after its first beat
+  // Whenever the snoop found the write, the retry must send it again at once.
+  task automatic snoop_at_grant();
+    string outcomes = "";
+    progress("snoop swept across a new write's grant, retried after its first beat");
+    for (int offset = 0; offset <= 12; offset++) begin
+      pwt_line writes[$];
+      bit retried[4];
+      int answered = snooper.answered;
+      longint base = now() + 4;
+      longint start = now();
+      for (int slice = 0; slice < 4; slice++) begin
+        writes.push_back(make_line(line_address(16'h2100 + offset, 8 + offset, slice), '1));
+        host.plan(writes[slice].id, -1, 0);
+        host.plan(writes[slice].id, 20, 0);
+        retried[slice] = 0;
+      end
+
+      // Offer each line alone, its snoop some cycles after it
+      for (int slice = 0; slice < 4; slice++) begin
+        step_to(base + 24 * slice);
+        fabric.push(writes[slice]);
+        step_to(base + 24 * slice + offset);
+        snooper.push(writes[slice].address);
+      end
+
+      // Retry each write as soon as its first beat has been seen
+      while (now() - start < 400 && !(retried[0] && retried[1] && retried[2] && retried[3])) begin
+        foreach (writes[slice])
+          if (!retried[slice] && written(writes[slice].id) != null && written(writes[slice].id).first_send >= 0) begin
+            host.inject(written(writes[slice].id).tag, 1, now() + 1);
+            retried[slice] = 1;
+          end
+        step(1);
+      end
+      wait_all_completed(writes, 600);
+      wait_answers(answered + 4, 600);
+      foreach (writes[slice]) begin
+        pwt_write write = written(writes[slice].id);
+        pwt_snoop found = snoop_of(writes[slice].address);
+        if (write == null || found == null)
+          continue;
+        if (slice == 0)
+          outcomes = {outcomes, $sformatf(" %0d:%0d", int'(found.accept_time - write.first_beat_time), found.hit)};
+        if (found.hit && write.last_send - write.retry_time > REISSUE_SLACK)
+          fail($sformatf("%s found by a snoop, reissued %0d cycles after its retry", write.name(),
+                         write.last_send - write.retry_time));
+      end
+    end
+    progress($sformatf("hit flag per snoop offset from the first beat:%s", outcomes));
+    drain(2000);
+  endtask
+
+  // Snoop-wait retries and promotions on every tag
+  // The first pass snoops writes in flight and then retries them, the second
+  // snoops them in backoff. Either way the write must go again at once. The
+  // backoff of 600 cycles stands out and keeps the class queues from filling.
+  task automatic snoop_every_tag();
+    for (int c = 0; c < 4; c++)
+      write_register(8'(c), 16'd600);
+    step(CONFIG_SETTLE);
+    for (int pass = 0; pass < 2; pass++) begin
+      pwt_line lines[$];
+      int hits = model.snoop_hits;
+      progress(pass == 0 ? "snoop, then retry, on every tag" : "retry, then snoop, on every tag");
+      for (int i = 0; i < 512; i++) begin
+        pwt_line line = send_line(line_address(16'h2200 + 16 * pass + i / 128, (i / 4) % 32, i % 4), '1);
+        host.plan(line.id, -1, 0);
+        host.plan(line.id, 20, 0);
+        lines.push_back(line);
+      end
+      wait_all_sent(lines, 3000);
+      step(30);
+      for (int batch = 0; batch < 32; batch++) begin
+        pwt_line group[$] = lines[batch * 16 : batch * 16 + 15];
+        if (pass == 0) begin
+          foreach (group[i])
+            snooper.push(group[i].address);
+          while (snooper.pending() > 0)
+            step(1);
+          step(SNOOP_CONTENDED_LOOKUP + 12);
+          answer_all(group, 1, 2);
+        end else begin
+          answer_all(group, 1, 2);
+          step(24);
+          foreach (group[i])
+            snooper.push(group[i].address);
+        end
+        wait_all_completed(group, 600);
+        wait_snoops(400);
+        if (batch % 8 == 7)
+          progress($sformatf("%0d tags done", (batch + 1) * 16));
+      end
+      if (model.snoop_hits - hits != 512)
+        fail($sformatf("%0d of 512 snoops on held writes answered hit", model.snoop_hits - hits));
+    end
+    drain(2000);
+  endtask
+
+  // 6. Snoop table full, answers due together, and snoop backlogs in every slice
   task automatic test_snoop_table();
     pwt_line writes[4];
     model.strict = 1;
@@ -688,20 +968,51 @@ module pwt_tb;
       wait_snoops(200);
     end
 
-    // Snoops in every cycle to one slice while its lines arrive back to back
-    progress("snoop backlog in slice 0 during back-to-back lines");
+    // Snoops in every cycle to each slice while its lines arrive back to back
     host.round_trip_low = 100;
     host.round_trip_high = 100;
-    for (int i = 0; i < 64; i++)
-      void'(send_line(line_address(16'h0C00 + i / 32, i % 32, 0), '1));
-    for (int j = 0; j < 160; j++)
-      if (j % 2 == 1)
-        snooper.push(line_address(16'h0C00 + (j / 3) / 32, (j / 3) % 32, 0));
-      else
-        snooper.push(line_address(16'h0D00 + j, j % 32, 0));
+    for (int slice = 0; slice < 4; slice++)
+      snoop_backlog(slice);
     drain(3000);
-    progress($sformatf("most snoops held at once: %0d", model.max_snoops_held));
+    progress($sformatf("most snoops held at once: %0d, slowest contended miss %0d cycles", model.max_snoops_held,
+                       scoreboard.snoop_latency_max));
     check_counters();
+  endtask
+
+  // Snoop backlog in one slice
+  // Four held writes carry complementary patterns in address bits [45:13],
+  // two with bit 45 at 0 and two at 1. Every snoop names a held line, which
+  // any changed address bit turns into a miss, or its twin with bit 45
+  // inverted, which a changed bit 45 turns into a hit.
+  task automatic snoop_backlog(input int slice);
+    logic [32:0] patterns[4] = '{33'h0_AAAA_AAAA, 33'h1_5555_5555, 33'h0_F0F0_F0F0, 33'h1_0F0F_0F0F};
+    progress($sformatf("snoop backlog in slice %0d during back-to-back lines", slice));
+    for (int round = 0; round < 4; round++) begin
+      pwt_line targets[$];
+      logic [45:0] held[4];
+      for (int t = 0; t < 4; t++) begin
+        held[t] = wide_address(patterns[t] ^ 33'(round * 5), 8 * (t % 2) + 2 * round + 1 + 16 * (t / 2), slice);
+        targets.push_back(send_line(held[t], '1));
+        host.plan(targets[t].id, -1, 0);
+      end
+      wait_all_sent(targets, 200);
+      step(30);
+
+      // Stream lines into the even sets, then snoop in every cycle
+      for (int i = 0; i < 32; i++)
+        void'(send_line(line_address(16'h2400 + 16 * slice + 4 * round + i / 16, 2 * (i % 16), slice), '1));
+      step(8);
+      for (int j = 0; j < 16; j++) begin
+        int t = (j + round) % 4;
+        bit hit = ((j / 4) + t + round) % 2 == 0;
+        snooper.push(hit ? held[t] : held[t] ^ (46'h1 << 45));
+      end
+      while (snooper.pending() > 0)
+        step(1);
+      step(100);
+      answer_all(targets, 0, 2);
+      wait_snoops(600);
+    end
   endtask
 
   // 7. Core reset alone
@@ -783,6 +1094,20 @@ module pwt_tb;
     if (written(write.id) != null)
       progress($sformatf("%s: reissued %0d cycles after the retry", what,
                          written(write.id).last_send - written(write.id).retry_time));
+    model.strict = saved;
+  endtask
+
+  // Quiet retry returning its reissue delay
+  task automatic quiet_retry_delay(input logic [45:0] address, output longint delay);
+    pwt_line write = send_line(address, '1);
+    bit saved = model.strict;
+    model.strict = 1;
+    host.plan(write.id, 20, 1);
+    host.plan(write.id, 20, 0);
+    wait_completed(write.id, 2000);
+    delay = -1;
+    if (written(write.id) != null)
+      delay = written(write.id).last_send - written(write.id).retry_time;
     model.strict = saved;
   endtask
 
@@ -954,7 +1279,7 @@ module pwt_tb;
     check_counters();
   endtask
 
-  // 10. Backoff classes, reissue bit and spilling
+  // 10. Backoff classes, spilling, stale entries and retry storms
   task automatic test_backoff();
     pwt_line writes[4];
     pwt_line lines[$];
@@ -963,11 +1288,31 @@ module pwt_tb;
     int classes_seen;
     model.strict = 1;
 
-    // A backoff of 0 sends the write again within the reissue slack
-    progress("retry with BACKOFF0 at 0");
-    write_register(REG_BACKOFF0, 16'd0);
-    step(CONFIG_SETTLE);
-    quiet_retry(line_address(16'h12FF, 31, 3), "BACKOFF0 0");
+    // Small backoffs on every slice
+    // The due time is counted from the retry's arrival at the scheduler, so a
+    // larger backoff never gives an earlier quiet reissue, nor one later by
+    // more than the difference.
+    progress("quiet retries with BACKOFF0 of 0, 2 and 5 on every slice");
+    begin
+      string delays = "";
+      longint previous[4];
+      int values[3] = '{0, 2, 5};
+      foreach (values[v]) begin
+        write_register(REG_BACKOFF0, 16'(values[v]));
+        step(CONFIG_SETTLE);
+        for (int slice = 0; slice < 4; slice++) begin
+          longint delay;
+          quiet_retry_delay(line_address(16'h2500 + v, 31 - v, slice), delay);
+          if (slice == 0)
+            delays = {delays, $sformatf(" %0d:%0d", values[v], delay)};
+          if (v > 0 && (delay < previous[slice] || delay - previous[slice] > values[v] - values[v - 1]))
+            fail($sformatf("BACKOFF0 %0d in slice %0d reissued %0d cycles after the retry, BACKOFF0 %0d %0d",
+                           values[v], slice, delay, values[v - 1], previous[slice]));
+          previous[slice] = delay;
+        end
+      end
+      progress($sformatf("reissue delay per BACKOFF0:%s", delays));
+    end
 
     // Five retries of one write in each slice against distinct backoffs
     progress("five retries per write against BACKOFF0 to BACKOFF3");
@@ -1025,10 +1370,153 @@ module pwt_tb;
     if (model.at_once_reissues == 0)
       fail("no reissue at once with every class queue full");
     drain(6000);
+    every_tag_retries();
+    stale_wake_cases();
+    retry_storm();
     check_counters();
   endtask
 
-  // 11. Credit starvation and a full set
+  // Retry storm on every tag with no backoff
+  // Every woken write competes with up to 127 others of its slice, and the
+  // model judges that they are served in turn.
+  task automatic retry_storm();
+    pwt_line lines[$];
+    progress("every tag retried five times with every backoff at 0");
+    for (int c = 0; c < 4; c++)
+      write_register(8'(c), 16'd0);
+    step(CONFIG_SETTLE);
+    model.strict = 0;
+    for (int i = 0; i < 512; i++) begin
+      pwt_line line = send_line(line_address(16'h2780 + i / 128, (i / 4) % 32, i % 4), '1);
+      for (int r = 0; r < 5; r++)
+        host.plan(line.id, 20, 1);
+      host.plan(line.id, 20, 0);
+      lines.push_back(line);
+    end
+    wait_all_completed(lines, 20000);
+    progress($sformatf("3072 transmissions, %0d beats at most unanswered by credits", model.max_unanswered_beats));
+    model.strict = 1;
+  endtask
+
+  // Five retries of every tag after the queues have been full
+  // A reissue earlier than its class allows points to a wrong attempt count or
+  // a queue that still counts itself full. The ways start 2100 cycles apart to
+  // keep each class queue below its depth. Reissues still wait for the busy
+  // link, so only the lower end of each window is judged, and the windows lie
+  // far apart.
+  task automatic every_tag_retries();
+    pwt_line lines[$];
+    int wrong = 0;
+    int classes_before = model.reissue_classes_seen;
+    progress("five retries of every tag against BACKOFF0 to BACKOFF3 of 20, 200, 400 and 600");
+    write_register(REG_BACKOFF0, 16'd20);
+    write_register(REG_BACKOFF1, 16'd200);
+    write_register(REG_BACKOFF2, 16'd400);
+    write_register(REG_BACKOFF3, 16'd600);
+    step(CONFIG_SETTLE);
+    model.strict = 0;
+    model.reissue_classes_seen = 0;
+    for (int i = 0; i < 512; i++) begin
+      pwt_line line = send_line(line_address(16'h2600 + i / 128, (i / 4) % 32, i % 4), '1);
+      host.plan(line.id, 20 + 2100 * (i / 128), 1);
+      for (int r = 1; r < 5; r++)
+        host.plan(line.id, 20, 1);
+      host.plan(line.id, 20, 0);
+      lines.push_back(line);
+    end
+    for (int way = 0; way < 4; way++) begin
+      wait_all_completed(lines[way * 128 : way * 128 + 127], 6000);
+      progress($sformatf("way %0d of every set retried five times", way));
+    end
+    foreach (lines[i])
+      if (written(lines[i].id) != null && (written(lines[i].id).sends != 6 || written(lines[i].id).retries != 5))
+        wrong++;
+    if (wrong != 0)
+      fail($sformatf("%0d of 512 writes not sent exactly six times", wrong));
+    progress($sformatf("3072 transmissions on 512 tags, reissue classes seen %b", 4'(model.reissue_classes_seen)));
+    if (model.reissue_classes_seen != 15)
+      fail("not every backoff class was seen on the busy link");
+    model.reissue_classes_seen |= classes_before;
+    model.strict = 1;
+  endtask
+
+  // Stale backoff entries against the next write on the tag
+  // W1 is retried one to three times, promoted by a snoop, in some cases
+  // retried again while the snoop waits, and acknowledged. W2 then takes the
+  // tag and is retried one to three times while W1's entry is still queued,
+  // which may end one of W2's backoffs early. W2 must go out once per retry
+  // and complete once.
+  task automatic stale_wake_cases();
+    int first_retries[9] = '{1, 1, 1, 2, 2, 2, 3, 3, 3};
+    int second_retries[9] = '{1, 2, 3, 1, 2, 3, 1, 2, 3};
+    pwt_line first[9];
+    pwt_line second[9];
+    int phase[9];
+    int finished = 0;
+    int stale_before = model.stale_reissues;
+    longint start;
+    progress("stale backoff entries against the next write on the tag");
+    write_register(REG_BACKOFF0, 16'd40);
+    write_register(REG_BACKOFF1, 16'd600);
+    write_register(REG_BACKOFF2, 16'd600);
+    write_register(REG_BACKOFF3, 16'd600);
+    step(CONFIG_SETTLE);
+    for (int c = 0; c < 9; c++) begin
+      first[c] = send_line(line_address(16'h2700 + c, 20 + c / 4, c % 4), '1);
+      for (int r = 0; r < first_retries[c]; r++)
+        host.plan(first[c].id, 20, 1);
+      host.plan(first[c].id, -1, 0);
+      host.plan(first[c].id, -1, 0);
+      phase[c] = 0;
+    end
+    start = now();
+    while (finished < 9 && now() - start < 12000) begin
+      for (int c = 0; c < 9; c++) begin
+        pwt_write w1 = written(first[c].id);
+        pwt_write w2 = second[c] == null ? null : written(second[c].id);
+        case (phase[c])
+          // Snoop W1 in backoff after its last planned retry
+          0: if (w1 != null && w1.retries == first_retries[c] && w1.state == WRITE_BACKOFF) begin
+            snooper.push(first[c].address);
+            phase[c] = 1;
+          end
+          // Retry once more or acknowledge
+          1: if (w1.state == WRITE_FLIGHT && w1.sends == first_retries[c] + 1) begin
+            host.inject(w1.tag, c % 3 == 1, now() + 2);
+            phase[c] = c % 3 == 1 ? 2 : 3;
+          end
+          2: if (w1.state == WRITE_FLIGHT && w1.sends == first_retries[c] + 2) begin
+            host.inject(w1.tag, 0, now() + 2);
+            phase[c] = 3;
+          end
+          // W2 takes the freed tag
+          3: if (w1.cpl_time >= 0) begin
+            second[c] = send_line(line_address(16'h2710 + c, 20 + c / 4, c % 4), '1);
+            for (int r = 0; r < second_retries[c]; r++)
+              host.plan(second[c].id, 20, 1);
+            host.plan(second[c].id, 20, 0);
+            phase[c] = 4;
+          end
+          4: if (w2 != null && w2.cpl_time >= 0) begin
+            if (w2.tag != w1.tag)
+              fail($sformatf("bench: %s did not take the tag of %s", w2.name(), w1.name()));
+            if (w2.sends != second_retries[c] + 1)
+              fail($sformatf("%s sent %0d times for %0d retries", w2.name(), w2.sends, second_retries[c]));
+            phase[c] = 5;
+            finished++;
+          end
+          default: ;
+        endcase
+      end
+      step(1);
+    end
+    if (finished < 9)
+      fail($sformatf("only %0d of 9 stale-entry cases finished", finished));
+    wait_snoops(400);
+    progress($sformatf("%0d reissues came early from an earlier write's entry", model.stale_reissues - stale_before));
+  endtask
+
+  // 11. Credit starvation, a full set and staged writes
   task automatic test_credits();
     pwt_line set_lines[5];
     pwt_line behind[4];
@@ -1076,7 +1564,228 @@ module pwt_tb;
       if (written(behind[k].id) != null && written(behind[k].id).first_send <= first_acknowledge)
         fail($sformatf("line behind the waiting write sent in cycle %0d, before the acknowledge",
                        written(behind[k].id).first_send));
+    exact_credit_count();
+    staged_release();
     check_counters();
+  endtask
+
+  // Credit counts above 127, with the link withholding credits
+  // A line starts only with two credits in hand, so 255 credits send exactly
+  // 127 lines, and seven more on top of the one left send four.
+  task automatic exact_credit_count();
+    progress("TX_CREDITS 255 with every credit withheld");
+    write_register(REG_TX_CREDITS, 16'd255);
+    host.allow_credits(0);
+    core_reset_pulse(6);
+    wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
+    host.round_trip_low = 200;
+    host.round_trip_high = 200;
+    for (int i = 0; i < 160; i++)
+      void'(send_line(line_address(16'h2800 + i / 128, (i / 4) % 32, i % 4), '1));
+    step(800);
+    progress($sformatf("%0d beats sent on 255 credits", model.beats_sent));
+    if (model.beats_sent != 254)
+      fail($sformatf("%0d beats sent on 255 credits with none returned, expected 254", model.beats_sent));
+    host.allow_credits(7);
+    step(200);
+    progress($sformatf("%0d beats sent after seven credits more", model.beats_sent));
+    if (model.beats_sent != 262)
+      fail($sformatf("%0d beats sent after seven more credits, expected 262", model.beats_sent));
+    host.allow_credits(-1);
+    drain(4000);
+
+    // Back to 16 credits for the rest of the run
+    write_register(REG_TX_CREDITS, 16'd16);
+    core_reset_pulse(6);
+    wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
+  endtask
+
+  // Staged writes while another way of their set is freed
+  // A staged write must ignore the free of every other way. Ways 1 to 3 are
+  // staged while way 0 is freed. Way 0 is staged after waiting behind another
+  // way, a retry and a promotion, while that way is freed again. The credits
+  // are withheld to keep the writes staged, and a leader line goes first in
+  // every slice, so that each tested write has a line ahead of it.
+  task automatic staged_release();
+    pwt_line holder[512];
+    host.round_trip_low = 20;
+    host.round_trip_high = 20;
+    for (int k = 3; k >= 1; k--) begin
+      pwt_line batch[$];
+      int misplaced = 0;
+      progress($sformatf("writes staged in way %0d of every set while way 0 is freed", k));
+
+      // Free the way above the held ones, and hold way 0 again
+      if (k < 3) begin
+        pwt_line top[$];
+        for (int i = 0; i < 128; i++) begin
+          top.push_back(holder[i * 4 + k]);
+          holder[i * 4 + k] = null;
+        end
+        host.allow_credits(-1);
+        answer_all(top, 0, 2);
+        wait_all_completed(top, 2000);
+      end
+      for (int i = 0; i < 128; i++)
+        for (int way = 0; way < k; way++)
+          if (holder[i * 4 + way] == null) begin
+            holder[i * 4 + way] = make_line(line_address(next_upper(), i / 4, i % 4), '1);
+            host.plan(holder[i * 4 + way].id, -1, 0);
+            batch.push_back(holder[i * 4 + way]);
+          end
+      send_exhausting(batch, 8);
+
+      // Stage, free way 0, then send
+      for (int round = 0; round < 11; round++) begin
+        pwt_line staged[$];
+        pwt_line freed[$];
+        pwt_line sent[$];
+        for (int slice = 0; slice < 4; slice++) begin
+          pwt_line leader = send_line(line_address(next_upper(), (3 * round + 31) % 32, slice), '1);
+          host.plan(leader.id, 20, 0);
+          sent.push_back(leader);
+        end
+        for (int member = 0; member < 3; member++)
+          for (int slice = 0; slice < 4; slice++) begin
+            int set = 3 * round + member;
+            pwt_line line;
+            if (set > 31)
+              continue;
+            line = send_line(line_address(next_upper(), set, slice), '1);
+            host.plan(line.id, 20, 0);
+            staged.push_back(line);
+            sent.push_back(line);
+            freed.push_back(holder[(set * 4 + slice) * 4]);
+            holder[(set * 4 + slice) * 4] = null;
+          end
+        wait_all_taken(sent, 200);
+        step(16);
+        foreach (sent[j])
+          if (written(sent[j].id) != null && written(sent[j].id).first_send >= 0)
+            fail($sformatf("bench: %s sent with every credit withheld", written(sent[j].id).name()));
+        answer_all(freed, 0, 2);
+        wait_all_completed(freed, 200);
+        step(8);
+        host.allow_credits(2 * sent.size());
+        wait_all_completed(sent, 400);
+        foreach (staged[j])
+          if (written(staged[j].id) != null && way_of_tag(written(staged[j].id).tag) != k)
+            misplaced++;
+      end
+      if (misplaced != 0)
+        fail($sformatf("bench: %0d staged writes did not take way %0d", misplaced, k));
+    end
+
+    // Way 0 behind another way, retried, then promoted while the credits are withheld
+    begin
+      pwt_line firsts[$];
+      pwt_line fillers[$];
+      pwt_line predecessors[$];
+      pwt_line blocked[$];
+      pwt_line others[$];
+      pwt_line everything[$];
+      logic [45:0] second_line[128];
+      longint start;
+      int waiting;
+      progress("way 0 promoted and staged while the way it waited for is freed again");
+      for (int c = 0; c < 4; c++)
+        write_register(8'(c), 16'd6000);
+      step(CONFIG_SETTLE);
+      host.allow_credits(-1);
+
+      // Hold ways 0 to 1 + set % 3
+      for (int i = 0; i < 128; i++) begin
+        int set = i / 4;
+        int slice = i % 4;
+        pwt_line line = send_line(line_address(next_upper(), set, slice), '1);
+        host.plan(line.id, -1, 0);
+        firsts.push_back(line);
+        everything.push_back(line);
+        for (int way = 1; way < 1 + set % 3; way++) begin
+          line = send_line(line_address(next_upper(), set, slice), '1);
+          host.plan(line.id, -1, 0);
+          fillers.push_back(line);
+          everything.push_back(line);
+        end
+        second_line[i] = line_address(next_upper(), set, slice);
+        line = send_line(second_line[i], '1);
+        host.plan(line.id, -1, 0);
+        predecessors.push_back(line);
+        everything.push_back(line);
+      end
+      wait_all_sent(everything, 4000);
+
+      // Block a second write in way 0
+      answer_all(firsts, 0, 2);
+      wait_all_completed(firsts, 1000);
+      for (int i = 0; i < 128; i++) begin
+        pwt_line line = send_line(second_line[i], '1);
+        host.plan(line.id, 20, 1);
+        host.plan(line.id, 20, 0);
+        blocked.push_back(line);
+      end
+      wait_all_taken(blocked, 2000);
+      step(20);
+
+      // Release, retry and refill
+      answer_all(predecessors, 0, 2);
+      start = now();
+      do begin
+        step(1);
+        waiting = 0;
+        foreach (blocked[i])
+          if (written(blocked[i].id).state != WRITE_BACKOFF)
+            waiting++;
+      end while (waiting > 0 && now() - start < 2000);
+      if (waiting > 0)
+        fail($sformatf("%0d released writes not in backoff after their retry", waiting));
+      foreach (blocked[i])
+        if (way_of_tag(written(blocked[i].id).tag) != 0)
+          fail($sformatf("bench: %s did not take way 0", written(blocked[i].id).name()));
+      for (int i = 0; i < 128; i++) begin
+        others.push_back(make_line(line_address(next_upper(), i / 4, i % 4), '1));
+        host.plan(others[i].id, -1, 0);
+      end
+      send_exhausting(others, 8);
+
+      // Promote, free the other way, then send
+      for (int round = 0; round < 11; round++) begin
+        pwt_line promoted[$];
+        pwt_line freed[$];
+        pwt_line sent[$];
+        for (int slice = 0; slice < 4; slice++) begin
+          pwt_line leader = send_line(line_address(next_upper(), 0, slice), '1);
+          host.plan(leader.id, 20, 0);
+          sent.push_back(leader);
+        end
+        wait_all_taken(sent, 200);
+        for (int member = 0; member < 3; member++)
+          for (int slice = 0; slice < 4; slice++) begin
+            int i = (3 * round + member) * 4 + slice;
+            if (i >= 128)
+              continue;
+            promoted.push_back(blocked[i]);
+            freed.push_back(others[i]);
+            sent.push_back(blocked[i]);
+            snooper.push(second_line[i]);
+          end
+        while (snooper.pending() > 0)
+          step(1);
+        step(SNOOP_CONTENDED_LOOKUP + 12);
+        foreach (promoted[j])
+          if (written(promoted[j].id).sends != 1)
+            fail($sformatf("bench: %s sent again with every credit withheld", written(promoted[j].id).name()));
+        answer_all(freed, 0, 2);
+        wait_all_completed(freed, 200);
+        step(8);
+        host.allow_credits(2 * sent.size());
+        wait_all_completed(sent, 400);
+        wait_snoops(400);
+      end
+      host.allow_credits(-1);
+      answer_all(fillers, 0, 2);
+      drain(3000);
+    end
   endtask
 
   // 12. Random traffic against the model
