@@ -37,3 +37,47 @@ The survivors sit in one slice's or one tag's copy of the logic (for example
 the attempt saturation of slice 1, the blocked-state compare of tag 85 in
 slice 3, the snoop queue pointer of slice 1) or in the credit count's top
 bit. Each needs a test that exercises that feature on every slice and tag.
+
+Second pass
+-----------
+
+Run ``function-2`` repeats the mutant and coverage checks at both levels at
+commit ``3b89834``, after the bench was made to exercise each feature on every
+slice and on every way of every set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``function-1``
+     - ``function-2``
+   * - Top mutants, all (bar 85%)
+     - 23 of 30 (76.7%)
+     - 27 of 30 (90.0%)
+   * - Top mutants, control (bar 70%)
+     - 17 of 20 (85.0%)
+     - 19 of 20 (95.0%), one more proved equivalent
+   * - Slice mutants, all
+     - 22 of 30 (73.3%), in CI at ``bea74f2``
+     - 29 of 30 (96.7%)
+   * - Slice mutants, control
+     - not recorded
+     - 20 of 20 (100%)
+   * - Top coverage, lines and branches
+     - 99.7%, 98.0%
+     - 99.7%, 98.0%
+   * - Slice coverage, lines and branches
+     - not recorded
+     - 100%, 100%
+   * - Bench run time, twelve runs
+     - 7.5 s
+     - 12.3 s
+
+Four survivors are left and each is listed here as a known weakness of the
+bench. Queue 3's full flag can rise falsely for one cycle when a push and a pop
+meet at 127 entries, which no test lands on. A one-cycle delay of a wake that
+is already due when queued stays inside the 40-cycle reissue window. Two
+mutants of the configuration crossing only add or shorten configuration sets
+that carry the same values, which the ports cannot see. In the slice, the
+byte-enable memory on the inverted clock reads the same data one edge later,
+which is equivalent cycle by cycle because nothing else reads it in between.

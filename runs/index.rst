@@ -74,3 +74,25 @@ standard cells without taps or fill.
      - not run
      - 3,549
      - top_place.rst
+   * - ``function-2``
+     - ``3b89834``
+     - top, slice
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function.rst
+   * - ``ci-1``
+     - ``90d8b4c``
+     - top, slice
+     - CI from a clean clone, 9 of 9 steps passed in 27 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -26,9 +26,9 @@ the commit of each run is in `runs/index.rst`.
 | Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; early check `sdc` and `constrained` pass at the top | `top-place-1` |
 | Clock insertion, corner pin to every flop and macro | 595 ps | not built | open |
 | Skew within a slice, across the hierarchy | 80 ps, 100 ps | not built | open |
-| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-1` |
-| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-1` |
-| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-1` |
+| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2` |
+| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2` |
+| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2` |
 | SLVT share of cells | 32% | slice 0.00%, top 0.07% (placed) | `slice-place-1`, `top-place-1` |
 | Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um | `top-place-1` |
 | Slice start utilization | 54% | 54.1% at the first synthesis, 52.7% placed | `synth-1`, `slice-place-1` |
@@ -41,14 +41,16 @@ the commit of each run is in `runs/index.rst`.
 
 Closed: the specification, interface and review table (`doc/`), the two
 protocol models (`make model`), the full-size RTL, the self-checking bench with
-its twelve runs, coverage (99.7% of lines, 98.0% of branches), both levels
+its twelve runs, coverage (top 99.7% of lines and 98.0% of branches, slice
+100%), mutants (top 27 of 30, slice 29 of 30, run `function-2`), both levels
 placed at 941 ps with scan chains and clock gates, and the early constraint
-checks.
+checks. These are the checks that CI runs, and they pass.
 
-Open, each with its figure in `signoff/pending`: the mutant score of the
-bench, and everything from the clock tree on (clock insertion and skew,
-routing, GDS, IR drop, DRC, LVS, sign-off timing, gate simulation,
-equivalence, flat timing across both levels), RTL freeze and the late ECO.
+Open: everything from the clock tree on (clock insertion and skew, routing,
+GDS, IR drop, DRC, LVS, sign-off timing, gate simulation, equivalence, flat
+timing across both levels), RTL freeze and the late ECO. The whole `signoff
+run` has not been made at either level yet, so `signoff/pending` holds no rows;
+its misses will be listed there when it runs.
 
 ## Tools
 
