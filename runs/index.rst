@@ -96,3 +96,14 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``top-place-2``
+     - ``fdebfea``
+     - top
+     - placement repair
+     - -0.4
+     - -0.4
+     - +11.0
+     - not run
+     - not run
+     - 3,549 (``top-place-1``)
+     - top_place.rst

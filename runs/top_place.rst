@@ -60,3 +60,46 @@ now has a view for each corner.
 
 Not run here: the register change of ``11f17a2`` (not yet placed), the clock
 trunk, routing and IR drop.
+
+Second pass
+-----------
+
+Run ``top-place-2`` placed the top again at commit ``fdebfea``, with the
+counter strobes registered, the clock gates on ``scan_enable`` and a slice
+abstract that has a view for each corner (``make top-place``, 4 threads, 13
+minutes). The counter path is gone. The worst path before repair is now the
+merge's round-robin grant, eleven levels from a request register to the grant
+pointer, which placement repair closes by sizing::
+
+    Startpoint: u_merge.request[3]$_SDFF_PN0_
+    Endpoint: u_merge.grant_pointer[1]$_SDFFE_PN0P_
+                            1032.2   data arrival time
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, functional mode, ideal clock)
+     - ``top-place-1``
+     - ``top-place-2``
+   * - Synthesized cells
+     - 18,685
+     - 18,801
+   * - WNS placed (ps)
+     - -93.3
+     - -143.4
+   * - WNS after repair (ps)
+     - -0.8
+     - -0.4
+   * - TNS after repair (ps)
+     - -0.8
+     - -0.4
+   * - Hold WNS after repair (ps)
+     - +11
+     - +11.0
+   * - SLVT share, placed
+     - 0.07%
+     - 0.05%
+
+The grant path is the first candidate for an RTL change if it still binds
+after the clock tree, because its 143 ps before repair shows how little the
+arbiter leaves to sizing.

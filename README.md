@@ -20,8 +20,8 @@ the commit of each run is in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice WNS +30.2 ps, top WNS -0.8 ps, placed, ideal clock | `slice-place-1`, `top-place-1` |
-| Hold at FF, 8 ps uncertainty | 0 ps | top +11 ps placed, ideal clock; slice not run | `top-place-1` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice WNS +30.2 ps, top WNS -0.4 ps, placed, ideal clock | `slice-place-1`, `top-place-2` |
+| Hold at FF, 8 ps uncertainty | 0 ps | top +11.0 ps placed, ideal clock; slice not run | `top-place-2` |
 | Ring clock and scan shift clock | 10 ns, asynchronous | in the constraints of both modes; not timed after routing | `top-place-1` (early check) |
 | Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; early check `sdc` and `constrained` pass at the top | `top-place-1` |
 | Clock insertion, corner pin to every flop and macro | 595 ps | not built | open |
@@ -29,12 +29,12 @@ the commit of each run is in `runs/index.rst`.
 | Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2` |
 | Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2` |
 | Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2` |
-| SLVT share of cells | 32% | slice 0.00%, top 0.07% (placed) | `slice-place-1`, `top-place-1` |
+| SLVT share of cells | 32% | slice 0.00%, top 0.05% (placed) | `slice-place-1`, `top-place-2` |
 | Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um | `top-place-1` |
 | Slice start utilization | 54% | 54.1% at the first synthesis, 52.7% placed | `synth-1`, `slice-place-1` |
 | Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | set in the flows; not routed | open |
 | Static IR drop | 3% (1% slice, 2% top) | not run | open |
-| Size | about 20,000 cells per slice, 12,000 at the top | 27,962 per slice, 18,685 at the top | `synth-1` |
+| Size | about 20,000 cells per slice, 12,000 at the top | 27,962 per slice, 18,801 at the top | `synth-1`, `top-place-2` |
 | Late ECO (ordering flag) | signs off at every level | not started; the flag is carried as a reserved bit driven 0 | open |
 
 ## What is closed and what is open
