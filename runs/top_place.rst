@@ -36,7 +36,7 @@ were undersized gates that placement repair fixed.
    * - TNS (ps)
      - -575
      - -0.8
-   * - Hold WNS (ps)
+   * - Hold WNS, at SS (ps)
      - not run
      - +11
    * - Standard cells (taps aside)
@@ -93,7 +93,7 @@ pointer, which placement repair closes by sizing::
    * - TNS after repair (ps)
      - -0.8
      - -0.4
-   * - Hold WNS after repair (ps)
+   * - Hold WNS after repair, at SS (ps)
      - +11
      - +11.0
    * - SLVT share, placed

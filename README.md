@@ -21,7 +21,7 @@ the commit of each run is in `runs/index.rst`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice WNS +30.2 ps, top WNS -0.4 ps, placed, ideal clock | `slice-place-1`, `top-place-2` |
-| Hold at FF, 8 ps uncertainty | 0 ps | top +11.0 ps placed, ideal clock; slice not run | `top-place-2` |
+| Hold at FF, 8 ps uncertainty | 0 ps | not run at FF; the placed top holds +11.0 ps at SS with ideal clocks | `top-place-2` |
 | Ring clock and scan shift clock | 10 ns, asynchronous | in the constraints of both modes; not timed after routing | `top-place-1` (early check) |
 | Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; early check `sdc` and `constrained` pass at the top | `top-place-1` |
 | Clock insertion, corner pin to every flop and macro | 595 ps | not built | open |
