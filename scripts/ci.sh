@@ -37,10 +37,11 @@ step slice-function signoff run signoff/pwt_slice.toml --only lock,design,bench,
 # Check the floorplan rules on a bad input
 step floorplan-selftest make check-floorplan-selftest
 
-# Place the slice and hold it to its rules
+# Place the slice and hold it to its rules, its macros and its supplies
 step slice-place make slice-place
 step slice-floorplan-rules make slice-check-floorplan
 step slice-early make slice-early
+step slice-layout signoff run signoff/pwt_slice.toml --only macros,grid -D slice_odb=build/slice/results/asap7/pwt_slice/base/3_place.odb --out build/ci/signoff-slice-layout
 
 # Synthesize the top and check its constraints
 step top-synth make top-synth

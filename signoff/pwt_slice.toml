@@ -3,10 +3,20 @@
 include = "signoff/pwt_slice.limits.toml"
 design = "designs/pwt_slice.json"
 
+# The database that the layout checks read; CI points it at the placed slice
+[vars]
+slice_odb = "build/slice/results/asap7/pwt_slice/base/6_final.odb"
+
 [files]
 synth = "build/slice/results/asap7/pwt_slice/base/1_2_yosys.v"
-odb = "build/slice/results/asap7/pwt_slice/base/6_final.odb"
+odb = "$slice_odb"
 gds = "build/slice/results/asap7/pwt_slice/base/6_final.gds"
+
+# Static IR drop at the workload's power in the functional mode
+# No sources are listed, so each supply is fed over the slice's own M6 pins,
+# as it is at the top.
+[power]
+mode = "func"
 
 # Memories: the kit's LEF and Liberty, the project's own models
 [[macro]]

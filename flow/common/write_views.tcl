@@ -1,12 +1,21 @@
 # Block abstract and timing view
 
-# Load the placed block at the one corner given, with the view constraints
+# Load the block at the one corner given, with the view constraints
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Annotate extracted wires and propagate the tree once routed, estimate
+# wires with an ideal clock before
+set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Write the Liberty view of this corner
 # A session holds one corner only, so each view keeps its own clock to output.

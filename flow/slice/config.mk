@@ -59,6 +59,9 @@ export SCAN_CHAINS = core_clk 0 4
 export SCAN_EXCLUDE =
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
+# Wire parasitics for every stage, clock wires as M5
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/set_rc.tcl
+
 # Reports: the placed timing report replaces the per-stage metrics
 export SKIP_REPORT_METRICS = 1
 
@@ -70,12 +73,34 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 
+# Supplies of the cells that placement repair adds
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+
 # Spare cells beside the address memories
 export SPARE_CELLS = NAND2x1 4 NOR2x1 4 INVx2 4 AND2x2 2 OR2x2 2 AOI22x1 2 OAI22x1 2 XOR2x1 2 BUFx2 2
 export SPARE_FLOPS = 4
 export SPARE_CLOCK_PORT = core_clk
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L L
 
+# Clock tree
+# The memories leave the tree builder's hands and join the register tree
+# after it, and the constraints are read again for the repair that follows.
+export PRE_CTS_TCL = $(COMMON_FLOW)/detach_memory_clocks.tcl
+# Build the tree of SLVT BUFx12f alone. With the LVT BUFx24 that the builder
+# picks by itself, the insertion delay was 365 to 436 ps at SS.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+
+# Repair margins after the tree
+# Hold is fixed 10 ps beyond zero, because the slice's hold reads a few
+# picoseconds worse in flat timing with the top than alone.
+export HOLD_SLACK_MARGIN = 10
+
 # Routing layers: M1 to M6, supply pins on M6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Finishing: the kit's memories have no layout
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,16 +1,17 @@
 # Slice flow targets
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-early slice-check-floorplan check-floorplan-selftest
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-early slice-check-floorplan check-floorplan-selftest \
+  slice-cts slice-route slice-gds slice-signoff
 
 SLICE_WORK := build/slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/pwt_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/pwt_slice/base
 
-# Run ORFS out of tree, four threads, with the platform's cell list extended
+# Run ORFS out of tree, six threads, with the platform's cell list extended
 # on the command line because the platform overwrites it: DFFHQx4 has no scan twin.
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(CURDIR)/$(SLICE_WORK) \
-  SLICE_WORK=$(CURDIR)/$(SLICE_WORK) NUM_CORES=4 \
+  SLICE_WORK=$(CURDIR)/$(SLICE_WORK) NUM_CORES=6 \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
 SLICE_SDC := constraints/slice/flow.sdc constraints/slice/margins.sdc constraints/slice/boundary.sdc \
@@ -49,20 +50,53 @@ $(SLICE_REPORTS)/slice_place.png: $(SLICE_RESULTS)/3_place.odb
 
 # Write the abstract for the top: one LEF, and one Liberty view per corner,
 # each from a session with only its own corner loaded
-SLICE_VIEW_SDC := constraints/slice/views.sdc constraints/slice/margins.sdc constraints/slice/boundary.sdc \
-  constraints/slice/north.sdc constraints/slice/south.sdc
-SLICE_VIEWS = $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl VIEW_STAGE=3_place \
-  VIEW_SDC=$(CURDIR)/$(SLICE_WORK)/constraints/pwt_slice_views.sdc VIEW_DIR=$(CURDIR)/$(SLICE_WORK)/abstract
+SLICE_VIEW_SDC := constraints/slice/views.sdc
+SLICE_VIEWS = $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+  VIEW_SDC=$(CURDIR)/$(SLICE_WORK)/constraints/pwt_slice_views.sdc
 
 $(SLICE_WORK)/constraints/pwt_slice_views.sdc: $(SLICE_VIEW_SDC)
 	mkdir -p $(@D)
 	cat $^ > $@
 
 slice-abstract: slice-place $(SLICE_WORK)/constraints/pwt_slice_views.sdc
-	$(SLICE_VIEWS) CORNERS=slow
-	$(SLICE_VIEWS) CORNERS=fast
-	$(SLICE_VIEWS) CORNERS=typical
+	$(SLICE_VIEWS) VIEW_STAGE=3_place VIEW_DIR=$(CURDIR)/$(SLICE_WORK)/abstract CORNERS=slow
+	$(SLICE_VIEWS) VIEW_STAGE=3_place VIEW_DIR=$(CURDIR)/$(SLICE_WORK)/abstract CORNERS=fast
+	$(SLICE_VIEWS) VIEW_STAGE=3_place VIEW_DIR=$(CURDIR)/$(SLICE_WORK)/abstract CORNERS=typical
 	cp $(SLICE_WORK)/abstract/pwt_slice_slow.lib $(SLICE_WORK)/abstract/pwt_slice.lib
+
+# Build the clock tree and repair against it, then report the tree at SS
+slice-cts: slice-place
+	$(SLICE_ORFS) cts
+	$(MAKE) --no-print-directory $(SLICE_REPORTS)/slice_4_cts_slow.rpt
+
+# Report the insertion delay and the functional timing of a stage at one corner
+$(SLICE_REPORTS)/slice_%_slow.rpt: $(SLICE_RESULTS)/%.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_stage.tcl REPORT_STAGE=$* CORNERS=slow
+
+$(SLICE_REPORTS)/slice_%_fast.rpt: $(SLICE_RESULTS)/%.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_stage.tcl REPORT_STAGE=$* CORNERS=fast
+
+# Route, repair antennas and fill every row
+slice-route: slice-cts
+	$(SLICE_ORFS) route
+
+# Write the final database and GDS, the views for the top, the SS and FF
+# reports and a picture of the routed slice
+slice-gds: slice-route
+	$(SLICE_ORFS) finish
+	$(MAKE) --no-print-directory $(SLICE_WORK)/views/pwt_slice_slow.lib $(SLICE_WORK)/views/pwt_slice_fast.lib \
+	  $(SLICE_REPORTS)/slice_6_final_slow.rpt $(SLICE_REPORTS)/slice_6_final_fast.rpt $(SLICE_WORK)/slice_route.png
+
+$(SLICE_WORK)/views/pwt_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_WORK)/constraints/pwt_slice_views.sdc
+	$(SLICE_VIEWS) VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(@D) CORNERS=$*
+
+$(SLICE_WORK)/slice_route.png: $(SLICE_RESULTS)/6_final.odb
+	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/picture.tcl
+
+# Run the whole sign-off on the routed slice
+slice-signoff: slice-gds
+	signoff run signoff/pwt_slice.toml -j 6 --out build/signoff-slice-full
 
 # Hold the constraints to the specification's limits before routing
 slice-early: slice-place

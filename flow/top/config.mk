@@ -66,6 +66,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
+# Supplies of the cells that placement repair adds
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
+
 # Routing layers: M1 to M7, M8 and M9 for supply only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
