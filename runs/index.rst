@@ -107,3 +107,14 @@ standard cells without taps or fill.
      - not run
      - 3,549 (``top-place-1``)
      - top_place.rst
+   * - ``slice-cts-1``
+     - ``195898b``
+     - slice
+     - clock tree and repair
+     - +4.0
+     - 0
+     - +18.1 (SS)
+     - 
+     - 
+     - 
+     - slice_cts.rst

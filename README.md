@@ -11,8 +11,9 @@ identical hardened slices, `pwt_slice`, with 32 SRAM macros, on ASAP7 at
 ![Placed top: four slices in one row between the strips](runs/top_place.png)
 
 **Status: not signed off.** Both levels are placed at full size with 941 ps in
-their constraints. The clock trees, routing, GDS and the whole `signoff` run
-have not been done yet, so every target that needs a routed layout is open.
+their constraints, and the slice has its clock tree. Routing, GDS and the
+whole `signoff` run have not been done yet, so every target that needs a routed
+layout is open.
 Figures below come from the runs named in the table, recorded in `runs/`;
 the commit of each run is in `runs/index.rst`.
 
@@ -24,8 +25,8 @@ the commit of each run is in `runs/index.rst`.
 | Hold at FF, 8 ps uncertainty | 0 ps | not run at FF; the placed top holds +11.0 ps at SS with ideal clocks | `top-place-2` |
 | Ring clock and scan shift clock | 10 ns, asynchronous | in the constraints of both modes; not timed after routing | `top-place-1` (early check) |
 | Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; early check `sdc` and `constrained` pass at the top | `top-place-1` |
-| Clock insertion, corner pin to every flop and macro | 595 ps | not built | open |
-| Skew within a slice, across the hierarchy | 80 ps, 100 ps | not built | open |
+| Clock insertion, corner pin to every flop and macro | 595 ps | slice share 291 ps to 346 ps from the slice pin; the top's trunk not built | `slice-cts-1` |
+| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 54.7 ps inside the slice after its own tree, at SS; across the hierarchy not built | `slice-cts-1` |
 | Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2` |
 | Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2` |
 | Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2` |
