@@ -118,3 +118,14 @@ standard cells without taps or fill.
      - 
      - 
      - slice_cts.rst
+   * - ``ci-2``
+     - ``195898b``
+     - top, slice
+     - CI from a clean clone, 10 of 10 steps passed in 36 minutes, mutants passing at both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

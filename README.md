@@ -70,8 +70,11 @@ make ci
 It runs `signoff lock`, `signoff run --only lock,design,bench,mutants,coverage`
 for both levels, the floorplan check on a bad input, the slice flow through
 placement with its floorplan and scan check and `signoff run --early`, and the
-top's synthesis with `signoff run --early` on its netlist. It prints one line
-per step and ends with a count of passed and failed steps.
+top's synthesis with `signoff run --early` on its netlist. It also runs
+signoff's macro and supply-grid checks on the placed slice. It prints one line
+per step and ends with a count of passed and failed steps. From a clean clone
+it took 36 minutes on 15 cores (run `ci-2`), most of it the slice placement and
+the mutant runs.
 
 ## Other targets
 
