@@ -21,10 +21,13 @@ clean:
 	rm -rf build/*
 
 # Threshold-voltage share of the placed netlists
-VT_NETLISTS ?= build/lead/slice/3_place.v build/lead/top/3_6_place_repair_timing.v
+VT_DATABASES ?= build/slice/results/asap7/pwt_slice/base/3_place.odb \
+  build/top/results/asap7/pwt_top/base/3_6_place_repair_timing.odb
 
 vt-share:
-	python3 scripts/vt_share.py $(VT_NETLISTS)
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_support; \
+	  [print(check_support.netlist_from_odb(odb, "build/vt")) for odb in sys.argv[1:]]' $(VT_DATABASES) > build/vt.list
+	python3 scripts/vt_share.py $$(cat build/vt.list)
 
 # The check must fail on a netlist with too many SLVT cells
 vt-share-selftest:

@@ -8,7 +8,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 # Load every output with the first repeater of the top's wire
 set_load 3 [all_outputs]
 
-# Load the mean clock arrival helpers
+# Load the mean clock arrival procedures
 source /opt/signoff/sdc.tcl
 
 # Budget every port but the clock at 60% of the period outside the slice
