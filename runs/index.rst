@@ -129,3 +129,14 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``slice-route-1``
+     - ``195898b``
+     - slice
+     - detailed routing, stopped in its first optimization pass
+     - 
+     - 
+     - 
+     - 0 (global route)
+     - 14,282 (router)
+     - 
+     - slice_route.rst

@@ -11,9 +11,10 @@ identical hardened slices, `pwt_slice`, with 32 SRAM macros, on ASAP7 at
 ![Placed top: four slices in one row between the strips](runs/top_place.png)
 
 **Status: not signed off.** Both levels are placed at full size with 941 ps in
-their constraints, and the slice has its clock tree. Routing, GDS and the
-whole `signoff` run have not been done yet, so every target that needs a routed
-layout is open.
+their constraints, and the slice has its clock tree. The first detailed route
+of the slice left 14,282 router violations (run `slice-route-1`), and GDS and
+the whole `signoff` run have not been done yet, so every target that needs a
+routed layout is open.
 Figures below come from the runs named in the table, recorded in `runs/`;
 the commit of each run is in `runs/index.rst`.
 
