@@ -27,9 +27,9 @@ signoff:
 clean:
 	rm -rf build/*
 
-# Threshold-voltage share of the placed netlists
-VT_DATABASES ?= build/slice/results/asap7/pwt_slice/base/3_place.odb \
-  build/top/results/asap7/pwt_top/base/3_6_place_repair_timing.odb
+# Threshold-voltage share of the final netlists
+VT_DATABASES ?= build/slice/results/asap7/pwt_slice/base/6_final.odb \
+  build/top/results/asap7/pwt_top/base/6_final.odb
 
 vt-share:
 	python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_support; \

@@ -872,7 +872,11 @@ Scan is full, and every chain belongs to one clock domain.
      - ``ring_clk``
 
 The slice's RTL declares its four chains and ties them off. Each level's flow
-stitches its chains after placement, in placement order. Both stages of every
+stitches its chains after placement, in placement order. A chain takes a
+column of the level's flops and runs up one half of it and back down the
+other, so that both its ends lie at one edge. In the slice that is the south
+edge, where its scan pins are. At the top each chain turns so that it starts
+and ends near its ports at the north-west corner. Both stages of every
 synchronizer at the top stay off the chains, so that no chain starts or ends
 on a flop that may be resolving metastability, and a shift never disturbs a
 crossing.
@@ -925,27 +929,27 @@ whole die, slices included.
    * - M5
      - vertical
      - 0.12
-     - 10.8
+     - 5.4, and 1.08 over a register file
      - Strips and channels.
    * - M6
      - horizontal
      - 0.288
-     - 10.8
+     - 5.4, and 2.16 over a register file
      - Strips and channels.
    * - M7
      - vertical
      - 0.544
-     - 21.6, and 10.8 over a slice
+     - 10.8, and 2.7 over a register file
      - Whole die. Over a slice the straps land on its M6 supply pins.
    * - M8
      - horizontal
      - 1.6
-     - 25
+     - 12.5
      - Whole die.
    * - M9
      - vertical
      - 1.6
-     - 25
+     - 12.5
      - Whole die. The straps are the top's supply pins.
 
 The kit's layout rules want V6 cuts at least 45 nm apart, more than the
@@ -953,9 +957,16 @@ technology LEF asks, so the M6 to M7 connections are drawn with a cut pitch of
 0.078 um, over the slices too. The M8 to M9 connections use a cut pitch of
 0.114 um.
 
-The chip's bumps feed the mesh from above. Each rail has 40 bumps of 16 um on
-a 50 um grid, 8 columns by 5 rows, and the VDD and VSS columns alternate so
-that every bump stands over an M9 strap of its own rail.
+Each register file has a grid of its own over it, because it draws about
+10 mA at one spot. With only the strip's straps over it, the first routed top
+dropped 13.9% there (run ``top-route-1``). The M8 and M9 straps are as wide
+as the kit allows (2 um at most), so their pitch was halved instead.
+
+The chip's bumps feed the mesh from above. Each rail has bumps of 16 um on a
+50 um grid over the whole die, in 5 rows, and the VDD and VSS columns
+alternate so that every bump stands over an M9 strap of its own rail. VSS has
+9 columns and VDD 8. The westmost VSS pad is moved 0.9 um inward to lie on the
+die and still covers its strap.
 
 .. list-table::
    :header-rows: 1
@@ -968,7 +979,7 @@ that every bump stands over an M9 strap of its own rail.
      - 34.48 + 50 i, i = 0 to 7
      - 29.06 + 50 j, j = 0 to 4
    * - VSS
-     - 57.08 + 50 i, i = 0 to 7
+     - 7.08 + 50 i, i = 0 to 8
      - 29.06 + 50 j, j = 0 to 4
 
 IR analysis feeds each bump's strap at five points 3 um apart, from 6 um

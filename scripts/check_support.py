@@ -74,8 +74,11 @@ def netlist_from_odb(odb, out_dir):
     """Write the Verilog netlist of a placed or routed database and return its path."""
     out_dir = Path(out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
-    netlist = out_dir / f"{Path(odb).stem}.v"
-    script = out_dir / f"{Path(odb).stem}_write.tcl"
+    # Name it after the database's design folder as well as its stage, since
+    # both levels have a 6_final.odb and may share one output folder
+    name = "_".join(Path(os.path.abspath(odb)).parts[-3:-1] + (Path(odb).stem,))
+    netlist = out_dir / f"{name}.v"
+    script = out_dir / f"{name}_write.tcl"
     script.write_text(f"read_db {os.path.abspath(odb)}\nwrite_verilog {netlist}\n")
     result = subprocess.run(["openroad", "-exit", "-no_splash", str(script)], capture_output=True, text=True)
     if result.returncode != 0 or not netlist.is_file():

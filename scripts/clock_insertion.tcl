@@ -86,6 +86,7 @@ proc insertion_measure {} {
     return
   }
   set sinks {}
+  set measured [dict create]
   set arrival_of {}
   set slice_high {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -103,7 +104,46 @@ proc insertion_measure {} {
     set delay [expr {$arrival - $origin}]
     lappend sinks [list $delay $level $name]
     dict set arrival_of [get_full_name [$pin instance]] $delay
+    dict set measured $name 1
   }
+
+  # Add every clock pin of the memories
+  # all_registers finds only pins that launch data, so a memory's write
+  # clock, which has no arc of its own in the kit's view, is added here.
+  set memories 0
+  foreach lib_cell [get_lib_cells */*] {
+    if {![get_property $lib_cell is_memory]} {
+      continue
+    }
+    foreach inst [get_cells -hierarchical -quiet -filter "ref_name == [get_name $lib_cell]" *] {
+      incr memories
+      foreach pin [get_pins -of_objects $inst] {
+        set port [get_lib_pins -quiet [get_name $lib_cell]/[get_property $pin lib_pin_name]]
+        if {$port eq "" || ![get_property $port is_clock]} {
+          continue
+        }
+        set name [get_full_name $pin]
+        if {[dict exists $measured $name]} {
+          continue
+        }
+        set arrival [late_arrival $pin]
+        if {$arrival eq ""} {
+          flat_problem "$clock_name does not arrive at the memory clock pin $name"
+          continue
+        }
+        set level top
+        foreach slice $flat_slices {
+          if {[string first $slice/ $name] == 0} {
+            set level $slice
+          }
+        }
+        set delay [expr {$arrival - $origin}]
+        lappend sinks [list $delay $level $name]
+        dict set measured $name 1
+      }
+    }
+  }
+  flat_note "$memories memories, [dict size $measured] clock pins measured"
   set sinks [lsort -real -index 0 $sinks]
   flat_note "[llength $sinks] sinks of $clock_name"
   if {![llength $sinks]} {

@@ -10,6 +10,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # tree to every scan flop and slice.
 set_false_path -setup -from [get_ports scan_enable]
 
-# Hold test_mode low as in functional mode, because it only selects the reset
-# bypass and opens the clock gates, both timed by sign-off in shift at 10 ns.
-set_case_analysis 0 [get_ports test_mode]
+# Leave test_mode free too, for the same reason and with the same setup
+# exception: it only selects the reset bypass, which sign-off times in shift
+# at 10 ns. Held by case analysis here, its port got no buffer and its net no
+# repair, and it reached the reset bypass cells with a 1.77 ns slew
+# (top-route-1, signoff electrical).
+set_false_path -setup -from [get_ports test_mode]

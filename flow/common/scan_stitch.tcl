@@ -140,8 +140,31 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
   for {set chain 0} {$chain < $count} {incr chain} {
     set column [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
     set half [expr {[llength $column] / 2}]
+    set parts [list [lrange $column 0 [expr {$half - 1}]] [lrange $column $half end]]
+    set directions {increasing decreasing}
+
+    # With SCAN_ENDS_AT_PORTS, turn the serpentine towards the chain's ports:
+    # it starts at the edge nearer the ports and ends in the half of the
+    # column nearer them, so the last stage does not cross the die to its
+    # output port.
+    if {[info exists ::env(SCAN_ENDS_AT_PORTS)] && $::env(SCAN_ENDS_AT_PORTS)} {
+      set index [expr {$first + $chain}]
+      set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set ys [lmap flop $column {lindex $flop 1}]
+      set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set middle_x [lindex $column $half 0]
+      if {$port_y > $middle_y} {
+        set directions {decreasing increasing}
+      }
+      if {$port_x < $middle_x} {
+        set parts [lreverse $parts]
+      }
+      puts "scan_stitch: chain $index ends towards its port at ([expr {$port_x / 1000.0}], [expr {$port_y / 1000.0}]) um"
+    }
     set order {}
-    foreach part [list [lrange $column 0 [expr {$half - 1}]] [lrange $column $half end]] direction {increasing decreasing} {
+    foreach part $parts direction $directions {
       set rows [dict create]
       foreach flop [lsort -integer -index 1 -$direction $part] {
         dict lappend rows [expr {[lindex $flop 1] / $row_height}] $flop

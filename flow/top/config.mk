@@ -57,6 +57,10 @@ export SCAN_ENABLE_PORT = scan_enable
 export SCAN_CHAINS = core_clk 16 2 ring_clk 18 1
 export SCAN_EXCLUDE = *_sync.*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# The scan ports stand at the north edge near the west corner, so each chain
+# turns to end beside them: in top-route-1 chain 17 ended at the south edge,
+# 620 um from scan_out[17], and missed setup by 41 ps.
+export SCAN_ENDS_AT_PORTS = 1
 
 # Placement
 # The strips are sized for wires, so the cells cover a few percent of the
@@ -95,9 +99,16 @@ export SLICE_VIEW_LIB = $(SLICE_VIEWS)/pwt_slice_slow.lib
 export SLICE_CLOCK_LATENCY ?=
 
 # Repair margins after the tree
-# Hold is fixed 10 ps beyond zero, because hold inside and across the
-# slices reads a few picoseconds worse in flat timing.
-export HOLD_SLACK_MARGIN = 10
+# Hold is fixed 20 ps beyond zero and setup 10 ps: with margins of 10 ps and
+# none, the routed top of top-route-1 read hold -5.5 ps at FF in flat
+# timing and setup -14.5 ps at the snoop answer registers.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+
+# Slew and capacitance repair aim 20% inside the limits: repeaters on long
+# top nets came out up to 0.46 ns against 0.32 once routed (top-route-1).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing layers: M1 to M7, M8 and M9 for supply only
 export MIN_ROUTING_LAYER = M2

@@ -7,11 +7,13 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/pwt_top/base
 TOP_SLICE_VIEWS ?= build/slice/abstract
 TOP_REGFILE_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
-# Run ORFS out of tree, four threads, with the platform's cell list extended
-# on the command line because the platform overwrites it: DFFHQx4 has no scan twin.
+# Run ORFS out of tree with a fixed thread count, so that runs repeat, and
+# with the platform's cell list extended on the command line because the
+# platform overwrites it: DFFHQx4 has no scan twin.
+TOP_CORES ?= 8
 TOP_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-  TOP_WORK=$(CURDIR)/$(TOP_WORK) NUM_CORES=4 \
+  TOP_WORK=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 TOP_ORFS = $(TOP_ORFS_BASE) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
 
