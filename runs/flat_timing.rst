@@ -68,3 +68,43 @@ register into the configuration crossing (``u_config_crossing.backoff[37]``),
 and the worst hold path ends at ``u_ring_node.backoff[47]``, so both belong to
 the top's own repair after routing. The script fails the run on them, as it
 should, and the final run waits for the routed top.
+
+Final netlists
+--------------
+
+Run ``flat-final-1`` read the final netlists and extracted SPEF of both
+levels: the routed slice of ``slice-route-2`` under each of its four
+instances, and the routed top of ``top-route-1``. The scripts are those of
+commit ``b658bea``, whose clock measurement also adds the register files'
+write clocks, which ``all_registers`` leaves out (31,366 clock pins, 32
+memories). No loaded net is unannotated.
+
+Every clock figure is within its limit::
+
+    Insertion delay, latest sink               513.3 ps  limit  595 ps  PASS  u_merge.capture_data[331]$_DFF_P_/CLK
+    Skew inside u_slice0                        64.8 ps  limit   80 ps  PASS  6452 sinks, 434.3 to 499.1 ps
+    Skew across the hierarchy                   79.2 ps  limit  100 ps  PASS  31366 sinks, 434.1 to 513.3 ps
+    Skew of register pairs across the boundary    73.8 ps  limit  100 ps  PASS  3036 pairs
+
+The trunk reaches the slice pins at 227.0 to 237.7 ps and the slice's tree
+adds 272 to 274 ps. The flow's own report on the routed top gave 111 ps of
+skew, because it added the slice view's early latency (178 ps) to the slice
+pins, which is below every slice sink that the flat measurement finds
+(207 ps after the pin). The flat figure judges the target.
+
+Timing fails on a few paths::
+
+    func  setup slow  WNS    -52.4 ps  TNS -2199.8 ps  into slices   4.3 ps  out of slices  -8.1 ps  violating boundary endpoints 1 of 3064  FAIL
+    func  hold  fast  WNS     -5.5 ps  TNS   -41.4 ps  into slices   9.7 ps  out of slices  15.9 ps  violating boundary endpoints 0 of 3064  FAIL
+    shift setup slow  WNS   4996.8 ps                                                          violating boundary endpoints 0 of 3064  PASS
+    shift hold  fast  WNS     -2.9 ps  TNS   -13.5 ps  into slices   9.7 ps  out of slices  15.9 ps  violating boundary endpoints 0 of 3064  FAIL
+    FLAT TIMING FAIL
+
+The worst setup path leaves the top's last chain flop for ``scan_out[17]``
+across 620 um of wire. The one boundary miss is the same kind, from slice 1's
+chain end to ``scan_out[7]`` (-8.1 ps). The rest of the total is the slices'
+own setup miss of ``signoff-slice-2``, four times over. Hold fails at the
+output ``tx_data[165]`` in both modes (-5.5 ps at FF in the functional mode,
+-2.9 ps in shift). Each session took 3.5 to 4.5 minutes on two threads.
+The top's chains now end beside their ports, and its flow repairs hold with
+20 ps of margin, for the next top run.
