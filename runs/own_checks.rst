@@ -1,0 +1,55 @@
+Own checks on the final netlists
+================================
+
+Run ``own-final-1`` ran the project's scan, reset and SLVT scripts of commit
+``b658bea`` on the final databases of ``slice-route-2`` and ``top-route-1``.
+Each script writes its netlists from the ``6_final.odb`` of each level.
+
+Scan shift
+----------
+
+``make scan-shift-top`` flattens the four slices into the top and shifts a
+2,836-bit pattern through all 19 chains at once, 5,608 cycles at 10 ns with
+``scan_enable`` and ``test_mode`` at 1. It took 3,270 s::
+
+    scan_shift: 31590 of 31590 scan flops on the chains, 32 plain flops outside them
+    scan_shift:     0    1611          1  PASS
+    scan_shift:     3    1608          0  PASS
+    scan_shift:    16    2772          0  PASS
+    scan_shift:    17    2772          0  PASS
+    scan_shift:    18     282          0  PASS
+    scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (3270 s)
+
+The columns are the chain, its length and its inversion. The 32 plain flops
+are the synchronizer stages, which stay off the chains.
+
+Reset
+-----
+
+``make reset-xcheck`` with both final netlists in place of the RTL of
+``pwt_top`` and ``pwt_slice`` starts every register unknown, releases the
+ring reset and then the core reset, and sends one write, its acknowledge and
+a snoop. No control output is unknown after reset::
+
+    reset_xcheck: cycle 72: ports ready 4 cycles after the release (limit 235)
+    reset_xcheck: 607 core cycles and 56 ring cycles checked
+    reset_xcheck: scan_out unknown in 607 of 607 cycles (not a control, not checked)
+    reset_xcheck: PASS
+
+``scan_out`` stays unknown in the functional mode because the chains hold
+registers without a reset. It is a test output and is left out of the check.
+
+SLVT share
+----------
+
+=====  ======  ===========  ======
+Level  Cells   SLVT cells   Share
+=====  ======  ===========  ======
+Slice  31,733  1,221        3.85%
+Top    26,212  684          2.61%
+=====  ======  ===========  ======
+
+Both are far below the 32% limit. The first attempt at this run wrote both
+levels' netlists to one file name (``6_final.v``), so the SLVT script counted
+the top twice and the reset simulation stopped in Icarus on a module declared
+twice. The scripts now name each netlist after its level.
