@@ -814,7 +814,9 @@ Clocking
 --------
 
 ``core_clk`` enters at the south-west corner. A trunk on M6, with a
-non-default rule of wider wires and spacing, runs east along the south strip.
+non-default rule of double spacing, runs east along the south strip. Its wires
+keep the minimum width, because the kit does not allow a vertical M6 wire of
+twice the minimum width, and the router jogs the trunk vertically on M6.
 Taps on M7 rise from it to each slice's clock pin on the south edge, to the
 west and east strips, and through the channels to the north strip. The taps to
 the four slice pins are balanced to within 20 ps. Each slice builds its own

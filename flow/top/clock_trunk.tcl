@@ -291,9 +291,13 @@ dict for {name sinks} $groups {
     $name [llength $sinks] $root_x $root_y $count $start_x $rise_x]
 }
 
-# Give the trunk and chain nets double width and spacing on M6 and M7
+# Give the trunk and chain nets double spacing on M6 and M7
+# Double width broke the kit's rule that a vertical M6 wire must not be an
+# even multiple of the minimum width, wherever the router jogged a trunk net
+# vertically on M6 (72 markers in top-route-1), so the wires keep the
+# minimum width.
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+  create_ndr -name clock_trunk -spacing {M6:M7 0.064}
 }
 set rule [$block findNonDefaultRule clock_trunk]
 foreach net $ndr_nets {
