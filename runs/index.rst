@@ -250,3 +250,47 @@ standard cells without taps or fill.
      - 0 (router)
      - 
      - top_route.rst
+   * - ``flat-final-1``
+     - ``b658bea``
+     - top, slice
+     - flat timing and clock insertion on the final netlists of slice-route-2 and top-route-1, extracted: insertion 513.3 ps, skew 64.8 ps in each slice and 79.2 ps across; one boundary miss (scan_out[7])
+     - -52.4 (scan_out[17])
+     - -2,199.8
+     - -5.5 at FF (tx_data[165])
+     - 
+     - 
+     - 
+     - flat_timing.rst
+   * - ``own-final-1``
+     - ``b658bea``
+     - top, slice
+     - scan shift of all 19 chains through the routed top and slices, four-state reset on both final netlists, SLVT share 3.85% and 2.61%: all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - own_checks.rst
+   * - ``signoff-top-1``
+     - ``d10558c``
+     - top
+     - whole signoff run in both modes on top-route-1: 23 pass; fail structure, electrical, slack, drc (72 M6.W.3), record; IR open
+     - -58.0 (scan_out[17])
+     - 
+     - -11.4 at SS
+     - 
+     - 72 (M6.W.3)
+     - 4,245.3
+     - top_signoff.rst
+   * - ``ir-exp-5``
+     - ``b658bea``
+     - top
+     - the reworked grid and bumps built on top-route-1's cells, signoff --only ir: 1.29% VDD, 1.74% VSS (ir-exp-3 to -7 compare grids)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_signoff.rst
