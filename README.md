@@ -13,13 +13,15 @@ identical hardened slices, `pwt_slice`, with 32 SRAM macros, on ASAP7 at
 **Status: not signed off.** The slice is routed and has its GDS and a whole
 `signoff run` in both modes (run `signoff-slice-2`): it misses setup by
 22.9 ps and hold by 6.1 ps, ten pins break the slew limit, and its static
-drop is 1.91% against 1%. The top is
-routed against the routed slice's views with no router violation and has a GDS
-(run `top-route-1`), but no whole `signoff run` yet. From the flow's own
-reports at SS it misses setup by 41.2 ps (scan_out[17]) and hold by 1.3 ps,
-its clock skew is 111 ps against 100 ps, and signoff's IR check alone gives
-10.1% on VDD and 13.9% on VSS against 2%, at the register files, where no M7
-strap feeds the west strip.
+drop is 1.91% against 1%. The top is routed against the routed slice's views
+and has its GDS and a whole `signoff run` in both modes (run `signoff-top-1`,
+on `top-route-1`): 23 checks pass, and it misses setup by 58.0 ps
+(`scan_out[17]`), hold by 11.4 ps, slew on 117 pins, IR drop (10.1% and 13.9%
+against 2%) and one DRC rule (72 markers of M6.W.3). Each of these has a fix
+in the flow, and the top is being routed again with them (`top-route-2`).
+Flat timing on both levels' final netlists meets every clock target
+(insertion 513.3 ps, skew 79.2 ps across the hierarchy) and fails on the
+same scan output and one output hold (run `flat-final-1`).
 The RTL is frozen at commit `11f17a2` (`runs/rtl_freeze.rst`). Every miss stands
 in `signoff/pending` with its figure. Figures below come from the runs named in
 the table, recorded in `runs/`; the commit of each run is in `runs/index.rst`.
@@ -28,23 +30,23 @@ the table, recorded in `runs/`; the commit of each run is in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice -22.9 ps setup slack (41 endpoints, address compare into the tag state); top -41.2 ps (scan_out[17]) in the flow's extracted report after routing, not yet judged by signoff | `signoff-slice-2`, `top-route-1` |
-| Hold at FF, 8 ps uncertainty | 0 ps | slice -6.1 ps (one input port register); top -1.3 ps at SS and -0.6 ps at FF in the flow's extracted report, not yet judged by signoff | `signoff-slice-2`, `top-route-1` |
-| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at both corners; the slice's shift mode has the same single hold miss | `signoff-slice-2` |
-| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at the slice; the top's early check passes | `signoff-slice-2`, `top-place-2` |
-| Clock insertion, corner pin to every flop and macro | 595 ps | 521.0 ps (trunk 249 ps to each slice pin, slice tree 272 ps), with the routed slice extracted and the top estimated from its global route; 782.5 ps on the first trunk | `flat-dev-2`, `flat-dev-1` |
-| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 64.8 ps inside each slice, 65.3 ps across the hierarchy, 57.9 ps between register pairs across the boundary (top estimated) | `flat-dev-2` |
-| Flat timing across both levels | 0 ps | not run on final netlists; with the top estimated, no boundary path fails (setup +8.2 ps, hold +11.6 ps), and the top's own worst paths are -72.2 ps setup and -2.9 ps hold | `flat-dev-2` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice -22.9 ps setup slack (41 endpoints, address compare into the tag state); top -14.5 ps (snoop answer registers) and -58.0 ps on the output `scan_out[17]`; flat -52.4 ps on the same output | `signoff-slice-2`, `signoff-top-1`, `flat-final-1` |
+| Hold at FF, 8 ps uncertainty | 0 ps | slice -6.1 ps (one input port register); top -0.6 ps at FF and -11.4 ps at SS (one input); flat -5.5 ps at the output `tx_data[165]` | `signoff-slice-2`, `signoff-top-1`, `flat-final-1` |
+| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at both corners at each level; shift repeats the functional mode's hold misses | `signoff-slice-2`, `signoff-top-1` |
+| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | `signoff-slice-2`, `signoff-top-1` |
+| Clock insertion, corner pin to every flop and macro | 595 ps | 513.3 ps (trunk 227 to 238 ps to the slice pins, slice tree 272 to 274 ps), both levels flat with extracted parasitics | `flat-final-1` |
+| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 64.8 ps inside each slice, 79.2 ps across the hierarchy, 73.8 ps between register pairs across the boundary | `flat-final-1` |
+| Flat timing across both levels | 0 ps | setup -52.4 ps (`scan_out[17]`) and one boundary miss (`scan_out[7]`, -8.1 ps); hold -5.5 ps at FF (`tx_data[165]`); every other boundary path meets | `flat-final-1` |
 | Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2`, `signoff-slice-2` |
 | Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2`, `signoff-slice-2` |
 | Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2` |
-| SLVT share of cells | 32% | slice 3.85% routed; top 0.05% placed | `signoff-slice-2` (vt-share), `top-place-2` |
+| SLVT share of cells | 32% | slice 3.85%, top 2.61%, final netlists | `own-final-1` |
 | Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um | `top-check-floorplan` on `top-place-2` |
 | Slice start utilization | 54% | 52.3% at the start of `slice-route-2`, 55.5% routed | `slice-utilization` |
 | Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice routed on M2 to M6, supply pins on M6; top routed on M2 to M7 with the M8 and M9 mesh, 0 router violations; signoff routing passes | `slice-route-2`, `top-route-1` |
-| Static IR drop | 3% (1% slice, 2% top) | slice 1.91% (VDD) and 1.83% (VSS) with 42.1 mW on the workload; top 10.09% (VDD) and 13.86% (VSS) at the register files, from signoff's IR check alone | `signoff-slice-2`, `top-route-1` |
-| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass; top: not run (GDS exists) | `signoff-slice-2`, `top-route-1` |
-| Scan | full scan, every chain shifts | slice: 4 chains of 1,611, 1,611, 1,611 and 1,608 flops shift on the routed netlist; top: 19 chains through the slices on the placed netlists | `scan-shift-slice`, `scan-shift-top` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 1.91% (VDD) and 1.83% (VSS) with 42.1 mW on the workload; top 10.09% and 13.86% at the register files, 1.29% and 1.74% with the reworked grid on the same cells | `signoff-slice-2`, `signoff-top-1`, `ir-exp-5` |
+| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass; top: LVS passes, DRC fails one rule (M6.W.3, 72 markers on the clock trunk) | `signoff-slice-2`, `signoff-top-1` |
+| Scan | full scan, every chain shifts | all 19 chains (16 in the slices, 3 in the top) shift through the routed top and slices | `own-final-1` |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice at synthesis (31,733 routed), 18,801 at the top | `signoff-slice-2`, `top-place-2` |
 | Late ECO (ordering flag) | signs off at every level | not started; the flag is carried as a reserved bit driven 0 | open |
 
@@ -61,9 +63,11 @@ scan shift at both levels, the four-state reset simulation, the SLVT share,
 the slice utilization and the floorplan checks at both levels, each with its
 bad input.
 
-Open: the slice's setup, hold and slew misses (for an ECO round on the routed
-slice), the top's IR drop, clock skew (111 ps in the flow's report), setup and hold misses and its whole sign-off run, which has not been made although the top is routed with a GDS, flat timing and the clock targets on the final netlists
-(only estimated runs so far), a `make signoff` run from a clean checkout, and the late ECO.
+Open: the slice's setup, hold and slew misses (an ECO round on the routed
+slice is in progress) and its IR drop, the top's misses of `signoff-top-1`
+(setup, hold, slew, IR drop, one DRC rule and its first recorded figures),
+whose fixes await the second routed top, flat timing on the same scan output
+and output hold, a `make signoff` run from a clean checkout, and the late ECO.
 Each sign-off miss is listed in `signoff/pending`.
 
 ## Tools
@@ -108,10 +112,11 @@ most of it the slice placement.
 | `make *-selftest` | Each own check run on a bad input, which must fail |
 
 The project's own scripts ran at commit `1cec831` (reset simulation of the RTL,
-the floorplan checks at both levels, the slice utilization, and every self-test)
-and on the routed slice (scan shift, SLVT share 3.85%); the top's scan shift
-ran on the placed top at commit `ab2dc11` (19 chains pass). Flat timing and the
-clock measurement ran with the routed slice and an estimated top (`flat-dev-2`).
+the floorplan checks at both levels, the slice utilization, and every
+self-test). At commit `b658bea` they ran on both levels' final netlists
+(`top-route-1`, `slice-route-2`): scan shift of all 19 chains, the reset
+simulation on gates, the SLVT share, flat timing and the clock measurement
+(runs `own-final-1` and `flat-final-1`).
 
 ## Layout of the repository
 
