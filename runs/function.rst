@@ -100,3 +100,109 @@ and that read creates the entry with a random value from a random start. The
 two models now read a line only after testing that it exists. All twelve runs
 then passed on the RTL from random starts 1 and 2, and gate simulation passed
 24 of 24 items on both netlists (commit ``cdb8ef4``).
+
+Third pass
+----------
+
+Run ``function-4`` repeats the bench, coverage and mutant checks at both
+levels with four stronger checks in the bench. The RTL is unchanged. The
+figures before are those of the whole sign-off runs ``signoff-top-1`` and
+``signoff-slice-2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - ``function-4``
+   * - Top mutants, all (bar 85%)
+     - 27 of 30 (90.0%)
+     - 30 of 30 (100%)
+   * - Top mutants, control (bar 70%)
+     - 19 of 20 (95.0%), one more proved equivalent
+     - 20 of 20 (100%), one more proved equivalent
+   * - Slice mutants, all
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%), the survivor equivalent as shown below
+   * - Slice mutants, control
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+   * - Top coverage, lines and branches
+     - 99.7% (1037 of 1040), 98.0% (388 of 396)
+     - 99.7% (1037 of 1040), 98.0% (388 of 396)
+   * - Slice coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Simulated time of the twelve top runs
+     - 117 us
+     - 121 us
+   * - Wall time of ``backoff``, ``credits`` and ``ring_reset``
+     - 3.3 s, 0.9 s, 0.3 s
+     - 4.3 s, 1.5 s, 0.8 s
+   * - Wall time of the twelve top runs
+     - 11.9 s
+     - 11.9 s
+
+Each new check was first seen to fail on a hand-made copy of the RTL with the
+mutant in it, and then caught signoff's own mutant.
+
+Mutant 10 (``entry_due`` stuck at 0) woke a retry one cycle late when its due
+time had passed before it was queued. The quiet retries with ``BACKOFF0`` of
+0, 2 and 5 in the ``backoff`` run must now put 5 exactly 3 cycles after 2,
+because the entry and head registers are the only floor under the wake. The
+RTL gives 20, 20 and 23 cycles, the mutant 21, 21 and 23::
+
+    BACKOFF0 5 in slice 0 reissued 23 cycles after the retry, BACKOFF0 2 21
+
+Mutant 5 lets queue 3's full flag rise when a push and a pop meet at 127
+entries. A new step at the end of the ``backoff`` run takes 160 writes to
+attempt 3 with quick retries and presents their fourth retries every other
+cycle with ``BACKOFF3`` at 255. Each entry then falls due in the cycle in
+which the 128th entry behind it is pushed, so the queue meets a push and a
+pop at 127 entries 33 times and never fills. On the RTL every fourth
+retry comes back after 273 cycles. With the mutant the flag rises, the next
+retry spills into class 2, and it comes back early::
+
+    fourth retries reissued 25 to 297 cycles after the retry
+
+Mutant 23 (the ask synchronizer stuck at 1) makes the ring node send sets
+back to back, so during a core reset it holds a set that it began before any
+later write. The ``credits`` run now writes ``TX_CREDITS`` 255 while the core
+is held in reset and the ring is idle, and the count must come from the set
+that carries the write. The RTL sends 254 beats and the mutant 16::
+
+    16 beats sent on 255 credits with none returned, expected 254
+
+Mutant 97 leaves the acknowledge out of the start of a set, so the node
+raises a new request as soon as it drops the old one and the next request
+lasts one ring cycle. The ``ring_reset`` run now writes ``BACKOFF0`` 200 and
+300 in back-to-back frames while retries arrive every other cycle. The second
+set must reach the scheduler at least five ring cycles after the first. The
+RTL gives 64 cycles (six ring cycles) and the mutant 44::
+
+    second configuration set 44 cycles after the first, inside one four-phase handshake
+
+The slice's survivor puts the byte-enable memory on the inverted clock. With
+the project's macro model it changes no port in any cycle. The memory's
+inputs come from rising-edge registers, so the falling edge samples the same
+address, enable and data half a cycle sooner, and every read still sees every
+earlier write. Only a read changes ``rd_out``. The slice reads the memory for
+a line's first beat alone and takes the data at the second rising edge after
+the read. That read sets ``reader_first_done``, so the next cycle holds no
+read and ``rd_out`` has the same value at that edge in both cases. The
+argument rests on the model holding ``rd_out`` in write cycles. A macro that
+drove the written word onto ``rd_out`` would make the mutant visible. The
+twelve runs also passed with the mutant and a check for reads in consecutive
+cycles.
+
+The changed runs passed on the RTL from random starts 1 and 2. Gate
+simulation was not repeated with the new bench.
+
+A trial of the interface's start-up order, run outside the bench, loaded 16
+credits where 8 had been written. The ring node begins a set with its reset
+values as soon as it leaves reset and holds it until the core acknowledges,
+so with the core held in reset the core takes its credit count from that set.
+For the same reason a ``TX_CREDITS`` write made during a core reset after
+another configuration write is not used. The bench releases the core before
+the ring's first set and so does not meet this. It is left open, because the
+RTL is frozen.

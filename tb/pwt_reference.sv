@@ -501,6 +501,12 @@ package pwt_reference;
       clear_counters();
     endfunction
 
+    // Take the credit count at the end of a core reset, so that a TX_CREDITS
+    // write made during the reset counts
+    function void core_released();
+      credit_limit = tx_credits_register;
+    endfunction
+
     // Intake
     function void intake_beat(bit last, logic [45:0] address, logic [255:0] data, logic [63:0] byte_enable,
                               logic [7:0] source);

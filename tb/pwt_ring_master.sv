@@ -200,6 +200,26 @@ module pwt_ring_master
     model.register_written(address, data);
   endtask
 
+  // Two write frames on consecutive cycles, with no idle byte between them
+  task automatic write_pair(input logic [7:0] first_address, input logic [15:0] first_data,
+                            input logic [7:0] second_address, input logic [15:0] second_data);
+    logic [7:0] bytes[8];
+    bytes = '{8'hC0 | 8'(NODE), first_address, first_data[15:8], first_data[7:0],
+              8'hC0 | 8'(NODE), second_address, second_data[15:8], second_data[7:0]};
+    foreach (bytes[i]) begin
+      @(posedge ring_clk);
+      drive_valid = 1'b1;
+      drive_data = bytes[i];
+    end
+    @(posedge ring_clk);
+    drive_valid = 1'b0;
+    drive_data = '0;
+    repeat (4)
+      @(posedge ring_clk);
+    model.register_written(first_address, first_data);
+    model.register_written(second_address, second_data);
+  endtask
+
   task automatic read_register(input logic [7:0] address, output logic [15:0] data);
     frame(8'h80 | 8'(NODE), address, 16'hA5A5, 4, data);
   endtask

@@ -138,6 +138,7 @@ module pwt_scoreboard
       release_cycle = -1;
     end
     if (core_rst_n && reset_last) begin
+      model.core_released();
       release_cycle = cycle;
       release_cycle_last = cycle;
       ready_deadline = cycle + READY_CORE_CYCLES + ring_allowance;

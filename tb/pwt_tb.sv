@@ -24,13 +24,15 @@ module pwt_tb;
   end
 
   // The ring clock runs at 10 ns with an odd phase to the core clock
+  localparam real RING_PERIOD_NS = 10.0;
+
   initial begin
     #3.217;
     forever begin
       ring_clk = 1'b1;
-      #5.0;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = 1'b0;
-      #5.0;
+      #(RING_PERIOD_NS / 2.0);
     end
   end
 
@@ -460,7 +462,7 @@ module pwt_tb;
     model = new();
     void'($value$plusargs("print_errors=%d", model.print_limit));
     random = new(seed);
-    scoreboard.ring_allowance = $rtoi(READY_RING_CYCLES * 10.0 / period_ns) + 4;
+    scoreboard.ring_allowance = $rtoi(READY_RING_CYCLES * RING_PERIOD_NS / period_ns) + 4;
     scoreboard.enabled = 1;
     ring.checking = 1;
     step(24);
@@ -1111,9 +1113,79 @@ module pwt_tb;
     model.strict = saved;
   endtask
 
+  // Two configuration writes back to back on the ring
+  // The second write lands while the first set is still being acknowledged,
+  // so its set must wait until the acknowledge has fallen. Request and
+  // acknowledge each cross a two-stage synchronizer twice per set, which puts
+  // six ring cycles between the two requests, and the check allows one less.
+  // Retries every other cycle show when each BACKOFF0 value reaches the
+  // scheduler. The values rise so that the class queue stays in due order.
+  task automatic back_to_back_sets();
+    pwt_line lines[$];
+    longint anchor;
+    longint first_seen = -1;
+    longint second_seen = -1;
+    int level = 0;
+    bit saved = model.strict;
+    string levels = "";
+    progress("two configuration writes back to back");
+    model.strict = 0;
+    write_register(REG_BACKOFF0, 16'd100);
+    step(CONFIG_SETTLE);
+    for (int i = 0; i < 96; i++) begin
+      pwt_line line = send_line(line_address(16'h3100 + i / 128, (i / 4) % 32, i % 4), '1);
+      host.plan(line.id, -1, 0);
+      host.plan(line.id, 400, 0);
+      lines.push_back(line);
+    end
+    wait_all_sent(lines, 1000);
+    step(20);
+
+    // Retry around both sets, then write BACKOFF0 200 and 300
+    @(posedge ring_clk);
+    anchor = now();
+    foreach (lines[i])
+      host.inject(written(lines[i].id).tag, 1, anchor + 20 + 2 * i);
+    ring.write_pair(REG_BACKOFF0, 16'd200, REG_BACKOFF0, 16'd300);
+    wait_all_completed(lines, 3000);
+
+    // Find the first retry that took each new value
+    foreach (lines[i]) begin
+      pwt_write write = written(lines[i].id);
+      longint delay;
+      int seen;
+      if (write == null)
+        continue;
+      delay = write.last_send - write.retry_time;
+      seen = delay < 160 ? 0 : delay < 260 ? 1 : 2;
+      levels = {levels, $sformatf("%0d", seen)};
+      if (seen < level)
+        fail($sformatf("%s retried at %0d took an older BACKOFF0 than the retry before it", write.name(),
+                       write.retry_time));
+      if (seen >= 1 && first_seen < 0)
+        first_seen = write.retry_time;
+      if (seen == 2 && second_seen < 0)
+        second_seen = write.retry_time;
+      if (seen > level)
+        level = seen;
+    end
+    progress($sformatf("BACKOFF0 per retry: %s", levels));
+    if (first_seen < 0 || second_seen < 0)
+      fail("bench: the retries did not span both configuration sets");
+    else begin
+      progress($sformatf("the second set reached the scheduler %0d cycles after the first", second_seen -
+                         first_seen));
+      if (real'(second_seen - first_seen) * period_ns < 5.0 * RING_PERIOD_NS)
+        fail($sformatf("second configuration set %0d cycles after the first, inside one four-phase handshake",
+                       second_seen - first_seen));
+    end
+    model.strict = saved;
+  endtask
+
   // 8. Ring reset alone and register access
   task automatic test_ring_reset();
     logic [15:0] value;
+    back_to_back_sets();
     progress("programming credits and backoffs");
     write_register(REG_TX_CREDITS, 16'd8);
     write_register(REG_BACKOFF0, 16'd100);
@@ -1291,7 +1363,9 @@ module pwt_tb;
     // Small backoffs on every slice
     // The due time is counted from the retry's arrival at the scheduler, so a
     // larger backoff never gives an earlier quiet reissue, nor one later by
-    // more than the difference.
+    // more than the difference. The entry and head registers put a floor of
+    // two cycles under the wake, so from BACKOFF0 2 upwards every cycle of
+    // backoff adds exactly one cycle, and 5 must come 3 cycles after 2.
     progress("quiet retries with BACKOFF0 of 0, 2 and 5 on every slice");
     begin
       string delays = "";
@@ -1305,7 +1379,8 @@ module pwt_tb;
           quiet_retry_delay(line_address(16'h2500 + v, 31 - v, slice), delay);
           if (slice == 0)
             delays = {delays, $sformatf(" %0d:%0d", values[v], delay)};
-          if (v > 0 && (delay < previous[slice] || delay - previous[slice] > values[v] - values[v - 1]))
+          if (v > 0 && (delay < previous[slice] || delay - previous[slice] > values[v] - values[v - 1] ||
+                        (values[v - 1] >= 2 && delay - previous[slice] != values[v] - values[v - 1])))
             fail($sformatf("BACKOFF0 %0d in slice %0d reissued %0d cycles after the retry, BACKOFF0 %0d %0d",
                            values[v], slice, delay, values[v - 1], previous[slice]));
           previous[slice] = delay;
@@ -1373,7 +1448,74 @@ module pwt_tb;
     every_tag_retries();
     stale_wake_cases();
     retry_storm();
+    full_queue_boundary();
     check_counters();
+  endtask
+
+  // Queue 3 held at 127 entries while a push and a pop meet
+  // Three quick retries take 160 writes to attempt 3, and their fourth retries
+  // arrive every other cycle with BACKOFF3 at 255. Each entry falls due in the
+  // cycle in which the 128th entry behind it is pushed, so the queue holds 127
+  // entries at every meeting and never fills. A fourth retry that spills into
+  // class 2 comes back long before 255 cycles.
+  task automatic full_queue_boundary();
+    pwt_line held[$];
+    longint start;
+    longint first;
+    int waiting;
+    int early = 0;
+    longint shortest = 1 << 30;
+    longint longest = 0;
+    progress("queue 3 at 127 entries with a push and a pop in one cycle");
+    write_register(REG_BACKOFF0, 16'd4);
+    write_register(REG_BACKOFF1, 16'd4);
+    write_register(REG_BACKOFF2, 16'd4);
+    write_register(REG_BACKOFF3, 16'd255);
+    step(CONFIG_SETTLE);
+
+    // Bring every write to its fourth transmission and hold it there
+    // The quick retries crowd the link, so their windows are not judged.
+    model.strict = 0;
+    for (int i = 0; i < 160; i++) begin
+      pwt_line line = send_line(line_address(16'h3000 + i / 128, (i / 4) % 32, i % 4), '1);
+      for (int r = 0; r < 3; r++)
+        host.plan(line.id, 20, 1);
+      host.plan(line.id, -1, 0);
+      host.plan(line.id, 200, 0);
+      held.push_back(line);
+    end
+    start = now();
+    do begin
+      step(1);
+      waiting = 0;
+      foreach (held[i])
+        if (written(held[i].id) == null || written(held[i].id).sends != 4 ||
+            written(held[i].id).state != WRITE_FLIGHT)
+          waiting++;
+    end while (waiting > 0 && now() - start < 4000);
+    if (waiting > 0)
+      fail($sformatf("bench: %0d writes not held at their fourth transmission", waiting));
+    model.strict = 1;
+    step(20);
+
+    // Fourth retries every other cycle
+    first = now() + 4;
+    foreach (held[i])
+      host.inject(written(held[i].id).tag, 1, first + 2 * i);
+    wait_all_completed(held, 2000);
+    foreach (held[i])
+      if (written(held[i].id) != null) begin
+        longint delay = written(held[i].id).last_send - written(held[i].id).retry_time;
+        if (delay < shortest)
+          shortest = delay;
+        if (delay > longest)
+          longest = delay;
+        if (delay < 255)
+          early++;
+      end
+    progress($sformatf("fourth retries reissued %0d to %0d cycles after the retry", shortest, longest));
+    if (early != 0)
+      fail($sformatf("%0d fourth retries reissued before BACKOFF3 with queue 3 below its depth", early));
   endtask
 
   // Retry storm on every tag with no backoff
@@ -1571,12 +1713,19 @@ module pwt_tb;
 
   // Credit counts above 127, with the link withholding credits
   // A line starts only with two credits in hand, so 255 credits send exactly
-  // 127 lines, and seven more on top of the one left send four.
+  // 127 lines, and seven more on top of the one left send four. TX_CREDITS is
+  // written while the core is held in reset and the ring is idle, so the
+  // count must come from the set that carries the write and not from one that
+  // the ring began before it.
   task automatic exact_credit_count();
-    progress("TX_CREDITS 255 with every credit withheld");
-    write_register(REG_TX_CREDITS, 16'd255);
+    progress("TX_CREDITS 255 written during a core reset, every credit withheld");
     host.allow_credits(0);
-    core_reset_pulse(6);
+    step(1);
+    core_rst_n = 1'b0;
+    step(60);
+    write_register(REG_TX_CREDITS, 16'd255);
+    step(8);
+    core_rst_n = 1'b1;
     wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
     host.round_trip_low = 200;
     host.round_trip_high = 200;
