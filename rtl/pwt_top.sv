@@ -61,7 +61,7 @@ module pwt_top (
   logic              credit_load;
   logic [7:0]        credit_value;
   logic              config_request;
-  logic [71:0]       config_data;
+  logic [72:0]       config_data;
   logic              config_acknowledge;
   logic              config_ask;
   logic              counter_request;

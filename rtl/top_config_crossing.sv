@@ -5,7 +5,7 @@ module top_config_crossing (
   input  logic         rst_n,
 
   input  logic         config_request,
-  input  logic [71:0]  config_data,
+  input  logic [72:0]  config_data,
   output logic         config_acknowledge,
   output logic         config_ask,
 
@@ -25,6 +25,7 @@ module top_config_crossing (
   logic config_request_sync;
   logic counter_acknowledge_sync;
   logic config_capture;
+  logic config_answer;
   logic [5:0] settle_count;
   logic snapshot_start;
 
@@ -43,6 +44,13 @@ module top_config_crossing (
   // Take a new set on the rising request and answer it
   assign config_capture = config_request_sync & ~config_acknowledge;
 
+  // Take the credit count only from a set that answers this reset's ask
+  // A set that was already in flight when the core left reset may carry
+  // values from before a configuration write, so the ask rises only once
+  // no set is in flight, and a set counts only if the ring started it after
+  // seeing the ask.
+  assign config_answer = config_capture & config_ask & config_data[72];
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       config_acknowledge <= 1'b0;
@@ -51,11 +59,11 @@ module top_config_crossing (
       credit_load <= 1'b0;
     end else begin
       config_acknowledge <= config_request_sync;
-      if (config_capture) begin
+      if (config_answer) begin
         configured <= 1'b1;
       end
-      config_ask <= ~configured;
-      credit_load <= config_capture & ~configured;
+      config_ask <= ~configured & ~config_answer & (config_ask | (~config_request_sync & ~config_acknowledge));
+      credit_load <= config_answer & ~configured;
     end
   end
 
@@ -64,7 +72,7 @@ module top_config_crossing (
     if (config_capture) begin
       backoff <= config_data[63:0];
     end
-    if (config_capture && !configured) begin
+    if (config_answer && !configured) begin
       credit_value <= config_data[71:64];
     end
   end

@@ -10,7 +10,7 @@ module top_ring_node (
   output logic [7:0]   ring_out_data,
 
   output logic         config_request,
-  output logic [71:0]  config_data,
+  output logic [72:0]  config_data,
   input  logic         config_acknowledge,
   input  logic         config_ask,
 
@@ -181,9 +181,12 @@ module top_ring_node (
   end
 
   // Hold the set stable from request to acknowledge
+  // The top bit marks a set that was started after the core's ask was seen,
+  // so that the core takes its credit count only from values written before
+  // it left reset.
   always_ff @(posedge ring_clk) begin
     if (config_start) begin
-      config_data <= {credits, backoff[3], backoff[2], backoff[1], backoff[0]};
+      config_data <= {config_ask_sync, credits, backoff[3], backoff[2], backoff[1], backoff[0]};
     end
   end
 

@@ -38,3 +38,25 @@ The runs after the first placement called for no change to the RTL:
 
 After freeze, a change to these files needs a reason from a report, a review
 or a failing test, written in the commit and in the run record that shows it.
+
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Reason
+     - Change
+   * - ``top_ring_node.sv``, ``top_config_crossing.sv``, ``pwt_top.sv``
+     - A failing test: the specification's start-up order (ring released,
+       configuration written with the core in reset, then the core released)
+       loaded the reset value of ``TX_CREDITS`` (16 where 8 was written), so
+       the block could send more beats than the link had credits for. The
+       ring node had started a set with its reset values when the ring left
+       reset, and the core took its credit count from that set when it left
+       reset (runs/function.rst, "Third pass" and "Start-up order").
+     - The set carries one more bit, set when the ring node started it after
+       seeing the core's ask. The core raises its ask only when no set is in
+       flight and takes its credit count only from a set with that bit. The
+       slice is unchanged.
