@@ -294,3 +294,14 @@ standard cells without taps or fill.
      - 
      - 
      - top_signoff.rst
+   * - ``top-route-2``
+     - ``cbdb084``
+     - top
+     - the first top run with the reworked grid, chains ending at their ports, the free test_mode, the new margins and the spacing-only trunk rule: global route 0 overflow with setup +5.4 ps and hold at its 20 ps margin; stopped in detailed routing when the start-up fix changed the top's RTL
+     - +5.4 (global route)
+     - 
+     - +20.0 (global route)
+     - 0
+     - 
+     - 
+     - top_signoff.rst

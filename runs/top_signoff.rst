@@ -96,3 +96,14 @@ Every layer of the new grid carries its share. M8 and M9 cannot be made wider
 than 2 um in the kit (PDN-0107), so their pitch was halved instead. These
 figures come from the old placement and routing, so the next run's own IR
 check decides.
+
+Second routing, stopped
+-----------------------
+
+Run ``top-route-2`` (commit ``cbdb084``, eight threads) took the flow with
+all of these fixes through global routing with no overflow. After repair at
+global route, setup met with 5.4 ps to spare beyond its 10 ps margin, and
+hold met its 20 ps margin. It was stopped 25 minutes into detailed routing,
+because a bench check then showed the start-up fault in the configuration
+crossing (see runs/rtl_freeze.rst), whose RTL fix changes the top's netlist.
+The next top run starts from that RTL.
