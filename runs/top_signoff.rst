@@ -102,7 +102,7 @@ Second routing, stopped
 
 Run ``top-route-2`` (commit ``cbdb084``, eight threads) took the flow with
 all of these fixes through global routing with no overflow. After repair at
-global route, setup met with 5.4 ps to spare beyond its 10 ps margin, and
+global route, setup met with 5.4 ps of slack, and
 hold met its 20 ps margin. It was stopped 25 minutes into detailed routing,
 because a bench check then showed the start-up fault in the configuration
 crossing (see runs/rtl_freeze.rst), whose RTL fix changes the top's netlist.
