@@ -25,10 +25,20 @@ step() {
     grep -h "^SIGNOFF \|PASS$\|FAIL$" "build/signoff-all/$name.log" | tail -n 3
 }
 
+# Stop at a failed build step, because every later step reads its results
+build() {
+    step "$@"
+    if [ "${failures[*]:-}" != "" ] && [ "${failures[-1]}" = "$1" ]; then
+        echo "signoff-all: stopped after the failed build step $1"
+        echo "signoff-all: $passed passed, $failed failed"
+        exit 1
+    fi
+}
+
 mkdir -p build/signoff-all
 
 # Build the slice to GDS and write its views
-step slice-gds make slice-gds
+build slice-gds make slice-gds
 
 # Sign off the slice, then hold it to its own scripts
 step slice-signoff signoff run signoff/pwt_slice.toml --out build/signoff/pwt_slice
@@ -37,11 +47,11 @@ step slice-utilization make slice-utilization
 step slice-scan-shift make scan-shift-slice SCAN_SHIFT_NETLIST=build/slice/results/asap7/pwt_slice/base/6_final.odb
 
 # Build the top against the routed slice's views, to GDS
-step top-synth make top-synth
-step top-place make top-replace
-step top-cts make top-cts
-step top-route make top-route
-step top-gds make top-gds
+build top-synth make top-synth
+build top-place make top-replace
+build top-cts make top-cts
+build top-route make top-route
+build top-gds make top-gds
 
 # Sign off the top, then hold it to its own scripts
 step top-signoff signoff run signoff/pwt_top.toml --out build/signoff/pwt_top
