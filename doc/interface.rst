@@ -450,7 +450,8 @@ Configuration values (``BACKOFF0`` to ``BACKOFF3`` and ``TX_CREDITS``) cross to
 ``core_clk`` as one set. A set is sent after each write to one of them, and
 again whenever either domain leaves reset. The backoff values take effect for
 retries that reach the scheduler after the set arrives. ``TX_CREDITS`` is used
-only from the first set that arrives after a core reset. Later sets do not
+only from the set that the ring node sends in answer to the core after a core
+reset, which holds every value written before the core left reset. Later sets do not
 change the credit count, so a ring reset or a rewrite of the same value in
 mid-traffic cannot hand out credits that the link does not have.
 

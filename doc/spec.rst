@@ -496,7 +496,12 @@ Configuration crossing
   stable from request to acknowledge. It sends a set after each write to a
   configuration register, when the ring leaves reset, and when the core asks.
   The core asks with a level, synchronized into ``ring_clk``, from the end of
-  its reset until the first set arrives. The counters cross the other way as a
+  its reset until the answer arrives. It raises the ask only when no set is in
+  flight, because a set that the ring started while the core was in reset can
+  hold values from before a configuration write. The ring node marks a set
+  that it started after seeing the ask with one more bit, and the core takes
+  its credit count only from a marked set that arrives while it asks. Every
+  set updates the backoff values. The counters cross the other way as a
   snapshot with the same kind of handshake.
 
 Floorplan
@@ -1010,7 +1015,8 @@ ASAP7 scan flop has an asynchronous reset. The top drives each slice's
        the queues, the busy map and the snoop table empty.
      - Go on.
    * - Credit count
-     - Loaded from the first configuration set that arrives after the reset.
+     - Loaded from the configuration set that answers the core's ask after
+       the reset.
      - Unchanged.
    * - Backoff values
      - Taken from the next set, which holds the ring's current values.

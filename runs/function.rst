@@ -199,10 +199,89 @@ The changed runs passed on the RTL from random starts 1 and 2. Gate
 simulation was not repeated with the new bench.
 
 A trial of the interface's start-up order, run outside the bench, loaded 16
-credits where 8 had been written. The ring node begins a set with its reset
-values as soon as it leaves reset and holds it until the core acknowledges,
-so with the core held in reset the core takes its credit count from that set.
-For the same reason a ``TX_CREDITS`` write made during a core reset after
-another configuration write is not used. The bench releases the core before
-the ring's first set and so does not meet this. It is left open, because the
-RTL is frozen.
+credits where 8 had been written. The bench now runs that order, and the RTL
+was changed for it, as described under Start-up order.
+
+Start-up order
+--------------
+
+Run ``tb-startup-1`` is ``signoff run signoff/pwt_top.toml --only
+bench,mutants,coverage`` on the RTL of commit ``34de890``, with the
+interface's start-up order added to the bench as the last step of the
+``core_reset`` run.
+
+The step asserts both resets, releases the ring, writes ``BACKOFF0`` to
+``BACKOFF3`` as 180, 120, 240 and 300 and ``TX_CREDITS`` as 8, and then
+releases the core and the link together. A write offered through the reset is
+retried once in every class, and each reissue must come between ``BACKOFFn``
+and ``BACKOFFn + 40`` cycles after its retry. The link then withholds every
+credit, and the block must send exactly 8 beats. The model checks every beat
+against the 8 credits, and the step times ``in_ready`` and ``snp_ready``
+against the interface's 64 ``core_clk`` cycles plus 16 ``ring_clk`` cycles,
+which is 220.2 ns at 941 ps.
+
+On the RTL of commit ``cdf7240`` the run failed. The ring node began a set
+with its reset values as it left reset and held it while the core was in
+reset. The core took that set as soon as it left reset, with 16 credits and a
+``BACKOFF0`` of 64::
+
+    retry 1 after start-up reissued after 82 cycles, BACKOFF0 was written 180
+    16 beats sent on TX_CREDITS 8 written before the core left reset, expected 8
+
+The set now carries a bit that marks a set the ring node started after it saw
+the core's ask. The core raises its ask only while no set is in flight, and it
+takes its credit count and readies its ports only on a marked set. A stale set
+is still acknowledged, which adds one handshake to the start-up. The same
+change covers a ``TX_CREDITS`` write made during a core reset after another
+configuration write. The readiness check was seen to fail on a copy of the RTL
+whose ring node sees the ask 20 ring cycles late (257.4 ns against 220.2 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - ``tb-startup-1``
+   * - ``core_reset`` run
+     - FAIL, 76 errors
+     - PASS
+   * - Ports ready after the start-up reset
+     - 4 cycles
+     - 60 cycles (56.9 ns)
+   * - Reissues after BACKOFF0 to BACKOFF3 of 180, 120, 240, 300
+     - 82, 138, 258, 318
+     - 198, 138, 258, 318
+   * - Beats sent with every credit withheld
+     - 16
+     - 8
+   * - The other eleven runs
+     - PASS
+     - PASS
+   * - Top mutants, all (bar 85%)
+     - 30 of 30 (100%)
+     - 29 of 30 (96.7%), mutant 23 survives
+   * - Top mutants, control (bar 70%)
+     - 20 of 20 (100%), one more proved equivalent
+     - 20 of 20 (100%), one more proved equivalent
+   * - Top coverage, lines and branches
+     - 99.7% (1037 of 1040), 98.0% (388 of 396)
+     - 99.7% (1037 of 1040), 98.0% (388 of 396)
+   * - Wall time of the twelve top runs
+     - 11.9 s
+     - 12.5 s
+
+The bench rows before are the new bench on the RTL of ``cdf7240``, and the
+mutant, coverage and wall-time rows are those of ``function-4``.
+
+Mutant 23 (the ring node's ask synchronizer stuck at 1), which the ``credits``
+run caught before, now survives. It makes the node send sets back to back, all
+of them marked. The core still takes a set only while it asks, and it asks only
+when no set is in flight, so a marked set that began before the ask is taken
+only if its request reaches the core within a few cycles after the ask rose.
+It then differs from the set that the RTL takes only if a configuration write
+landed in those few ring cycles, and the interface does not say which value
+such a write gives. A test would have to fix that value to catch the mutant,
+so it is left as a survivor.
+
+The ``core_reset`` run also passed on the RTL from random starts 1 and 2. The
+slice's mutant and coverage checks and gate simulation were not repeated.

@@ -165,6 +165,15 @@ module pwt_ring_master
     model.ring_reset();
   endtask
 
+  // Assert the ring reset and leave it asserted
+  task automatic hold_reset(input int cycles);
+    @(posedge ring_clk);
+    drive_rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge ring_clk);
+    model.ring_reset();
+  endtask
+
   task automatic release_reset();
     @(posedge ring_clk);
     drive_rst_n = 1'b1;

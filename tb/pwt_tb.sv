@@ -1083,6 +1083,124 @@ module pwt_tb;
                      scoreboard.snp_ready_rise));
     drain(1000);
     check_counters();
+    startup_order();
+  endtask
+
+  // Start-up order of the interface
+  // Both resets are asserted, the ring is released and configured while the
+  // core is held, and then the core and the link leave reset together. The
+  // ring node begins a set with its reset values as it leaves reset and holds
+  // it until the core answers, so the core must take its credit count from the
+  // later set that carries the writes. A write offered through the reset is
+  // retried once in every class, so the first retries after readiness show
+  // which backoffs the scheduler holds.
+  task automatic startup_order();
+    int backoff[4] = '{180, 120, 240, 300};
+    int credits = 8;
+    pwt_line probe;
+    pwt_write write;
+    longint delays[$];
+    longint ready_cycles;
+    longint start;
+    real ready_ns;
+    real limit_ns;
+    int recorded = 1;
+    string reissues = "";
+    bit saved = model.strict;
+
+    // Assert both resets
+    progress("start-up order: core and ring reset together");
+    step(1);
+    core_rst_n = 1'b0;
+    ring.hold_reset(4);
+    step(20);
+
+    // Release the ring and configure it with the core held
+    ring.release_reset();
+    progress("ring released, configuring with the core held in reset");
+    for (int c = 0; c < 4; c++)
+      write_register(8'(c), 16'(backoff[c]));
+    write_register(REG_TX_CREDITS, 16'(credits));
+    check_config();
+
+    // Offer a write through the reset and plan one retry in every class
+    model.strict = 1;
+    host.round_trip_low = 40;
+    host.round_trip_high = 40;
+    probe = send_line(line_address(16'h3400, 5, 1), '1);
+    for (int c = 0; c < 4; c++)
+      host.plan(probe.id, 20, 1);
+    host.plan(probe.id, 20, 0);
+    step(8);
+
+    // Release the core and the link together
+    core_rst_n = 1'b1;
+    model.max_unanswered_beats = 0;
+
+    // Time both ready outputs from the release, half a cycle before the first edge
+    start = now();
+    while (!(scoreboard.in_ready_seen && scoreboard.snp_ready_seen) && now() - start < 1000)
+      step(1);
+    limit_ns = real'(READY_CORE_CYCLES) * period_ns + real'(READY_RING_CYCLES) * RING_PERIOD_NS;
+    if (!(scoreboard.in_ready_seen && scoreboard.snp_ready_seen))
+      fail($sformatf("ports not ready within 1000 cycles of the start-up order's core reset, the limit is %.1f ns",
+                     limit_ns));
+    else begin
+      ready_cycles = scoreboard.in_ready_rise > scoreboard.snp_ready_rise ? scoreboard.in_ready_rise :
+                     scoreboard.snp_ready_rise;
+      ready_cycles -= scoreboard.release_cycle_last;
+      ready_ns = (real'(ready_cycles) + 0.5) * period_ns;
+      progress($sformatf("in_ready %0d and snp_ready %0d cycles after the core reset, %.1f ns of %.1f ns",
+                         scoreboard.in_ready_rise - scoreboard.release_cycle_last,
+                         scoreboard.snp_ready_rise - scoreboard.release_cycle_last, ready_ns, limit_ns));
+      if (ready_ns > limit_ns)
+        fail($sformatf("ports ready %.1f ns after the core reset of the start-up order, the limit is %.1f ns",
+                       ready_ns, limit_ns));
+    end
+    step(1);
+
+    // Measure each reissue of the probe against its class
+    start = now();
+    while (recorded < 5 && now() - start < 3000) begin
+      step(1);
+      write = written(probe.id);
+      if (write != null && write.sends > recorded) begin
+        delays.push_back(write.last_send - write.retry_time);
+        recorded = write.sends;
+      end
+    end
+    wait_completed(probe.id, 400);
+    foreach (delays[c])
+      reissues = {reissues, $sformatf(" %0d of %0d", delays[c], backoff[c])};
+    progress($sformatf("reissue delays against the backoffs written:%s", reissues));
+    if (delays.size() != 4)
+      fail($sformatf("start-up probe reissued %0d times, expected 4", delays.size()));
+    foreach (delays[c])
+      if (delays[c] < backoff[c] || delays[c] > backoff[c] + REISSUE_SLACK)
+        fail($sformatf("retry %0d after start-up reissued after %0d cycles, BACKOFF%0d was written %0d", c + 1,
+                       delays[c], c, backoff[c]));
+    model.strict = saved;
+
+    // Withhold every credit and count the beats that the block sends
+    progress($sformatf("every credit withheld, TX_CREDITS written %0d", credits));
+    while (host.credits_owed() > 0)
+      step(1);
+    host.allow_credits(0);
+    start = model.beats_sent;
+    for (int i = 0; i < 40; i++)
+      void'(send_line(line_address(16'h3500, i / 4, i % 4), '1));
+    step(600);
+    progress($sformatf("%0d beats sent with every credit withheld", model.beats_sent - start));
+    if (model.beats_sent - start != credits)
+      fail($sformatf("%0d beats sent on TX_CREDITS %0d written before the core left reset, expected %0d",
+                     model.beats_sent - start, credits, credits));
+    host.allow_credits(-1);
+    drain(4000);
+    progress($sformatf("at most %0d beats unanswered by credits since the start-up", model.max_unanswered_beats));
+    if (model.max_unanswered_beats > credits)
+      fail($sformatf("%0d beats unanswered by credits, TX_CREDITS is %0d", model.max_unanswered_beats, credits));
+    check_config();
+    check_counters();
   endtask
 
   // One write retried once on a quiet link, reissued within its backoff window
