@@ -305,3 +305,14 @@ standard cells without taps or fill.
      - 
      - 
      - top_signoff.rst
+   * - ``tb-startup-1``
+     - ``09280eb``
+     - top
+     - bench with the start-up order in core_reset, signoff --only bench,mutants,coverage: 12 runs pass; mutants 29 of 30, control 20 of 20; coverage 99.7% lines, 98.0% branches; fails on the RTL before the start-up fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function.rst
