@@ -316,3 +316,14 @@ standard cells without taps or fill.
      - 
      - 
      - function.rst
+   * - ``ci-4``
+     - ``3ee2038``
+     - top, slice
+     - CI from a clean clone with the start-up fix and the new bench checks, 10 of 10 steps passed in about 20 minutes while the top routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

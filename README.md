@@ -22,9 +22,13 @@ in the flow, and the top is being routed again with them (`top-route-2`).
 Flat timing on both levels' final netlists meets every clock target
 (insertion 513.3 ps, skew 79.2 ps across the hierarchy) and fails on the
 same scan output and one output hold (run `flat-final-1`).
-The RTL is frozen at commit `11f17a2` (`runs/rtl_freeze.rst`). Every miss stands
-in `signoff/pending` with its figure. Figures below come from the runs named in
-the table, recorded in `runs/`; the commit of each run is in `runs/index.rst`.
+The RTL was frozen at commit `11f17a2`. One change followed, for a failing
+test: the specification's start-up order loaded the reset value of
+`TX_CREDITS`, and the configuration crossing was fixed at `34de890`
+(`runs/rtl_freeze.rst`). The top is being built again from that RTL.
+Every miss stands in `signoff/pending` with its figure. Figures below come
+from the runs named in the table, recorded in `runs/`; the commit of each run
+is in `runs/index.rst`.
 
 ## Targets
 
@@ -90,15 +94,15 @@ the floorplan check on a bad input followed by the slice flow through
 placement with its floorplan and scan check, `signoff run --early`, signoff's
 macro and supply-grid checks on the placed slice, and the top's synthesis with
 `signoff run --early` on its netlist. It prints one line per step and ends with
-a count of passed and failed steps. From a clean clone it took 19.5 minutes on
-15 cores while other runs shared the machine (run `ci-3`, commit `0d23c56`),
-most of it the slice placement.
+a count of passed and failed steps. From a clean clone it took about
+20 minutes on 15 cores while other runs shared the machine (run `ci-4`,
+commit `3ee2038`), most of it the slice placement.
 
 ## Other targets
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Both levels from a clean checkout to GDS, both whole `signoff` runs and the project's own scripts; it runs outside CI and takes hours (the slice's detailed routing alone took 3 h 15 min in `slice-route-2`). It has not yet been run from a clean checkout. |
+| `make signoff` | Both levels from a clean checkout to GDS, both whole `signoff` runs and the project's own scripts; it runs outside CI, stops at a failed build step, and takes hours (the slice's detailed routing alone took 3 h 15 min in `slice-route-2`). It was started once from a clean checkout at `cdf7240`. Its slice build was stopped by hand after 51 minutes, in detailed routing, to give the machine to the top's runs, and the script then went on to build the top against stand-in views until it too was stopped; that is why it now stops at a failed build step. It has not completed. |
 | `make model` | Runs both Murphi models and their broken variants |
 | `make bench-local` | Builds the bench with Verilator and runs every test |
 | `make slice-place`, `make slice-abstract` | Slice flow through placement, and the views for the top |
