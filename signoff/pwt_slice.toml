@@ -6,11 +6,12 @@ design = "designs/pwt_slice.json"
 # The database that the layout checks read; CI points it at the placed slice
 [vars]
 slice_odb = "build/slice/results/asap7/pwt_slice/base/6_final.odb"
+slice_gds = "build/slice/results/asap7/pwt_slice/base/6_final.gds"
 
 [files]
 synth = "build/slice/results/asap7/pwt_slice/base/1_2_yosys.v"
 odb = "$slice_odb"
-gds = "build/slice/results/asap7/pwt_slice/base/6_final.gds"
+gds = "$slice_gds"
 
 # Static IR drop at the workload's power in the functional mode
 # No sources are listed, so each supply is fed over the slice's own M6 pins,

@@ -1,7 +1,7 @@
 # Slice flow targets
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-early slice-check-floorplan check-floorplan-selftest \
-  slice-cts slice-route slice-gds slice-signoff
+  slice-cts slice-route slice-gds slice-signoff slice-eco
 
 SLICE_WORK := build/slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/pwt_slice/base
@@ -103,6 +103,31 @@ $(SLICE_WORK)/views/pwt_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_WORK)/
 	$(SLICE_VIEWS) VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(@D) CORNERS=$*
 
 $(SLICE_WORK)/slice_route.png: $(SLICE_RESULTS)/6_final.odb
+	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/picture.tcl
+
+# Repair the routed slice in an ECO round, as the fill step of the eco variant
+# The variant's final report, GDS, views and picture then follow as for the
+# base variant, with the views in views_eco.
+SLICE_ECO := $(SLICE_WORK)/results/asap7/pwt_slice/eco
+SLICE_ECO_REPORTS := $(SLICE_WORK)/reports/asap7/pwt_slice/eco
+SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco
+
+slice-eco: $(addprefix $(SLICE_WORK)/views_eco/pwt_slice_,slow.lib fast.lib typical.lib) $(SLICE_ECO_REPORTS)/slice_route.png
+
+$(SLICE_ECO)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/slice/eco.tcl
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS)
+
+# The fill step's constraints are the final ones, as in the base variant
+$(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.gds &: $(SLICE_ECO)/6_1_fill.odb
+	cp $(SLICE_ECO)/6_1_fill.sdc $(SLICE_ECO)/6_final.sdc
+	$(SLICE_ECO_ORFS) do-6_report do-gds
+
+$(SLICE_WORK)/views_eco/pwt_slice_%.lib: $(SLICE_ECO)/6_final.odb $(SLICE_WORK)/constraints/pwt_slice_views.sdc
+	$(SLICE_VIEWS) FLOW_VARIANT=eco VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(@D) CORNERS=$*
+
+$(SLICE_ECO_REPORTS)/slice_route.png: $(SLICE_ECO)/6_final.odb
 	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 PICTURE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/picture.tcl
 
