@@ -327,3 +327,47 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``top-route-3``
+     - ``34de890``
+     - top
+     - the start-up fix's RTL through the flow of ``top-route-2``, eight threads, against the views of ``slice-route-2``: global route 0 overflow (+9.83 ps), detailed route 0 violations after about twelve passes (98 min), GDS; final report insertion 402.0 to 501.3 ps, hold +15.8 ps SS, +2.6 ps FF; its databases were lost when the machine was replaced
+     - -7.0
+     - 
+     - +2.6 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - top_signoff.rst
+   * - ``signoff-top-2``
+     - ``34de890``
+     - top
+     - whole signoff run with --record on ``top-route-3``, cut off by the machine's stop: lock to macros passed (13 checks); slack fails on setup -7.0 ps at two snoop answer registers; electrical open, 6 slew pins at SS up to 0.364 ns and 2 at TT; drc, ir, lvs and the rest not seen; its figures rows in runs/signoff.csv are the only output kept
+     - -7.0
+     - 
+     - +2.6 (FF)
+     - 
+     - not seen
+     - 
+     - top_signoff.rst
+   * - ``slice-eco-1``
+     - ``97e1464``
+     - slice
+     - ECO stage on the routed slice of ``slice-route-2``, four threads: incremental detailed route at 2,648, 641 and 593 violations after three passes of about 40 minutes each; stopped, no database
+     - 
+     - 
+     - 
+     - 
+     - 593 (router, stopped)
+     - 
+     - slice_signoff.rst
+   * - ``ci-5``
+     - ``675c0ed``
+     - top, slice
+     - CI from a clean clone with an empty HOME on the replaced machine, 10 of 10 steps passed in about 10 minutes (top bench and mutants 187 s, slice 65 s, the slice placement 406 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

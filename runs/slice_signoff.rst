@@ -113,3 +113,26 @@ and slew misses are those of the first run.
    * - Hold slack at FF
      - -6.1 ps
      - -6.1 ps
+
+ECO trial on the routed slice, stopped
+--------------------------------------
+
+Run ``slice-eco-1`` tried the stage ``make slice-eco`` (script
+``flow/slice/eco.tcl``, four threads) on the routed slice of
+``slice-route-2``. The stage reads the final database with the extracted
+SPEF at each corner, repairs slew, setup (to 10 ps) and hold (to the flow's
+margin) with the placement and routing estimated only for the nets it
+changes, legalizes, destroys the wires of every touched net and routes them
+again incrementally, then fills and writes the database as the fill step of
+its own flow variant, ``eco``, whose final report, GDS and views follow as
+for the base variant.
+
+Its incremental detailed route did not converge in time. The router's log
+read 2,648 violations after the first pass, 641 after the second and 593
+after the third, each pass taking about 40 minutes at four threads, and the
+run was stopped there; no database was written, so the stage has no figures
+of slack. The stage stays in the flow as it was run, outside ``make signoff``
+and CI, and is unfinished. What the next attempt changes: it runs at eight
+threads, and it repairs first by threshold-voltage swaps and sizing that keep
+each cell's footprint, so that far fewer nets lose their wires, before it
+adds any buffer.

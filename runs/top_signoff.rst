@@ -107,3 +107,73 @@ hold met its 20 ps margin. It was stopped 25 minutes into detailed routing,
 because a bench check then showed the start-up fault in the configuration
 crossing (see runs/rtl_freeze.rst), whose RTL fix changes the top's netlist.
 The next top run starts from that RTL.
+
+Third routing
+-------------
+
+Run ``top-route-3`` (commit ``34de890``, eight threads, against the views
+of ``slice-route-2``) built the top from the RTL with the start-up fix, with
+every fix above. Figures from the flow's own logs and reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-route-3``
+   * - Global-route overflow
+     - 0 (wire length 664,461 um)
+   * - Worst setup slack after repair at global route
+     - +9.83 ps
+   * - Detailed routing
+     - 0 violations after about twelve passes, 98 minutes
+   * - Insertion at SS, flow report
+     - 402.0 to 501.3 ps (the flow's spread, 99.3 ps, is not the
+       project's skew figure, which the flat clock script gives)
+   * - Setup at SS, final report
+     - -7.0 ps
+   * - Hold, final report
+     - +15.8 ps at SS, +2.6 ps at FF
+
+Second whole run, cut off
+-------------------------
+
+Run ``signoff-top-2`` was ``signoff run signoff/pwt_top.toml --record -j 10``
+on the GDS of ``top-route-3``. The machine was shut down while it ran, and
+the whole run directory went with it, so only the verdicts seen before the
+stop are known, together with the rows that ``--record`` had written into
+``runs/signoff.csv`` (setup slack -0.007004 ns, hold slack 0.002579 ns,
+589,523 um of wire, 18,653 cells at synthesis, 50.9 mW).
+
+Passed before the stop: lock, design, bench, size, placement, structure,
+coverage, equiv, grid, parasitics, corners, crossings and macros.
+
+Failed or open:
+
+- ``slack``: setup -7.0 ps at SS on two endpoints at ``u_snoop.snp_answer_hit``;
+  the tool also flagged the pending row for hold as stale, since no hold path
+  fails on this routing.
+- ``electrical``: six pins over the 0.32 ns slew limit at SS, worst 0.364 ns
+  at ``place8800/A`` (the scan input of ``u_snoop.resolved[1]`` at 0.359 ns),
+  and two at TT.
+
+Not seen before the stop: drc, ir, lvs, routing, power, clocks, gatesim,
+mutants and the rest. The flat timing, clock insertion, scan shift, reset and
+SLVT scripts had been started on this routing and were lost with the machine
+too, so the last figures of those stay the ones of ``flat-final-1`` and
+``own-final-1`` on ``top-route-1``.
+
+What the figures say: three misses of ``signoff-top-1`` that were fixed
+in the flow (output setup at ``scan_out[17]``, hold at the input, and the
+117 slew pins on ``test_mode``) are gone from the verdicts that were seen.
+What remains is small and local: the snoop answer path, down from 14.5 ps on five registers to 7 ps on two, and
+six repeater pins up to 0.364 ns. Both fit a threshold-voltage and sizing
+ECO on the routed database, without new routing where the footprint is kept.
+
+Rebuilding
+----------
+
+The machine that held ``top-route-3`` and ``slice-route-2`` was replaced,
+and their databases are gone. The flow of ``34de890`` rebuilds them
+(``make slice-gds``, then ``make top-synth top-replace top-cts top-route
+top-gds``, at the eight threads of those runs), which takes about seven
+hours on this machine, most of it the slice's detailed routing.

@@ -13,19 +13,24 @@ identical hardened slices, `pwt_slice`, with 32 SRAM macros, on ASAP7 at
 **Status: not signed off.** The slice is routed and has its GDS and a whole
 `signoff run` in both modes (run `signoff-slice-2`): it misses setup by
 22.9 ps and hold by 6.1 ps, ten pins break the slew limit, and its static
-drop is 1.91% against 1%. The top is routed against the routed slice's views
-and has its GDS and a whole `signoff run` in both modes (run `signoff-top-1`,
-on `top-route-1`): 23 checks pass, and it misses setup by 58.0 ps
-(`scan_out[17]`), hold by 11.4 ps, slew on 117 pins, IR drop (10.1% and 13.9%
-against 2%) and one DRC rule (72 markers of M6.W.3). Each of these has a fix
-in the flow, and the top is being routed again with them (`top-route-2`).
-Flat timing on both levels' final netlists meets every clock target
-(insertion 513.3 ps, skew 79.2 ps across the hierarchy) and fails on the
-same scan output and one output hold (run `flat-final-1`).
+drop is 1.91% against 1%. The top's first routing (`top-route-1`) has its GDS
+and a whole `signoff run` in both modes (`signoff-top-1`): 23 checks passed,
+and it missed setup, hold, slew, IR drop and one DRC rule. Its third routing
+(`top-route-3`, commit `34de890`, with the fixes for those misses and the RTL
+start-up fix) routed with no violations, and its whole run (`signoff-top-2`)
+was cut off when the machine was shut down: the checks that reported before
+the stop passed, except setup (-7.0 ps at two snoop registers, down from
+-58.0 ps) and slew (six pins up to 0.364 ns, down from 117); drc, ir, lvs and
+the rest did not report. The machine was then replaced, and every database
+with it; the committed flow rebuilds them in about seven hours.
+Flat timing on the first routing's final netlists meets every clock target
+(insertion 513.3 ps, skew 79.2 ps across the hierarchy) and fails on one scan
+output and one output hold (run `flat-final-1`); it has not run on
+`top-route-3`.
 The RTL was frozen at commit `11f17a2`. One change followed, for a failing
 test: the specification's start-up order loaded the reset value of
 `TX_CREDITS`, and the configuration crossing was fixed at `34de890`
-(`runs/rtl_freeze.rst`). The top is being built again from that RTL.
+(`runs/rtl_freeze.rst`).
 Every miss stands in `signoff/pending` with its figure. Figures below come
 from the runs named in the table, recorded in `runs/`; the commit of each run
 is in `runs/index.rst`.
@@ -34,8 +39,8 @@ is in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice -22.9 ps setup slack (41 endpoints, address compare into the tag state); top -14.5 ps (snoop answer registers) and -58.0 ps on the output `scan_out[17]`; flat -52.4 ps on the same output | `signoff-slice-2`, `signoff-top-1`, `flat-final-1` |
-| Hold at FF, 8 ps uncertainty | 0 ps | slice -6.1 ps (one input port register); top -0.6 ps at FF and -11.4 ps at SS (one input); flat -5.5 ps at the output `tx_data[165]` | `signoff-slice-2`, `signoff-top-1`, `flat-final-1` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice -22.9 ps setup slack (41 endpoints, address compare into the tag state); top -7.0 ps at two snoop answer registers (-14.5 ps and -58.0 ps on `scan_out[17]` on the first routing); flat -52.4 ps on that output, first routing | `signoff-slice-2`, `signoff-top-2`, `signoff-top-1`, `flat-final-1` |
+| Hold at FF, 8 ps uncertainty | 0 ps | slice -6.1 ps (one input port register); top +2.6 ps at FF, no hold miss (-11.4 ps at SS on the first routing); flat -5.5 ps at the output `tx_data[165]`, first routing | `signoff-slice-2`, `signoff-top-2`, `signoff-top-1`, `flat-final-1` |
 | Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at both corners at each level; shift repeats the functional mode's hold misses | `signoff-slice-2`, `signoff-top-1` |
 | Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | `signoff-slice-2`, `signoff-top-1` |
 | Clock insertion, corner pin to every flop and macro | 595 ps | 513.3 ps (trunk 227 to 238 ps to the slice pins, slice tree 272 to 274 ps), both levels flat with extracted parasitics | `flat-final-1` |
@@ -47,9 +52,9 @@ is in `runs/index.rst`.
 | SLVT share of cells | 32% | slice 3.85%, top 2.61%, final netlists | `own-final-1` |
 | Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um | `top-check-floorplan` on `top-place-2` |
 | Slice start utilization | 54% | 52.3% at the start of `slice-route-2`, 55.5% routed | `slice-utilization` |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice routed on M2 to M6, supply pins on M6; top routed on M2 to M7 with the M8 and M9 mesh, 0 router violations; signoff routing passes | `slice-route-2`, `top-route-1` |
-| Static IR drop | 3% (1% slice, 2% top) | slice 1.91% (VDD) and 1.83% (VSS) with 42.1 mW on the workload; top 10.09% and 13.86% at the register files, 1.29% and 1.74% with the reworked grid on the same cells | `signoff-slice-2`, `signoff-top-1`, `ir-exp-5` |
-| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass; top: LVS passes, DRC fails one rule (M6.W.3, 72 markers on the clock trunk) | `signoff-slice-2`, `signoff-top-1` |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice routed on M2 to M6, supply pins on M6; top routed on M2 to M7 with the M8 and M9 mesh, 0 router violations (both top routings); signoff routing passes on the first | `slice-route-2`, `top-route-1`, `top-route-3` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 1.91% (VDD) and 1.83% (VSS) with 42.1 mW on the workload; top 10.09% and 13.86% at the register files, 1.29% and 1.74% with the reworked grid on the same cells; not seen on `top-route-3` | `signoff-slice-2`, `signoff-top-1`, `ir-exp-5` |
+| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass; top: LVS passes, DRC fails one rule (M6.W.3, 72 markers on the clock trunk) on the first routing; not seen on `top-route-3`, which has the spacing-only trunk rule | `signoff-slice-2`, `signoff-top-1` |
 | Scan | full scan, every chain shifts | all 19 chains (16 in the slices, 3 in the top) shift through the routed top and slices | `own-final-1` |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice at synthesis (31,733 routed), 18,801 at the top | `signoff-slice-2`, `top-place-2` |
 | Late ECO (ordering flag) | signs off at every level | not started; the flag is carried as a reserved bit driven 0 | open |
@@ -67,12 +72,15 @@ scan shift at both levels, the four-state reset simulation, the SLVT share,
 the slice utilization and the floorplan checks at both levels, each with its
 bad input.
 
-Open: the slice's setup, hold and slew misses (an ECO round on the routed
-slice is in progress) and its IR drop, the top's misses of `signoff-top-1`
-(setup, hold, slew, IR drop, one DRC rule and its first recorded figures),
-whose fixes await the second routed top, flat timing on the same scan output
-and output hold, a `make signoff` run from a clean checkout, and the late ECO.
-Each sign-off miss is listed in `signoff/pending`.
+Open: the slice's setup, hold and slew misses (an ECO stage on the routed
+slice exists but its one run, `slice-eco-1`, was stopped with the router far
+from converged) and its IR drop; the top's setup and slew misses on
+`top-route-3`, and its drc, ir and record checks, which the cut-off run did
+not reach; flat timing, clock insertion, scan shift, reset and SLVT on
+`top-route-3`; a `make signoff` run from a clean checkout that completes; and
+the late ECO. The databases of `slice-route-2` and `top-route-3` were lost
+with the machine and must be rebuilt before any of this. Each sign-off miss
+is listed in `signoff/pending`.
 
 ## Tools
 
@@ -94,9 +102,9 @@ the floorplan check on a bad input followed by the slice flow through
 placement with its floorplan and scan check, `signoff run --early`, signoff's
 macro and supply-grid checks on the placed slice, and the top's synthesis with
 `signoff run --early` on its netlist. It prints one line per step and ends with
-a count of passed and failed steps. From a clean clone it took about
-20 minutes on 15 cores while other runs shared the machine (run `ci-4`,
-commit `3ee2038`), most of it the slice placement.
+a count of passed and failed steps. From a clean clone with an empty HOME it
+took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
+the slice placement.
 
 ## Other targets
 
