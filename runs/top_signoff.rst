@@ -134,6 +134,10 @@ every fix above. Figures from the flow's own logs and reports:
    * - Hold, final report
      - +15.8 ps at SS, +2.6 ps at FF
 
+Its layout picture was written to the build folder and lost with the
+machine before it was committed; the picture in ``top_route.rst`` is of
+``top-route-1``, whose floorplan and slice placement are the same.
+
 Second whole run, cut off
 -------------------------
 
