@@ -24,3 +24,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline frozen at RTL freeze: 83.16 um x 187.65 um, the 54% start utilization of the first synthesis
+[[goal]]
+figure = "die_area_um2"
+min = 15604
+max = 15606

@@ -96,3 +96,8 @@ min = 990
 [[goal]]
 figure = "bench_snoop_cycles"
 max = 8
+
+# outline frozen at RTL freeze: 428.22 um x 258.12 um (1.66:1), four slices with 11.88 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 110533
