@@ -4,67 +4,110 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-passed=0
-failed=0
-failures=()
+# Thread counts, pinned so that runs repeat
+# The slice and the top build side by side from the slice's placement on,
+# so each gets about half of the 15 cores, and the top's routing takes
+# eight once the slice's own routing is done. Override only to reproduce a
+# run made at other counts.
+SLICE_PLACE_CORES=${SLICE_PLACE_CORES:-14}
+SLICE_CORES=${SLICE_CORES:-8}
+TOP_PLACE_CORES=${TOP_PLACE_CORES:-6}
+TOP_ROUTE_CORES=${TOP_ROUTE_CORES:-8}
+SLICE_SIGNOFF_JOBS=${SLICE_SIGNOFF_JOBS:-6}
+TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-12}
 
+LOGS=build/signoff-all
+SLICE_FINAL=build/slice/results/asap7/pwt_slice/base/6_final.odb
+TOP_FINAL=build/top/results/asap7/pwt_top/base/6_final.odb
+mkdir -p $LOGS
+rm -f $LOGS/*.status $LOGS/times.csv
+echo "step,branch,start,end,seconds,result" > $LOGS/times.csv
+begin=$SECONDS
+
+# Run one step, log it, and record its wall time and result
 step() {
-    local name=$1
-    shift
-    echo "signoff-all: step $name: $*"
-    local start=$SECONDS
-    if "$@" > "build/signoff-all/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "signoff-all: step $name passed in $((SECONDS - start)) s"
+    local branch=$1 name=$2
+    shift 2
+    echo "signoff-all: [$branch] step $name: $*"
+    local start=$SECONDS result
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        result=pass
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "signoff-all: step $name FAILED in $((SECONDS - start)) s; last lines of build/signoff-all/$name.log:"
-        tail -n 20 "build/signoff-all/$name.log"
+        result=FAIL
+        echo "signoff-all: [$branch] step $name FAILED; last lines of $LOGS/$name.log:"
+        tail -n 20 "$LOGS/$name.log"
     fi
-    grep -h "^SIGNOFF \|PASS$\|FAIL$" "build/signoff-all/$name.log" | tail -n 3
+    echo "$result" > "$LOGS/$name.status"
+    echo "$name,$branch,$((start - begin)),$((SECONDS - begin)),$((SECONDS - start)),$result" >> $LOGS/times.csv
+    echo "signoff-all: [$branch] step $name $result in $((SECONDS - start)) s"
+    grep -h "^SIGNOFF \|PASS$\|FAIL$" "$LOGS/$name.log" | tail -n 3
+    [ $result = pass ]
 }
 
-# Stop at a failed build step, because every later step reads its results
-build() {
-    step "$@"
-    if [ "${failures[*]:-}" != "" ] && [ "${failures[-1]}" = "$1" ]; then
-        echo "signoff-all: stopped after the failed build step $1"
-        echo "signoff-all: $passed passed, $failed failed"
-        exit 1
-    fi
+# Slice to placement, and the placed abstract that the top synthesizes against
+step slice slice-place make slice-abstract SLICE_CORES=$SLICE_PLACE_CORES || { echo "signoff-all: stopped"; exit 1; }
+
+# Slice branch: tree, the tree's views for the top, routing, GDS, then sign-off
+slice_branch() {
+    step slice slice-cts make slice-cts SLICE_CORES=$SLICE_CORES &&
+    step slice slice-cts-views make slice-cts-views SLICE_CORES=$SLICE_CORES &&
+    step slice slice-route make slice-route SLICE_CORES=$SLICE_CORES &&
+    step slice slice-gds make slice-gds SLICE_CORES=$SLICE_CORES || return 1
+    step slice slice-signoff signoff run signoff/pwt_slice.toml -j $SLICE_SIGNOFF_JOBS --out build/signoff/pwt_slice
+    step slice slice-floorplan make slice-check-floorplan SLICE_CHECK_STAGE=6_final
+    step slice slice-utilization make slice-utilization
+    step slice slice-scan-shift make scan-shift-slice SCAN_SHIFT_NETLIST=$SLICE_FINAL
+    return 0
 }
 
-mkdir -p build/signoff-all
+# Wait for a step of the other branch, and fail if it failed
+await() {
+    while [ ! -f $LOGS/$1.status ]; do sleep 30; done
+    grep -q pass $LOGS/$1.status || { echo "signoff-all: $1 failed, so the top stops"; return 1; }
+}
 
-# Build the slice to GDS and write its views
-build slice-gds make slice-gds
+# Top branch: synthesis beside the slice's tree, and placement against the
+# slice's clock tree views. The top's tree waits for the routed slice,
+# because a view written before routing gave a latency about 40 ps off the
+# routed block's, and the top balances its own registers to that latency.
+top_branch() {
+    step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES || return 1
+    await slice-cts-views || return 1
+    step top top-place make top-replace TOP_CORES=$TOP_PLACE_CORES TOP_PHYS_VIEWS=build/slice/views_cts TOP_SLICE_LATENCY= || return 1
+    await slice-gds || return 1
+    step top top-cts make top-cts TOP_CORES=$TOP_ROUTE_CORES &&
+    step top top-route make top-route TOP_CORES=$TOP_ROUTE_CORES &&
+    step top top-gds make top-gds TOP_CORES=$TOP_ROUTE_CORES
+}
 
-# Sign off the slice, then hold it to its own scripts
-step slice-signoff signoff run signoff/pwt_slice.toml --out build/signoff/pwt_slice
-step slice-floorplan make slice-check-floorplan SLICE_CHECK_STAGE=6_final
-step slice-utilization make slice-utilization
-step slice-scan-shift make scan-shift-slice SCAN_SHIFT_NETLIST=build/slice/results/asap7/pwt_slice/base/6_final.odb
+slice_branch &
+slice_job=$!
+top_branch &
+top_job=$!
+wait $slice_job
+wait $top_job
 
-# Build the top against the routed slice's views, to GDS
-build top-synth make top-synth
-build top-place make top-replace
-build top-cts make top-cts
-build top-route make top-route
-build top-gds make top-gds
+# Sign off the top, and hold it to the project's own scripts
+if [ "$(cat $LOGS/top-gds.status 2>/dev/null)" = pass ]; then
+    step top top-signoff signoff run signoff/pwt_top.toml -j $TOP_SIGNOFF_JOBS --out build/signoff/pwt_top &
+    signoff_job=$!
+    step top top-floorplan make top-check-floorplan
+    step top top-scan-shift make scan-shift-top
+    step top reset-rtl make reset-xcheck
+    step top reset-gates make reset-xcheck RESET_XCHECK_SWAP="$TOP_FINAL $SLICE_FINAL"
+    step top vt-share make vt-share VT_DATABASES="$SLICE_FINAL $TOP_FINAL"
+    step top flat-timing make flat-timing
+    step top clock-insertion make clock-insertion
+    wait $signoff_job
+else
+    echo "signoff-all: the top was not built, so its sign-off and scripts did not run"
+    echo FAIL > $LOGS/top-signoff.status
+fi
 
-# Sign off the top, then hold it to its own scripts
-step top-signoff signoff run signoff/pwt_top.toml --out build/signoff/pwt_top
-step top-floorplan make top-check-floorplan
-step top-scan-shift make scan-shift-top
-step reset-rtl make reset-xcheck
-step reset-gates make reset-xcheck RESET_XCHECK_SWAP="build/top/results/asap7/pwt_top/base/6_final.odb build/slice/results/asap7/pwt_slice/base/6_final.odb"
-step vt-share make vt-share VT_DATABASES="build/slice/results/asap7/pwt_slice/base/6_final.odb build/top/results/asap7/pwt_top/base/6_final.odb"
-
-# Time both levels flat, and measure the clock from the corner pin
-step flat-timing make flat-timing
-step clock-insertion make clock-insertion
-
-echo "signoff-all: failed steps: ${failures[*]:-none}"
-echo "signoff-all: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# Sum up every step
+failures=$(grep -l FAIL $LOGS/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
+passed=$(grep -l pass $LOGS/*.status 2>/dev/null | wc -l)
+echo "signoff-all: wall time $((SECONDS - begin)) s; step times in $LOGS/times.csv"
+echo "signoff-all: failed steps: ${failures:-none}"
+echo "signoff-all: $passed passed"
+[ -z "$failures" ] && grep -q "^SIGNOFF PASS" $LOGS/slice-signoff.log && grep -q "^SIGNOFF PASS" $LOGS/top-signoff.log

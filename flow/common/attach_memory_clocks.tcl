@@ -60,7 +60,25 @@ foreach entry $::memory_clock_pins {
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+
+  # Climb the tree for the masters listed in MEMORY_CLOCK_EARLY
+  # A memory whose read data reaches a register in one cycle is clocked a
+  # level or more above the flops, to give back the buffer and wire delay
+  # by which its heavy clock pin would otherwise lag them.
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set master [[[$iterm getInst] getMaster] getName]
+  set levels 0
+  if {[info exists ::env(MEMORY_CLOCK_EARLY)] && [dict exists $::env(MEMORY_CLOCK_EARLY) $master]} {
+    set levels [dict get $::env(MEMORY_CLOCK_EARLY) $master]
+  }
+  for {set level 0} {$level < $levels} {incr level} {
+    set upper [clock_driver $parent]
+    if {$upper eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   set macro [[$iterm getInst] getBBox]
@@ -71,6 +89,6 @@ foreach entry $::memory_clock_pins {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "attach_memory_clocks: $inst_name/$pin_name beside [$leaf_buffer getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  puts "attach_memory_clocks: $inst_name/$pin_name beside [$leaf_buffer getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away, on [$parent getName], $level levels above the flops' parent net"
   incr index
 }

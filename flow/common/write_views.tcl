@@ -14,7 +14,16 @@ if {[file exists $spef]} {
   set_propagated_clock [all_clocks]
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  }
   estimate_parasitics -placement
+}
+
+# Propagate a built tree before routing too, so that the top can balance to
+# the slice's insertion delay from the clock tree stage on
+if {$::env(VIEW_STAGE) eq "4_cts"} {
+  set_propagated_clock [all_clocks]
 }
 
 # Write the Liberty view of this corner

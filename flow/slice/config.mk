@@ -66,11 +66,17 @@ export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/set_rc.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Placement
-# Global route of the placed slice uses a quarter of the M2 to M6 tracks with
-# no overflow, so the routability mode of the placer only costs time.
-export PLACE_DENSITY = 0.62
+# Global route saw no overflow in slice-route-2, yet the first detailed pass
+# left 14,282 faults, most of them M2 end-of-line keep-out and shorts where
+# abutting cells' pins crowd the same tracks. Two sites of padding on each
+# side in global placement and one in detailed placement keep neighbours'
+# pins apart, and the routability mode spreads the hot spots that global
+# routing finds.
+export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN ?= 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 
 # Supplies of the cells that placement repair adds
@@ -93,10 +99,23 @@ export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
 
+# Clock the address memories one level above the flops
+# Their read data runs through the four-way compare and hit encode into the
+# tag state in one cycle. Hung at the flops' depth, the north-east memory's
+# clock lagged its capturing flops by 54 ps and set the slice's worst setup
+# path (-22.9 ps, signoff-slice-2).
+export MEMORY_CLOCK_EARLY = fakeram_32x46 1
+
 # Repair margins after the tree
-# Hold is fixed 10 ps beyond zero, because the slice's hold reads a few
-# picoseconds worse in flat timing with the top than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold is fixed 25 ps beyond zero. With 10 ps, routing took the input
+# wr_data[16] to -6.1 ps at FF (signoff-slice-2), and the slice's hold reads
+# a few picoseconds worse in flat timing with the top than alone. Slew and
+# capacitance are repaired 15% inside their limits, so that routed wires
+# do not push a pin past them (10 slew pins up to 0.341 ns in
+# signoff-slice-2 against 0.32 ns).
+export HOLD_SLACK_MARGIN = 25
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # Routing layers: M1 to M6, supply pins on M6
 export MIN_ROUTING_LAYER = M2

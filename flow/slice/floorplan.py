@@ -111,13 +111,28 @@ def read_cell_area(stat):
     return area, flops
 
 
+# The pin plan frozen at RTL freeze keeps its pins clear of M5 strap pairs
+# every 5.4 um. The core grid's straps over the logic stand on every other
+# one of those places, so the frozen pins stay clear of them too.
+PIN_PLAN_STRAPS = {"width": 0.12, "spacing": 0.072, "pitch": 5.4, "offset": 0.3}
+
+
 def read_m5_straps(pdn):
-    """Offset, pitch, width and spacing of the M5 strap pairs in the grid script."""
+    """Offset, pitch, width and spacing of the core grid's M5 strap pairs in the grid script."""
     for line in Path(pdn).read_text().splitlines():
-        if line.startswith("add_pdn_stripe") and "-layer M5" in line:
+        if line.startswith("add_pdn_stripe") and "-grid core" in line and "-layer M5" in line:
             values = dict(re.findall(r"-(width|spacing|pitch|offset)\s+([\d.]+)", line))
             return {key: float(value) for key, value in values.items()}
     sys.exit(f"floorplan: no M5 straps in {pdn}")
+
+
+def check_straps(straps):
+    """The core grid's straps must stand where the pin plan left room for them."""
+    plan = PIN_PLAN_STRAPS
+    steps = straps["pitch"] / plan["pitch"]
+    if (abs(straps["width"] - plan["width"]) > 1e-6 or abs(straps["spacing"] - plan["spacing"]) > 1e-6
+            or abs(straps["offset"] - plan["offset"]) > 1e-6 or abs(steps - round(steps)) > 1e-6 or round(steps) < 1):
+        sys.exit(f"floorplan: the M5 straps {straps} do not stand on the pin plan's strap places {plan}")
 
 
 def pin_bits(ports, order, edge_patterns):
@@ -279,8 +294,8 @@ def main():
 
     # Place the pins by edge and bus order
     ports = read_ports(args.netlist)
-    straps = read_m5_straps(args.pdn)
-    tracks = free_tracks(core[0], straps)
+    check_straps(read_m5_straps(args.pdn))
+    tracks = free_tracks(core[0], PIN_PLAN_STRAPS)
     edges = [("north", NORTH, NORTH_ORDER, DIE_HEIGHT - PIN_DEPTH / 2),
              ("south", SOUTH, SOUTH_ORDER, PIN_DEPTH / 2)]
     tcl = io.StringIO()

@@ -99,11 +99,12 @@ export SLICE_VIEW_LIB = $(SLICE_VIEWS)/pwt_slice_slow.lib
 export SLICE_CLOCK_LATENCY ?=
 
 # Repair margins after the tree
-# Hold is fixed 20 ps beyond zero and setup 10 ps: with margins of 10 ps and
-# none, the routed top of top-route-1 read hold -5.5 ps at FF in flat
-# timing and setup -14.5 ps at the snoop answer registers.
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 10
+# Hold is fixed 30 ps beyond zero and setup 25 ps. Routing took about 17 ps
+# from each: with 20 ps and 10 ps, top-route-3 read hold +2.6 ps at FF and
+# setup -7.0 ps at the snoop answer registers (signoff-top-2), and flat
+# timing reads hold at the top's outputs a few picoseconds worse again.
+export HOLD_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 25
 
 # Slew and capacitance repair aim 20% inside the limits: repeaters on long
 # top nets came out up to 0.46 ns against 0.32 once routed (top-route-1).
