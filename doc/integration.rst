@@ -3,55 +3,78 @@ Larawag-PWT integration guide
 
 ``pwt_top`` is a hard block of 428.22 um x 258.12 um on ASAP7. It holds four
 copies of the hardened slice ``pwt_slice`` in one row and the top logic in the
-strips around them, and it runs on ``core_clk`` at 941 ps at SS. You place it
-with the link on its west side, the fabric on its east side and the register
-ring on its north side. The behaviour at the ports is specified in the
-Larawag-PWT interface, and the layout inside in the Larawag-PWT specification,
-section Floorplan.
+strips around them, and it runs ``core_clk`` at 941 ps at SS (0.63 V, 100 C).
+You place it with the link on its west side, the fabric on its east side and
+the register ring on its north side. The behaviour at the ports is specified in
+the Larawag-PWT interface, and the layout inside in the Larawag-PWT
+specification, section Floorplan.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 30 36
+
+   * - Block
+     - Outline (um)
+     - Layers
+     - Pins
+   * - ``pwt_top``
+     - 428.22 x 258.12
+     - Signals on M1 to M7, supply mesh on M8 and M9 over the whole die
+     - Signals on all four edges, supply on the M9 straps
+   * - ``pwt_slice``
+     - 83.16 x 187.65
+     - M1 to M6
+     - Signals on the north and south edges, supply on the M6 straps
+
+The top uses every layer up to M9 over its whole outline, so no chip wire can
+cross the block. The LEF abstracts of both blocks (see Hand-off views) give
+every pin's exact position.
 
 Pins and edges
 --------------
 
-Every signal pin sits on the edge that faces its partner, so no port wire has
-to cross the block.
+Every signal pin of the top sits on the edge that faces its partner, so no port
+wire has to cross the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 36 10 10 32
+   :widths: 12 36 10 14 28
 
    * - Edge
      - Ports
      - Pins
-     - Layer
+     - Layer, size (um)
      - Clock
    * - west
      - ``tx_*``, ``rsp_*``, ``snp_*``
      - 399
-     - M4
+     - M4, 0.192 x 0.024
      - ``core_clk``
    * - east
      - ``in_*``, ``cpl_*``
      - 386
-     - M4
+     - M4, 0.192 x 0.024
      - ``core_clk``
    * - north
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,
        ``scan_*``, ``test_mode``
      - 60
-     - M5
+     - M5, 0.024 x 0.192
      - ``ring_clk`` and ``core_clk``
    * - south
      - ``core_clk``, ``core_rst_n``
      - 2
-     - M5
+     - M5, 0.024 x 0.192
      -
 
-``core_clk`` and ``core_rst_n`` are placed within 5 um of the south-west
-corner, at x = 3.84 um and x = 4.37 um. From the clock pin the block builds its
-own trunk along the south strip, with at most 595 ps of insertion delay at SS
-to every flop and macro. The ring pins and the test controls are placed on the
-north edge west of the slice row, near the ring node. The four scan chains of
-each slice leave the north edge above that slice.
+``core_clk`` and ``core_rst_n`` are placed at the south-west corner, with their
+centres at x = 3.852 um and x = 4.380 um. The ring pins and the test controls
+are placed on the north edge west of the slice row, near the ring node, with
+``ring_clk`` at x = 16.908 um. The four scan chains of each slice leave the
+north edge above that slice.
 
 Drive every input with at least the strength of a ``BUFx2_ASAP7_75t_L``, and
 keep the load on every output at or below 3 fF. The block is timed with these
@@ -60,43 +83,139 @@ values.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are 17 M9 straps each, 1.6 um wide, running north to south
-over the core in pairs every 25 um. The top connects them through an M8 and M9
-mesh and M7 straps to the strips' own grid and to the M6 supply pins of the
-slices. Connect the chip's supply to the M9 feed points, which lie on a 50 um
-grid, about 8 by 5 over the block. The block's static drop is at most 3% of the
-supply measured from those points, 2% in the top and 1% in each slice, so any
-drop ahead of the feed points belongs to the chip. Signals use M1 to M7 and
-M8 and M9 carry only the mesh.
+The top's supply pins are its M9 straps. ``VDD`` and ``VSS`` run north to south
+over the whole die side by side, 1.6 um wide and 0.8 um apart, with a pair
+every 12.5 um. Below them the top has an M8 mesh of the same pitch, M7 straps
+every 10.8 um, and in the strips and channels M5 and M6 straps and M1 and M2
+rails. Over each slice the M7 straps land on the slice's M6 supply pins, and
+over each register file a denser grid of its own carries its current.
 
-Views
------
-
-The top reads each slice through its views. ``make slice-abstract`` writes
-them from the placed slice, and ``make slice-gds`` writes them again from the
-routed slice with its extracted parasitics and propagated clock tree.
+Connect the chip's supply to the M9 straps from bumps at the points that the
+block was signed off with. Each rail has 16 um bumps on a 50 um grid in five
+rows, and every bump stands over an M9 strap of its own rail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 42 42
 
-   * - View
-     - Contents
-   * - LEF abstract
-     - Outline of 83.16 um x 187.65 um, pins, and obstructions on M1 to M6.
-   * - Liberty, slow, fast and typical
-     - The slice's own arcs at each corner, written with the clock alone and
-       no port budget, so the top times each boundary path in full.
+   * - Rail
+     - Bump centres, x (um)
+     - Bump centres, y (um)
+   * - ``VDD``
+     - 34.48 + 50 i, i = 0 to 7
+     - 29.06 + 50 j, j = 0 to 4
+   * - ``VSS``
+     - 7.08 + 50 i, i = 0 to 8
+     - 29.06 + 50 j, j = 0 to 4
 
-Once the slice is built, its measured insertion delay is given to the top as
-the latency of the slice clock pin, and the top's tree balances its own sinks
-against it.
+The block's static drop is at most 3% of the supply measured from those
+points, 2% in the top and 1% in each slice, so any drop ahead of the bumps
+belongs to the chip.
+
+Inside each slice the grid ends on M6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 24 20 30
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Extent
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54, one rail per row
+     - Every cell row.
+   * - M5
+     - vertical
+     - 0.12, pairs 0.072 apart
+     - 10.8
+     - Over the logic.
+   * - M5
+     - vertical
+     - 0.12, pairs 0.072 apart
+     - 2.16
+     - Over each memory and its 2 um halo, joined to the memory's M4 supply
+       bars and to the M6 straps.
+   * - M6
+     - horizontal
+     - 0.288, pairs 0.096 apart
+     - 5.4
+     - The whole slice. These straps are the slice's supply pins.
+
+If you place the slice yourself, drop straps onto its M6 pins from M7 with
+vias at a cut pitch of 0.078 um, because the kit's rules want V6 cuts at least
+45 nm apart. Its 1% drop budget is measured from those pins.
+
+Clocks
+------
+
+``core_clk`` enters at the south-west corner. The block builds its own trunk on
+M6 along the south strip, with taps on M7 to each slice's clock pin and to the
+strips, and each slice builds its own tree from its clock pin, which is on M5
+at the middle of its south edge (centre x = 42.012 um). Balance the chip's
+clock to the block's ``core_clk`` pin. The block's own limits, at SS from that
+pin, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Limit
+     - Value
+   * - Insertion delay to every flop and macro
+     - 595 ps
+   * - Trunk and tap to each slice's clock pin
+     - 250 ps
+   * - Slice clock pin to every flop and macro in the slice
+     - 300 ps
+   * - Skew within a slice
+     - 80 ps
+   * - Skew across the hierarchy
+     - 100 ps
+
+The measured insertion delay and skew of the rebuilt block will be given here
+once it has been timed flat. Until then, take the insertion delay from the
+block's Liberty view, which is written with the tree propagated.
+
+``ring_clk`` runs at 10 ns, asynchronous to ``core_clk``, and has a small tree
+of its own near the north pins. In scan shift both clocks run at 10 ns.
+
+Resets and start-up
+-------------------
+
+Each clock domain has its own reset, ``core_rst_n`` and ``ring_rst_n``, both
+active low. Each is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Every register past the synchronizers resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset, so keep
+both clocks running while a reset is low. Hold ``scan_enable`` and
+``test_mode`` at 0 in functional operation, since ``test_mode`` bypasses both
+synchronizers.
+
+Start the block in this order:
+
+#. With ``core_rst_n`` and the link's reset held low, release ``ring_rst_n``
+   and write ``BACKOFF0`` to ``BACKOFF3`` and ``TX_CREDITS`` over the ring.
+#. Release ``core_rst_n`` and the link's reset together.
+#. Wait for ``in_ready`` and ``snp_ready``, or for bit 0 of ``STATUS``. They
+   rise within 64 ``core_clk`` cycles plus 16 ``ring_clk`` cycles of the end
+   of the core reset.
+
+The link's tag and credit state must always be reset together with the core,
+because a stale answer would otherwise match a reused tag. To change
+``TX_CREDITS`` later, write it and then reset the core and the link together.
+A ring reset alone leaves traffic running and keeps the credit count. The
+specification, section Resets, and the interface, section Resets, give the
+behaviour of each reset in full.
 
 Edge budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the block's
-registers, not from the clock pin. The numbers are the top's sign-off limits.
+Every port budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. The numbers are the top's sign-off limits and stand in
+its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +237,15 @@ registers, not from the clock pin. The numbers are the top's sign-off limits.
      - 4.5 ns
      - 5.47 ns
      - ``ring_clk``, 10 ns
-   * - ``scan_*``, ``scan_enable``, ``test_mode``
+   * - ``scan_in``, ``scan_out`` of chains 0 to 17, ``scan_enable``,
+       ``test_mode``
      - 35% of the period
      - the rest
-     - the chain's clock
+     - ``core_clk``
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - 35% of the period
+     - the rest
+     - ``ring_clk``
 
 The inside share is the period less the outside share and the 28 ps setup
 uncertainty. The chip must meet the following:
@@ -133,110 +257,142 @@ uncertainty. The chip must meet the following:
   wire, setup and skew.
 * The minimum delay is 0 on every port, so the chip must hold an input until
   the block's mean clock arrival and must not need an output held after it.
-* In scan shift both clocks run at 10 ns, and the edge budgets keep the
-  values above.
+* In scan shift both clocks run at 10 ns, and the west and east edges keep the
+  budgets above.
 
-Both resets are asserted asynchronously and released through two-stage
-synchronizers inside the block. Their wires are bound to one core period, with
-no hold check. Follow the start order in the specification, section Resets,
-and always reset the link's tag and credit state together with the core.
+The two clocks are asynchronous, and every path between them ends in a
+two-stage synchronizer or in data held stable from request to acknowledge.
+Those paths and the wires from ``core_rst_n`` and ``ring_rst_n`` are bound to
+one ``core_clk`` period (941 ps in the functional mode), without clock latency
+and with no hold check.
 
-Slice port budget
+Partition budgets
 -----------------
 
 Every top path to or from a slice pin runs from a register in a strip to a
 register in the slice in one cycle. The slice is built once for all four
-places, so its single constraint set comes from the worst hop, about 410 um
-from the south pins of slice 3 to the merge in the west strip (Larawag-PWT
-specification, sections Wire hops and Slice port budget). Each slice port gets
-60% of the 941 ps period, 565 ps, outside the slice.
+places, so its single constraint set holds for the worst hop, about 410 um from
+the south pins of slice 3 to the merge in the west strip. The slice's
+constraints state the budget as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 12 12 30
+   :widths: 40 60
 
-   * - Term
-     - Input (ps)
-     - Output (ps)
-     - Source
-   * - Clock to output of the top register (``DFFHQNx2``, LVT, SS)
-     - 57
-     -
-     - specification, Slice port budget
-   * - Buffered wire, 410 um at 0.82 ps/um
-     - 336
-     - 336
-     - repeater chain at SS, specification, Slice port budget
-   * - Setup of the top register
-     -
-     - 17
-     - specification, Slice port budget
-   * - Clock skew across the hierarchy
-     - 100
-     - 100
-     - specification, Clock insertion and skew
-   * - OCV, 5% late derate on cell and wire delay
-     - 20
-     - 17
-     - sign-off derate
-   * - Needed outside the slice
-     - 513
-     - 470
-     -
-   * - Given to the top, 60% of 941 ps
-     - 565
-     - 565
-     - specification, Slice port budget
-   * - Reserve
-     - 52
-     - 95
-     -
+   * - Item
+     - Constraint
+   * - Every slice port except ``core_clk``
+     - Maximum input and output delay of 60% of the period outside the slice
+       (565 ps at 941 ps, 6 ns in shift), minimum 0, from the slice's mean
+       clock arrival
+   * - Input drive, output load
+     - ``BUFx2_ASAP7_75t_L`` on every input, 3 fF on every output
+   * - Clock uncertainty
+     - 28 ps for setup, 8 ps for hold
+   * - On-chip variation
+     - 5% early and late on cell and wire delays, 10% on the memories, which
+       have only a typical view
 
-The slice keeps 941 - 565 - 28 = 348 ps from each input pin to its register
-and from each output register to its pin, where 28 ps is the setup
-uncertainty. The slice's port registers sit next to their pins, so this is
-several times what the path needs. The minimum delays are 0, and hold across
-the boundary is checked in flat timing of both levels.
+The top needs 529 ps of the 565 ps for an input and 490 ps for an output, with
+``SDFHx1`` registers at the strip edge and a buffered wire of 410 um at
+0.82 ps/um. The Larawag-PWT specification, section Slice port budget, derives
+these figures and their reserves of 36 ps and 75 ps. The slice keeps
+941 - 565 - 28 = 348 ps from each input pin to its register and from each
+output register to its pin. Hold across the boundary is checked in flat timing
+of both levels.
 
-Kit figures behind the budget
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The top reads each slice through its views. It is placed against the views of
+the slice's clock tree stage and routed against those of the routed slice, and
+the slice's insertion delay reaches the top through its Liberty view, so the
+top's tree balances its own registers against the slices' flops.
 
-The flop figures were read from the kit's SS Liberty (``WC`` corner, 0.63 V,
-100 C), library ``asap7sc7p5t_SEQ_LVT_SS_nldm_220123``, and the wire figure was
-measured with OpenSTA on a chain of ``BUFx4_ASAP7_75t_L`` every 95 um from
-library ``asap7sc7p5t_INVBUF_LVT_SS_nldm_220122`` with the kit's layer
-resistance and capacitance. Slews are the clock slew at the register and the
-data slew at its input.
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/<level>/<variant>/``, where the level is ``slice`` or ``top``
+and the variant is ``base`` (the closed flow) or ``eco`` (the ECO'd flow). It
+writes the base variant of both levels, then the eco variant of each level
+whose ECO'd database exists, and says so for one that does not. It reads what
+the flow has written and never runs the flow. A level whose database is
+missing, or older than the files that it is built from, stops with the
+database's name, and so does a view whose input is missing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 52
+   :widths: 14 30 56
 
-   * - Figure
-     - Used
-     - Read from the kit
-   * - ``DFFHQNx2`` clock to ``QN``
-     - 57 ps
-     - 59.4 ps rise and 62.2 ps fall at the table's smallest point (5 ps,
-       1.44 fF). 70.0 ps and 73.2 ps at 20 ps and 2.88 fF.
-   * - ``SDFHx1`` clock to ``QN``
-     -
-     - 72.9 ps rise and 72.3 ps fall at 20 ps and 2.88 fF.
-   * - ``DFFHQNx2`` setup, data rising
-     - 17 ps
-     - 14.3 ps at 40 ps data and 18.1 ps at 80 ps data, both at 20 ps clock.
-   * - ``SDFHx1`` setup, data rising
-     -
-     - 30.3 ps at 40 ps data and 35.0 ps at 80 ps data, both at 20 ps clock.
-   * - Repeated wire
-     - 0.82 ps/um
-     - 0.83 ps/um on M4 and 0.73 ps/um on M6. 0.89 ps/um with the kit's
-       default signal wire, which placement uses before routing.
+   * - View
+     - File
+     - How it is made
+   * - GDS
+     - ``pwt_slice.gds``, ``pwt_top.gds``
+     - A copy of the flow's ``6_final.gds``.
+   * - LEF abstract
+     - ``pwt_slice.lef``, ``pwt_top.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, in the SS session.
+   * - Liberty
+     - ``pwt_slice_slow.lib``, ``pwt_slice_typical.lib``,
+       ``pwt_slice_fast.lib``, and the same for ``pwt_top``
+     - ``write_timing_model`` at SS, TT and FF, one session each with only
+       its own corner loaded, with extracted parasitics and the tree
+       propagated.
+   * - Netlist
+     - ``pwt_slice.v``, ``pwt_top.v``
+     - ``write_verilog`` without taps, fill, decaps and other physical-only
+       cells.
+   * - Parasitics
+     - ``pwt_slice.spef``, ``pwt_top.spef``
+     - ``extract_parasitics`` with the kit's extraction rules, as the flow's
+       final report does.
+   * - Constraints
+     - ``pwt_slice_func.sdc``, ``pwt_slice_shift.sdc``, and the same for
+       ``pwt_top``
+     - The constraint files that each mode lists in the level's sign-off
+       configuration, joined in that order.
 
-The flow swaps every design register for its scan twin, so the registers at
-the slice boundary are ``SDFHx1`` rather than ``DFFHQNx2``. With the read
-figures, 73 ps of clock to output and 30 ps of setup, the input reserve is
-36 ps and the output reserve 82 ps. With the placement wire estimate of
-0.89 ps/um the input reserve drops to 5 ps, so a slice input path that fails
-after placement should be judged again on routed parasitics before the
-budget is changed.
+Note the following when you read the views:
+
+* Each Liberty view is written with only its own corner loaded, because with
+  several corners in one session the fast view takes the slow corner's clock
+  to output, which hides hold misses. The constraints for the views carry no
+  driving cell, because ``write_timing_model`` would count it into every arc
+  and hide about 25 ps of hold from the level above. The slice's views
+  are the ones that ``make slice-gds`` and ``make slice-eco`` write from
+  ``constraints/slice/views.sdc``. For the top, ``make handoff`` joins the
+  top's flow constraints without their ``set_driving_cell`` lines into
+  ``build/handoff/constraints/pwt_top_views.sdc``, and times each slice with
+  the slice's hand-off Liberty view of the same variant.
+* The kit's extraction rules hold a single process corner, so each level has
+  one SPEF, and it serves SS, TT and FF alike. In a session with several
+  corners, read it once for each corner (``read_spef -corner``), because a
+  single read leaves hold at FF a few picoseconds off.
+* The mode SDC files source the sign-off tool's clock arrival procedures
+  (``/opt/signoff/sdc.tcl``), which set each port delay against the register
+  nearest the mean clock arrival. Read them where that file is installed.
+* The kit's memories and register files have no layout, so both GDS files
+  hold them as empty cells. The top's GDS holds the routed slice's layout.
+
+``make handoff-slice`` and ``make handoff-top`` write one level. These
+settings select what is handed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Setting
+     - Default
+     - Effect
+   * - ``HANDOFF_VARIANT``
+     - ``base``
+     - The flow variant of ``make handoff-slice`` and ``make handoff-top``.
+   * - ``HANDOFF_STAGE``
+     - ``6_final``
+     - The stage database to read. Before routing there is no GDS and no
+       SPEF, and the Liberty views use estimated wires.
+   * - ``HANDOFF_TOP_SLICE_VIEWS``
+     - ``build/handoff/slice/<variant>``
+     - The slice views that the top's Liberty views are timed with.
+   * - ``HANDOFF_CORES``
+     - 2
+     - Threads of each tool session. The sessions run one at a time.
