@@ -388,8 +388,10 @@ settings select what is handed off:
      - The flow variant of ``make handoff-slice`` and ``make handoff-top``.
    * - ``HANDOFF_STAGE``
      - ``6_final``
-     - The stage database to read. Before routing there is no GDS and no
-       SPEF, and the Liberty views use estimated wires.
+     - The stage database to read. The views of any other stage than
+       ``6_final`` go to ``build/handoff/<level>/<variant>_<stage>/``. Before
+       routing there is no GDS and no SPEF, and the Liberty views use
+       estimated wires.
    * - ``HANDOFF_TOP_SLICE_VIEWS``
      - ``build/handoff/slice/<variant>``
      - The slice views that the top's Liberty views are timed with.

@@ -8,6 +8,9 @@ HANDOFF_STAGE ?= 6_final
 HANDOFF_CORES ?= 2
 HANDOFF_CORNERS := slow typical fast
 
+# Keep the views of an earlier stage apart from the final ones
+HANDOFF_SUFFIX = $(if $(filter-out 6_final,$(HANDOFF_STAGE)),_$(HANDOFF_STAGE))
+
 # Run every tool session of the hand-off on a few threads, one at a time,
 # so that it can share the machine with the flow
 $(HANDOFF_WORK)/%: SLICE_CORES = $(HANDOFF_CORES)
@@ -38,12 +41,12 @@ handoff:
 	@if [ -f $(SLICE_WORK)/results/asap7/pwt_slice/eco/$(HANDOFF_STAGE).odb ]; then \
 	  $(MAKE) --no-print-directory handoff-slice HANDOFF_VARIANT=eco; \
 	else \
-	  echo "handoff: no ECO'd slice database at $(HANDOFF_STAGE), so build/handoff/slice/eco is not written"; \
+	  echo "handoff: no ECO'd slice database at $(HANDOFF_STAGE), so $(HANDOFF_WORK)/slice/eco$(HANDOFF_SUFFIX) is not written"; \
 	fi
 	@if [ -f $(TOP_WORK)/results/asap7/pwt_top/eco/$(HANDOFF_STAGE).odb ]; then \
 	  $(MAKE) --no-print-directory handoff-top HANDOFF_VARIANT=eco; \
 	else \
-	  echo "handoff: no ECO'd top database at $(HANDOFF_STAGE), so build/handoff/top/eco is not written"; \
+	  echo "handoff: no ECO'd top database at $(HANDOFF_STAGE), so $(HANDOFF_WORK)/top/eco$(HANDOFF_SUFFIX) is not written"; \
 	fi
 
 # Tool scripts
@@ -115,11 +118,11 @@ endef
 # Slice
 HANDOFF_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/pwt_slice/$(HANDOFF_VARIANT)
 HANDOFF_SLICE_DB = $(HANDOFF_SLICE_RESULTS)/$(HANDOFF_STAGE).odb
-HANDOFF_SLICE_DIR = $(HANDOFF_WORK)/slice/$(HANDOFF_VARIANT)
+HANDOFF_SLICE_DIR = $(HANDOFF_WORK)/slice/$(HANDOFF_VARIANT)$(HANDOFF_SUFFIX)
 HANDOFF_SLICE_FILES = $(addprefix $(HANDOFF_SLICE_DIR)/pwt_slice,_func.sdc _shift.sdc .v .spef .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .gds)
 HANDOFF_SLICE_RUN = $(SLICE_ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) \
-  LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs/slice/$(HANDOFF_VARIANT) run
+  LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs/slice/$(HANDOFF_VARIANT)$(HANDOFF_SUFFIX) run
 
 handoff-slice:
 	+@$(call handoff_check,$(HANDOFF_SLICE_DB))
@@ -171,7 +174,7 @@ $(HANDOFF_SLICE_DIR)/pwt_slice.lef: $(HANDOFF_SLICE_VIEWS)/pwt_slice_slow.lib
 else
 $(HANDOFF_SLICE_DIR)/pwt_slice_%.lib: $(call handoff_input,$(HANDOFF_SLICE_DB)) $(SLICE_WORK)/constraints/pwt_slice_views.sdc
 	$(handoff_clear)
-	$(SLICE_VIEWS) FLOW_VARIANT=$(HANDOFF_VARIANT) LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs/slice/$(HANDOFF_VARIANT) \
+	$(SLICE_VIEWS) FLOW_VARIANT=$(HANDOFF_VARIANT) LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs/slice/$(HANDOFF_VARIANT)$(HANDOFF_SUFFIX) \
 	  RUN_LOG_NAME_STEM=views_$* VIEW_STAGE=$(HANDOFF_STAGE) VIEW_DIR=$(CURDIR)/$(@D) CORNERS=$*
 	$(handoff_written)
 
@@ -185,7 +188,7 @@ endif
 # the same variant, unless HANDOFF_TOP_SLICE_VIEWS names others.
 HANDOFF_TOP_RESULTS = $(TOP_WORK)/results/asap7/pwt_top/$(HANDOFF_VARIANT)
 HANDOFF_TOP_DB = $(HANDOFF_TOP_RESULTS)/$(HANDOFF_STAGE).odb
-HANDOFF_TOP_DIR = $(HANDOFF_WORK)/top/$(HANDOFF_VARIANT)
+HANDOFF_TOP_DIR = $(HANDOFF_WORK)/top/$(HANDOFF_VARIANT)$(HANDOFF_SUFFIX)
 HANDOFF_TOP_SLICE_VIEWS ?= $(HANDOFF_SLICE_DIR)
 HANDOFF_TOP_SLICE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_input,$(HANDOFF_TOP_SLICE_VIEWS)/pwt_slice_$(corner).lib))
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP_DIR)/pwt_top,_func.sdc _shift.sdc .v .spef .lef \
@@ -195,7 +198,7 @@ HANDOFF_REGFILE_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.
 # The top's settings name no typical libraries, so the session is given them
 HANDOFF_TOP_RUN = $(TOP_ORFS_BASE) FLOW_VARIANT=$(HANDOFF_VARIANT) SLICE_VIEWS=$(abspath $(HANDOFF_TOP_SLICE_VIEWS)) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath $(HANDOFF_TOP_SLICE_VIEWS))/pwt_slice_typical.lib $(HANDOFF_REGFILE_LIB)' \
-  LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs/top/$(HANDOFF_VARIANT) run
+  LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs/top/$(HANDOFF_VARIANT)$(HANDOFF_SUFFIX) run
 
 handoff-top:
 	+@$(call handoff_check,$(HANDOFF_TOP_DB))
