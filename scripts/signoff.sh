@@ -50,7 +50,6 @@ step slice slice-place make slice-abstract SLICE_CORES=$SLICE_PLACE_CORES || { e
 # Slice branch: tree, the tree's views for the top, routing, GDS, then sign-off
 slice_branch() {
     step slice slice-cts make slice-cts SLICE_CORES=$SLICE_CORES &&
-    step slice slice-cts-views make slice-cts-views SLICE_CORES=$SLICE_CORES &&
     step slice slice-route make slice-route SLICE_CORES=$SLICE_CORES &&
     step slice slice-gds make slice-gds SLICE_CORES=$SLICE_CORES || return 1
     step slice slice-signoff signoff run signoff/pwt_slice.toml -j $SLICE_SIGNOFF_JOBS --out build/signoff/pwt_slice
@@ -66,14 +65,13 @@ await() {
     grep -q pass $LOGS/$1.status || { echo "signoff-all: $1 failed, so the top stops"; return 1; }
 }
 
-# Top branch: synthesis beside the slice's tree, and placement against the
-# slice's clock tree views. The top's tree waits for the routed slice,
-# because a view written before routing gave a latency about 40 ps off the
-# routed block's, and the top balances its own registers to that latency.
+# Top branch: synthesis and placement against the placed slice's abstract,
+# beside the slice's tree and routing. The top's tree waits for the routed
+# slice, because a view written before routing gave a latency about 40 ps
+# off the routed block's, and the top balances its own registers to it.
 top_branch() {
-    step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES || return 1
-    await slice-cts-views || return 1
-    step top top-place make top-replace TOP_CORES=$TOP_PLACE_CORES TOP_PHYS_VIEWS=build/slice/views_cts TOP_SLICE_LATENCY= || return 1
+    step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES &&
+    step top top-place make top-replace TOP_CORES=$TOP_PLACE_CORES || return 1
     await slice-gds || return 1
     step top top-cts make top-cts TOP_CORES=$TOP_ROUTE_CORES &&
     step top top-route make top-route TOP_CORES=$TOP_ROUTE_CORES &&

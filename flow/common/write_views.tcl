@@ -20,11 +20,6 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-# Propagate a built tree before routing too, so that the top can balance to
-# the slice's insertion delay from the clock tree stage on
-if {$::env(VIEW_STAGE) eq "4_cts"} {
-  set_propagated_clock [all_clocks]
-}
 
 # Write the Liberty view of this corner
 # A session holds one corner only, so each view keeps its own clock to output.

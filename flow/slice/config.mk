@@ -68,14 +68,15 @@ export SKIP_REPORT_METRICS = 1
 # Placement
 # Global route saw no overflow in slice-route-2, yet the first detailed pass
 # left 14,282 faults, most of them M2 end-of-line keep-out and shorts where
-# abutting cells' pins crowd the same tracks. Two sites of padding on each
-# side in global placement and one in detailed placement keep neighbours'
-# pins apart, and the routability mode spreads the hot spots that global
-# routing finds.
+# abutting cells' pins crowd the same tracks. One site of padding on each
+# side in detailed placement keeps neighbours' pins apart, and the
+# routability mode spreads the hot spots that global routing finds. Two
+# sites of padding in global placement as well spread the logic so far that
+# the wire grew by 13% (412,501 um at global route in slice-route-3).
 export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 2
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 
@@ -107,13 +108,11 @@ export TIMING_SDC = $(SDC_FILE)
 export MEMORY_CLOCK_EARLY = fakeram_32x46 1
 
 # Repair margins after the tree
-# Hold is fixed 25 ps beyond zero. With 10 ps, routing took the input
-# wr_data[16] to -6.1 ps at FF (signoff-slice-2), and the slice's hold reads
-# a few picoseconds worse in flat timing with the top than alone. Slew and
-# capacitance are repaired 15% inside their limits, so that routed wires
-# do not push a pin past them (10 slew pins up to 0.341 ns in
-# signoff-slice-2 against 0.32 ns).
-export HOLD_SLACK_MARGIN = 25
+# Hold is fixed 10 ps beyond zero, and inputs 25 ps by the flow's own input
+# constraints. Slew and capacitance are repaired 15% inside their limits, so
+# that routed wires do not push a pin past them (10 slew pins up to
+# 0.341 ns in signoff-slice-2 against 0.32 ns).
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 

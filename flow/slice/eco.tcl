@@ -132,9 +132,22 @@ proc eco_round {round spef} {
   report_state "round $round, start"
   set before [cell_states $block]
 
-  # Repair slew, then setup, then hold with the flow's margin
-  log_cmd repair_design -slew_margin $slew_margin -verbose
-  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # Swap threshold voltages in place first
+  # A swap keeps the cell's footprint, so its wires stay as they are.
+  log_cmd repair_design -slew_margin $slew_margin -match_cell_footprint -verbose
+  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+  set left [report_state "round $round, swapped"]
+
+  # Resize next, and buffer only what sizing leaves
+  if {$left > 0} {
+    log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    log_cmd repair_design -slew_margin $slew_margin -verbose
+    log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  }
+
+  # Repair hold with the flow's margin
   log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
   report_state "round $round, repaired"
 

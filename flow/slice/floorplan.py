@@ -24,6 +24,11 @@ CORE_MARGIN = 4 * ROW_HEIGHT
 M4_PITCH = 0.048
 MACRO_GAP = 2.0
 
+# The compare channel between address ways 0 and 1 drains south past the
+# byte enable memory's corner. With a 2 um gap there, the memories' own M5
+# straps left global routing 26 overflows at that corner.
+BYTE_ENABLE_GAP = 6.0
+
 # The band under the line data memories holds the transmit staging queue,
 # and each pair of address memories faces a channel of compare logic.
 SOUTH_BAND = 36.0
@@ -215,7 +220,7 @@ def main():
     address = snap(core[3] - address_height, M4_PITCH)
     address_x = [west, round(west + address_width + ADDRESS_CHANNEL, 3),
                  round(core[2] - 2 * address_width - ADDRESS_CHANNEL, 3), round(core[2] - address_width, 3)]
-    byte_enable = snap(address - MACRO_GAP - byte_height, M4_PITCH)
+    byte_enable = snap(address - BYTE_ENABLE_GAP - byte_height, M4_PITCH)
     line = snap(core[1] + SOUTH_BAND, M4_PITCH, up=True)
     if line + line_height + MACRO_GAP > byte_enable:
         sys.exit("floorplan: the line data memories reach the byte enable memory")

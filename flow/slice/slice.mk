@@ -1,7 +1,7 @@
 # Slice flow targets
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-early slice-check-floorplan check-floorplan-selftest \
-  slice-cts slice-cts-views slice-route slice-gds slice-signoff slice-eco
+  slice-cts slice-route slice-gds slice-signoff slice-eco
 
 SLICE_WORK := build/slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/pwt_slice/base
@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
 SLICE_SDC := constraints/slice/flow.sdc constraints/slice/margins.sdc constraints/slice/boundary.sdc \
-  constraints/slice/north.sdc constraints/slice/south.sdc
+  constraints/slice/north.sdc constraints/slice/south.sdc constraints/slice/flow_inputs.sdc
 
 # Join the constraint files into the one SDC that ORFS reads
 # ORFS redoes synthesis when this file is newer than its netlist, so the file
@@ -87,13 +87,6 @@ $(SLICE_REPORTS)/slice_%_slow.rpt: $(SLICE_RESULTS)/%.odb
 
 $(SLICE_REPORTS)/slice_%_fast.rpt: $(SLICE_RESULTS)/%.odb
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_stage.tcl REPORT_STAGE=$* CORNERS=fast
-
-# Write the clock tree stage's views, with the tree's insertion delay, so
-# that the top can build its own tree while the slice routes
-slice-cts-views: $(addprefix $(SLICE_WORK)/views_cts/pwt_slice_,slow.lib fast.lib typical.lib)
-
-$(SLICE_WORK)/views_cts/pwt_slice_%.lib: $(SLICE_RESULTS)/4_cts.odb $(SLICE_WORK)/constraints/pwt_slice_views.sdc
-	$(SLICE_VIEWS) VIEW_STAGE=4_cts VIEW_DIR=$(CURDIR)/$(@D) CORNERS=$*
 
 # Route, repair antennas and fill every row
 slice-route: slice-cts
