@@ -14,6 +14,7 @@ include tb/bench.mk
 include scripts/checks.mk
 include scripts/scan_top.mk
 include scripts/flat.mk
+include eco/eco.mk
 include scripts/handoff.mk
 
 # CI entry
