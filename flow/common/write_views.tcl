@@ -12,6 +12,15 @@ set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
 if {[file exists $spef]} {
   read_spef $spef
   set_propagated_clock [all_clocks]
+} elseif {$::env(VIEW_STAGE) eq "5_1_grt"} {
+  # Route globally again and propagate the built tree, so that the top can
+  # balance its own tree to the slice's latency while the slice routes
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
+  source $::env(FASTROUTE_TCL)
+  global_route
+  estimate_parasitics -global_routing
+  set_propagated_clock [all_clocks]
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
