@@ -5,10 +5,9 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 # Thread counts, pinned so that runs repeat
-# The slice and the top build side by side from the slice's placement on,
-# so each gets about half of the 15 cores, and the top's routing takes
-# eight once the slice's own routing is done. Override only to reproduce a
-# run made at other counts.
+# The slice and the top build side by side from the slice's placement on:
+# eight threads for the slice and six for the top. Override only to
+# reproduce a run made at other counts.
 SLICE_PLACE_CORES=${SLICE_PLACE_CORES:-14}
 SLICE_CORES=${SLICE_CORES:-8}
 TOP_PLACE_CORES=${TOP_PLACE_CORES:-6}
@@ -50,6 +49,8 @@ step slice slice-place make slice-abstract SLICE_CORES=$SLICE_PLACE_CORES || { e
 # Slice branch: tree, the tree's views for the top, routing, GDS, then sign-off
 slice_branch() {
     step slice slice-cts make slice-cts SLICE_CORES=$SLICE_CORES &&
+    step slice slice-grt make slice-grt SLICE_CORES=$SLICE_CORES &&
+    step slice slice-grt-views make slice-grt-views &&
     step slice slice-route make slice-route SLICE_CORES=$SLICE_CORES &&
     step slice slice-gds make slice-gds SLICE_CORES=$SLICE_CORES || return 1
     step slice slice-signoff signoff run signoff/pwt_slice.toml -j $SLICE_SIGNOFF_JOBS --out build/signoff/pwt_slice
@@ -66,15 +67,19 @@ await() {
 }
 
 # Top branch: synthesis and placement against the placed slice's abstract,
-# beside the slice's tree and routing. The top's tree waits for the routed
-# slice, because a view written before routing gave a latency about 40 ps
-# off the routed block's, and the top balances its own registers to it.
+# beside the slice's tree. The top's tree and routing follow against the
+# views over the slice's global route. A view from the tree stage, over
+# placement estimates, read 296 to 362 ps of slice insertion at SS against
+# 199 to 278 ps over the global route, and the top balances its registers
+# to that figure. The GDS waits for the routed slice.
 top_branch() {
+    local views="TOP_PHYS_VIEWS=build/slice/views_grt TOP_SLICE_LATENCY="
     step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES &&
     step top top-place make top-replace TOP_CORES=$TOP_PLACE_CORES || return 1
+    await slice-grt-views || return 1
+    step top top-cts make top-cts TOP_CORES=$TOP_PLACE_CORES $views &&
+    step top top-route make top-route TOP_CORES=$TOP_PLACE_CORES $views || return 1
     await slice-gds || return 1
-    step top top-cts make top-cts TOP_CORES=$TOP_ROUTE_CORES &&
-    step top top-route make top-route TOP_CORES=$TOP_ROUTE_CORES &&
     step top top-gds make top-gds TOP_CORES=$TOP_ROUTE_CORES
 }
 

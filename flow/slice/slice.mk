@@ -1,7 +1,7 @@
 # Slice flow targets
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-early slice-check-floorplan check-floorplan-selftest \
-  slice-cts slice-route slice-gds slice-signoff slice-eco
+  slice-cts slice-grt slice-grt-views slice-route slice-gds slice-signoff slice-eco
 
 SLICE_WORK := build/slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/pwt_slice/base
@@ -87,6 +87,16 @@ $(SLICE_REPORTS)/slice_%_slow.rpt: $(SLICE_RESULTS)/%.odb
 
 $(SLICE_REPORTS)/slice_%_fast.rpt: $(SLICE_RESULTS)/%.odb
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slice/report_stage.tcl REPORT_STAGE=$* CORNERS=fast
+
+# Route globally, then write views with the tree propagated over the
+# global route, for the top's tree while the slice routes in detail
+slice-grt: slice-cts
+	$(SLICE_ORFS) grt
+
+slice-grt-views: $(addprefix $(SLICE_WORK)/views_grt/pwt_slice_,slow.lib fast.lib typical.lib)
+
+$(SLICE_WORK)/views_grt/pwt_slice_%.lib: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_WORK)/constraints/pwt_slice_views.sdc
+	$(SLICE_VIEWS) VIEW_STAGE=5_1_grt VIEW_DIR=$(CURDIR)/$(@D) CORNERS=$* NUM_CORES=1
 
 # Route, repair antennas and fill every row
 slice-route: slice-cts
