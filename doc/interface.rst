@@ -183,7 +183,8 @@ Link transmit (west edge)
      - 1 when the write has been retried before, 0 on its first transmission.
    * - [11]
      - order
-     - Ordering flag, reserved. Always 0.
+     - Ordering flag, reserved and always 0 in the frozen design. The late
+       change sets it as described under Ordering flag (late change).
    * - [31:12]
      - address
      - Line address bits [25:6] on beat 0, bits [45:26] on beat 1.
@@ -231,7 +232,8 @@ An acknowledge of a tag in flight (sent, not yet answered) ends the write. Its
 completion follows on ``cpl_*`` and the tag becomes free.
 
 A retry of a tag in flight puts the write into backoff. The write keeps its
-tag, and its retry count (0 to 3, saturating) rises by one. It is sent again
+tag, and its retry count (0 to 3, saturating, and restarted by the late change
+as described under Ordering flag) rises by one. It is sent again
 after the backoff time of its class, where the class is the retry count before
 this retry. A retry therefore waits ``BACKOFF0`` the first time, ``BACKOFF1``
 the second, and so on, with ``BACKOFF3`` for every retry after the third. The
@@ -315,6 +317,86 @@ presented in the same cycle.
 Answers are presented one per cycle. When several are due in one cycle, the
 oldest snoop is answered first, and the rest follow in order of their
 acceptance.
+
+Ordering flag (late change)
+---------------------------
+
+The host's protocol review asks for one late change, which uses the reserved
+bit ``tx_header[11]``. A write that has been retried three times and is then
+found by a snoop is sent again with the ordering flag at 1, and its retry count
+starts again at 0. This section describes the block with the change. The rest
+of this document holds for it unchanged.
+
+Two terms fix the rule. The retry count of a write counts its retries since the
+write was accepted or since its last reissue with the flag, and stays at 3 once
+it gets there. A snoop holds a write from the lookup that finds it until the
+write's acknowledge, which is also the earliest point at which that snoop can
+be answered.
+
+A reissue carries the flag on both beats when, as the block reads the write's
+line to send it, the retry count is 3 and a snoop holds the write. That reissue
+returns the count to 0. A first transmission never carries the flag, and the
+flag changes nothing else in the block: reissue bit, timing and order are
+those of any reissue.
+
+In normal operation a write is retried three times and waits in backoff at
+count 3. A snoop finds it, and it is sent again at once with the flag, at
+count 0 from then on. The snoop waits for its acknowledge, so each further
+retry sends it again at once without a backoff. The third such retry brings the
+count back to 3, and that reissue carries the flag again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A snoop finds a write in backoff at count 3
+     - The write is sent again at once with the flag. Its count is 0.
+   * - A snoop finds a write in backoff at count 2 or less
+     - The write is sent again at once without the flag, and its count is
+       unchanged. A retry while the snoop waits raises the count, and the
+       retry that brings it to 3 sends the write again at once with the flag.
+   * - A snoop finds a write at count 3 that waits to be sent (woken from
+       backoff, or waiting for credits)
+     - The order is free. The flag goes on this transmission, or, if the
+       block had already read the line, on the reissue after the write's next
+       retry. An acknowledge instead ends the write without a flag.
+   * - A snoop finds a write at count 3 in flight
+     - The snoop causes no reissue. A retry sends the write again at once
+       with the flag, and an acknowledge ends it without one. This holds for a
+       retry presented before, with or after the snoop's lookup, because the
+       write is then either promoted from backoff or retried while held.
+   * - A snoop finds a write blocked behind an older write to its line
+     - A blocked write has never been sent, so its count is 0 and it gets no
+       flag. Its later retries count from 0 while the snoop waits.
+   * - The flagged reissue is retried
+     - The snoop still holds the write, so it is sent again at once without
+       the flag, and its count becomes 1. The class of that retry is 0, but no
+       backoff queue entry is made. The third retry after the flag gives the
+       flag again.
+   * - The flagged reissue is acknowledged
+     - The write completes as usual, and the snoop is answered after the
+       acknowledge.
+   * - The backoff entry that the promotion left queued falls due
+     - The stale wake finds the write waiting to be sent, in flight, or
+       already freed, and changes nothing: no extra reissue, and no change to
+       the count or the flag. On a tag that a later write has taken, it can end
+       that write's backoff early as described under Host responses. The later
+       write starts at count 0.
+   * - A snoop and the acknowledge of a write at count 3 within the windows of
+       Where requests meet
+     - Whether or not the snoop finds the write, no reissue follows, so no
+       flag is sent. A write that takes the freed tag starts at count 0
+       without the flag.
+   * - A core reset between the snoop and the flagged reissue, or later
+     - The write is dropped with its count, and no flag leaves after the reset.
+       A write accepted after the reset starts at count 0. A beat and a snoop
+       offered in the first ready cycle are taken, as after any core reset.
+   * - A ring reset between the snoop and the flagged reissue
+     - The count and the flag are not affected, and the flagged reissue is
+       sent as without the reset. A frame that starts in the first
+       ``ring_clk`` cycle after the reset is handled.
 
 Registers
 ---------
@@ -524,6 +606,8 @@ Where requests meet
      - The write is sent again at once. No backoff.
    * - A wake from backoff and a promotion by a snoop
      - The write is sent once. The later of the two changes nothing.
+   * - A snoop and the line read of a write at count 3 (late change)
+     - The order is free. See Ordering flag (late change).
    * - Two or more snoop answers due in one cycle
      - One per cycle, oldest first.
    * - An acknowledge and a retry for one tag

@@ -76,7 +76,8 @@ Per-tag state is in slice flops.
      - See below.
    * - attempt
      - 2
-     - Retries so far, saturating at 3.
+     - Retries so far, saturating at 3. The late change restarts it (see
+       Ordering flag (late change)).
    * - generation
      - 1
      - Flips on every retry and is cleared by allocation. A wake whose
@@ -430,7 +431,8 @@ Transmit
 
   ``xmit_header`` follows the ``tx_header`` layout, with tag bits [8:7] and, on
   beat 0, address bits [13:12] of the header (line address bits [7:6]) driven 0.
-  The merge fills in the slice number there. Bit 11, the ordering flag, is 0.
+  The merge fills in the slice number there. Bit 11, the ordering flag, is 0
+  until the late change (see Ordering flag (late change)).
 
 Responses and wakes
   An acknowledge of a write in flight frees the tag and gives one cycle of
@@ -503,6 +505,118 @@ Configuration crossing
   its credit count only from a marked set that arrives while it asks. Every
   set updates the backoff values. The counters cross the other way as a
   snapshot with the same kind of handshake.
+
+Ordering flag (late change)
+---------------------------
+
+The late change sets the ordering flag in the slice, and the top passes it
+from ``xmit_header[11]`` to ``tx_header[11]`` as it passes every other header
+bit. The rule at the ports is given in the interface under Ordering flag (late
+change). The frozen RTL, constraints and scripts stay as they are, so that
+``make`` still rebuilds the closed databases. The change is kept as patches
+that ``make eco-src`` applies to a copy, as described in Late ordering change.
+
+Condition
+~~~~~~~~~
+
+The flag needs no new per-tag state. The lookup unit marks a tag for the flag
+(``reissue_order``) when its count is 3 and its snoop-wait bit is set. These
+two bits name the case exactly:
+
+- A live write has its snoop-wait bit set exactly while a snoop that found it
+  waits for it. Every hit sets the bit, only allocation clears it, and the
+  snoop unit answers a hit only after every way in its mask has been
+  released. A hit on a way freed in the same cycle sets the bit on a free
+  tag, and allocation clears it before that tag can be sent again.
+- The count is 3 exactly when the write has had at least three retries since
+  allocation or since its last flagged send, because only retries raise it
+  and only allocation and a flagged send clear it.
+- A write in backoff at count 3 that a snoop finds is promoted with the bit
+  set and the count at 3. Nothing changes either of them before its line is
+  read, so it is always flagged.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Step
+     - Cycle
+     - Action
+   * - Mark
+     - every cycle
+     - ``reissue_order`` of every tag is its count at 3 and its snoop-wait
+       bit, from the per-tag flops.
+   * - Read
+     - the cycle after the first memory read of a staged line
+     - The staging slot takes the staged tag's mark into ``slot_order``,
+       beside the reissue bit. A line staged from the intake beats takes 0.
+   * - Send
+     - ``g+1``
+     - Both beats carry the slot's mark in header bit 11. A marked send
+       returns the count of its tag to 0 (``order_tags``).
+
+A hit whose state update falls in the read cycle or later is not seen by that
+line. The write then goes out unflagged while a snoop holds it, and its next
+retry sends it again at once with the flag. The count restarts at the send and
+not at the read, because the send already decodes its tag. Between the two the
+write is staged and no answer reaches it, so the ports cannot tell them apart.
+The slot's mark has no reset, because a core reset empties the staging queue
+and every slot's mark is written together with its beat 0.
+
+At the top, the case analysis that held ``u_slice*/xmit_header[11]`` at 0 is
+removed, and the merge's capture register of bit 11 becomes an endpoint like
+the other header bits. The slice drives the pin from its output register, so
+the slice port budget covers the path. At the slice, the structure check no
+longer allows ``xmit_header[11]`` as a constant output.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The frozen netlist holds none of this logic, because synthesis removed the
+constant mark, the four slot bits and header bit 11. The change adds five
+flops (the four slot bits and the header bit) and no per-tag flop. Its gates
+do not fit in the spare cells beside the address memories (4 each of NAND2,
+NOR2 and INV, 2 each of AND2, OR2, AOI22, OAI22, XOR2 and BUF, and 4 flops),
+for two reasons that no other use of the existing state avoids:
+
+- The count is the only per-tag field that the staging slot reads, so the
+  snoop-wait bit of the staged tag needs a read of its own, a multiplexer of
+  128 inputs.
+- No per-tag path lets a send change the count, so the restart needs one gate
+  in each of the 128 counts, beside the send decode that already reaches every
+  tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slice, one map for both (run ``eco-size-1``)
+     - Frozen
+     - Patched
+     - Added
+   * - Cells
+     - 32,288
+     - 32,725
+     - 437
+   * - Flops
+     - 6,441
+     - 6,446
+     - 5
+   * - Cell area (um2)
+     - 4,352.6
+     - 4,398.2
+     - 45.6
+
+The map is Yosys with ABC on the LVT cells at SS, without clock gates and
+scan, so the counts differ from the flow's. Without the restart the same map
+adds 140 cells (run ``eco-size-2``), so the restart takes about 300 of them. A
+patch built by hand needs about 270 gates: the multiplexer, one AND-OR gate per
+tag for the restart, and the slot and header logic. The physical ECO therefore
+places new cells in the logic column beside the tag state and the transmit
+engine, and not only in the spare area.
 
 Floorplan
 ---------
