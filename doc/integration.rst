@@ -30,8 +30,10 @@ Outline and layers
      - Signals on the north and south edges, supply on the M6 straps
 
 The top uses every layer up to M9 over its whole outline, so no chip wire can
-cross the block. The LEF abstracts of both blocks (see Hand-off views) give
-every pin's exact position.
+cross the block. The slice has 436 pins on its north edge and 335 on its south
+edge, all on M5 and 0.024 um x 0.288 um, and the Larawag-PWT specification,
+section Slice ports, gives the edge of each port. The LEF abstracts of both
+blocks (see Hand-off views) give every pin's exact position.
 
 Pins and edges
 --------------
