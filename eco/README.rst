@@ -68,6 +68,13 @@ Targets
    * - ``make eco-model-selftest``
      - Runs the broken pipeline model, which must report ``ordering flag sent
        before three retries since the last flag``.
+   * - ``make eco-bench-selftest``
+     - Builds the patched bench against the frozen RTL, which never sets the
+       flag, and requires the four runs with ordering cases to fail on it.
+   * - ``make eco-size``
+     - Maps the frozen and the patched slice with one Yosys script
+       (``size.tcl``) and prints the cells that the change adds
+       (``size_compare.py``).
    * - ``make eco-signoff-slice``, ``make eco-signoff-top``
      - Runs signoff's design, bench, coverage and mutant checks on the
        patched RTL with ``signoff/pwt_slice_eco.toml`` and
@@ -76,8 +83,8 @@ Targets
 The pipeline model of the change leaves out the two progress proofs
 (``PROVE_PROGRESS`` false), because the count and the flag feed no decision of
 the model, so every trace projects onto a trace of the frozen model, whose
-proofs stand. With them the run took about 280 s on two threads, too close to
-the five-minute limit.
+proofs stand. With them the run took 238 s on two threads (run
+``eco-model-3``), too close to the five-minute limit on a loaded machine.
 
 Sign-off configurations
 -----------------------
