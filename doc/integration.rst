@@ -371,7 +371,10 @@ Note the following when you read the views:
   single read leaves hold at FF a few picoseconds off.
 * The mode SDC files source the sign-off tool's clock arrival procedures
   (``/opt/signoff/sdc.tcl``), which set each port delay against the register
-  nearest the mean clock arrival. Read them where that file is installed.
+  nearest the mean clock arrival. Read them where that file is installed, and
+  set ``::clock_tree_built`` to 1 before you read them on a block with its
+  tree. The procedures then propagate the clocks and measure the arrival.
+  Otherwise every port delay counts from the ideal clock edge.
 * The kit's memories and register files have no layout, so both GDS files
   hold them as empty cells. The top's GDS holds the routed slice's layout.
 
