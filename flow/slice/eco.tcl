@@ -7,7 +7,22 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # Load the routed and filled slice with the constraints of its route stage
 set source_dir $::env(ECO_SOURCE)
 log_cmd read_db $source_dir/6_final.odb
-log_cmd read_sdc $source_dir/6_final.sdc
+
+# Time inputs against the sign-off budget's 0 ps minimum delay
+# The flow's own -15 ps on inputs put up to eight hold buffers on some input
+# wires, and they cost those paths their setup once routed. Here hold is
+# repaired on extracted wires, so the margin below is enough.
+set source_sdc [open $source_dir/6_final.sdc]
+set eco_sdc [open $::env(RESULTS_DIR)/eco_inputs.sdc w]
+foreach line [split [read $source_sdc] \n] {
+  if {[string match "set_input_delay -15.0000 * -min *" $line]} {
+    set line [string replace $line 16 23 0.0000]
+  }
+  puts $eco_sdc $line
+}
+close $source_sdc
+close $eco_sdc
+log_cmd read_sdc $::env(RESULTS_DIR)/eco_inputs.sdc
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
