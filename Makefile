@@ -30,7 +30,7 @@ clean:
 	rm -rf build/*
 
 # Threshold-voltage share of the final netlists
-VT_DATABASES ?= build/slice/results/asap7/pwt_slice/base/6_final.odb \
+VT_DATABASES ?= build/slice/results/asap7/pwt_slice/eco/6_final.odb \
   build/top/results/asap7/pwt_top/base/6_final.odb
 
 vt-share:

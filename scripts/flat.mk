@@ -5,7 +5,7 @@
 
 FLAT_WORK ?= build/flat
 FLAT_TOP_RESULTS ?= build/top/results/asap7/pwt_top/base
-FLAT_SLICE_RESULTS ?= build/slice/results/asap7/pwt_slice/base
+FLAT_SLICE_RESULTS ?= build/slice/results/asap7/pwt_slice/eco
 
 # Final netlists and extracted parasitics of each level
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v

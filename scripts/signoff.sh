@@ -16,7 +16,7 @@ SLICE_SIGNOFF_JOBS=${SLICE_SIGNOFF_JOBS:-6}
 TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-12}
 
 LOGS=build/signoff-all
-SLICE_FINAL=build/slice/results/asap7/pwt_slice/base/6_final.odb
+SLICE_FINAL=build/slice/results/asap7/pwt_slice/eco/6_final.odb
 TOP_FINAL=build/top/results/asap7/pwt_top/base/6_final.odb
 mkdir -p $LOGS
 rm -f $LOGS/*.status $LOGS/times.csv
@@ -52,7 +52,8 @@ slice_branch() {
     step slice slice-grt make slice-grt SLICE_CORES=$SLICE_CORES &&
     step slice slice-grt-views make slice-grt-views &&
     step slice slice-route make slice-route SLICE_CORES=$SLICE_CORES &&
-    step slice slice-gds make slice-gds SLICE_CORES=$SLICE_CORES || return 1
+    step slice slice-gds make slice-gds SLICE_CORES=$SLICE_CORES &&
+    step slice slice-eco make slice-eco SLICE_CORES=$SLICE_CORES || return 1
     step slice slice-signoff signoff run signoff/pwt_slice.toml -j $SLICE_SIGNOFF_JOBS --out build/signoff/pwt_slice
     step slice slice-floorplan make slice-check-floorplan SLICE_CHECK_STAGE=6_final
     step slice slice-utilization make slice-utilization
@@ -71,7 +72,7 @@ await() {
 # views over the slice's global route. A view from the tree stage, over
 # placement estimates, read 296 to 362 ps of slice insertion at SS against
 # 199 to 278 ps over the global route, and the top balances its registers
-# to that figure. The GDS waits for the routed slice.
+# to that figure. The GDS waits for the slice's ECO stage, whose database is the closed one.
 top_branch() {
     local views="TOP_PHYS_VIEWS=build/slice/views_grt TOP_SLICE_LATENCY="
     step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES &&
@@ -79,7 +80,7 @@ top_branch() {
     await slice-grt-views || return 1
     step top top-cts make top-cts TOP_CORES=$TOP_PLACE_CORES $views &&
     step top top-route make top-route TOP_CORES=$TOP_PLACE_CORES $views || return 1
-    await slice-gds || return 1
+    await slice-eco || return 1
     step top top-gds make top-gds TOP_CORES=$TOP_ROUTE_CORES
 }
 

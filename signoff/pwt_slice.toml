@@ -3,10 +3,11 @@
 include = "signoff/pwt_slice.limits.toml"
 design = "designs/pwt_slice.json"
 
-# The database that the layout checks read; CI points it at the placed slice
+# The database that the layout checks read, from the slice's ECO stage; CI
+# points it at the placed slice
 [vars]
-slice_odb = "build/slice/results/asap7/pwt_slice/base/6_final.odb"
-slice_gds = "build/slice/results/asap7/pwt_slice/base/6_final.gds"
+slice_odb = "build/slice/results/asap7/pwt_slice/eco/6_final.odb"
+slice_gds = "build/slice/results/asap7/pwt_slice/eco/6_final.gds"
 
 [files]
 synth = "build/slice/results/asap7/pwt_slice/base/1_2_yosys.v"

@@ -134,6 +134,66 @@ proc touched_nets {block before} {
   return [dict keys $nets]
 }
 
+# Move each memory clock buffer beside the nearest core M5 strap pair
+# The buffers stood at the memories' halo edges, where the rails are fed
+# from one side only, and their switching current set the slice's worst
+# drop (signoff-slice-3: 12.4 mV on VSS at clkbuf_memory_3, against 7 mV).
+proc move_memory_clock_buffers {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_memory_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMin]
+    set best ""
+    foreach wire [[$block findNet VSS] getSWires] {
+      foreach strap [$wire getWires] {
+        if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        if {[$strap yMin] > [$box yMax] || [$strap yMax] < $y} {
+          continue
+        }
+        set over_macro 0
+        foreach macro $macros {
+          if {[$strap xMin] >= [$macro xMin] && [$strap xMax] <= [$macro xMax]
+              && [$strap yMin] >= [$macro yMin] && [$strap yMax] <= [$macro yMax]} {
+            set over_macro 1
+          }
+        }
+        if {$over_macro} {
+          continue
+        }
+        set strap_x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+        if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
+          set best $strap_x
+          set strap_top [$strap yMax]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no core M5 strap crosses [$inst getName]"
+    }
+
+    # Keep off the top row, which the straps do not reach
+    while {$y + [$box getDY] > $strap_top} {
+      set y [expr {$y - [$box getDY]}]
+    }
+    $inst setLocation [expr {$best - [$box getDX] / 2}] $y
+    $inst setPlacementStatus PLACED
+    puts [format "eco: %s moved %.2f um to the strap at x = %.2f um" [$inst getName] \
+      [expr {abs($best - $x) / double($dbu)}] [expr {$best / double($dbu)}]]
+  }
+}
+
 # Repair, legalize, reroute and refill once, then extract and report
 proc eco_round {round spef} {
   global block setup_margin slew_margin hold_margin
@@ -146,6 +206,9 @@ proc eco_round {round spef} {
   annotate $spef
   report_state "round $round, start"
   set before [cell_states $block]
+  if {$round == 1} {
+    move_memory_clock_buffers $block
+  }
 
   # Swap threshold voltages in place first
   # A swap keeps the cell's footprint, so its wires stay as they are.
@@ -172,7 +235,9 @@ proc eco_round {round spef} {
   set statuses {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint $inst]} {
+    set box [$inst getBBox]
+    set state [list [footprint $inst] [$box xMin] [$box yMin] [$inst getOrient]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq $state} {
       lappend statuses $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }

@@ -142,7 +142,7 @@ $(SLICE_ECO_REPORTS)/slice_route.png: $(SLICE_ECO)/6_final.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/picture.tcl
 
 # Run the whole sign-off on the routed slice
-slice-signoff: slice-gds
+slice-signoff: slice-eco
 	signoff run signoff/pwt_slice.toml -j 6 --out build/signoff-slice-full
 
 # Hold the constraints to the specification's limits before routing

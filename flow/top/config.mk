@@ -119,6 +119,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # Finishing: names that extraction keeps, then the GDS. The register files
 # have no layout, and the slice has one only once it is routed.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_names.tcl
-SLICE_GDS := $(PROJECT_ROOT)/build/slice/results/asap7/pwt_slice/base/6_final.gds
+SLICE_VARIANT ?= eco
+SLICE_GDS := $(PROJECT_ROOT)/build/slice/results/asap7/pwt_slice/$(SLICE_VARIANT)/6_final.gds
 export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
 export GDS_ALLOW_EMPTY = fake.*$(if $(wildcard $(SLICE_GDS)),,|pwt_slice)

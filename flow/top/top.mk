@@ -70,7 +70,10 @@ top-early-synth: top-synth
 # carries the unbuffered clock net's 1.26 pF on core_clk, so the stand-in
 # gives that pin the load of the routed slice's root buffer, and its ideal
 # clock gives the slice no insertion delay of its own.
-SLICE_ROUTED_VIEWS := build/slice/views
+# The slice's closed views are those of its ECO stage, unless SLICE_VARIANT=base
+SLICE_VARIANT ?= eco
+export SLICE_VARIANT
+SLICE_ROUTED_VIEWS := build/slice/$(if $(filter base,$(SLICE_VARIANT)),views,views_$(SLICE_VARIANT))
 SLICE_VIEW_FILES := pwt_slice.lef pwt_slice_slow.lib pwt_slice_fast.lib pwt_slice_typical.lib
 SLICE_STANDIN := $(TOP_WORK)/slice_standin
 ifeq ($(words $(wildcard $(addprefix $(SLICE_ROUTED_VIEWS)/,$(SLICE_VIEW_FILES)))),4)
