@@ -9,8 +9,16 @@ second reading of the plan after their fixes found R2-1 to R2-4. The
 specification carries every fix below. A later change to the architecture gets
 the same review, and its findings are added to this table.
 
+The late ordering change was read in the same way, against Ordering flag
+(late change) in the Larawag-PWT interface and in the Larawag-PWT
+specification and against the rest of both documents. Its cases OF-1 to OF-11
+were each driven in the patched bench, and none of them failed, so they stand
+in the table as cases checked, with no fix.
+
 The last column names testbench runs by their ``test`` setting, and the two
-protocol models that ``make model`` checks.
+protocol models that ``make model`` checks. A case that the bench does not
+reach names its run in Late ordering change: bench, models and mutants, under
+Review of the change.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +155,122 @@ protocol models that ``make model`` checks.
        four new lines straight from the intake beats, and the merge can grant
        one slice on every line slot.
      - ``test=streams``
+   * - OF-1 Snoop on a write at count 3 in backoff (case checked)
+     - A write retried three times waits in backoff. A snoop finds it, which
+       promotes it and sets its snoop-wait bit at one edge, with the count
+       still 3.
+     - none
+     - No fix needed. Nothing changes the count or the bit before the line
+       read, which takes the mark, so the reissue carries the flag on both
+       beats and its send returns the count to 0.
+     - ``test=backoff`` (all 512 tags, flags ``0001001``),
+       ``test=ring_reset``
+   * - OF-2 Snoop at count 2, then a retry (case checked)
+     - A write at count 2 is promoted and sent without the flag, and its next
+       retry sends it at once. In a second form the write is in flight at
+       count 2, and its retry is presented from 4 cycles before to 12 cycles
+       after the snoop, so that it reaches the tag state before, with and
+       after the hit.
+     - none
+     - No fix needed. A retry in the hit's cycle sees the bit as it is set,
+       raises the count to 3 and makes the write ready at once. An earlier
+       retry leaves it in backoff at count 3, where the hit promotes it.
+       Either way the reissue carries the flag (``0001``).
+     - ``test=backoff`` (each slice), run ``eco-bench-9`` (17 offsets)
+   * - OF-3 Retry of the flagged reissue (case checked)
+     - The flagged reissue is retried three more times while the snoop
+       waits.
+     - none
+     - No fix needed. Each retry sends the write at once and makes no queue
+       entry. The count runs 1, 2 and 3, and only the third reissue carries
+       the flag again.
+     - ``test=backoff``, ``test=snoop_race``
+   * - OF-4 Stale wake after the flagged reissue (case checked)
+     - The queue entry of the retry before the promotion carries the write's
+       generation and falls due while the flagged write is ready, staged or
+       in flight, and every second retry of that write gives it the entry's
+       generation again.
+     - none
+     - No fix needed. A wake acts only on a write in backoff, and a write
+       that a snoop holds never returns to backoff, because every retry with
+       the snoop-wait bit set sends it at once. The wake changes neither the
+       count nor the flag.
+     - ``test=snoop_race`` (stale class 2 entry), ``test=backoff``
+   * - OF-5 Snoop in the cycle of the acknowledge, and the reused tag (case
+       checked)
+     - A write at count 3 is acknowledged in the cycle in which a snoop's hit
+       reaches the tag state. The hit sets the snoop-wait bit of the freed
+       tag, whose count is still 3, so the free tag carries a mark. A new
+       write then takes the tag and is retried.
+     - none
+     - No fix needed. A mark is read only from a staged tag, and allocation
+       clears the count and the bit before the new write can be staged. The
+       freed write gets no reissue, and the new one is sent without the flag
+       (``00``).
+     - ``test=snoop_race`` (acknowledge sweep)
+   * - OF-6 Snoop in the cycle of the retry (case checked)
+     - A write at count 3 in flight is retried in the cycle of the snoop's
+       hit, and in a sweep from 4 cycles before to 12 cycles after the
+       snoop.
+     - none
+     - No fix needed. The retry sees the hit of its own cycle, so the write
+       is ready at once at count 3 and the reissue carries the flag
+       (``00001``). A retry before the compare leaves the write in backoff,
+       from which the hit promotes it.
+     - ``test=snoop_race`` (retry sweep)
+   * - OF-7 Core reset in mid-change (case checked)
+     - The core reset is asserted 2 to 16 cycles after the snoop is taken, so
+       it falls before the promotion, between the promotion and the line
+       read, between the read and the send, or after the flagged send. In a
+       second form four flagged lines are staged with no credits when the
+       reset comes. A line and a snoop are offered in the first ready cycle,
+       and the write on the same tag is brought to count 3 and snooped.
+     - none
+     - No fix needed. The counts, snoop-wait bits and slot marks have no
+       reset, but every tag is free, the staging queue is empty, allocation
+       writes the per-tag fields and each slot's mark is written with its
+       beat 0. No flag leaves after the reset, and the new write is flagged
+       only after three retries and a snoop (``0001``).
+     - ``test=core_reset``, run ``eco-bench-9``
+   * - OF-8 Ring reset in mid-change (case checked)
+     - The ring reset pulses while four promoted writes are staged and sent,
+       and ``BACKOFF0`` is read by a frame in the first ``ring_clk`` cycle
+       after it.
+     - none
+     - No fix needed. The ring node and the configuration crossing hold no
+       count or flag, so the flagged reissues leave as without the reset.
+     - ``test=ring_reset``
+   * - OF-9 Two slices at once (case checked)
+     - 64 writes spread over the four slices are promoted in one batch, and
+       their flagged lines are granted back to back. Every sweep runs on all
+       four slices together, one cycle apart.
+     - none
+     - No fix needed. Each slice holds its own counts and marks, and the
+       merge takes header bit 11 from the one slice that sends in a cycle, as
+       it does every other header bit.
+     - ``test=backoff``, ``test=snoop_race``
+   * - OF-10 A write at count 3 that is ready, in flight or blocked (case
+       checked)
+     - A snoop is swept one cycle at a time across the wake and line read of
+       a write at count 3, so that some hits fall in the read cycle itself.
+       The in-flight write is OF-6. A second write to the line is blocked
+       behind a write at count 3 in flight, and one snoop finds both.
+     - none
+     - No fix needed. A hit seen before the read flags this reissue
+       (``00010``), and a hit in the read cycle or later flags the reissue
+       after the next retry (``00001``), as the interface allows. The
+       blocked write is at count 0. It is sent without the flag after the
+       older write's acknowledge and flagged at its third retry (``0001``),
+       after the older write's flag at its retry (``00001``).
+     - ``test=snoop_race`` (wake sweep), run ``eco-bench-9``
+   * - OF-11 The rule under random traffic, and nothing else changed (case
+       checked)
+     - Random traffic on 16 lines with 55% retries, backoffs of 16 to 60
+       cycles, frequent snoops and credit stalls. A shadow of the rule, kept
+       from retries, hits, frees, allocations and flagged sends, is compared
+       with the mark at every line read, and the link beats are compared with
+       those of the frozen RTL under the same traffic.
+     - none
+     - No fix needed. Every read matched the rule, and the beats matched the
+       frozen RTL cycle for cycle in every bit but bit 11.
+     - run ``eco-bench-10``

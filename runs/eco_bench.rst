@@ -206,3 +206,123 @@ crossings, timing and every layout check wait for the physical ECO, which must
 also place about 440 new cells in each slice (``eco-size-1``), more than the
 spare cells hold. The message model was not changed, and the review of the
 change for the design review table has not been made.
+
+Review of the change
+--------------------
+
+The review that Not run lists as missing has since been made, as the cases
+OF-1 to OF-11 of the Larawag-PWT design review. It found no fault, so the
+patches are those of ``b42b134`` and the frozen RTL that of ``ba4f24e``, and
+``eco-bench-7`` and ``eco-model-4`` repeat the two targets at ``aebf2f2``.
+
+Runs ``eco-bench-8`` to ``eco-bench-10`` used a copy of the patched bench in
+``build/eco/review``. The copy reads the slice's tag state, staging slots and
+line reads through hierarchical names, and adds two tests, ``review`` with
+the focused cases and ``random_order`` with random traffic aimed at the flag.
+A bench may not reach inside the design, and the review changes no patch
+without a fault, so neither test is part of ``make eco-bench``. The copy also
+keeps a shadow of the rule as the interface states it: for each tag, the
+retries since allocation or since the last flagged send, and whether a hit has
+found the write since its allocation. At every line read the shadow's verdict
+is compared with the mark that the staging slot takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Run
+     - Command
+     - Result
+   * - ``eco-bench-7``
+     - ``make eco-src eco-bench``
+     - 12 of 12 pass, 11.6 s.
+   * - ``eco-model-4``
+     - ``make eco-model``
+     - Pass, 2,453,111 states, 11,276,815 rules fired in 99 s.
+   * - ``eco-model-5``
+     - rumur on two broken copies of the patched model, by hand: the flag
+       never set, and allocation keeping the snoop-wait bit
+     - Both fail as they must, after 112,683 and 27,015 states.
+   * - ``eco-bench-8``
+     - the twelve runs on the review copy
+     - 12 of 12 pass. 14,827 line reads match the rule, 1,157 of them
+       flagged.
+   * - ``eco-bench-9``
+     - ``+test=review`` on the review copy
+     - Pass, 174 lines and 139 snoops in 16,424 cycles. 546 line reads match
+       the rule, 158 of them flagged.
+   * - ``eco-bench-10``
+     - ``+test=random_order`` with seeds 1 to 6 on the review copy, and the
+       link beats of seeds 1 to 3 and of the twelve runs on the patched and
+       the frozen RTL
+     - 5,768 line reads match the rule, 554 of them flagged. In all 15
+       compared runs the beats match the frozen RTL in cycle, header and line
+       number, bit 11 aside. Each seed ends in ``BENCH FAIL`` on the bench's
+       turn-taking check, as the frozen RTL does (see below).
+
+``eco-model-5`` shows that the model's two new properties can fail::
+
+    Assertion failed: noflag.m:454.7-90: write promoted at count 3 sent without the ordering flag
+    invariant "a live write with its snoop-wait bit set is held by a snoop" failed
+
+The focused run prints the flags of each case. A snoop swept across the wake
+of a write at count 3 flags that reissue up to offset 4 and the one after
+the next retry from offset 5, on every slice. A retry at count 2 presented
+from 4 cycles before to 12 after the snoop always flags the next reissue.
+A reset from 2 to 14 cycles after the snoop stops the flagged reissue, and
+the write that takes the tag afterwards is flagged only after three retries
+and a snoop::
+
+    [4327] review: read-cycle sweep: 0.0:00010 ... 4.3:00010 5.0:00001 ... 12.3:00001
+    [8598] review: count 2 retry sweep: -4:0001 -3:0001 ... 12:0001
+    [9425] review: blocked: 00001 and 0001
+    [10011] review: 4 staged slots hold the flag before the reset, flags so far 000
+    [10155] review: after the reset: 00, slots marked now 0
+    [16408] review: flags of the write caught by the reset, per delay: 2:000 ... 14:000 15:0001 16:0001
+
+The copy also counts the events inside the slices that the review cases
+depend on. The bench's own ``snoop_race`` reaches the races of the
+acknowledge and the retry at count 3, and the focused run reaches the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Event in one slice cycle
+     - ``snoop_race``, ``eco-bench-8``
+     - ``review``, ``eco-bench-9``
+   * - Hit and retry of a write at count 3
+     - 4
+     - 0
+   * - Hit and retry of a write at count 2
+     - 0
+     - 4
+   * - Hit and acknowledge of a write at count 3
+     - 4
+     - 0
+   * - Allocation of a free tag that carries a mark
+     - 44
+     - 13
+   * - Wake on a held write that is ready, staged or in flight
+     - 16
+     - 4
+   * - Hit in the read cycle of a write at count 3
+     - 0
+     - 8
+   * - Hit on a blocked write
+     - 0
+     - 4
+
+``random_order`` ends in ``BENCH FAIL`` on every seed, with 3 to 14 messages
+of one kind::
+
+    ERROR cycle 1534: write 6 (line 00000c8001, tag 0a0(s1 w1 set0)) sent three times while write 18 (line 00000c8005, tag none) waited since cycle 1389
+
+The frozen RTL gives the same messages at the same cycles with the same
+beats, so they do not come from the change. Each names a new write that had
+not yet been sent. They were not analysed further, and no run of the bench
+shows them.
+
+The focused cases and the shadow live only in the review copy, so
+``make eco-bench`` does not repeat them. Nothing in the review ran on a
+netlist.
