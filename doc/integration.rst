@@ -304,18 +304,21 @@ output register to its pin. Hold across the boundary is checked in flat timing
 of both levels.
 
 The top reads each slice through its views. It is placed against the views of
-the slice's clock tree stage and routed against those of the routed slice, and
-the slice's insertion delay reaches the top through its Liberty view, so the
-top's tree balances its own registers against the slices' flops.
+the slice's clock tree stage, and its tree and routing are built against those
+of the closed slice, which is the slice's ECO stage unless ``SLICE_VARIANT`` is
+set to ``base``. The slice's insertion delay reaches the top through its
+Liberty view, so the top's tree balances its own registers against the slices'
+flops.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into
 ``build/handoff/<level>/<variant>/``, where the level is ``slice`` or ``top``
-and the variant is ``base`` (the closed flow) or ``eco`` (the ECO'd flow). It
-writes the base variant of both levels, then the eco variant of each level
-whose ECO'd database exists, and says so for one that does not. It reads what
+and the variant is the flow variant, ``base`` or ``eco`` (the ECO stage). It
+writes the slice and then the top, each in the base variant and then in the
+eco variant where its ECO'd database exists, and says so for one that does
+not. It reads what
 the flow has written and never runs the flow. A level whose database is
 missing, or older than the files that it is built from, stops with the
 database's name, and so does a view whose input is missing.
@@ -364,7 +367,8 @@ Note the following when you read the views:
   ``constraints/slice/views.sdc``. For the top, ``make handoff`` joins the
   top's flow constraints without their ``set_driving_cell`` lines into
   ``build/handoff/constraints/pwt_top_views.sdc``, and times each slice with
-  the slice's hand-off Liberty view of the same variant.
+  the slice's hand-off Liberty views of the variant that the top was built
+  with.
 * The kit's extraction rules hold a single process corner, so each level has
   one SPEF, and it serves SS, TT and FF alike. In a session with several
   corners, read it once for each corner (``read_spef -corner``), because a
@@ -376,7 +380,8 @@ Note the following when you read the views:
   tree. The procedures then propagate the clocks and measure the arrival.
   Otherwise every port delay counts from the ideal clock edge.
 * The kit's memories and register files have no layout, so both GDS files
-  hold them as empty cells. The top's GDS holds the routed slice's layout.
+  hold them as empty cells. The top's GDS holds the layout of the slice
+  variant that the top was built with.
 
 ``make handoff-slice`` and ``make handoff-top`` write one level. These
 settings select what is handed off:
@@ -397,8 +402,12 @@ settings select what is handed off:
        ``6_final`` go to ``build/handoff/<level>/<variant>_<stage>/``. Before
        routing there is no GDS and no SPEF, and the Liberty views use
        estimated wires.
+   * - ``SLICE_VARIANT``
+     - ``eco``
+     - The slice variant that the top was built with. Give the same value
+       as to the top's flow.
    * - ``HANDOFF_TOP_SLICE_VIEWS``
-     - ``build/handoff/slice/<variant>``
+     - ``build/handoff/slice/<SLICE_VARIANT>``
      - The slice views that the top's Liberty views are timed with.
    * - ``HANDOFF_CORES``
      - 2

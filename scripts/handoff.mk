@@ -33,16 +33,17 @@ handoff_check = test -f $(1) || { echo "handoff: no database $(1); build it with
   $(MAKE) --no-print-directory -q $(1) || \
   { echo "handoff: $(1) is older than the files it is built from; rebuild it with the flow first"; exit 1; }
 
-# Hand off the base variant of both levels, then each ECO'd level whose
-# database exists
+# Hand off the slice, then the top, each in the base variant and then in
+# the ECO'd one where its database exists. The slice goes first because the
+# top's timing views are written with the slice's.
 handoff:
 	$(MAKE) --no-print-directory handoff-slice HANDOFF_VARIANT=base
-	$(MAKE) --no-print-directory handoff-top HANDOFF_VARIANT=base
 	@if [ -f $(SLICE_WORK)/results/asap7/pwt_slice/eco/$(HANDOFF_STAGE).odb ]; then \
 	  $(MAKE) --no-print-directory handoff-slice HANDOFF_VARIANT=eco; \
 	else \
 	  echo "handoff: no ECO'd slice database at $(HANDOFF_STAGE), so $(HANDOFF_WORK)/slice/eco$(HANDOFF_SUFFIX) is not written"; \
 	fi
+	$(MAKE) --no-print-directory handoff-top HANDOFF_VARIANT=base
 	@if [ -f $(TOP_WORK)/results/asap7/pwt_top/eco/$(HANDOFF_STAGE).odb ]; then \
 	  $(MAKE) --no-print-directory handoff-top HANDOFF_VARIANT=eco; \
 	else \
@@ -184,12 +185,13 @@ $(HANDOFF_SLICE_DIR)/pwt_slice.lef: $(HANDOFF_SLICE_DIR)/pwt_slice_slow.lib
 endif
 
 # Top
-# The top's timing views are written against the slice's hand-off views of
-# the same variant, unless HANDOFF_TOP_SLICE_VIEWS names others.
+# The top's timing views are written with the slice's hand-off views of the
+# variant that the top's flow reads (SLICE_VARIANT, the ECO'd slice unless
+# set to base), unless HANDOFF_TOP_SLICE_VIEWS names others.
 HANDOFF_TOP_RESULTS = $(TOP_WORK)/results/asap7/pwt_top/$(HANDOFF_VARIANT)
 HANDOFF_TOP_DB = $(HANDOFF_TOP_RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_TOP_DIR = $(HANDOFF_WORK)/top/$(HANDOFF_VARIANT)$(HANDOFF_SUFFIX)
-HANDOFF_TOP_SLICE_VIEWS ?= $(HANDOFF_SLICE_DIR)
+HANDOFF_TOP_SLICE_VIEWS ?= $(HANDOFF_WORK)/slice/$(SLICE_VARIANT)$(HANDOFF_SUFFIX)
 HANDOFF_TOP_SLICE_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_input,$(HANDOFF_TOP_SLICE_VIEWS)/pwt_slice_$(corner).lib))
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP_DIR)/pwt_top,_func.sdc _shift.sdc .v .spef .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .gds)
@@ -203,7 +205,7 @@ HANDOFF_TOP_RUN = $(TOP_ORFS_BASE) FLOW_VARIANT=$(HANDOFF_VARIANT) SLICE_VIEWS=$
 handoff-top:
 	+@$(call handoff_check,$(HANDOFF_TOP_DB))
 	+@$(MAKE) --no-print-directory -q $(HANDOFF_TOP_SLICE_LIBS) || \
-	  { echo "handoff: the slice views in $(HANDOFF_TOP_SLICE_VIEWS) are missing or out of date; run make handoff-slice first"; exit 1; }
+	  { echo "handoff: the slice views in $(HANDOFF_TOP_SLICE_VIEWS) are missing or out of date; run make handoff-slice HANDOFF_VARIANT=$(SLICE_VARIANT) first"; exit 1; }
 	@echo "handoff: top, $(HANDOFF_VARIANT) variant at $(HANDOFF_STAGE), into $(HANDOFF_TOP_DIR)"
 	$(MAKE) --no-print-directory handoff-top-files
 	@echo "handoff: top views written to $(HANDOFF_TOP_DIR)"
