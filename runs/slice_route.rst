@@ -122,3 +122,129 @@ are the two changes that this points to; both change the slice's LEF.
      - 0
      - 27
      - 16
+
+Rebuild with a sparser grid over the logic
+------------------------------------------
+
+The machine was replaced, so the slice was built again from synthesis
+(commits ``a6f7da6`` to ``1d99dfc``). Four changes went in together, each
+aimed at a miss of ``signoff-slice-2`` or at the routing time:
+
+* The M5 straps over the logic stand 10.8 um apart instead of 5.4 um, so
+  half the stacked vias from the M2 rails to M5 are gone. The rails' own
+  drop over 5.4 um is a fraction of a millivolt, so the wider pitch costs no
+  IR margin. The frozen pin plan keeps its pins clear of the old 5.4 um
+  places, of which the new straps take every other one.
+* Every memory has its own M5 straps 2.16 um apart, joined to its M4 supply
+  bars and to the M6 straps, for the drop at the address memories.
+* Placement runs routability-driven with padding (first two sites a side in
+  global and one in detailed placement, then one in detailed placement only).
+* The address memories hang one tree level above the flops, and repair
+  margins changed (below).
+
+``slice-cts-2`` repaired hold with a margin of 25 ps on every path. That
+asked for buffers at 6,184 endpoints and stopped at the buffer limit::
+
+    [INFO RSZ-0046] Found 6184 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6450 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Hold went back to 10 ps, and a constraint file that only the flow reads
+moves the minimum input delay to -15 ps, so that inputs get 25 ps. With it,
+``slice-cts-3`` inserted 2,657 hold buffers at 950 endpoints and reported
+setup +4.1 ps and hold +11.6 ps at SS. The address memories are clocked at
+314 to 316 ps, against 296 to 362 ps at the flops (estimated parasitics).
+
+Global routing of both trial placements overflowed at one spot::
+
+    slice-route-3   M2 3, M3 2, M4 7, M5 11, M6 5     Total 28   412,501 um
+    slice-route-b3  placement as in slice-route-2     Total 26   364,025 um
+
+Every overflow lay between x = 15 and 25 um and y = 171 and 187 um, the
+north-east corner of the byte enable memory under address way 1, where the
+compare channel between ways 0 and 1 drains south through a 2 um gap, now
+narrowed further by the memories' own M5 straps. The byte enable memory
+moved 4 um further down (``862f917``), and global padding was dropped, since
+it stretched the wire by 13%. Both placements then routed globally with no
+overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``slice-route-2``
+     - ``slice-route-4``
+     - ``slice-route-b4``
+   * - Grid over the logic (M5 pitch)
+     - 5.4 um
+     - 10.8 um
+     - 10.8 um
+   * - Placement
+     - timing-driven
+     - routability-driven, one site of padding
+     - timing-driven, no padding
+   * - Global-route wire length (um)
+     - 356,932
+     - 376,083
+     - 355,879
+   * - Global-route usage
+     - 31.67%
+     - 32.93%
+     - 31.24%
+   * - Hold buffers at global route
+     - 
+     - 240
+     - 174
+   * - First detailed pass
+     - 14,282 (39 min, 8 threads)
+     - 14,079 (31 min, 8 threads)
+     - 8,039 at 90% (stopped; the other had 8,152 there)
+
+The first detailed pass left as many faults as before::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    EOL                  0    691      0    190      0    104      0     20      0      3
+    Metal Spacing       23    385      0    767      0    275      0    142      0     27
+    Recheck             14   1936      0   1277      0    387      0     86      0      8
+    Short                0   1351     81    572     12    155     17    114      1     18
+    eolKeepOut           0   3819      0    658      0    483      0     76      0     15
+
+So neither the sparser grid nor the padding nor routability-driven
+placement is the cause of the slow detailed route: M2 end-of-line keep-out
+fell only from 4,050 to 3,819. What the figures point to instead is the
+vertical wire. The slice carries 256-bit buses from its north edge to its
+south edge past the two line memories, global routing puts 60% of the M3
+tracks and 37% of M5 in use against 23% of M4 and 3% of M6, and the router
+spent 31 minutes on a first pass alone, where ASAP7 blocks of 21,000 to
+35,000 cells have been seen to finish all of detailed routing in about
+twenty. The next trial moves vertical demand from M3 to M5 by reserving
+more of M3 in global routing, now that M5 is free over the logic.
+
+``slice-route-4`` then converged in the same way as ``slice-route-2``, in
+two thirds of the time, with no change to the router's settings::
+
+    [INFO DRT-0199]   Number of violations = 14079.    (31 min)
+    [INFO DRT-0199]   Number of violations = 2068.     (38 min)
+    [INFO DRT-0199]   Number of violations = 1597.     (29 min)
+    [INFO DRT-0199]   Number of violations = 37.       (14 min)
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 14:08:27, elapsed time = 02:04:19
+
+Wire length was 312,630 um with 400,107 vias. The routed slice's final
+report at SS read setup -39.2 ps and hold +12.8 ps; at FF the clock tree
+spans 154.3 to 211.9 ps from the slice pin (57.6 ps), and 244.6 to 323.8 ps
+at SS (79.2 ps). Every setup miss is an input whose hold buffers drive a
+long wire: the flow's extra 15 ps on input hold put up to eight
+``BUFx2`` on some of them, one of which drives 15.5 fF at a 105 ps slew::
+
+    564.6  848.0 ^ input external delay
+     66.3 1004.7 ^ hold6669/Y (BUFx2_ASAP7_75t_L)
+    -39.2   slack (VIOLATED)
+
+The slice's ECO stage repairs that (``runs/slice_signoff.rst``). The
+detailed route still takes two hours at eight threads against the aim of
+about one, so the routing-time target stays open. Its cause is not the
+grid or the placement settings tried here, since the first pass left the
+same count with each of them.

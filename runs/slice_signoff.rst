@@ -136,3 +136,58 @@ and CI, and is unfinished. What the next attempt changes: it runs at eight
 threads, and it repairs first by threshold-voltage swaps and sizing that keep
 each cell's footprint, so that far fewer nets lose their wires, before it
 adds any buffer.
+
+Third sign-off run and the ECO stage
+------------------------------------
+
+``signoff-slice-3`` ran the whole sign-off with ``--record`` on the rebuilt
+slice of ``slice-route-4`` (flow of ``1d99dfc``, six jobs)::
+
+    FAIL  electrical   13 of 14 items passed, 385 s
+            fail pending/slew/*: nothing fails under the pending row pwt_slice:electrical:slew/*: remove the row
+    OPEN  slack        33 of 36 items passed, 390 s
+            fail setup/func/SS: -0.033888 ns (at least 0), wr_address[20] to u_store.beat0_address[20]$_DFF_P_/D; 19 of 13556 endpoints miss, by 0.1252 ns in all
+            fail hold/func/FF: -0.000298 ns (at least 0), u_store.beat_data[147]$_DFF_P_/QN to u_memory.u_ram_line_high.u_macro/wd_in[19]; 1 of 13556 endpoints miss
+    OPEN  ir           0 of 2 items passed, 1038 s
+            fail drop/VDD: 1.271 % (at most 1), 8.9 mV at clkbuf_memory_3 (73.278, 186.57)
+            fail drop/VSS: 1.7729 % (at most 1), 12.4 mV at clkbuf_memory_3 (73.278, 186.3)
+    SIGNOFF FAIL pwt_slice (not signed off): 25 passed; failed: electrical; open: ir, slack
+
+Three of the four misses of ``signoff-slice-2`` are gone at their cause: no
+pin breaks the slew limit (repair 15% inside it), the address memory path no
+longer sets the worst setup (the memories are clocked a level above their
+flops), and no input misses hold. drc, lvs, routing, grid and the other
+checks pass. What is left:
+
+* Setup -33.9 ps on 19 inputs, whose hold buffers from the flow's extra
+  input margin drive long wires (``runs/slice_route.rst``).
+* Hold -0.3 ps at FF into a line memory's write data.
+* IR drop 1.27% on VDD and 1.77% on VSS. The memories' own straps took the
+  drop off the address memories, but the worst points now lie where the
+  core straps stop short of a memory halo, so the rails are fed from one
+  side only: the top row between address ways 2 and 3, and a column just
+  west of the east line memory. The worst spots are the memory clock
+  buffers, which the flow puts at the halo edges. From the voltage map
+  (``ir/VSS.voltage.csv``), one point per 6 um::
+
+      (73.116, 186.3)  12.4 mV  FILLER_685_1333 (beside clkbuf_memory_3)
+      (62.64, 121.5)    8.4 mV  clkbuf_memory_5
+      (16.389, 186.3)   6.4 mV  hold5966 (beside clkbuf_memory_1)
+      (62.64, 38.88)    5.7 mV  clkbuf_leaf_74_core_clk_regs
+
+The slice's ECO stage (``flow/common/eco.tcl``, the ``eco`` flow variant)
+takes these on the routed database. It swaps threshold voltages in place
+first, resizes and buffers only what that leaves, repairs hold against the
+sign-off budget's 0 ps minimum input delay with a 10 ps margin, moves each
+memory clock buffer beside the nearest core M5 strap pair, locks every
+unchanged cell through legalization, and destroys the wires of the touched
+nets alone. In ``slice-eco-2`` (four threads, without the buffer move) the
+swaps alone took setup from -39.2 ps to +12.8 ps at SS in the flow's view,
+with no new cell; hold repair then added 106 buffers and left +10.0 ps at
+FF, and 350 nets were to be rerouted. That run was stopped during its first
+routing pass for ``slice-eco-4``, which adds the buffer move and runs at
+eight threads::
+
+    eco: clkbuf_memory_3 moved 7.10 um to the strap at x = 66.18 um
+    eco: clkbuf_memory_5 moved 7.26 um to the strap at x = 55.38 um
+    eco: round 1 reroutes 357 nets

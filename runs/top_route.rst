@@ -55,3 +55,79 @@ snp_address[7]. DRC, LVS, slack and the whole run were not made.
    * - Static drop, VDD and VSS
      - not run
      - 10.09%, 13.86%
+
+Sixth routing, beside the slice's
+---------------------------------
+
+The machine was replaced, so the top was built again (flow of ``44c5d26``
+and before, six threads), this time beside the slice: synthesis and
+placement against the placed slice's abstract while the slice built its
+tree, and the tree and routing against views of the slice written over its
+global route while the slice routed in detail.
+
+``top-cts-5`` first tried the placed abstract, with the slice's latency given
+by hand from the slice's tree stage (296 to 362 ps at SS over placement
+estimates). That stand-in view has an ideal clock inside, so repair saw
+hold misses that do not exist::
+
+    report_clock: hold in the functional mode: wns -117.1 ps, tns -100583.9 ps
+    [INFO RSZ-0032] Inserted 4540 hold buffers.
+
+Its global route ran into overflow and the run was stopped. Over the slice's
+global route, the same tree read 199 to 278 ps (``views-grt-1``), and the
+routed slice later gave 175 to 265 ps, so the tree stage's estimate was
+about 90 ps high. ``top-cts-6`` used the global-route views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - ``top-cts-6``, estimated
+     - ``top-route-6``, routed
+   * - Insertion to the slice pins (ps)
+     - 295.8 to 296.7
+     - 232.2 to 234.5
+   * - Insertion to the top's flops (ps)
+     - 528.5 to 574.6
+     - 499.2 to 553.4
+   * - Insertion to every flop and macro (ps)
+     - 494.8 to 574.6
+     - 407.3 to 553.4
+   * - Setup WNS (ps)
+     - +19.0
+     - -29.2
+   * - Hold WNS (ps), SS and FF
+     - +9.4, +19.3
+     - -58.4, -0.1
+
+Global routing had no overflow (673,460 um, 14.68% of the resources), and
+detailed routing converged to no violation in 1 h 32 min at six threads::
+
+    [INFO DRT-0199]   Number of violations = 12471.
+    [INFO DRT-0199]   Number of violations = 1748.
+    [INFO DRT-0199]   Number of violations = 1264.
+    [INFO DRT-0199]   Number of violations = 50.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final report (``top-gds-6``, against the routed slice's own views)
+shows the tree out of balance. The trunk to the slice pins came out 64 ps
+faster than estimated, while the top's own registers gained only 24 ps, so
+data from the slices reaches the top's capture registers too early::
+
+    196.5  196.5   clock network delay (propagated)
+    298.7  495.2 v u_slice0/xmit_data[149] (pwt_slice)
+    548.9  548.9   clock network delay (propagated)
+    -58.4   slack (VIOLATED)
+
+The setup misses (-29.2 ps) run the other way, from top registers into the
+slices, and gain from the same fix: four delay buffers (about 19 ps each at
+SS) in front of each slice's clock pin. That is the top's ECO stage
+(``make top-eco``, ``flow/top/eco_clock.tcl``). Its first two tries failed
+before any repair: with the buffers made in the database while parasitics
+were annotated, the third slice stopped the run with
+``[ERROR EST-0104] inconsistent parasitics state`` (``top-eco-1``), and with
+``insert_buffer`` instead the tool crashed in
+``rsz::Resizer::insertBufferPostProcess`` (``top-eco-2``). The stage is
+committed as it stands, for the next round.

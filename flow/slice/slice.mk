@@ -125,8 +125,8 @@ SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=eco
 
 slice-eco: $(addprefix $(SLICE_WORK)/views_eco/pwt_slice_,slow.lib fast.lib typical.lib) $(SLICE_ECO_REPORTS)/slice_route.png
 
-$(SLICE_ECO)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/slice/eco.tcl
-	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+$(SLICE_ECO)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS)
 
 # The fill step's constraints are the final ones, as in the base variant

@@ -1,6 +1,6 @@
 # Top flow targets
 
-.PHONY: top-synth top-floorplan top-place top-early top-early-synth top-replace top-cts top-route top-gds
+.PHONY: top-synth top-floorplan top-place top-early top-early-synth top-replace top-cts top-route top-gds top-eco
 
 TOP_WORK := build/top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pwt_top/base
@@ -133,3 +133,22 @@ top-gds:
 	$(TOP_CLOCK_REPORT) TOP_REPORT_STAGE=6_final CORNERS=fast
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_WORK)/top_route.png PICTURE_WIDTH=600 PICTURE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/picture.tcl
+
+# Repair the routed top in an ECO round, as the fill step of the eco
+# variant: delay the trunk at the slice clock pins first, then repair
+TOP_ECO := $(TOP_WORK)/results/asap7/pwt_top/eco
+TOP_ECO_ORFS = $(TOP_PHYS_ORFS) FLOW_VARIANT=eco
+TOP_ECO_CLOCK_STAGES ?= 4
+
+top-eco: $(TOP_ECO)/6_final.odb
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl flow/top/eco_clock.tcl
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_clock.tcl \
+	  ECO_SLICE_CLOCK_STAGES=$(TOP_ECO_CLOCK_STAGES)
+
+$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds &: $(TOP_ECO)/6_1_fill.odb
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(TOP_ECO_ORFS) do-6_report do-gds
+	$(TOP_CLOCK_REPORT) FLOW_VARIANT=eco TOP_REPORT_STAGE=6_final CORNERS=slow
+	$(TOP_CLOCK_REPORT) FLOW_VARIANT=eco TOP_REPORT_STAGE=6_final CORNERS=fast

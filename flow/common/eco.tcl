@@ -1,4 +1,4 @@
-# Slice ECO on the routed database
+# ECO on a routed database
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -47,7 +47,11 @@ set route_attempts 5
 # The estimate is made first, so that only the nets that repair changes fall
 # back to it, and every other net keeps its extracted values.
 proc annotate {spef} {
-  log_cmd estimate_parasitics -global_routing
+  # Nets that the round made before this have no global route yet, so they
+  # fall back to the placement estimate
+  if {[catch {log_cmd estimate_parasitics -global_routing}]} {
+    log_cmd estimate_parasitics -placement
+  }
   foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $spef
   }
@@ -203,12 +207,17 @@ proc eco_round {round spef} {
   # estimate stops the next repair (EST-0104).
   remove_fillers
   log_cmd global_route -start_incremental
-  annotate $spef
-  report_state "round $round, start"
   set before [cell_states $block]
+
+  # Move and add clock cells before any parasitics are loaded
+  # Cells made in the database under annotated parasitics stop the run
+  # with EST-0104.
   if {$round == 1} {
     move_memory_clock_buffers $block
+    source_env_var_if_exists ECO_PRE_REPAIR_TCL
   }
+  annotate $spef
+  report_state "round $round, start"
 
   # Swap threshold voltages in place first
   # A swap keeps the cell's footprint, so its wires stay as they are.
