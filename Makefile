@@ -31,7 +31,7 @@ clean:
 
 # Threshold-voltage share of the final netlists
 VT_DATABASES ?= build/slice/results/asap7/pwt_slice/eco/6_final.odb \
-  build/top/results/asap7/pwt_top/base/6_final.odb
+  build/top/results/asap7/pwt_top/eco/6_final.odb
 
 vt-share:
 	python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_support; \

@@ -4,7 +4,7 @@
   clock-insertion-selftest flat-development-inputs
 
 FLAT_WORK ?= build/flat
-FLAT_TOP_RESULTS ?= build/top/results/asap7/pwt_top/base
+FLAT_TOP_RESULTS ?= build/top/results/asap7/pwt_top/eco
 FLAT_SLICE_RESULTS ?= build/slice/results/asap7/pwt_slice/eco
 
 # Final netlists and extracted parasitics of each level

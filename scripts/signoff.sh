@@ -17,7 +17,7 @@ TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-12}
 
 LOGS=build/signoff-all
 SLICE_FINAL=build/slice/results/asap7/pwt_slice/eco/6_final.odb
-TOP_FINAL=build/top/results/asap7/pwt_top/base/6_final.odb
+TOP_FINAL=build/top/results/asap7/pwt_top/eco/6_final.odb
 mkdir -p $LOGS
 rm -f $LOGS/*.status $LOGS/times.csv
 echo "step,branch,start,end,seconds,result" > $LOGS/times.csv
@@ -81,7 +81,8 @@ top_branch() {
     step top top-cts make top-cts TOP_CORES=$TOP_PLACE_CORES $views &&
     step top top-route make top-route TOP_CORES=$TOP_PLACE_CORES $views || return 1
     await slice-eco || return 1
-    step top top-gds make top-gds TOP_CORES=$TOP_ROUTE_CORES
+    step top top-gds make top-gds TOP_CORES=$TOP_ROUTE_CORES &&
+    step top top-eco make top-eco TOP_CORES=$TOP_ROUTE_CORES
 }
 
 slice_branch &
@@ -92,11 +93,11 @@ wait $slice_job
 wait $top_job
 
 # Sign off the top, and hold it to the project's own scripts
-if [ "$(cat $LOGS/top-gds.status 2>/dev/null)" = pass ]; then
+if [ "$(cat $LOGS/top-eco.status 2>/dev/null)" = pass ]; then
     step top top-signoff signoff run signoff/pwt_top.toml -j $TOP_SIGNOFF_JOBS --out build/signoff/pwt_top &
     signoff_job=$!
     step top top-floorplan make top-check-floorplan
-    step top top-scan-shift make scan-shift-top
+    step top top-scan-shift make scan-shift-top SCAN_TOP_NETLIST=$TOP_FINAL SCAN_TOP_SLICE=$SLICE_FINAL
     step top reset-rtl make reset-xcheck
     step top reset-gates make reset-xcheck RESET_XCHECK_SWAP="$TOP_FINAL $SLICE_FINAL"
     step top vt-share make vt-share VT_DATABASES="$SLICE_FINAL $TOP_FINAL"
