@@ -371,3 +371,190 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``slice-cts-2``
+     - ``a6f7da6``
+     - slice
+     - tree and repair with a 25 ps hold margin on every path: 6,184 hold endpoints, 6,450 buffers, stopped at the buffer limit (RSZ-0060)
+     - 
+     - 
+     - -46.4 (memory input, not repairable)
+     - 
+     - 
+     - 
+     - slice_signoff.rst
+   * - ``slice-cts-3``
+     - ``862f917``
+     - slice
+     - tree and repair with 10 ps hold and 25 ps on inputs (flow-only constraint): 2,657 hold buffers; insertion 295.8 to 362.2 ps (estimated), address memories at 314 to 316 ps
+     - +4.1
+     - 0.0
+     - +11.6 (SS)
+     - 
+     - 
+     - 
+     - slice_route.rst
+   * - ``slice-route-3``
+     - ``a6f7da6``
+     - slice
+     - global route after routability-driven placement with two sites of padding: failed at the byte enable memory's corner
+     - 
+     - 
+     - 
+     - 28
+     - 
+     - 
+     - slice_route.rst
+   * - ``slice-route-b3``
+     - ``a6f7da6``
+     - slice
+     - the same grid with the placement settings of slice-route-2: global route failed at the same corner (six threads)
+     - +2.1 (tree)
+     - 
+     - +11.7 (tree)
+     - 26
+     - 
+     - 
+     - slice_route.rst
+   * - ``slice-route-4``
+     - ``862f917``
+     - slice
+     - byte enable memory 4 um lower, one site of padding in detailed placement: global route 376,083 um, detailed route 14,079 after the first pass, 0 after seven passes in 2 h 04 min (eight threads); final report setup -39.2 ps on inputs
+     - -39.2
+     - -161.8
+     - +12.8 (SS, flow constraints)
+     - 0
+     - 0 (router)
+     - 4,912 (sign-off)
+     - slice_route.rst
+   * - ``slice-route-b4``
+     - ``862f917``
+     - slice
+     - the same floorplan with timing-driven placement and no padding (six threads): global route 355,879 um, 8,039 violations at 90% of the first pass, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - slice_route.rst
+   * - ``views-grt-1``
+     - ``1d99dfc``
+     - slice
+     - timing views over the global route of slice-route-4: clock tree path 199.0 to 277.7 ps at SS (the tree stage's estimate was 296 to 362 ps; routed 175.2 to 264.6 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - ``signoff-slice-3``
+     - ``1d99dfc``
+     - slice
+     - whole signoff run with --record on slice-route-4: 25 checks pass; slack open (setup -33.9 ps on 19 inputs, hold -0.3 ps at FF), ir open (1.27% VDD, 1.77% VSS at the memory clock buffers), electrical fails only on the stale slew row
+     - -33.9
+     - -125.2
+     - -0.3 (FF)
+     - 
+     - 0
+     - 4,912
+     - slice_signoff.rst
+   * - ``own-slice-3``
+     - ``1d99dfc``
+     - slice
+     - own scripts on slice-route-4: floorplan check PASS, utilization PASS (52.3% start, routed +3.7 points), scan shift of 4 chains of 1,675 bits PASS (389 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice_signoff.rst
+   * - ``slice-eco-2``
+     - ``d488e1a``
+     - slice
+     - ECO stage at four threads on slice-route-4: threshold-voltage swaps take setup from -39.2 to +12.8 ps with no new cell, 106 hold buffers give +10.0 ps at FF, 350 nets to reroute; stopped in the first routing pass
+     - +12.8
+     - 0.0
+     - +10.0 (FF)
+     - 
+     - 
+     - 
+     - slice_signoff.rst
+   * - ``slice-eco-3``
+     - ``ad7aca2``
+     - slice
+     - ECO stage with the memory clock buffer move, four threads: three starts stopped by faults of the new step (no strap found in the top row, a strap test that ignored y), then stopped for slice-eco-4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice_signoff.rst
+   * - ``top-cts-5``
+     - ``a6f7da6``
+     - top
+     - tree against the placed slice's abstract with the latency given by hand: hold -117.1 ps in the repair's view, 4,540 hold buffers, global route into overflow; stopped
+     - -32.8
+     - -120.9
+     - -117.1
+     - overflow
+     - 
+     - 
+     - top_route.rst
+   * - ``top-route-6``
+     - ``1d99dfc``
+     - top
+     - tree against views-grt-1, then routing at six threads: global route 0 overflow (673,460 um), detailed route 0 violations in 1 h 32 min; tree estimate insertion 494.8 to 574.6 ps, setup +19.0 ps, hold +9.4 ps SS
+     - +19.0 (tree)
+     - 0.0
+     - +9.4 (SS, tree)
+     - 0
+     - 0 (router)
+     - 
+     - top_route.rst
+   * - ``top-gds-6``
+     - ``67c1700``
+     - top
+     - GDS and final report of top-route-6 against the base slice's views: insertion 407.3 to 553.4 ps (trunk to the slice pins 232 to 235 ps), setup -29.2 ps, hold -58.4 ps at SS and -0.1 ps at FF on slice-to-top paths
+     - -29.2
+     - -252.1
+     - -58.4 (SS)
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - ``top-eco-1``
+     - ``67c1700``
+     - top
+     - top ECO stage with the slice clock delay made in the database under annotated parasitics: EST-0104 at the third slice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - ``top-eco-2``
+     - ``67c1700``
+     - top
+     - top ECO stage with insert_buffer for the slice clock delay: crash in rsz::Resizer::insertBufferPostProcess
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - ``top-eco-3``
+     - ``67c1700``
+     - top
+     - top ECO stage with the delay made before parasitics are loaded, two threads: four delay buffers per slice pin take hold from -58.4 to +15.1 ps at SS; swaps, 3 buffers and 43 hold buffers leave setup met and hold +30.1 ps SS, +30.0 ps FF in the repair's view; 2,907 nets to reroute
+     - 0 failing
+     - 0.0
+     - +30.0 (FF)
+     - 
+     - 
+     - 
+     - top_route.rst

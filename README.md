@@ -8,25 +8,32 @@ its line has been acknowledged. The block is a top, `pwt_top`, around four
 identical hardened slices, `pwt_slice`, with 32 SRAM macros, on ASAP7 at
 941 ps (1.0625 GHz).
 
-![Placed top: four slices in one row between the strips](runs/top_place.png)
+![Routed top: four slices in one row between the strips](runs/top_route.png)
 
-**Status: not signed off.** The slice is routed and has its GDS and a whole
-`signoff run` in both modes (run `signoff-slice-2`): it misses setup by
-22.9 ps and hold by 6.1 ps, ten pins break the slew limit, and its static
-drop is 1.91% against 1%. The top's first routing (`top-route-1`) has its GDS
-and a whole `signoff run` in both modes (`signoff-top-1`): 23 checks passed,
-and it missed setup, hold, slew, IR drop and one DRC rule. Its third routing
-(`top-route-3`, commit `34de890`, with the fixes for those misses and the RTL
-start-up fix) routed with no violations, and its whole run (`signoff-top-2`)
-was cut off when the machine was shut down: the checks that reported before
-the stop passed, except setup (-7.0 ps at two snoop registers, down from
--58.0 ps) and slew (six pins up to 0.364 ns, down from 117); drc, ir, lvs and
-the rest did not report. The machine was then replaced, and every database
-with it; the committed flow rebuilds them in about seven hours.
-Flat timing on the first routing's final netlists meets every clock target
-(insertion 513.3 ps, skew 79.2 ps across the hierarchy) and fails on one scan
-output and one output hold (run `flat-final-1`); it has not run on
-`top-route-3`.
+**Status: not signed off.** Both levels were rebuilt from synthesis on the
+present flow (commits `a6f7da6` to `6da0da1`); the figures below come from
+those runs unless a row names an older one. The slice routed with no
+violation in 2 h 04 min at eight threads (`slice-route-4`) and its whole
+`signoff run` (`signoff-slice-3`) passed 25 checks: the slew, address-path
+setup and input hold misses of the first pass are gone, and it still misses
+setup by 33.9 ps on 19 inputs, hold by 0.3 ps at one memory input, and the
+static drop (1.27% and 1.77% against 1%). The slice's ECO stage takes those
+on the routed database; in its own view it met setup (+12.8 ps) by
+threshold-voltage swaps alone and hold (+10.0 ps), and it moves the memory
+clock buffers that set the worst drop onto the grid, but no ECO'd slice has
+finished routing yet (`slice-eco-4` was still in detailed routing when this
+was written). The top routed with no violation in 1 h 32 min at six threads
+(`top-route-6`), against views of the slice written over its global route.
+Routed, its trunk to the slice pins came out 64 ps faster than estimated, so
+its whole run (`signoff-top-3`, against the routed base slice) misses hold by
+58.4 ps at SS from the slices into the top and setup by 29.2 ps the other
+way. The top's ECO stage, which puts four delay buffers in front of each
+slice clock pin, turned both around in its repair view (`top-eco-3`: no
+setup miss, hold +30.1 ps at SS), and has not been routed. `make signoff`
+now builds the two levels side by side, with both ECO stages, and has not
+been run from a clean checkout. The late ordering change is specified,
+reviewed and verified as patches on the RTL, bench and models
+(`runs/eco_bench.rst`), and not yet taken into either database.
 The RTL was frozen at commit `11f17a2`. One change followed, for a failing
 test: the specification's start-up order loaded the reset value of
 `TX_CREDITS`, and the configuration crossing was fixed at `34de890`
@@ -39,48 +46,53 @@ is in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice -22.9 ps setup slack (41 endpoints, address compare into the tag state); top -7.0 ps at two snoop answer registers (-14.5 ps and -58.0 ps on `scan_out[17]` on the first routing); flat -52.4 ps on that output, first routing | `signoff-slice-2`, `signoff-top-2`, `signoff-top-1`, `flat-final-1` |
-| Hold at FF, 8 ps uncertainty | 0 ps | slice -6.1 ps (one input port register); top +2.6 ps at FF, no hold miss (-11.4 ps at SS on the first routing); flat -5.5 ps at the output `tx_data[165]`, first routing | `signoff-slice-2`, `signoff-top-2`, `signoff-top-1`, `flat-final-1` |
-| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at both corners at each level; shift repeats the functional mode's hold misses | `signoff-slice-2`, `signoff-top-1` |
-| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | `signoff-slice-2`, `signoff-top-1` |
-| Clock insertion, corner pin to every flop and macro | 595 ps | 513.3 ps (trunk 227 to 238 ps to the slice pins, slice tree 272 to 274 ps), both levels flat with extracted parasitics | `flat-final-1` |
-| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 64.8 ps inside each slice, 79.2 ps across the hierarchy, 73.8 ps between register pairs across the boundary | `flat-final-1` |
-| Flat timing across both levels | 0 ps | setup -52.4 ps (`scan_out[17]`) and one boundary miss (`scan_out[7]`, -8.1 ps); hold -5.5 ps at FF (`tx_data[165]`); every other boundary path meets | `flat-final-1` |
-| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2`, `signoff-slice-2` |
-| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2`, `signoff-slice-2` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice -33.9 ps setup slack on 19 inputs (hold buffers on long input wires), +12.8 ps in the ECO stage's own view; top -29.2 ps on 34 paths from top registers into the slices, met in the top ECO's repair view | `signoff-slice-3`, `slice-eco-2`, `signoff-top-3`, `top-eco-3` |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | slice -0.3 ps at FF (one memory input), +10.0 ps in the ECO stage's view; top -58.4 ps at SS and -0.1 ps at FF from the slices into the top's capture registers, +30.1 ps at SS in the top ECO's repair view | `signoff-slice-3`, `slice-eco-2`, `signoff-top-3`, `top-eco-3` |
+| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at every corner at each level; shift repeats the functional mode's misses | `signoff-slice-3`, `signoff-top-3` |
+| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | `signoff-slice-3`, `signoff-top-3` |
+| Clock insertion, corner pin to every flop and macro | 595 ps | 553.4 ps at SS in the top's final report (trunk 232.2 to 234.5 ps to the slice pins, slice tree 175.2 to 264.6 ps from its view); flat measurement not yet run on the rebuilt databases (513.3 ps in `flat-final-1`) | `top-gds-6` |
+| Skew within a slice, across the hierarchy | 80 ps, 100 ps | slice 79.2 ps at SS (flops and memories), 57.6 ps at FF; across the hierarchy 146.0 ps at SS in the top's final report, before the top ECO's clock delay | `slice-route-4`, `top-gds-6` |
+| Flat timing across both levels | 0 ps | not run on the rebuilt databases; last figures -52.4 ps and -8.1 ps setup at two scan outputs and -5.5 ps hold at `tx_data[165]` | `flat-final-1` |
+| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2`, `signoff-slice-3` |
+| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2`, `signoff-slice-3` |
 | Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2` |
-| SLVT share of cells | 32% | slice 3.85%, top 2.61%, final netlists | `own-final-1` |
+| SLVT share of cells | 32% | slice 3.85%, top 2.61% on the first final netlists; not yet measured on the rebuilt ones | `own-final-1` |
 | Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um | `top-check-floorplan` on `top-place-2` |
-| Slice start utilization | 54% | 52.3% at the start of `slice-route-2`, 55.5% routed | `slice-utilization` |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice routed on M2 to M6, supply pins on M6; top routed on M2 to M7 with the M8 and M9 mesh, 0 router violations (both top routings); signoff routing passes on the first | `slice-route-2`, `top-route-1`, `top-route-3` |
-| Static IR drop | 3% (1% slice, 2% top) | slice 1.91% (VDD) and 1.83% (VSS) with 42.1 mW on the workload; top 10.09% and 13.86% at the register files, 1.29% and 1.74% with the reworked grid on the same cells; not seen on `top-route-3` | `signoff-slice-2`, `signoff-top-1`, `ir-exp-5` |
-| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass; top: LVS passes, DRC fails one rule (M6.W.3, 72 markers on the clock trunk) on the first routing; not seen on `top-route-3`, which has the spacing-only trunk rule | `signoff-slice-2`, `signoff-top-1` |
-| Scan | full scan, every chain shifts | all 19 chains (16 in the slices, 3 in the top) shift through the routed top and slices | `own-final-1` |
-| Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice at synthesis (31,733 routed), 18,801 at the top | `signoff-slice-2`, `top-place-2` |
-| Late ECO (ordering flag) | signs off at every level | not started; the flag is carried as a reserved bit driven 0 | open |
+| Slice outline (frozen) | 83.16 um x 187.65 um | 15,605 um2; sign-off `goals` pass | `signoff-slice-3` |
+| Slice start utilization | 54% | 52.3% at the start, +3.7 points routed | `own-slice-3` |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice routed on M2 to M6, supply pins on M6; top on M2 to M7 with the M8 and M9 mesh; 0 router violations at both levels, signoff `routing` passes at the slice | `slice-route-4`, `top-route-6`, `signoff-slice-3` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 1.27% (VDD) and 1.77% (VSS) at the memory clock buffers with 42.5 mW on the workload (1.91% and 1.83% before the memories got their own straps); top not yet reported on the rebuild (1.29% and 1.74% with its present grid in `ir-exp-5`) | `signoff-slice-3`, `signoff-slice-2`, `ir-exp-5` |
+| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass; top: not yet reported on the rebuild (LVS passed and DRC failed M6.W.3 on the first routing, since changed) | `signoff-slice-3`, `signoff-top-1` |
+| Scan | full scan, every chain shifts | the slice's four chains shift on the rebuilt slice (1,675 bits each); all 19 chains shifted on the first final netlists | `own-slice-3`, `own-final-1` |
+| Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-3`, `top-place-2` |
+| Late ECO (ordering flag) | signs off at every level | specified, reviewed (eleven cases, no fault), patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level; about 437 cells and 5 flops a slice by synthesis, more than the spare cells; not yet in a database | `eco-bench-6`, `eco-bench-7`, `eco-model-1`, `eco-model-2`, `eco-signoff-slice-2`, `eco-signoff-top-2`, `eco-size-1` |
+| `make signoff` wall time | about 4 hours | not yet run whole; slice detailed routing 2 h 04 min at eight threads, top 1 h 32 min at six, side by side | `slice-route-4`, `top-route-6` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration guide
 (`doc/`), the two protocol models (`make model`), the full-size RTL, frozen at
-`11f17a2`, the self-checking bench with its twelve runs, coverage (top 99.7% of
-lines and 98.0% of branches, slice 100%, in CI), mutants, gate simulation, the
-slice routed clean with its GDS, and at the slice the sign-off checks of
-equivalence, crossings, structure, placement, grid, macros, routing, DRC, LVS,
-clocks and constraints. The project's own scripts exist and have run:
-scan shift at both levels, the four-state reset simulation, the SLVT share,
-the slice utilization and the floorplan checks at both levels, each with its
-bad input.
+`11f17a2`, the self-checking bench with its twelve runs, coverage, mutants,
+gate simulation, and at the slice every sign-off check but slack and ir on
+the rebuilt slice (`signoff-slice-3`), with its floorplan, utilization and
+scan shift scripts passing on it (`own-slice-3`). The slice's slew limit,
+address-path setup and input hold, and the top's snoop-path setup, are met
+at their cause in the flow. Both levels route with no violation. The late
+ordering change is specified, reviewed and verified on the RTL as patches in
+`eco/`.
 
-Open: the slice's setup, hold and slew misses (an ECO stage on the routed
-slice exists but its one run, `slice-eco-1`, was stopped with the router far
-from converged) and its IR drop; the top's setup and slew misses on
-`top-route-3`, and its drc, ir and record checks, which the cut-off run did
-not reach; flat timing, clock insertion, scan shift, reset and SLVT on
-`top-route-3`; a `make signoff` run from a clean checkout that completes; and
-the late ECO. The databases of `slice-route-2` and `top-route-3` were lost
-with the machine and must be rebuilt before any of this. Each sign-off miss
-is listed in `signoff/pending`.
+Open: the slice's input setup, one memory-input hold and its IR drop, which
+the slice's ECO stage takes on but which no finished ECO run has yet shown;
+the top's clock balance at the slice pins (hold and setup across the slice
+boundary, and the cross-hierarchy skew), which the top's ECO stage fixes in
+its repair view but has not routed; the top's clock slew at two pins at TT
+and two signal slew pins; the top's drc, ir and record verdicts on the
+rebuild; flat timing, flat clock measurement, scan shift of all 19 chains,
+the reset simulation on gates and the SLVT share on the rebuilt databases;
+the routing time (slice detailed routing 2 h 04 min against about one hour);
+a `make signoff` run from a clean checkout; the late change taken into both
+databases, and the hand-off and release. Each sign-off miss is listed in
+`signoff/pending`.
 
 ## Tools
 
@@ -110,7 +122,8 @@ the slice placement.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Both levels from a clean checkout to GDS, both whole `signoff` runs and the project's own scripts; it runs outside CI, stops at a failed build step, and takes hours (the slice's detailed routing alone took 3 h 15 min in `slice-route-2`). It was started once from a clean checkout at `cdf7240`. Its slice build was stopped by hand after 51 minutes, in detailed routing, to give the machine to the top's runs, and the script then went on to build the top against stand-in views until it too was stopped; that is why it now stops at a failed build step. It has not completed. |
+| `make signoff` | Both levels from a clean checkout to GDS and through their ECO stages, both whole `signoff` runs and the project's own scripts, with each step's wall time in `build/signoff-all/times.csv`. The slice routes beside the top's synthesis, placement, tree and routing, at eight and six threads. It runs outside CI and takes hours. It has never completed: one start at `cdf7240` was stopped by hand, and the side-by-side form has not yet run whole. |
+| `make slice-eco`, `make top-eco` | The ECO stage of each level on its routed database, as the `eco` flow variant; their results are the closed databases that sign-off reads |
 | `make model` | Runs both Murphi models and their broken variants |
 | `make bench-local` | Builds the bench with Verilator and runs every test |
 | `make slice-place`, `make slice-abstract` | Slice flow through placement, and the views for the top |
