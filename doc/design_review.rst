@@ -274,3 +274,14 @@ Review of the change.
      - No fix needed. Every read matched the rule, and the beats matched the
        frozen RTL cycle for cycle in every bit but bit 11.
      - run ``eco-bench-10``
+   * - OF-12 Turn-taking under random traffic (open)
+     - Under the traffic of OF-11, the bench's turn-taking check reports a
+       write sent three times while a new write that had not yet been sent
+       waited, on every seed (3 to 14 messages a run), for example write 6
+       sent three times while write 18 waited since cycle 1389.
+     - unknown
+     - Not analysed. The frozen RTL gives the same messages at the same
+       cycles, so they do not come from the change. Either the scheduler
+       lets reissues starve a new write for longer than the check allows, or
+       the check is stricter than the interface's ordering rules.
+     - run ``eco-bench-10``, failing
