@@ -181,3 +181,48 @@ and their databases are gone. The flow of ``34de890`` rebuilds them
 (``make slice-gds``, then ``make top-synth top-replace top-cts top-route
 top-gds``, at the eight threads of those runs), which takes about seven
 hours on this machine, most of it the slice's detailed routing.
+
+Third whole run, on the rebuilt top
+-----------------------------------
+
+``signoff-top-3`` ran the whole sign-off with ``--record`` and six jobs on
+the rebuilt top of ``top-route-6`` (``top-gds-6``), against the routed base
+slice's views (``-D slice_views=build/slice/views``)::
+
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst place7748/A 0.3234 ns (at most 0.32), _16986_/A2 0.3221 ns
+    FAIL  slack        35 of 42 items passed
+            fail hold/func/SS: -0.058405 ns (at least 0), u_slice0/xmit_data[149] to u_merge.capture_data[149]$_DFF_P_/D; 751 of 13344 endpoints miss
+            fail hold/func/FF: -0.000128 ns (at least 0), u_slice2/xmit_data[142] to u_merge.capture_data[654]$_DFF_P_/D; 1 of 13344 endpoints miss
+            fail setup/func/SS: -0.029202 ns (at least 0), u_allocator.wr_data[196]$_DFF_P_/QN to u_slice0/wr_data[196]; 34 of 13521 endpoints miss
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 25 shorts: ... net19519 to net3694 to the inside of u_slice3 to u_allocator.wr_data[171], ...
+    FAIL  ir           2 of 3 items passed
+            fail pending/drop/*: nothing fails under the pending row pwt_top:ir:drop/*: remove the row
+    FAIL  macros       10 of 11 items passed
+            fail lef/pwt_slice: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on M1, ...
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 63.367 ps (at most 60), u_merge.tx_header[7]$_DFF_P_/CLK; 2 of 5843 pins over
+
+Passed: lock, design, size, structure, crossings, bench, coverage,
+placement, power, parasitics, equiv, corners, grid, rtl, routing,
+exceptions, constrained, sdc, gatesim and mutants. The static drop now meets
+the top's 2% (1.29% on VDD and 1.74% on VSS, 9.1 mV and 12.2 mV), so the
+reworked grid and bumps hold on the rebuilt top, and the snoop answer path
+no longer misses setup with the 25 ps repair margin.
+
+Two misses are new and share one cause. The top took its database's slice
+LEF from the placed slice's abstract (``top-replace`` against the stand-in)
+and kept it through the tree and routing, whose views only change timing.
+That abstract covers less of every layer than the routed slice's wires, so
+the top routed wires where the slice has its own, and sign-off finds both
+the LEF difference and 25 shorts, some into ``u_slice3``. ``make signoff``
+now places the top against the routed slice's views, as ``top-route-3`` did;
+building the top beside the slice's detailed route needs an early abstract
+that blocks every layer the routed slice may use, which does not exist yet.
+
+The slack misses are the clock imbalance at the slice pins
+(``runs/top_route.rst``), which the top's ECO stage turns around in its
+repair view. The drc check was still running, and record had not reported,
+when the session's runs were stopped, so M6.W.3 on the spacing-only trunk
+and the record verdict remain unseen.

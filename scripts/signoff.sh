@@ -49,8 +49,6 @@ step slice slice-place make slice-abstract SLICE_CORES=$SLICE_PLACE_CORES || { e
 # Slice branch: tree, the tree's views for the top, routing, GDS, then sign-off
 slice_branch() {
     step slice slice-cts make slice-cts SLICE_CORES=$SLICE_CORES &&
-    step slice slice-grt make slice-grt SLICE_CORES=$SLICE_CORES &&
-    step slice slice-grt-views make slice-grt-views &&
     step slice slice-route make slice-route SLICE_CORES=$SLICE_CORES &&
     step slice slice-gds make slice-gds SLICE_CORES=$SLICE_CORES &&
     step slice slice-eco make slice-eco SLICE_CORES=$SLICE_CORES || return 1
@@ -67,19 +65,18 @@ await() {
     grep -q pass $LOGS/$1.status || { echo "signoff-all: $1 failed, so the top stops"; return 1; }
 }
 
-# Top branch: synthesis and placement against the placed slice's abstract,
-# beside the slice's tree. The top's tree and routing follow against the
-# views over the slice's global route. A view from the tree stage, over
-# placement estimates, read 296 to 362 ps of slice insertion at SS against
-# 199 to 278 ps over the global route, and the top balances its registers
-# to that figure. The GDS waits for the slice's ECO stage, whose database is the closed one.
+# Top branch: synthesis beside the slice's tree, then placement, tree and
+# routing against the routed slice's views. The database keeps the slice
+# LEF that placement read, and the placed slice's abstract covers less than
+# the routed slice's wires: a top placed against it and routed against
+# later views shorted into the slices (signoff-top-3, 25 shorts).
 top_branch() {
-    local views="TOP_PHYS_VIEWS=build/slice/views_grt TOP_SLICE_LATENCY="
-    step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES &&
-    step top top-place make top-replace TOP_CORES=$TOP_PLACE_CORES || return 1
-    await slice-grt-views || return 1
+    local views="TOP_PHYS_VIEWS=build/slice/views TOP_SLICE_LATENCY="
+    step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES || return 1
+    await slice-gds || return 1
+    step top top-place make top-replace TOP_CORES=$TOP_PLACE_CORES $views &&
     step top top-cts make top-cts TOP_CORES=$TOP_PLACE_CORES $views &&
-    step top top-route make top-route TOP_CORES=$TOP_PLACE_CORES $views || return 1
+    step top top-route make top-route TOP_CORES=$TOP_ROUTE_CORES $views || return 1
     await slice-eco || return 1
     step top top-gds make top-gds TOP_CORES=$TOP_ROUTE_CORES &&
     step top top-eco make top-eco TOP_CORES=$TOP_ROUTE_CORES
