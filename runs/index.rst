@@ -558,3 +558,14 @@ standard cells without taps or fill.
      - 
      - 
      - top_route.rst
+   * - ``signoff-top-3``
+     - ``ad7aca2``
+     - top
+     - whole signoff run with --record on top-gds-6 against the routed base slice's views: 20 checks pass (ir now passes, 1.29% and 1.74%); slack fails (hold -58.4 ps SS, setup -29.2 ps across the slice boundary), lvs 25 shorts and macros LEF differences from building against the placed slice's abstract, clocks 2 slew pins at TT (63.4 ps), electrical 2 slew pins; drc and record not reported when stopped
+     - -29.2
+     - -252.1
+     - -58.4 (SS)
+     - 
+     - not seen
+     - 
+     - top_signoff.rst

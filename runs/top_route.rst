@@ -129,5 +129,19 @@ before any repair: with the buffers made in the database while parasitics
 were annotated, the third slice stopped the run with
 ``[ERROR EST-0104] inconsistent parasitics state`` (``top-eco-1``), and with
 ``insert_buffer`` instead the tool crashed in
-``rsz::Resizer::insertBufferPostProcess`` (``top-eco-2``). The stage is
-committed as it stands, for the next round.
+``rsz::Resizer::insertBufferPostProcess`` (``top-eco-2``). With the buffers made before any parasitics are loaded (``top-eco-3``, two
+threads), the stage ran through its repair::
+
+    eco_clock: u_slice0/core_clk behind 4 delay buffers
+    eco: round 1, start, slow hold: wns 15.1 ps, tns 0.0 ps, 0 failing
+    eco: round 1, repaired, slow hold: wns 30.1 ps, tns 0.0 ps, 0 failing
+    eco: round 1, repaired, fast hold: wns 30.0 ps, tns 0.0 ps, 0 failing
+    eco: round 1, repaired, slew: 0 pins over the limit
+    eco: round 1 reroutes 2907 nets
+
+Setup had 24 failing endpoints after the delay and none after the swaps.
+The repair added 3 buffers and 43 hold buffers and resized 14 cells (12 of
+them by threshold voltage). The stage marked 2,907 nets for rerouting, many
+more than the cells it touched, which is not yet explained; the run was
+stopped in its first routing pass, and the database it started from has
+the LEF fault of ``signoff-top-3``, so a new top routing comes first.

@@ -27,7 +27,10 @@ was written). The top routed with no violation in 1 h 32 min at six threads
 Routed, its trunk to the slice pins came out 64 ps faster than estimated, so
 its whole run (`signoff-top-3`, against the routed base slice) misses hold by
 58.4 ps at SS from the slices into the top and setup by 29.2 ps the other
-way. The top's ECO stage, which puts four delay buffers in front of each
+way, and LVS finds 25 shorts: the rebuilt top kept the placed slice's
+abstract as its LEF, which covers less than the routed slice's wires, so
+the top must be placed and routed again against the routed slice. Its static
+drop meets the 2% limit. The top's ECO stage, which puts four delay buffers in front of each
 slice clock pin, turned both around in its repair view (`top-eco-3`: no
 setup miss, hold +30.1 ps at SS), and has not been routed. `make signoff`
 now builds the two levels side by side, with both ECO stages, and has not
@@ -61,8 +64,8 @@ is in `runs/index.rst`.
 | Slice outline (frozen) | 83.16 um x 187.65 um | 15,605 um2; sign-off `goals` pass | `signoff-slice-3` |
 | Slice start utilization | 54% | 52.3% at the start, +3.7 points routed | `own-slice-3` |
 | Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice routed on M2 to M6, supply pins on M6; top on M2 to M7 with the M8 and M9 mesh; 0 router violations at both levels, signoff `routing` passes at the slice | `slice-route-4`, `top-route-6`, `signoff-slice-3` |
-| Static IR drop | 3% (1% slice, 2% top) | slice 1.27% (VDD) and 1.77% (VSS) at the memory clock buffers with 42.5 mW on the workload (1.91% and 1.83% before the memories got their own straps); top not yet reported on the rebuild (1.29% and 1.74% with its present grid in `ir-exp-5`) | `signoff-slice-3`, `signoff-slice-2`, `ir-exp-5` |
-| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass; top: not yet reported on the rebuild (LVS passed and DRC failed M6.W.3 on the first routing, since changed) | `signoff-slice-3`, `signoff-top-1` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 1.27% (VDD) and 1.77% (VSS) at the memory clock buffers with 42.5 mW on the workload (1.91% and 1.83% before the memories got their own straps); top 1.29% and 1.74%, within its 2% | `signoff-slice-3`, `signoff-slice-2`, `signoff-top-3` |
+| DRC and LVS | no class of error beyond a stock block's | slice: DRC and LVS pass; top: LVS finds 25 shorts, because the rebuilt top kept the placed slice's abstract, which covers less than the routed slice's wires; its DRC did not report before the stop (M6.W.3 failed on the first routing, and the trunk rule has changed since) | `signoff-slice-3`, `signoff-top-3`, `signoff-top-1` |
 | Scan | full scan, every chain shifts | the slice's four chains shift on the rebuilt slice (1,675 bits each); all 19 chains shifted on the first final netlists | `own-slice-3`, `own-final-1` |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-3`, `top-place-2` |
 | Late ECO (ordering flag) | signs off at every level | specified, reviewed (eleven cases, no fault), patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level; about 437 cells and 5 flops a slice by synthesis, more than the spare cells; not yet in a database | `eco-bench-6`, `eco-bench-7`, `eco-model-1`, `eco-model-2`, `eco-signoff-slice-2`, `eco-signoff-top-2`, `eco-size-1` |
@@ -81,12 +84,13 @@ at their cause in the flow. Both levels route with no violation. The late
 ordering change is specified, reviewed and verified on the RTL as patches in
 `eco/`.
 
-Open: the slice's input setup, one memory-input hold and its IR drop, which
+Open: the top's 25 LVS shorts (a new top placement and routing against the
+routed slice), the slice's input setup, one memory-input hold and its IR drop, which
 the slice's ECO stage takes on but which no finished ECO run has yet shown;
 the top's clock balance at the slice pins (hold and setup across the slice
 boundary, and the cross-hierarchy skew), which the top's ECO stage fixes in
 its repair view but has not routed; the top's clock slew at two pins at TT
-and two signal slew pins; the top's drc, ir and record verdicts on the
+and two signal slew pins; the top's drc and record verdicts on the
 rebuild; flat timing, flat clock measurement, scan shift of all 19 chains,
 the reset simulation on gates and the SLVT share on the rebuilt databases;
 the routing time (slice detailed routing 2 h 04 min against about one hour);
