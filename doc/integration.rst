@@ -383,6 +383,14 @@ Note the following when you read the views:
   hold them as empty cells. The top's GDS holds the layout of the slice
   variant that the top was built with.
 
+The target has run on the rebuilt base slice and on a base top built against
+it (``SLICE_VARIANT=base``), both at ``6_final``. Each level's netlist equals
+the flow's final netlist, and its SPEF differs from the flow's only in the date
+line. A session that reads the top's hand-off netlist, SPEF and
+functional-mode SDC with the slice's SS view gives the same worst setup and
+hold slack at SS as the top flow's final report. The eco variant has not been
+handed off yet.
+
 ``make handoff-slice`` and ``make handoff-top`` write one level. These
 settings select what is handed off:
 
