@@ -318,10 +318,9 @@ Hand-off views
 and the variant is the flow variant, ``base`` or ``eco`` (the ECO stage). It
 writes the slice and then the top, each in the base variant and then in the
 eco variant where its ECO'd database exists, and says so for one that does
-not. It reads what
-the flow has written and never runs the flow. A level whose database is
-missing, or older than the files that it is built from, stops with the
-database's name, and so does a view whose input is missing.
+not. It reads what the flow has written and never runs the flow. A level whose
+database is missing, or older than the files that it is built from, stops with
+the database's name, and so does a view whose input is missing.
 
 .. list-table::
    :header-rows: 1
