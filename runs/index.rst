@@ -569,3 +569,25 @@ standard cells without taps or fill.
      - not seen
      - 
      - top_signoff.rst
+   * - ``slice-eco-4``
+     - ``ad7aca2``
+     - slice
+     - ECO stage at eight threads with the memory clock buffer move: repair as slice-eco-2, 357 nets to reroute, DRT-1231 on an untouched pin, then 2,691 and 1,812 faults after two passes; stopped, no database
+     - +12.8 (repair view)
+     - 0.0
+     - +10.0 (FF, repair view)
+     - 
+     - 1,812 (router, stopped)
+     - 
+     - slice_signoff.rst
+   * - ``ci-7``
+     - ``53a3005``
+     - top, slice
+     - CI from a clean clone with an empty HOME while the ECO and sign-off runs held most of the machine: 10 of 10 steps passed in about 29 minutes, the slice placement 1,362 s of it (406 s in ci-5 on an idle machine)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

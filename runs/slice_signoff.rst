@@ -191,3 +191,17 @@ eight threads::
     eco: clkbuf_memory_3 moved 7.10 um to the strap at x = 66.18 um
     eco: clkbuf_memory_5 moved 7.26 um to the strap at x = 55.38 um
     eco: round 1 reroutes 357 nets
+
+``slice-eco-4`` repaired as ``slice-eco-2`` did and then stopped routing
+once, ten minutes in, on a pin that the round had not touched::
+
+    [ERROR DRT-1231] Pin u_tag_state.state\[113\]$_SDFFE_PN0P_/SE does not have access point
+    eco: round 1, attempt 1: rerouting net3852 for u_tag_state.state\[113\]$_SDFFE_PN0P_/SE
+
+The second attempt's passes left 2,691 and then 1,812 faults, at about
+twenty minutes a pass, and the run was stopped with the session's other runs
+before it wrote a database. Like ``slice-eco-1``, the incremental route
+starts from thousands of faults although it reroutes only about 350 nets,
+so its runtime, not the repair, is what keeps the ECO'd slice from
+sign-off. Finding where those faults stand (the router's report of the
+first pass) is the next step.

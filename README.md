@@ -21,8 +21,8 @@ static drop (1.27% and 1.77% against 1%). The slice's ECO stage takes those
 on the routed database; in its own view it met setup (+12.8 ps) by
 threshold-voltage swaps alone and hold (+10.0 ps), and it moves the memory
 clock buffers that set the worst drop onto the grid, but no ECO'd slice has
-finished routing yet (`slice-eco-4` was still in detailed routing when this
-was written). The top routed with no violation in 1 h 32 min at six threads
+finished routing: its incremental route restarts from thousands of faults
+(`slice-eco-4`, stopped at 1,812 after two passes). The top routed with no violation in 1 h 32 min at six threads
 (`top-route-6`), against views of the slice written over its global route.
 Routed, its trunk to the slice pins came out 64 ps faster than estimated, so
 its whole run (`signoff-top-3`, against the routed base slice) misses hold by
@@ -120,7 +120,8 @@ macro and supply-grid checks on the placed slice, and the top's synthesis with
 `signoff run --early` on its netlist. It prints one line per step and ends with
 a count of passed and failed steps. From a clean clone with an empty HOME it
 took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
-the slice placement.
+the slice placement, and about 29 minutes at commit `53a3005` while other
+runs held most of the machine (`ci-7`).
 
 ## Other targets
 
