@@ -147,7 +147,10 @@ the floorplan checks at both levels, the slice utilization, and every
 self-test). At commit `b658bea` they ran on both levels' final netlists
 (`top-route-1`, `slice-route-2`): scan shift of all 19 chains, the reset
 simulation on gates, the SLVT share, flat timing and the clock measurement
-(runs `own-final-1` and `flat-final-1`).
+(runs `own-final-1` and `flat-final-1`). On the rebuilt slice of
+`slice-route-4` the floorplan check, the utilization check and the slice's
+scan shift passed (`own-slice-3`); the rest have not run on the rebuilt
+databases.
 
 ## Layout of the repository
 
