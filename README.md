@@ -134,7 +134,7 @@ runs held most of the machine (`ci-7`).
 | `make slice-place`, `make slice-abstract` | Slice flow through placement, and the views for the top |
 | `make slice-cts`, `make slice-route`, `make slice-gds` | Slice clock tree, routing, and the GDS with the views of each corner |
 | `make top-place`, `make top-replace`, `make top-cts`, `make top-route`, `make top-gds` | Top flow through placement, placement again against the routed slice's views, clock trunk and trees, routing, GDS |
-| `make handoff` | The hand-off views of both levels, from the closed flow and from the ECO'd flow where it is built: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC, in `build/handoff/<level>/<variant>/` (Larawag-PWT integration guide, section Hand-off views) |
+| `make handoff` | The hand-off views of both levels, in the base flow variant and in the eco one where it is built: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC, in `build/handoff/<level>/<variant>/` (Larawag-PWT integration guide, section Hand-off views) |
 | `make reset-xcheck` | Four-state reset simulation of the RTL, or of gate netlists with `RESET_XCHECK_SWAP` |
 | `make scan-shift-slice`, `make scan-shift-top` | Scan shift simulation of the slice, and of the top through its slices |
 | `make flat-timing`, `make clock-insertion` | Both levels flat with extracted parasitics: setup at SS and hold at FF across the slice boundaries, and the clock insertion and skew from the corner pin |
