@@ -591,3 +591,14 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``ci-8``
+     - ``c775d86``
+     - top, slice
+     - CI from a clean clone with an empty HOME on an idle machine: 10 of 10 steps passed in about 20 minutes, the routability-driven slice placement 867 s of it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -121,7 +121,9 @@ macro and supply-grid checks on the placed slice, and the top's synthesis with
 a count of passed and failed steps. From a clean clone with an empty HOME it
 took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
 the slice placement, and about 29 minutes at commit `53a3005` while other
-runs held most of the machine (`ci-7`).
+runs held most of the machine (`ci-7`). At commit `c775d86`, on an idle
+machine, it took about 20 minutes (`ci-8`): the slice's placement now runs
+routability-driven and takes 867 s of it.
 
 ## Other targets
 
