@@ -602,3 +602,25 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``top-place-6``
+     - ``a6f7da6``
+     - top
+     - synthesis (16 s) and placement against the placed slice's abstract, four threads: setup -0.4 ps at placement; this LEF stayed in the database and caused the 25 LVS shorts of signoff-top-3
+     - -0.4
+     - -0.4
+     - 
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - ``eco-bench-1 to -10``
+     - ``b42b134 to 7df193a``
+     - slice, top
+     - the late ordering change as patches: patched bench 12 of 12 (eco-bench-6, -7), pipeline model passes and fails without the count restart (eco-model-1, -2), mutants 29 of 30 at each level (eco-signoff-slice-2, eco-signoff-top-2), size +437 cells and +5 flops a slice (eco-size-1), review runs eco-bench-8 to -10 (random traffic: BENCH FAIL on the turn-taking check, as on the frozen RTL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_bench.rst

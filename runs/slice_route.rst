@@ -248,3 +248,5 @@ detailed route still takes two hours at eight threads against the aim of
 about one, so the routing-time target stays open. Its cause is not the
 grid or the placement settings tried here, since the first pass left the
 same count with each of them.
+
+The routed picture, ``runs/slice_route.png``, is of ``slice-route-4``.

@@ -8,6 +8,8 @@ rename hook of ``f8c20bb``, at four threads: ``make top-replace`` (15 min),
 
 .. image:: top_route.png
 
+The picture is of the sixth routing, ``top-route-6`` (below).
+
 The first placement had put about 2,900 cells in the channels between the
 slices, so 710 nets routed round a slice and global routing missed setup by
 368 ps. Soft blockages over the channels, which the specification calls

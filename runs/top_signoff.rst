@@ -135,8 +135,10 @@ every fix above. Figures from the flow's own logs and reports:
      - +15.8 ps at SS, +2.6 ps at FF
 
 Its layout picture was written to the build folder and lost with the
-machine before it was committed; the picture in ``top_route.rst`` is of
-``top-route-1``, whose floorplan and slice placement are the same.
+machine before it was committed. ``runs/top_route.png`` now shows the
+sixth routing (``top-route-6``), and ``runs/slice_route.png`` the rebuilt
+slice (``slice-route-4``); ``runs/slice_place.png`` still shows the
+placement of ``slice-route-2``, since the new one is too large to commit.
 
 Second whole run, cut off
 -------------------------

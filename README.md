@@ -71,6 +71,19 @@ is in `runs/index.rst`.
 | Late ECO (ordering flag) | signs off at every level | specified, reviewed (eleven cases, no fault), patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level; about 437 cells and 5 flops a slice by synthesis, more than the spare cells; not yet in a database | `eco-bench-6`, `eco-bench-7`, `eco-model-1`, `eco-model-2`, `eco-signoff-slice-2`, `eco-signoff-top-2`, `eco-size-1` |
 | `make signoff` wall time | about 4 hours | not yet run whole; slice detailed routing 2 h 04 min at eight threads, top 1 h 32 min at six, side by side | `slice-route-4`, `top-route-6` |
 
+The runs behind these figures, and the commit each ran at (flow and
+configuration as committed there; `runs/index.rst` has every run):
+
+| Run | Commit | Run | Commit |
+|---|---|---|---|
+| `slice-route-4` | `862f917` | `top-route-6` | `1d99dfc` |
+| `signoff-slice-3` | `1d99dfc` | `top-gds-6` | `67c1700` |
+| `own-slice-3` | `1d99dfc` | `signoff-top-3` | `ad7aca2` |
+| `slice-eco-2` | `d488e1a` | `top-eco-3` | `67c1700` |
+| `slice-eco-4` | `ad7aca2` | `ci-8` | `c775d86` |
+| `eco-bench-6`, `eco-signoff-slice-2`, `eco-signoff-top-2` | `b42b134` | `eco-bench-7` (review) | `7df193a` |
+| `signoff-slice-2`, `own-final-1`, `flat-final-1` | `b658bea` and earlier, see the index | `function-2`, `top-place-2`, `ir-exp-5`, `signoff-top-1` | see the index |
+
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration guide
