@@ -515,7 +515,7 @@ standard cells without taps or fill.
      - 
      - top_route.rst
    * - ``top-gds-6``
-     - ``67c1700``
+     - ``ad7aca2``
      - top
      - GDS and final report of top-route-6 against the base slice's views: insertion 407.3 to 553.4 ps (trunk to the slice pins 232 to 235 ps), setup -29.2 ps, hold -58.4 ps at SS and -0.1 ps at FF on slice-to-top paths
      - -29.2

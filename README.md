@@ -77,7 +77,7 @@ configuration as committed there; `runs/index.rst` has every run):
 | Run | Commit | Run | Commit |
 |---|---|---|---|
 | `slice-route-4` | `862f917` | `top-route-6` | `1d99dfc` |
-| `signoff-slice-3` | `1d99dfc` | `top-gds-6` | `67c1700` |
+| `signoff-slice-3` | `1d99dfc` | `top-gds-6` | `ad7aca2` |
 | `own-slice-3` | `1d99dfc` | `signoff-top-3` | `ad7aca2` |
 | `slice-eco-2` | `d488e1a` | `top-eco-3` | `67c1700` |
 | `slice-eco-4` | `ad7aca2` | `ci-8` | `c775d86` |
