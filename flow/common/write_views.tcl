@@ -37,6 +37,36 @@ file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 puts "write_views: $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib"
 
-# Write the abstract LEF
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
-puts "write_views: $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef"
+# Write the abstract LEF, with one obstruction over the whole outline on
+# every implant and routing layer that the block uses
+# write_abstract_lef bloats the obstructions to the placed cells' extent,
+# which moved by 0.14 um at the east edge between two routings of the
+# slice (0.085 to 82.499 um, then 0.103 to 82.643 um), and the top's wires
+# routed into that strip shorted once the slice's own layout replaced the
+# abstract (signoff-top-4). Over the whole outline the abstract depends on
+# the outline and the pins alone, which are frozen, so the top can be
+# placed and routed against any stage's views.
+set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set box [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set obs "  OBS\n"
+foreach layer {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6} {
+  append obs "    LAYER $layer ;\n     RECT  $box ;\n"
+}
+append obs "  END\nEND $::env(DESIGN_NAME)\n"
+set handle [open $lef]
+set text [read $handle]
+close $handle
+set start [string first "\n  OBS\n" $text]
+set stop [string first "\nEND $::env(DESIGN_NAME)\n" $text]
+if {$start < 0 || $stop < $start} {
+  error "write_views: no obstruction section in $lef"
+}
+set text "[string range $text 0 $start]$obs[string range $text [expr {$stop + [string length "\nEND $::env(DESIGN_NAME)\n"]}] end]"
+set handle [open $lef w]
+puts -nonewline $handle $text
+close $handle
+puts "write_views: $lef, obstructions over $box"
