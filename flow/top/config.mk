@@ -98,10 +98,16 @@ export TRUNK_CHAIN_SPACING = 70
 export SLICE_VIEW_LIB = $(SLICE_VIEWS)/pwt_slice_slow.lib
 export SLICE_CLOCK_LATENCY ?=
 
-# Read on top-route-6's final database, the routed trunk reached the slice
-# pins 40 ps sooner than the placement estimate (273 ps), and the top's own
-# flops 25 ps sooner (about 546 ps), so the slices are balanced 15 ps later.
-export SLICE_TRUNK_BIAS = 15
+# Routed clock arrival less the placement estimate, in ps at SS, for each
+# tap group and each trunk branch's pair of slices, read on top-route-8:
+# the tree report of its ECO'd final database with extracted wires against
+# that of its tree stage. The balance after the tree corrects each group's
+# estimate by its figure (flow/top/post_cts.tcl).
+export TOP_CLOCK_BIAS = clk_trunk_branch_west -23.7 clk_trunk_branch_east -38.8 \
+  clk_tap_north0 -22.6 clk_tap_north0_gated -21.4 clk_tap_north1 -27.6 clk_tap_north2 -23.3 \
+  clk_tap_north2_gated -30.1 clk_tap_west -22.7 clk_tap_west_gated -20.6 clk_tap_east -32.8 \
+  clk_tap_east_gated -29.1 clk_tap_south0 -7.7 clk_tap_south1 -14.7 clk_tap_south2 -17.9 \
+  clk_tap_gate0 -26.3 clk_tap_gate1 -26.4 clk_tap_gate2 -29.6 clk_tap_gate3 -29.6
 
 # Repair margins after the tree
 # Hold is fixed 30 ps beyond zero and setup 25 ps. Routing took about 17 ps

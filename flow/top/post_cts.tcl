@@ -121,15 +121,38 @@ proc move_group {name mean buffers} {
 
 # Balance every tap's sinks and the slices' flops to one mean arrival at SS
 # The slices' flops arrive at their pin's arrival plus the slice's own mean
-# insertion, and the four slices move together in front of the two
-# branches. The latest group sets the target, and delay buffers move the
-# others to it.
-# The slices' arrival is taken SLICE_TRUNK_BIAS earlier than the placement
-# estimate, because the routed trunk gains more on it than the top's own
-# branches do.
+# insertion. Each trunk branch feeds two slices, and delay buffers in front
+# of the branch move its pair. The latest group sets the target, and delay
+# buffers move the others to it.
+# Each group's estimate is corrected by TOP_CLOCK_BIAS, the routed arrival
+# less the placement estimate that was measured for that group on a routed
+# top. The routed tree reaches the groups 8 to 39 ps sooner than the
+# estimate, by an amount that differs from group to group, and balancing the
+# estimates alone left 103.4 ps from the earliest register to the latest
+# flop (top-route-8). A group without an entry is taken as estimated.
+proc group_bias {name} {
+  if {[dict exists $::env(TOP_CLOCK_BIAS) $name]} {
+    return [dict get $::env(TOP_CLOCK_BIAS) $name]
+  }
+  return 0.0
+}
 set_propagated_clock [all_clocks]
 lassign [slice_clock_latency] slice_min slice_max
 set slice_pins [slice_clock_pins]
+set branches [dict create]
+foreach branch {clk_trunk_branch_west clk_trunk_branch_east} {
+  set pins {}
+  foreach iterm [[[[ord::get_db_block] findInst $branch] findITerm Y] getNet] getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[lsearch -exact $slice_pins $name] >= 0} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "post_cts: $branch drives no slice clock pin"
+  }
+  dict set branches $branch $pins
+}
 set ::balance_target ""
 set ::balance_moves [dict create]
 set ::balance_steps [dict create]
@@ -139,19 +162,21 @@ for {set round 1} {$round <= 6} {incr round} {
   set means [dict create]
   dict for {tap sinks} [tap_groups] {
     set values [lmap sink $sinks {dict get $arrivals $sink}]
-    dict set means $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values] + [group_bias $tap]}]
   }
-  set values [lmap pin $slice_pins {dict get $arrivals $pin}]
-  set slices_at [expr {[tcl::mathop::+ {*}$values] / 4 + ($slice_min + $slice_max) / 2.0 - $::env(SLICE_TRUNK_BIAS)}]
+  dict for {branch pins} $branches {
+    set values [lmap pin $pins {dict get $arrivals $pin}]
+    dict set means $branch [expr {[tcl::mathop::+ {*}$values] / [llength $values] + ($slice_min + $slice_max) / 2.0 \
+      + [group_bias $branch]}]
+  }
   if {$::balance_target eq ""} {
-    set ::balance_target [tcl::mathfunc::max $slices_at {*}[dict values $means]]
+    set ::balance_target [tcl::mathfunc::max {*}[dict values $means]]
   }
-  puts [format "post_cts: round %d, target %.1f ps" $round $::balance_target]
+  puts [format "post_cts: round %d, target %.1f ps (routed, from the corrected estimates)" $round $::balance_target]
   set changed 0
-  dict for {tap mean} $means {
-    incr changed [move_group $tap $mean $tap]
+  dict for {group mean} $means {
+    incr changed [move_group $group $mean $group]
   }
-  incr changed [move_group slices $slices_at {clk_trunk_branch_west clk_trunk_branch_east}]
   if {$changed == 0} {
     break
   }
