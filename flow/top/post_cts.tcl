@@ -142,7 +142,7 @@ set slice_pins [slice_clock_pins]
 set branches [dict create]
 foreach branch {clk_trunk_branch_west clk_trunk_branch_east} {
   set pins {}
-  foreach iterm [[[[ord::get_db_block] findInst $branch] findITerm Y] getNet] getITerms] {
+  foreach iterm [[[[[ord::get_db_block] findInst $branch] findITerm Y] getNet] getITerms] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[lsearch -exact $slice_pins $name] >= 0} {
       lappend pins $name
