@@ -120,12 +120,8 @@ export CAP_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Let global routing end with a few overflows and leave them to the detailed router
-# In slice-route-6 the channel between the byte enable memory and the two
-# west address memories (x 16.5 to 19.4 um, y 168.7 to 175.6 um) ended with
-# 17 overflows after 30 extra iterations, one track each, and the stage
-# stopped (GRT-0116).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing: every track of the channel under the west address memories
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 
 # Finishing: the kit's memories have no layout
 export GDS_ALLOW_EMPTY = fakeram.*
