@@ -16,10 +16,11 @@
       Checks that the scratch session made as many special shapes of each
       held net as its DEF wiring has segments, vias and patches.
 
-  eco_def.py blockers DRC_REPORT ROUTE_NETS RIPPED
+  eco_def.py blockers DRC_REPORT ROUTE_NETS HELD_COUNTS RIPPED
       Reads the router's final violations. Every held net that a violation
       pairs with a routed net is added to RIPPED, to be routed again in the
-      next pass. Prints the violations and how many are new.
+      next pass. A violation without a routed net is the held wiring's own
+      and is only listed. Prints the violations and how many are new.
 
   eco_def.py compare A_DEF B_DEF [--skip NETS_FILE]
       Compares two DEFs: every NETS entry by name, text for text, and every
@@ -154,10 +155,16 @@ def def_vias(head):
 
 
 def lef_vias():
-    """Return the names of the vias the tech LEF defines."""
+    """Return the names of the vias that the LEFs of ECO_LEFS define, or
+    the kit's tech LEF without it."""
     import os
-    path = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/asap7_tech_1x_201209.lef")
-    return set(re.findall(r"^VIA (\S+)", open(path).read(), re.M))
+    paths = os.environ.get("ECO_LEFS", "").split()
+    if not paths:
+        paths = [os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/asap7_tech_1x_201209.lef")]
+    names = set()
+    for path in paths:
+        names |= set(re.findall(r"^VIA (\S+)", open(path).read(), re.M))
+    return names
 
 
 def splice(eco_def, routed_def, changed_file, out):
@@ -238,27 +245,35 @@ def counts(def_counts, db_counts):
     return 1 if differ else 0
 
 
-def blockers(report, route_file, ripped_file):
+def blockers(report, route_file, held_file, ripped_file):
     import os
     route = set(open(route_file).read().split())
+    held = {line.split()[0] for line in open(held_file) if line.strip()}
     ripped = open(ripped_file).read().split() if os.path.exists(ripped_file) else []
     text = open(report).read() if os.path.exists(report) else ""
     found = []
-    others = 0
+    unresolved = 0
+    foreign = 0
     violations = re.findall(r"violation type: (\S+)\s+srcs: (.*)\n\s+bbox = (.*)", text)
     for kind, srcs, box in violations:
-        print(f"eco def: violation {kind}: {srcs} at {box}")
         nets = [src[4:] for src in srcs.split() if src.startswith("net:")]
-        held = [net for net in nets if net not in route]
-        if len(held) < len(nets) and held:
-            found += [net for net in held if net not in ripped and net not in found]
-        elif not held or len(held) == len(nets):
-            others += 1
+        routed = [net for net in nets if net in route]
+        movable = [net for net in nets if net in held and net not in route]
+        if not routed:
+            print(f"eco def: held wiring's own violation {kind}: {srcs} at {box}")
+            foreign += 1
+            continue
+        print(f"eco def: violation {kind}: {srcs} at {box}")
+        if movable:
+            found += [net for net in movable if net not in ripped and net not in found]
+        else:
+            unresolved += 1
     with open(ripped_file, "w") as file:
         file.write("\n".join(ripped + found) + "\n")
     print(f"eco def: {len(violations)} violations, {len(found)} held nets newly in the way, "
-          f"{others} violations without a held net to route again")
-    return len(violations), len(found)
+          f"{unresolved} violations without a held net to route again, "
+          f"{foreign} without a routed net")
+    return len(violations) - foreign, len(found)
 
 
 if __name__ == "__main__":

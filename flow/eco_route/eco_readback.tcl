@@ -1,10 +1,10 @@
 # ECO route, step 4: read the spliced DEF back and write the result
 #
-# env: ECO_WORK (work folder), ECO_OUT (odb), ECO_MIN_LAYER, ECO_MAX_LAYER,
-# ECO_MIN_CLK_LAYER
+# env: ECO_WORK (work folder), ECO_OUT (odb), ECO_LEFS, ECO_THREADS,
+# ECO_MIN_LAYER, ECO_MAX_LAYER, ECO_MIN_CLK_LAYER
 
 set work $::env(ECO_WORK)
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
 source [file dirname [info script]]/eco_lefs.tcl
 read_def $work/eco_out.def
 source $work/restore.tcl

@@ -8,9 +8,13 @@
 # OUT.odb has those nets routed and every other net's wiring unchanged,
 # except held nets that the router reports in the way of a changed net (a
 # held wire over a new cell's pin): those are routed again in a second pass
-# and listed in WORK/ripped_nets.txt.
-# Needs openroad on PATH and FLOW_HOME (ORFS). Layers as the slice routes:
-# M2 to M6, clocks from M4 (flow/slice/config.mk).
+# and listed in WORK/ripped_nets.txt. The route fails when a violation with
+# a routed net remains.
+# Needs openroad on PATH and FLOW_HOME (ORFS). ECO_LEFS lists the LEFs to
+# read, tech LEF first, and ECO_THREADS the threads (4). Without them, and
+# without ECO_MIN_LAYER, ECO_MAX_LAYER and ECO_MIN_CLK_LAYER, the slice's
+# libraries and layers are used: M2 to M6, clocks from M4
+# (flow/slice/config.mk).
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 export ECO_IN=$(realpath "$1")
@@ -46,6 +50,14 @@ fail() {
   exit 1
 }
 step prep openroad -no_init -exit "$here/eco_prep.tcl" || fail "prep failed"
+
+# Pass the design through when no net lost its wire
+if ! grep -q . "$ECO_WORK/changed_nets.txt"; then
+  grep -h "eco route:" "$ECO_WORK/prep.log"
+  cp "$ECO_IN" "$ECO_OUT"
+  echo "eco route: nothing to route, $ECO_OUT is a copy of $ECO_IN"
+  exit 0
+fi
 step patches python3 "$here/eco_def.py" patches "$ECO_WORK/eco.def" "$ECO_WORK/changed_nets.txt" \
   "$ECO_WORK/held_patches.txt" || fail "patches failed"
 
@@ -67,7 +79,7 @@ for pass in $(seq 1 "$passes"); do
   fi
   cp "$ECO_WORK/scratch_routed.def" "$ECO_WORK/scratch_routed_$pass.def"
   python3 "$here/eco_def.py" blockers "$ECO_WORK/scratch_drc.rpt" "$ECO_WORK/route_nets.txt" \
-    "$ECO_WORK/ripped_nets.txt"
+    "$ECO_WORK/held_shapes.counts" "$ECO_WORK/ripped_nets.txt"
   rc=$?
   cp "$ECO_WORK/scratch_drc.rpt" "$ECO_WORK/scratch_drc_$pass.rpt" 2>/dev/null
   [ $rc = 0 ] && break
@@ -84,3 +96,8 @@ step readback openroad -no_init -exit "$here/eco_readback.tcl" || fail "readback
 grep -h "eco route:\|eco def:" "$ECO_WORK"/{prep,patches,counts,splice,readback}.log
 grep -h "ANT-000" "$ECO_WORK"/readback.log | tail -2
 echo "eco route: total $(( $(date +%s) - start )) s"
+
+# Fail on what the router left, once the result is written for a look
+if [ $rc != 0 ]; then
+  fail "violations with routed nets remain ($ECO_WORK/scratch_drc.rpt)"
+fi

@@ -3,12 +3,13 @@
 # becomes a special net whose shapes are its routed shapes, so the router
 # keeps them as fixed obstacles, and only the changed nets stay regular.
 #
-# env: ECO_WORK (work folder), ECO_MIN_LAYER, ECO_MAX_LAYER, ECO_MIN_CLK_LAYER,
-# ECO_END_ITER (router iterations), ECO_DRC_STEP (optional, DRC report step),
-# ECO_WINDOW and ECO_GUARD (microns; a window of 0 keeps the whole die)
+# env: ECO_WORK (work folder), ECO_LEFS, ECO_THREADS, ECO_MIN_LAYER,
+# ECO_MAX_LAYER, ECO_MIN_CLK_LAYER, ECO_END_ITER (router iterations),
+# ECO_DRC_STEP (optional, DRC report step), ECO_WINDOW and ECO_GUARD
+# (microns; a window of 0 keeps the whole die)
 
 set work $::env(ECO_WORK)
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
 source [file dirname [info script]]/eco_lefs.tcl
 read_def $work/eco.def
 set block [ord::get_db_block]
