@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/scan_top.mk
 include scripts/flat.mk
 include eco/eco.mk
+include eco/order.mk
 include scripts/handoff.mk
 
 # CI entry

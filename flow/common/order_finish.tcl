@@ -1,0 +1,93 @@
+# Ordering change: timing repair and fill of the routed slice
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set start [clock seconds]
+log_cmd read_db $::env(RESULTS_DIR)/5_2_route.odb
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+    log_cmd read_lef $lef
+  }
+}
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+if {![design_is_routed]} {
+  error "order: the routed database has unrouted nets"
+}
+
+# Take the threshold voltage swaps from the ECO stage
+# Only its procedures are read: the file is a whole flow step, which would
+# run if sourced.
+set text [read [open $::env(ECO_SCRIPT)]]
+set command ""
+foreach line [split $text \n] {
+  append command $line \n
+  if {![info complete $command]} {
+    continue
+  }
+  if {[regexp {^proc (swap_paths|clock_cell) } $command]} {
+    eval $command
+  }
+  set command ""
+}
+if {[info procs swap_paths] eq "" || [info procs clock_cell] eq ""} {
+  error "order: swap_paths or clock_cell not found in $::env(ECO_SCRIPT)"
+}
+
+# Extract the routed wires as the final report does
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/order_route.spef
+log_cmd write_spef $spef
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $spef
+}
+
+# Read the functional sign-off constraints with the tree built
+set ::clock_tree_built 1
+foreach file $::env(ORDER_SDC) {
+  log_cmd read_sdc $file
+}
+
+# Count the endpoints under a slack limit at each corner
+proc report_state {label} {
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} check {setup hold} {
+      set worst [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
+      set failing [llength [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]]
+      puts [format "order: %s, %s %s: wns %.1f ps, %d failing endpoints" $label $corner $check \
+        [sta::time_sta_ui [$worst slack]] $failing]
+    }
+  }
+}
+report_state routed
+
+# Swap threshold voltages on the paths that miss
+# Setup and hold take turns, with the ECO stage's margins: setup to 10 ps
+# where hold keeps 15 ps, hold to the flow's margin where setup keeps room.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set faster 0
+set slower 0
+for {set turn 1} {$turn <= 3} {incr turn} {
+  set sped [swap_paths max 10 [expr {$hold_margin + 5}] 3]
+  set slowed [swap_paths min $hold_margin 0 1]
+  incr faster $sped
+  incr slower $slowed
+  if {$sped + $slowed == 0} {
+    break
+  }
+}
+puts "order: $faster cells swapped for setup and $slower for hold"
+report_state swapped
+
+# Refill every row through the flow's own fill hook
+source_env_var_if_exists PRE_FILLCELL_TCL
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ORDER_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts [format "order: finish done in %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
