@@ -4,9 +4,32 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# Load the routed and filled database
+# Choose where the changed nets are routed
+# By default detailed_route runs here, and its every pass sweeps the whole
+# block. With ECO_ROUTER=scratch the stage writes the repaired database
+# without the changed nets' wires as 5_4_eco.odb for flow/eco_route, which
+# routes only those nets and holds every other wire, and a second session
+# with ECO_ROUTED naming the routed database refills, extracts and reports
+# it. The global router's tracking is then never started, so the resizer
+# builds its trees from placement (on the routed top it could not build
+# them from global routes, RSZ-0074 in top-eco-4).
+set router [expr {[info exists ::env(ECO_ROUTER)] ? $::env(ECO_ROUTER) : "detailed"}]
+if {$router ni {detailed scratch}} {
+  error "eco: ECO_ROUTER is $router, not detailed or scratch"
+}
+set scratch [expr {$router eq "scratch"}]
+set finishing [info exists ::env(ECO_ROUTED)]
+if {$finishing && !$scratch} {
+  error "eco: ECO_ROUTED is set without ECO_ROUTER=scratch"
+}
+
+# Load the routed and filled database, or the scratch router's result
 set source_dir $::env(ECO_SOURCE)
-log_cmd read_db $source_dir/6_final.odb
+if {$finishing} {
+  log_cmd read_db $::env(ECO_ROUTED)
+} else {
+  log_cmd read_db $source_dir/6_final.odb
+}
 
 # Read the cells of any threshold voltage that the database lacks
 # The stage may slow LVT cells on hold paths to RVT, which the flow itself
@@ -42,7 +65,7 @@ set route_attempts 5
 # router's routes once the router's tracking had started (RSZ-0074,
 # top-eco-4), so that stage leaves what swaps cannot mend.
 set swap_only [expr {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)}]
-if {$swap_only} {
+if {$swap_only || $scratch} {
   set last_round 1
 }
 
@@ -94,9 +117,12 @@ proc report_state {label} {
       }
       set failing [llength $failing]
 
-      # Read each path right away, since the next search frees it
-      set worst [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
-      set worst [sta::time_sta_ui [$worst slack]]
+      # Take the worst of the path groups' worst paths
+      set worst {}
+      foreach path [find_timing_paths -path_delay $side -scenes $corner] {
+        lappend worst [sta::time_sta_ui [$path slack]]
+      }
+      set worst [tcl::mathfunc::min {*}$worst]
       set short [llength [find_timing_paths -path_delay $side -scenes $corner -slack_max $limit \
         -group_path_count 100000 -endpoint_path_count 1]]
       puts [format "eco: %s, %s %s: wns %.1f ps, tns %.1f ps, %d failing, %d under %.1f ps" \
@@ -109,7 +135,12 @@ proc report_state {label} {
   if {$slew > 0} {
     report_check_types -max_slew -violators
   }
-  return [expr {$misses + $slew}]
+  set load [sta::max_capacitance_violation_count]
+  puts "eco: $label, capacitance: $load pins over the limit"
+  if {$load > 0} {
+    report_check_types -max_capacitance -violators
+  }
+  return [expr {$misses + $slew + $load}]
 }
 
 # Count the endpoints under a slack limit at any corner
@@ -142,8 +173,10 @@ proc cell_states {block} {
   return $states
 }
 
-# List the nets of every added, resized, moved or rewired cell, and the nets
-# that removed cells left behind
+# List the nets of every added, resized or moved cell, the old and new nets
+# of every rewired pin, and the nets that removed cells left behind
+# A cell that only has a pin rewired keeps its other wires, so that a hold
+# buffer in front of a register leaves the register's clock net routed.
 proc touched_nets {block before} {
   set nets [dict create]
   set after [cell_states $block]
@@ -151,8 +184,31 @@ proc touched_nets {block before} {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} {
       continue
     }
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $state 0 3]} {
+      set old [lrange [dict get $before $name] 4 end]
+      set new [lrange $state 4 end]
+      foreach pin [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
+        set old_net [expr {[dict exists $old $pin] ? [dict get $old $pin] : ""}]
+        set new_net [expr {[dict exists $new $pin] ? [dict get $new $pin] : ""}]
+        if {$old_net ne $new_net} {
+          foreach net [list $old_net $new_net] {
+            if {$net ne "" && [$block findNet $net] ne "NULL"} {
+              dict set nets $net 1
+            }
+          }
+        }
+      }
+      continue
+    }
     foreach {pin net} [lrange $state 4 end] {
       dict set nets $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lrange [dict get $before $name] 4 end] {
+        if {[$block findNet $net] ne "NULL"} {
+          dict set nets $net 1
+        }
+      }
     }
   }
   dict for {name state} $before {
@@ -257,6 +313,28 @@ proc swap_paths {side margin room per_path} {
   return $swapped
 }
 
+# Check the routed round, refill it, write it and extract it
+proc finish_round {round} {
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco_$round.log
+  if {![design_is_routed]} {
+    error "eco: round $round leaves unrouted nets"
+  }
+
+  # Refill every row through the flow's own fill hook
+  source_env_var_if_exists PRE_FILLCELL_TCL
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+  # Extract the routed result as the final report does
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set routed_spef $::env(OBJECTS_DIR)/eco_$round.spef
+  log_cmd write_spef $routed_spef
+  return $routed_spef
+}
+
 # Repair, legalize, reroute and refill once, then extract and report
 proc eco_round {round spef} {
   global block setup_margin slew_margin hold_margin
@@ -277,8 +355,10 @@ proc eco_round {round spef} {
   # Cells made in the database under annotated parasitics stop the run
   # with EST-0104.
   if {$round == 1 && [info exists ::env(ECO_PRE_REPAIR_TCL)]} {
-    start_tracking
-    set tracking 1
+    if {!$::scratch} {
+      start_tracking
+      set tracking 1
+    }
     source $::env(ECO_PRE_REPAIR_TCL)
   }
   annotate $spef
@@ -316,18 +396,35 @@ proc eco_round {round spef} {
   report_state "round $round, swapped"
 
   # Resize next, and buffer only what sizing leaves
-  set setup_left [expr {[under max 0] > 0 || [sta::max_slew_violation_count] > 0}]
+  set setup_left [expr {[under max 0] > 0 || [sta::max_slew_violation_count] > 0
+    || [sta::max_capacitance_violation_count] > 0}]
   set hold_left [expr {[under min $::hold_floor] > 0}]
   if {$::swap_only && ($setup_left || $hold_left)} {
     puts "eco: round $round leaves its misses, since the stage swaps only"
     set setup_left 0
     set hold_left 0
   }
-  # The router's tracking must start under fresh parasitics (EST-0104)
+  # Load fresh parasitics before the resizer starts
+  # The swaps leave their nets' parasitics invalid, and the resizer or the
+  # router's tracking, started over them, stops with EST-0104.
   if {($setup_left || $hold_left) && !$tracking} {
-    start_tracking
+    if {!$::scratch} {
+      start_tracking
+      set tracking 1
+    }
     annotate $spef
-    set tracking 1
+  }
+
+  # Keep repair_timing on placement estimates for the scratch router
+  # repair_timing takes the detailed route as its parasitics source whenever
+  # the design is routed, and then follows every change through the global
+  # router, which this mode never starts (a crash in the router's database
+  # callbacks on the routed top). The routed check answers no meanwhile.
+  if {$::scratch} {
+    rename ::design_is_routed ::design_is_routed_db
+    proc ::design_is_routed {args} {
+      return 0
+    }
   }
   if {$setup_left} {
     log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
@@ -340,7 +437,11 @@ proc eco_round {round spef} {
   if {$hold_left} {
     log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
   }
-  report_state "round $round, repaired"
+  if {$::scratch} {
+    rename ::design_is_routed {}
+    rename ::design_is_routed_db ::design_is_routed
+  }
+  set misses [report_state "round $round, repaired"]
 
   # Legalize the new and resized cells around the locked rest
   # Each locked cell gets its own status back, since taps and macros are
@@ -371,6 +472,13 @@ proc eco_round {round spef} {
     }
   }
   puts "eco: round $round reroutes [llength $nets] nets"
+
+  # Leave the changed nets to the scratch router
+  if {$::scratch} {
+    puts "eco: round $round, [expr {[unwired_nets $block] - $unwired}] nets without wires for the scratch router"
+    log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    return [list $misses ""]
+  }
 
   # Route the changed nets, if any
   set attempts 0
@@ -418,78 +526,82 @@ proc eco_round {round spef} {
       puts "eco: round $round, attempt $attempt: rerouting [[$iterm getNet] getName] for $pin"
     }
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco_$round.log
-  if {![design_is_routed]} {
-    error "eco: round $round leaves unrouted nets"
-  }
-
-  # Refill every row through the flow's own fill hook
-  source_env_var_if_exists PRE_FILLCELL_TCL
-  log_cmd filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-  # Extract the routed result as the final report does
-  define_process_corner -ext_model_index 0 X
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set routed_spef $::env(OBJECTS_DIR)/eco_$round.spef
-  log_cmd write_spef $routed_spef
+  set routed_spef [finish_round $round]
   foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $routed_spef
   }
   return [list [report_state "round $round, routed"] $routed_spef]
 }
 
-# Run rounds until the targets are met
 set start [clock seconds]
-set first [dict create]
-foreach inst [$block getInsts] {
-  dict set first [$inst getName] [[$inst getMaster] getName]
-}
-set spef $source_dir/6_final.spef
-for {set round 1} {$round <= $last_round} {incr round} {
-  lassign [eco_round $round $spef] misses spef
-  if {$misses == 0} {
-    break
-  }
-  if {$round < $last_round} {
-    # Clear the extracted values from the database before the next edit
-    $block destroyParasitics [$block getNets]
-  }
-}
-if {$misses > 0} {
-  puts "eco: $misses endpoints or pins still miss the targets after round $last_round"
-}
+if {$finishing} {
+  # Check, refill and extract the scratch router's result
+  set spef [finish_round 1]
+  annotate $spef
 
-# Count what the rounds changed
-set added [dict create]
-set resized 0
-set swapped 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$inst getName]
-  if {[$master isFiller]} {
-    continue
+  # Read the sign-off constraints over the extracted wires, as the repair did
+  set ::clock_tree_built 1
+  foreach file $::env(ECO_SDC) {
+    log_cmd read_sdc $file
   }
-  if {![dict exists $first $name]} {
-    dict incr added [$master getName]
-  } elseif {[dict get $first $name] ne [$master getName]} {
-    if {[regsub {_(R|L|SL)$} [dict get $first $name] ""] eq [footprint $inst]} {
-      incr swapped
-    } else {
-      incr resized
+  set misses [report_state "round 1, routed"]
+  if {$misses > 0} {
+    puts "eco: $misses endpoints or pins still miss the targets after the scratch route"
+  }
+} else {
+  # Run rounds until the targets are met
+  set first [dict create]
+  foreach inst [$block getInsts] {
+    dict set first [$inst getName] [[$inst getMaster] getName]
+  }
+  set spef $source_dir/6_final.spef
+  for {set round 1} {$round <= $last_round} {incr round} {
+    lassign [eco_round $round $spef] misses spef
+    if {$misses == 0} {
+      break
+    }
+    if {$round < $last_round} {
+      # Clear the extracted values from the database before the next edit
+      $block destroyParasitics [$block getNets]
     }
   }
+  if {$misses > 0 && $scratch} {
+    puts "eco: $misses endpoints or pins miss the targets before the scratch route"
+  } elseif {$misses > 0} {
+    puts "eco: $misses endpoints or pins still miss the targets after round $last_round"
+  }
+
+  # Count what the rounds changed
+  set added [dict create]
+  set resized 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isFiller]} {
+      continue
+    }
+    if {![dict exists $first $name]} {
+      dict incr added [$master getName]
+    } elseif {[dict get $first $name] ne [$master getName]} {
+      if {[regsub {_(R|L|SL)$} [dict get $first $name] ""] eq [footprint $inst]} {
+        incr swapped
+      } else {
+        incr resized
+      }
+    }
+  }
+  set count 0
+  set kinds {}
+  foreach master [lsort [dict keys $added]] {
+    incr count [dict get $added $master]
+    lappend kinds "[dict get $added $master] $master"
+  }
+  puts "eco: $count cells added ([join $kinds {, }]), $resized resized, $swapped swapped to another threshold voltage"
 }
-set count 0
-set kinds {}
-foreach master [lsort [dict keys $added]] {
-  incr count [dict get $added $master]
-  lappend kinds "[dict get $added $master] $master"
-}
-puts "eco: $count cells added ([join $kinds {, }]), $resized resized, $swapped swapped to another threshold voltage"
 puts [format "eco: %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 
 # Keep the route stage's constraints with the database
-file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if {!$scratch || $finishing} {
+  file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+}
