@@ -28,7 +28,12 @@ foreach net [$block getNets] {
       6 {lappend items "via:[[$decoder getVia] getName]"}
       7 {lappend items "via:[[$decoder getTechVia] getName]"}
       8 {lappend items R}
-      11 {lappend items "rule:[[$decoder getRule] getName]"}
+      11 {
+        # Name the rule by its non-default rule and layer, since the rule
+        # objects' ids follow the order in which a DEF made them
+        set rule [$decoder getRule]
+        lappend items "rule:[[$rule getNonDefaultRule] getName]/[[$rule getLayer] getName]"
+      }
       12 {break}
     }
   }
