@@ -131,9 +131,22 @@ slice-eco: $(addprefix $(SLICE_WORK)/views_eco/pwt_slice_,slow.lib fast.lib typi
 SLICE_ECO_SDC := constraints/slice/func.sdc constraints/slice/margins.sdc constraints/slice/boundary.sdc \
   constraints/slice/north.sdc constraints/slice/south.sdc
 
-$(SLICE_ECO)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl $(SLICE_ECO_SDC)
+# Route the changed nets in place (detailed), or alone with SLICE_ECO_ROUTER=scratch
+# The scratch router reads the slice's own LEFs and layers by default.
+SLICE_ECO_ROUTER ?= detailed
+SLICE_ECO_WORK := $(SLICE_WORK)/objects/asap7/pwt_slice/eco/eco_route
+SLICE_ECO_ARGS = ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS) ECO_SDC="$(addprefix $(CURDIR)/,$(SLICE_ECO_SDC))"
+
+$(SLICE_ECO)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl $(SLICE_ECO_SDC) \
+  $(if $(filter scratch,$(SLICE_ECO_ROUTER)),$(wildcard flow/eco_route/*))
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS) ECO_SDC="$(addprefix $(CURDIR)/,$(SLICE_ECO_SDC))"
+	  $(SLICE_ECO_ARGS) $(if $(filter scratch,$(SLICE_ECO_ROUTER)),ECO_ROUTER=scratch)
+ifeq ($(SLICE_ECO_ROUTER),scratch)
+	ECO_THREADS=$(SLICE_CORES) flow/eco_route/eco_route.sh $(SLICE_ECO)/5_4_eco.odb $(SLICE_ECO)/5_5_eco_route.odb \
+	  $(SLICE_ECO_WORK)
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_finish \
+	  $(SLICE_ECO_ARGS) ECO_ROUTER=scratch ECO_ROUTED=$(abspath $(SLICE_ECO))/5_5_eco_route.odb
+endif
 
 # The fill step's constraints are the final ones, as in the base variant
 $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.gds &: $(SLICE_ECO)/6_1_fill.odb

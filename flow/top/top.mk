@@ -139,19 +139,42 @@ top-gds:
 # TOP_ECO_CLOCK_STAGES buffers if the routed tree asks for it
 # The tree is balanced with the trunk's estimate bias since top-route-7,
 # so no stage is added by default.
-TOP_ECO := $(TOP_WORK)/results/asap7/pwt_top/eco
-TOP_ECO_ORFS = $(TOP_PHYS_ORFS) FLOW_VARIANT=eco ASAP7_USE_VT="$(ECO_VT)"
+TOP_ECO_VARIANT ?= eco
+TOP_ECO := $(TOP_WORK)/results/asap7/pwt_top/$(TOP_ECO_VARIANT)
+TOP_ECO_ORFS = $(TOP_PHYS_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ASAP7_USE_VT="$(ECO_VT)"
 TOP_ECO_CLOCK_STAGES ?= 0
+
+# The routed database to repair, from a folder of 6_final files
+TOP_ECO_SOURCE ?= $(TOP_RESULTS)
+
+# Route the changed nets alone (scratch) or in place (detailed)
+# The scratch router needs no global route in the stage, so the stage may
+# buffer and size. The in-place route keeps the stage to swaps, since the
+# resizer cannot build its trees from global routes on the routed top
+# (RSZ-0074 in top-eco-4).
+TOP_ECO_ROUTER ?= scratch
+TOP_ECO_WORK := $(TOP_WORK)/objects/asap7/pwt_top/$(TOP_ECO_VARIANT)/eco_route
+TOP_ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(abspath $(TOP_PHYS_VIEWS))/pwt_slice.lef $(TOP_REGFILE_LEF)
+TOP_ECO_ARGS = ECO_SOURCE=$(abspath $(TOP_ECO_SOURCE)) ECO_SDC="$(addprefix $(CURDIR)/,$(TOP_ECO_SDC))"
 
 top-eco: $(TOP_ECO)/6_final.odb
 
 TOP_ECO_SDC := constraints/top/func.sdc constraints/top/margins.sdc constraints/top/boundary.sdc \
   constraints/top/west.sdc constraints/top/east.sdc constraints/top/north.sdc constraints/top/crossings.sdc
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco.tcl flow/top/eco_clock.tcl $(TOP_ECO_SDC)
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SDC="$(addprefix $(CURDIR)/,$(TOP_ECO_SDC))" ECO_SWAP_ONLY=1 $(if $(filter-out 0,$(TOP_ECO_CLOCK_STAGES)),\
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb flow/common/eco.tcl flow/top/eco_clock.tcl $(TOP_ECO_SDC) \
+  $(if $(filter scratch,$(TOP_ECO_ROUTER)),$(wildcard flow/eco_route/*))
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS) \
+	  $(if $(filter scratch,$(TOP_ECO_ROUTER)),ECO_ROUTER=scratch,ECO_SWAP_ONLY=1) $(if $(filter-out 0,$(TOP_ECO_CLOCK_STAGES)),\
 	  ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_clock.tcl ECO_SLICE_CLOCK_STAGES=$(TOP_ECO_CLOCK_STAGES))
+ifeq ($(TOP_ECO_ROUTER),scratch)
+	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_THREADS=$(TOP_CORES) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_MIN_CLK_LAYER=M6 \
+	  flow/eco_route/eco_route.sh $(TOP_ECO)/5_4_eco.odb $(TOP_ECO)/5_5_eco_route.odb $(TOP_ECO_WORK)
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_finish $(TOP_ECO_ARGS) \
+	  ECO_ROUTER=scratch ECO_ROUTED=$(abspath $(TOP_ECO))/5_5_eco_route.odb
+endif
 
 # Report, stream, and take the final slice abstract into the database
 $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds &: $(TOP_ECO)/6_1_fill.odb
