@@ -120,9 +120,6 @@ export CAP_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Global routing: every track of the channel under the west address memories
-export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
-
 # Finishing: the kit's memories have no layout
 export GDS_ALLOW_EMPTY = fakeram.*
 

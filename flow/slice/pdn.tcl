@@ -39,17 +39,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # strap pair, and the drop along the bars gave 1.91% (signoff-slice-2).
 # The memories block M1 to M4 only, so these straps take M5 tracks that
 # signals crossing the memories could use, about one in seven.
-# The core grid stops 1.8 um from each memory, inside the placement halo of
-# 2 um. At 2 um the cut fell on the last rail beside the memory, so the core
-# straps ended one rail short, and the rails along the line memories' and
-# the address memories' edges (y = 35.1, 123.12 and 173.34 um) met their
-# first via up to 21.9 um away. The row under the west line memory then
-# dropped 11.5 mV on VSS (signoff-slice-4); with the cut at 1.8 um every
-# rail has a via within 5.4 um and both rails peak at 4.6 to 4.7 mV
-# (0.65% and 0.67%, grid-only study on slice-eco-18's layout with
-# signoff-slice-4's powers).
 define_pdn_grid -name memories -voltage_domains CORE -macro -grid_over_boundary \
-  -cells {fakeram_256x128 fakeram7_128x64 fakeram_32x46} -halo {1.8 1.8 1.8 1.8}
+  -cells {fakeram_256x128 fakeram7_128x64 fakeram_32x46} -halo {2 2 2 2}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -137,7 +137,7 @@ SLICE_ECO_ROUTER ?= detailed
 SLICE_ECO_WORK := $(SLICE_WORK)/objects/asap7/pwt_slice/eco/eco_route
 SLICE_ECO_ARGS = ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS) ECO_SDC="$(addprefix $(CURDIR)/,$(SLICE_ECO_SDC))"
 
-$(SLICE_ECO)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl $(SLICE_ECO_SDC) \
+$(SLICE_ECO)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl $(SLICE_ECO_SDC) flow/slice/rail_vias.py \
   $(if $(filter scratch,$(SLICE_ECO_ROUTER)),$(wildcard flow/eco_route/*))
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  $(SLICE_ECO_ARGS) $(if $(filter scratch,$(SLICE_ECO_ROUTER)),ECO_ROUTER=scratch)
@@ -147,6 +147,7 @@ ifeq ($(SLICE_ECO_ROUTER),scratch)
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_finish \
 	  $(SLICE_ECO_ARGS) ECO_ROUTER=scratch ECO_ROUTED=$(abspath $(SLICE_ECO))/5_5_eco_route.odb
 endif
+	openroad -python -no_splash -exit flow/slice/rail_vias.py $(SLICE_ECO)/6_1_fill.odb $(SLICE_ECO)/6_1_fill.odb
 
 # The fill step's constraints are the final ones, as in the base variant
 $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.gds &: $(SLICE_ECO)/6_1_fill.odb
