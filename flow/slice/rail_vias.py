@@ -65,6 +65,26 @@ for net in block.getNets():
                     signal[layer].append(box)
 
 
+# Collect the cells with their own M2 shapes
+# The placer keeps such cells (the flops) clear of supply shapes on M2 other
+# than the rails, and sign-off's placement check fails a cell that lies
+# under one.
+def own_m2(master):
+    shapes = list(master.getObstructions())
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            shapes += list(mpin.getGeometry())
+    return any(shape.getTechLayer() is not None and shape.getTechLayer().getName() == "M2" for shape in shapes)
+
+
+m2_masters = {master.getName() for lib in db.getLibs() for master in lib.getMasters() if own_m2(master)}
+for inst in block.getInsts():
+    if inst.getMaster().getName() in m2_masters:
+        box = inst.getBBox()
+        signal["M2"].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+print(f"rail vias: {len(m2_masters)} cell types with M2 shapes of their own")
+
+
 def blocked(layer, box):
     margin = int(CLEARANCE_UM * dbu)
     return any(overlaps(box, other, margin) for other in signal.get(layer, ()))
@@ -157,11 +177,13 @@ print(f"rail vias: {far} rails far from a via, {added} straps carried to them, {
 
 
 # Join what is still far from a via to the next rail of its net
-# An M3 jumper with a via to M2 at each end ties the rail to the rail of the
-# same net two rows away, whose straps reach it, wherever three M3 tracks
-# are free over the row.
-JUMPER_STEP_UM = 0.036
+# A one-track M3 jumper with a single-cut via to M2 at each end ties the
+# rail to the rail of the same net two rows away, whose straps reach it,
+# on an M3 track that is free over both rows and away from cells with M2
+# shapes of their own.
 JUMPER_SPACING_UM = 3.0
+M3_SPACING = 18
+M3_END_SPACING = 50
 supply_m3 = []
 for name in ("VDD", "VSS"):
     for swire in block.findNet(name).getSWires():
@@ -172,27 +194,39 @@ for name in ("VDD", "VSS"):
                 supply_m3.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 jumpers = 0
 m3 = db.getTech().findLayer("M3")
+via = db.getTech().findVia("VIA23")
+via_m2 = [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in via.getBoxes()
+          if b.getTechLayer() is not None and b.getTechLayer().getName() == "M2"][0]
+via_m3 = [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in via.getBoxes()
+          if b.getTechLayer() is not None and b.getTechLayer().getName() == "M3"][0]
+tracks = sorted(block.findTrackGrid(m3).getGridX())
+
+
+def clear_m2(end):
+    # The via's M2 lies within the rail's own height, so only its ends need room
+    grown = (end[0] - M3_END_SPACING, end[1], end[2] + M3_END_SPACING, end[3])
+    return not any(overlaps(grown, box) for box in signal["M2"])
+
+
+def clear_m3(bar):
+    grown = (bar[0] - M3_SPACING, bar[1] - M3_END_SPACING, bar[2] + M3_SPACING, bar[3] + M3_END_SPACING)
+    return not any(overlaps(grown, box) for box in signal["M3"] + supply_m3)
+
+
 for name in ("VDD", "VSS"):
     net = block.findNet(name)
-    rails, feeds, template = [], {}, None
+    rails, feeds = [], {}
     for swire in net.getSWires():
         for box in swire.getWires():
             if box.isVia() and via_layers(via_of(box))[0] == "M2":
                 x, y = box.getViaXY()
                 feeds.setdefault(y, []).append(x)
-                template = template or box
             elif not box.isVia() and box.getTechLayer().getName() == "M2" and box.getDY() < 40:
                 rails.append(box)
-    via = via_of(template)
-    left = template.xMin() - template.getViaXY()[0]
-    right = template.xMax() - template.getViaXY()[0]
-    below = template.yMin() - template.getViaXY()[1]
-    above = template.yMax() - template.getViaXY()[1]
     pitch = min(abs(a.yMin() - b.yMin()) for a in rails for b in rails if a.yMin() != b.yMin())
     for rail in rails:
         y = (rail.yMin() + rail.yMax()) // 2
         xs = sorted(x for x in feeds.get(y, []) if rail.xMin() <= x <= rail.xMax())
-        points = [rail.xMin()] + xs + [rail.xMax()]
         worst = max([xs[0] - rail.xMin(), rail.xMax() - xs[-1]] + [(b - a) / 2 for a, b in zip(xs, xs[1:])]) if xs else rail.xMax() - rail.xMin()
         if worst <= GAP_LIMIT_UM * dbu:
             continue
@@ -202,22 +236,17 @@ for name in ("VDD", "VSS"):
             if not segments:
                 continue
             placed = []
-            x = rail.xMin() + int(0.5 * dbu)
-            while x <= rail.xMax() - int(0.5 * dbu):
-                near = min(abs(x - feed) for feed in xs + placed) if xs + placed else None
-                if near is not None and near < JUMPER_SPACING_UM * dbu:
-                    x += int(JUMPER_STEP_UM * dbu)
+            for x in tracks:
+                if not rail.xMin() + 100 <= x <= rail.xMax() - 100:
                     continue
-                if not any(box.xMin() <= x + left and x + right <= box.xMax() for box in segments):
-                    x += int(JUMPER_STEP_UM * dbu)
+                if any(abs(x - feed) < JUMPER_SPACING_UM * dbu for feed in xs + placed):
+                    continue
+                if not any(box.xMin() <= x + via_m2[0] and x + via_m2[2] <= box.xMax() for box in segments):
                     continue
                 low, high = min(y, other), max(y, other)
-                bar = (x + left, low + below, x + right, high + above)
-                ends = [(x + left, level + below, x + right, level + above) for level in (y, other)]
-                margin = int(CLEARANCE_UM * dbu)
-                if blocked("M3", bar) or any(blocked("M2", end) for end in ends) \
-                        or any(overlaps(bar, box, margin) for box in supply_m3):
-                    x += int(JUMPER_STEP_UM * dbu)
+                bar = (x + via_m3[0], low + via_m3[1], x + via_m3[2], high + via_m3[3])
+                ends = [(x + via_m2[0], level + via_m2[1], x + via_m2[2], level + via_m2[3]) for level in (y, other)]
+                if not clear_m3(bar) or any(not clear_m2(end) for end in ends):
                     continue
                 swire = odb.dbSWire_create(net, "ROUTED")
                 odb.dbSBox_create(swire, m3, *bar, "STRIPE")
@@ -226,7 +255,6 @@ for name in ("VDD", "VSS"):
                 supply_m3.append(bar)
                 placed.append(x)
                 jumpers += 1
-                x += int(JUMPER_SPACING_UM * dbu)
             if placed:
                 print(f"rail vias: {name} rail at y = {y / dbu} um joined to y = {other / dbu} um by "
                       f"{len(placed)} jumpers at x = {', '.join(f'{p / dbu:.2f}' for p in placed)} um")
