@@ -1,20 +1,49 @@
 # Top ECO: slice clock delay
 
-# Delay the trunk at each slice's clock pin by whole delay buffers
-# The top's tree balanced its registers to the slices over estimated wires.
-# Routed, the trunk to the slice pins came out 64 ps faster at SS than
-# estimated (232 against 296 ps) while the top's registers gained only
-# 24 ps, so paths from the slices into the top missed hold by up to
-# 58.4 ps (top-route-6).
+# Take out the trunk delay buffers named in ECO_REMOVE_CLOCK_DELAYS
+# The balance after the tree gives each trunk branch its own delay
+# buffers from the estimate. Routed, the east branch reached its slices
+# 279 to 281 ps at SS and the west branch 229 to 248 ps, 52 ps apart,
+# after one delay buffer on the east branch (top-route-9), so that buffer
+# goes and the west slices get their own delay at the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_DELAYS)] ? $::env(ECO_REMOVE_CLOCK_DELAYS) : {}}] {
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL" || ![string match clk_delay_* $name]} {
+    error "eco_clock: no trunk delay buffer $name"
+  }
+  set feed [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  puts "eco_clock: $name taken out, its loads now on [$feed getName]"
+}
+
+# Delay the trunk at each slice's clock pin by whole delay buffers
+# ECO_SLICE_CLOCK_STAGES is one count for every slice, or a list of slice
+# names and counts.
 set master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
+set stages $::env(ECO_SLICE_CLOCK_STAGES)
 foreach slice [lsort [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "pwt_slice" ? [$inst getName] : [continue]}
   }]] {
+  if {[llength $stages] == 1} {
+    set count $stages
+  } elseif {[dict exists $stages $slice]} {
+    set count [dict get $stages $slice]
+  } else {
+    set count 0
+  }
   set pin [[$block findInst $slice] findITerm core_clk]
   lassign [$pin getAvgXY] found x y
-  for {set stage 0} {$stage < $::env(ECO_SLICE_CLOCK_STAGES)} {incr stage} {
+  for {set stage 0} {$stage < $count} {incr stage} {
     set feed [$pin getNet]
     set name clk_delay_${slice}_eco_$stage
     set buffer [odb::dbInst_create $block $master $name]
@@ -27,6 +56,6 @@ foreach slice [lsort [lmap inst [$block getInsts] {
     $buffer setLocation $x [expr {$y - (2 + $stage) * $dbu}]
     $buffer setPlacementStatus PLACED
   }
-  puts "eco_clock: $slice/core_clk behind $::env(ECO_SLICE_CLOCK_STAGES) delay buffers"
+  puts "eco_clock: $slice/core_clk behind $count delay buffers"
 }
 global_connect

@@ -135,14 +135,16 @@ top-gds:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/picture.tcl
 
 # Repair the routed top in an ECO round, as the fill step of the eco
-# variant, after delaying the trunk at the slice clock pins by
-# TOP_ECO_CLOCK_STAGES buffers if the routed tree asks for it
-# The tree is balanced with the trunk's estimate bias since top-route-7,
-# so no stage is added by default.
+# variant, after taking out the trunk delay buffers that the routed tree
+# does not need and delaying slice clock pins by whole buffers
 TOP_ECO_VARIANT ?= eco
 TOP_ECO := $(TOP_WORK)/results/asap7/pwt_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_PHYS_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ASAP7_USE_VT="$(ECO_VT)"
-TOP_ECO_CLOCK_STAGES ?= 0
+# The routed trunk put the east slices' clock pins 31 to 52 ps after the
+# west ones (top-route-9): the east branch's delay buffer goes, and slice 0
+# gets one at its pin.
+TOP_ECO_CLOCK_STAGES ?= u_slice0 1
+TOP_ECO_REMOVE_CLOCK_DELAYS ?= clk_delay_branch_east_0
 
 # The routed database to repair, from a folder of 6_final files
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
@@ -168,7 +170,8 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb flow/common/eco.tcl flow/
   $(if $(filter scratch,$(TOP_ECO_ROUTER)),$(wildcard flow/eco_route/*))
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS) \
 	  $(if $(filter scratch,$(TOP_ECO_ROUTER)),ECO_ROUTER=scratch,ECO_SWAP_ONLY=1) $(if $(filter-out 0,$(TOP_ECO_CLOCK_STAGES)),\
-	  ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_clock.tcl ECO_SLICE_CLOCK_STAGES=$(TOP_ECO_CLOCK_STAGES))
+	  ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_clock.tcl ECO_SLICE_CLOCK_STAGES="$(TOP_ECO_CLOCK_STAGES)" \
+	  ECO_REMOVE_CLOCK_DELAYS="$(TOP_ECO_REMOVE_CLOCK_DELAYS)")
 ifeq ($(TOP_ECO_ROUTER),scratch)
 	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_THREADS=$(TOP_CORES) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_MIN_CLK_LAYER=M6 \
 	  flow/eco_route/eco_route.sh $(TOP_ECO)/5_4_eco.odb $(TOP_ECO)/5_5_eco_route.odb $(TOP_ECO_WORK)
