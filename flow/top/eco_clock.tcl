@@ -29,7 +29,10 @@ foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_DELAYS)] ? $::env(ECO_RE
 # Delay the trunk at each slice's clock pin by whole delay buffers
 # ECO_SLICE_CLOCK_STAGES is one count for every slice, or a list of slice
 # names and counts.
-set master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
+# A BUFx2 there added 62 ps at SS to slice 0 in top-eco-7, against the
+# 20 ps that the east branch's buffer gave, so the pins take the trunk's
+# chain buffer.
+set master [[ord::get_db] findMaster $::env(ECO_SLICE_CLOCK_BUFFER)]
 set stages $::env(ECO_SLICE_CLOCK_STAGES)
 foreach slice [lsort [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "pwt_slice" ? [$inst getName] : [continue]}

@@ -145,6 +145,7 @@ TOP_ECO_ORFS = $(TOP_PHYS_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ASAP7_USE_VT="$(
 # gets one at its pin.
 TOP_ECO_CLOCK_STAGES ?= u_slice0 1
 TOP_ECO_REMOVE_CLOCK_DELAYS ?= clk_delay_branch_east_0
+TOP_ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 
 # The routed database to repair, from a folder of 6_final files
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
@@ -171,7 +172,7 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb flow/common/eco.tcl flow/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS) \
 	  $(if $(filter scratch,$(TOP_ECO_ROUTER)),ECO_ROUTER=scratch,ECO_SWAP_ONLY=1) $(if $(filter-out 0,$(TOP_ECO_CLOCK_STAGES)),\
 	  ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_clock.tcl ECO_SLICE_CLOCK_STAGES="$(TOP_ECO_CLOCK_STAGES)" \
-	  ECO_REMOVE_CLOCK_DELAYS="$(TOP_ECO_REMOVE_CLOCK_DELAYS)")
+	  ECO_REMOVE_CLOCK_DELAYS="$(TOP_ECO_REMOVE_CLOCK_DELAYS)" ECO_SLICE_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER))
 ifeq ($(TOP_ECO_ROUTER),scratch)
 	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_THREADS=$(TOP_CORES) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_MIN_CLK_LAYER=M6 \
 	  flow/eco_route/eco_route.sh $(TOP_ECO)/5_4_eco.odb $(TOP_ECO)/5_5_eco_route.odb $(TOP_ECO_WORK)
