@@ -141,9 +141,9 @@ TOP_ECO_VARIANT ?= eco
 TOP_ECO := $(TOP_WORK)/results/asap7/pwt_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_PHYS_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ASAP7_USE_VT="$(ECO_VT)"
 # The routed trunk put the east slices' clock pins 31 to 52 ps after the
-# west ones (top-route-9): the east branch's delay buffer goes, and slice 0
-# gets one at its pin.
-TOP_ECO_CLOCK_STAGES ?= u_slice0 1
+# west ones (top-route-9): the east branch's delay buffer goes, and each
+# west slice gets a buffer at its pin.
+TOP_ECO_CLOCK_STAGES ?= u_slice0 1 u_slice1 1
 TOP_ECO_REMOVE_CLOCK_DELAYS ?= clk_delay_branch_east_0
 TOP_ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 
@@ -162,7 +162,17 @@ TOP_ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(abspath $(TOP_PHYS_VIEWS))/pwt_slice.lef $(TOP_REGFILE_LEF)
 TOP_ECO_ARGS = ECO_SOURCE=$(abspath $(TOP_ECO_SOURCE)) ECO_SDC="$(addprefix $(CURDIR)/,$(TOP_ECO_SDC))"
 
-top-eco: $(TOP_ECO)/6_final.odb
+# Mend the tree and repair in a first round, then repair again from its
+# extracted result
+# A single round repairs over estimated wires for the changed clock nets,
+# and once they were routed, hold missed by 10.6 ps at SS on 15 endpoints
+# (top-eco-8).
+TOP_ECO_CLOCK_VARIANT := eco_clock
+top-eco:
+	$(MAKE) --no-print-directory $(TOP_WORK)/results/asap7/pwt_top/$(TOP_ECO_CLOCK_VARIANT)/6_final.odb \
+	  TOP_ECO_VARIANT=$(TOP_ECO_CLOCK_VARIANT)
+	$(MAKE) --no-print-directory $(TOP_WORK)/results/asap7/pwt_top/eco/6_final.odb TOP_ECO_VARIANT=eco \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/asap7/pwt_top/$(TOP_ECO_CLOCK_VARIANT) TOP_ECO_CLOCK_STAGES=0 TOP_ECO_REMOVE_CLOCK_DELAYS=
 
 TOP_ECO_SDC := constraints/top/func.sdc constraints/top/margins.sdc constraints/top/boundary.sdc \
   constraints/top/west.sdc constraints/top/east.sdc constraints/top/north.sdc constraints/top/crossings.sdc
@@ -185,5 +195,5 @@ $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds &: $(TOP_ECO)/6_1_fill.odb
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/refresh_slice.tcl RUN_LOG_NAME_STEM=6_3_refresh_slice
-	$(TOP_CLOCK_REPORT) FLOW_VARIANT=eco ASAP7_USE_VT="$(ECO_VT)" TOP_REPORT_STAGE=6_final CORNERS=slow
-	$(TOP_CLOCK_REPORT) FLOW_VARIANT=eco ASAP7_USE_VT="$(ECO_VT)" TOP_REPORT_STAGE=6_final CORNERS=fast
+	$(TOP_CLOCK_REPORT) FLOW_VARIANT=$(TOP_ECO_VARIANT) ASAP7_USE_VT="$(ECO_VT)" TOP_REPORT_STAGE=6_final CORNERS=slow
+	$(TOP_CLOCK_REPORT) FLOW_VARIANT=$(TOP_ECO_VARIANT) ASAP7_USE_VT="$(ECO_VT)" TOP_REPORT_STAGE=6_final CORNERS=fast
