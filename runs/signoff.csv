@@ -14,7 +14,7 @@ pwt_slice,exceptions,4
 pwt_slice,hold_slack_ns,0.0053
 pwt_slice,period_ns,0.941
 pwt_slice,power_mw,42.6025
-pwt_slice,setup_slack_ns,0.015416
+pwt_slice,setup_slack_ns,0.015418
 pwt_slice,synth_cells,28129
 pwt_slice,timed_endpoints,27832
 pwt_slice,wire_length_um,316536

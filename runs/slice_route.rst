@@ -282,3 +282,27 @@ abstract's obstructions follow the extent of the placed cells. The top of
 
 The routed picture, ``runs/slice_route.png``, is now of the ECO'd slice of
 ``slice-route-5`` (``slice-eco-18``), which has the same layout.
+
+Sixth routing, with the grid cut 1.8 um from the memories
+---------------------------------------------------------
+
+``slice-route-6`` (``20c4c2e``, eight threads) placed the slice again with the
+memory grids' cut at 1.8 um (``runs/slice_signoff.rst``, Rails along the
+memory halos). Global routing ended with 17 overflows of one track each in
+the corner between the byte enable memory and the west address memories
+(x = 16.5 to 19.4 um, y = 168.7 to 175.6 um), and the stage stopped::
+
+    Total          1627814        549008           33.73%             2 /  2 / 17
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Letting the first route end with overflows (``-allow_congestion``) only
+moved the stop to the route after repair, since ORFS's incremental routes
+accept none. Freeing every track of a box around the corner in a global
+route hook (``set_global_routing_region_adjustment``, adjustment 0) made
+it worse: the router reported five times the M2 resources and 54 overflows,
+most of them along the box's west edge at x = 12.5 um. ``slice-route-5``'s
+placement, with the 2 um cut, had routed with none, so that grid stays and
+the three rails are joined to it on the routed slice by the ECO stage
+instead. The placement is a fragile one there: the compare channel between
+address ways 0 and 1 drains past the byte enable memory's corner, as the
+floorplan's notes say.

@@ -405,3 +405,62 @@ database wires and as DEF text. Not done: timing of the result, and a DRC
 of the whole die (a windowed metal and via deck around the new wires found
 only rule types that the original routing already has). The scripts are
 committed but not yet part of the flow.
+
+Rails along the memory halos
+----------------------------
+
+The VSS miss of ``signoff-slice-4`` sat on the rail at y = 35.1 um, the last
+row under the west line memory. The memory grid's halo of 2 um put the core
+grid's cut exactly on that rail, so the core M5 straps at x = 1.38, 12.18 and
+16.6 um ended one rail short (at y = 34.58 um) and the rail's first via was
+at x = 22.98 um. A scan of every M2 rail segment for its farthest point from
+a via to M3 found three such rails, one at each memory edge that lies on a
+row boundary::
+
+    RAIL gap 21.90 um VSS x 1.08-82.08 y 123.12 vias 6
+    RAIL gap 21.90 um VSS x 1.08-82.08 y 35.1 vias 6
+    RAIL gap 11.10 um VSS x 1.08-82.08 y 173.34 vias 8
+
+``ir-study-2`` rebuilt only the grid on ``slice-eco-18``'s layout and ran the
+sign-off drop analysis with the powers of ``signoff-slice-4`` (scratch
+scripts, not committed). Its baseline repeated sign-off's figure exactly.
+A cut 1.8 um from the memories connected every rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Farthest rail point from a via
+     - VSS drop
+     - VDD drop
+   * - halo 2 um (``signoff-slice-4``'s grid)
+     - 21.9 um
+     - 11.46 mV (1.64%)
+     - 4.67 mV (0.67%)
+   * - halo 1.8 um
+     - 5.4 um
+     - 4.57 mV (0.65%)
+     - 4.67 mV (0.67%)
+   * - halo 2 um with the rail patch (``ir-study-3``)
+     - 9.2 um
+     - 5.60 mV (0.80%)
+     - 4.67 mV (0.67%)
+
+The slice was placed again with the 1.8 um cut (``slice-route-6``,
+``runs/slice_route.rst``), and global routing then overflowed in the corner
+under the west address memories and stopped. The grid of ``slice-route-5``
+therefore stays, with its placement and routing, and the ECO stage joins the
+three rails to the grid on the routed slice (``flow/slice/rail_vias.py``).
+Each core strap that ends within a micron of such a rail is carried on to it
+with a copy of its last via stack, and an M3 jumper with a via at each end
+ties the rail to the next rail of its net, which the straps reach, wherever
+three M3 tracks are free with 50 nm to spare. On ``slice-eco-18``'s layout
+it carried 5 of 16 straps and placed 14 jumpers::
+
+    rail vias: VSS rail at y = 173.34 um joined to y = 172.8 um by 4 jumpers at x = 2.91, 6.92, 61.83, 79.99 um
+    rail vias: VSS rail at y = 123.12 um joined to y = 123.66 um by 4 jumpers at x = 4.39, 15.13, 73.64, 80.89 um
+    rail vias: VSS rail at y = 35.1 um joined to y = 34.56 um by 6 jumpers at x = 4.42, 36.80, 39.80, 48.16, 67.22, 80.01 um
+
+The signal wiring left no room on the rail at y = 35.1 um between x = 4.4
+and 22.98 um, where the worst drop now sits (5.60 mV at
+``clkbuf_leaf_82_core_clk_regs``, x = 12.91 um).

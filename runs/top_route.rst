@@ -247,3 +247,81 @@ further out after ``slice-route-5``. The GDS does not change.
 
 The routed picture, ``runs/top_route.png``, is now of ``top-route-8``
 (``top-gds-8``); the ECO stage changed no wire.
+
+Ninth routing: a fixed abstract and a calibrated tree
+-----------------------------------------------------
+
+``top-route-9`` places and routes the top again against the ECO'd slice of
+``slice-route-5`` (``slice-eco-18``), whose abstract now covers the whole
+outline on every layer (``flow/common/write_views.tcl``), so that no later
+slice routing can move its obstructions under the top's wires. Two causes
+of ``signoff-top-4``'s misses were found in the logs of ``top-route-8``:
+
+* The long nets into the slices. At ``top-route-8``'s global route the
+  buffer ``place8685`` already drove the three slice pins ``wr_data[134]``
+  of slices 0 to 2, and ``place8744`` those of ``wr_data[156]``, yet the
+  stage's repair found only 3 capacitance violations in the whole top. That
+  stage had read the views of ``slice-route-4``'s ECO. The views of
+  ``slice-eco-18`` give those pins 21.4 fF at SS, and the new placement,
+  repaired against them, starts from those loads.
+* The clock estimate. The routed tree reached every group 8 to 39 ps before
+  the placement estimate, by different amounts (slice pins of the west
+  branch -23.7 ps, of the east branch -38.8 ps, the south taps -7.7 to
+  -17.9 ps, the rest -21 to -33 ps), so the balanced estimate came out as
+  16.8 ps between the two slice pairs and 434.9 to 495.9 ps over the top's
+  registers. The balance now corrects each group's estimate by its own
+  figure (``TOP_CLOCK_BIAS``) and moves each branch's pair of slices on its
+  own.
+
+The first tree stage stopped on a bracket error in the new branch lookup
+(fixed in ``2abf493``). The second balanced every group to 463.6 to 481.2 ps
+in routed terms::
+
+    post_cts: slice pins 272.0, 271.7, 298.9, 298.6 ps, top sinks 472.8 to 525.8 ps, all sinks 449.6 to 563.5 ps, skew 113.9 ps
+    report_clock: hold in the functional mode: wns 25.4 ps, tns 0.0 ps
+
+The estimated skew reads 113.9 ps because the estimate is not corrected;
+in routed terms the slice pins should land about 12 ps apart.
+
+The global route then stopped. One root net of the tree builder,
+``clknet_0_clknet_tap_south2``, put a usage of 200 against a capacity of 22
+into its pin's cell below slice 3, and once the router had dropped that
+net's spacing rule it failed on another net::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clknet_tap_south2
+    [ERROR GRT-0183] Net slice_snp_entry\[2\]: heap underflow during 3D maze routing.
+
+The global route hook now takes the tree builder's spacing rule off its own
+nets before routing and keeps the trunk's rule, and the stage runs again
+from the tree's database (``top-route-9b``).
+
+With the spacing rule off the tree builder's nets, ``top-route-9b``
+(``797efd5``, seven threads) routed globally with no overflow and in detail
+with no violation (11,849, 1,980, 1,317, 72, 4, 3, 3, 0), in 95 minutes for
+the route stage, 72 of them in detailed routing, beside the slice's runs.
+The global route's repair met both margins (setup +25.1 ps, hold +30.0 ps)
+with 299 buffers for slew and 384 for hold. The final report
+(``top-gds-9``, extracted, against ``slice-eco-18``'s views)::
+
+    report_clock: insertion to u_slice0/core_clk: 228.8 ps
+    report_clock: insertion to u_slice1/core_clk: 248.2 ps
+    report_clock: insertion to u_slice2/core_clk: 278.9 ps
+    report_clock: insertion to u_slice3/core_clk: 280.8 ps
+    report_clock: insertion to top flops: 5550 sinks, 460.2 to 514.5 ps, mean 482.5 ps
+    report_clock: setup in the functional mode: wns -25.3 ps, tns -61.5 ps
+    report_clock: hold in the functional mode: wns 9.5 ps, tns 0.0 ps
+
+The long nets into the slices are gone (no capacitance or slew pin over
+its limit), and the top's registers sit where the corrected balance put
+them (460 to 515 ps against 435 to 496 ps in ``top-route-8``). The branch
+correction did not hold: the west pair came out 24 and 43 ps early against
+its estimate and the east pair, behind one delay buffer, 19 and 20 ps, so
+the slice pins spread over 52 ps. Each branch's error depends on its own
+routing, so one routing's figure does not carry to the next.
+
+The ECO stage now mends the tree on the routed top (``flow/top/eco_clock.tcl``):
+it takes the east branch's delay buffer out and gives slice 0 a buffer at
+its clock pin, and the scratch router routes the three changed nets.
+``top-eco-7`` used a BUFx2 there, which put slice 0 62 ps later at SS
+(290.8 ps) while the east pins came 28 ps earlier; ``top-eco-8`` uses the
+trunk's chain buffer (BUFx12f).
