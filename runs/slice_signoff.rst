@@ -464,3 +464,31 @@ it carried 5 of 16 straps and placed 14 jumpers::
 The signal wiring left no room on the rail at y = 35.1 um between x = 4.4
 and 22.98 um, where the worst drop now sits (5.60 mV at
 ``clkbuf_leaf_82_core_clk_regs``, x = 12.91 um).
+
+Fifth and sixth whole runs
+--------------------------
+
+``slice-eco-19`` (``266c20f``) repeated ``slice-eco-18``'s 358 swaps on
+``slice-route-5`` and then patched the rails. ``signoff-slice-5`` (eight
+jobs, with ``--record``) passed ir, but the placement check failed seven
+flops that lay under the first patch's three-cut jumper vias::
+
+    fail legal: check_placement: blocked layers (7): u_store.beat_data[12]$_DFF_P_, u_store.beat_data[170]$_DFF_P_ and 5 more
+
+Cells with M2 shapes of their own (117 types, the flops among them) may not
+lie under a supply shape on M2 other than the rails. The jumpers now take one
+M3 track and the kit's single-cut via, and keep off such cells. That found
+29 places, 12 on the rail at y = 35.1 um, among them x = 1.20, 7.03, 10.45
+and 14.91 um where the first patch had found none (``ir-study-4``, 0.65%).
+``slice-eco-20`` (``28648d5``) rebuilt the ECO'd slice with it, and
+``signoff-slice-6`` (six jobs, with ``--record``) signed it off::
+
+    PASS  placement    4 of 4 items passed, 114 s
+    PASS  slack        36 of 36 items passed, 486 s
+    PASS  drc          3 of 3 items passed, 1185 s
+    PASS  ir           2 of 2 items passed, 1193 s
+    figures: ... setup_slack_ns=0.015418 hold_slack_ns=0.0053 ...
+    SIGNOFF PASS pwt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both rails now peak at the same clock leaf buffer, 4.67 mV on VDD (0.67%)
+and 4.57 mV on VSS (0.65%), against 1%. The run took 21 minutes.
