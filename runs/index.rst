@@ -866,3 +866,102 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``ir-study-2``
+     - 20c4c2e
+     - slice
+     - grid-only drop study on slice-eco-18's layout with signoff-slice-4's powers: baseline 1.64% VSS as sign-off; memory grid cut at 1.8 um joins every rail, 0.65% VSS, 0.67% VDD, supply pins unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice_signoff.rst
+   * - ``slice-route-6``
+     - 20c4c2e to bb66a12
+     - slice
+     - placed again with the 1.8 um grid cut: global route stopped with 17 overflows under the west address memories (GRT-0116); letting the first route end with overflows stopped the route after repair; a freed region gave 54 overflows; abandoned, slice-route-5's grid kept
+     - 
+     - 
+     - 
+     - 17
+     - 
+     - 
+     - slice_route.rst
+   * - ``ir-study-3``
+     - 266c20f
+     - slice
+     - rail patch on the routed slice (strap extensions, three-cut M3 jumpers): VSS 0.80%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice_signoff.rst
+   * - ``slice-eco-19``
+     - 266c20f
+     - slice
+     - ECO stage again on slice-route-5 (358 swaps, as slice-eco-18) with the rail patch; sign-off run signoff-slice-5: ir passes, placement check fails 7 flops under jumper vias
+     - +15.4
+     - 
+     - +5.3
+     - 
+     - 
+     - 
+     - slice_signoff.rst
+   * - ``ir-study-4``
+     - 28648d5
+     - slice
+     - rail patch with one-track jumpers kept off cells with M2 shapes: 29 jumpers, VSS 0.65%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice_signoff.rst
+   * - ``slice-eco-20``
+     - 28648d5
+     - slice
+     - ECO stage with the final rail patch; signoff-slice-6 (6 jobs, --record): SIGNOFF PASS pwt_slice, 28 checks, setup +15.4, hold +5.3 at FF, drop 0.67% VDD and 0.65% VSS
+     - +15.4
+     - 0
+     - +5.3
+     - 
+     - 0
+     - 
+     - slice_signoff.rst
+   * - ``top-route-9``
+     - 9a6690c to 797efd5
+     - top
+     - placed against slice-eco-18's views with the whole-outline abstract, balanced with per-group corrected estimates; tree stage stopped on a bracket error, then global route on GRT-0183 after a root net's rule was dropped (top-route-9); with the tree builder's rules off (top-route-9b) global route 0 overflow, detailed route 0 violations in 72 min, 95 min for the route stage at 7 threads
+     - -25.3
+     - -61.5
+     - +9.5
+     - 0
+     - 0
+     - 
+     - top_route.rst
+   * - ``eco-route-2``
+     - 317013c
+     - top
+     - scratch-router ECO on a copy of top-route-8: 147 hold and 4 slew buffers, 316 nets routed, 56 min at 4 threads; sign-off slack and electrical: setup +13.9, hold +25.8 SS, capacitance 0, slew 33 pins
+     - +13.9
+     - 
+     - +25.8
+     - 
+     - 
+     - 
+     - eco_route.rst
+   * - ``top-eco-6 to -8``
+     - 2abf493 to 7a6ee29
+     - top
+     - ECO on top-route-9: swaps alone close setup (+12.9) with slice pins 52 ps apart (eco-6); taking out the east branch buffer with a BUFx2 at slice 0 put slice 0 62 ps late (eco-7); with a BUFx12f the pins spread 26.3 ps and hold missed by 10.6 ps at SS once the clock nets were routed (eco-8)
+     - +13.0
+     - 
+     - -10.6
+     - 
+     - 
+     - 
+     - top_route.rst
