@@ -65,10 +65,15 @@ ORDER_LEFS = $(ORDER_KIT)/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(ORDER_KIT)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach name,fakeram_256x128 fakeram7_128x64 fakeram_32x46,$(ORDER_KIT)/$(name).lef)
 
+# The router's eighth iteration rips up larger regions: in order-route-5 and
+# order-route-6 it took a band of 250 nets from 6.1 to 10.4 GB, so each pass
+# stops after seven.
+ORDER_ROUTE_ITERATIONS := 7
+
 $(ORDER_RESULTS)/5_2_route.odb: $(ORDER_RESULTS)/5_1_edit.odb flow/common/order_route.sh flow/common/order_batch.tcl
 	rm -f $@
 	mkdir -p $(ORDER_LOGS)
-	set -o pipefail; ECO_LEFS="$(ORDER_LEFS)" ECO_THREADS=$(ORDER_CORES) \
+	set -o pipefail; ECO_LEFS="$(ORDER_LEFS)" ECO_THREADS=$(ORDER_CORES) ECO_END_ITER=$(ORDER_ROUTE_ITERATIONS) \
 	  flow/common/order_route.sh $< $@ $(ORDER_WORK)/route 2>&1 | tee $(ORDER_LOGS)/5_2_route.log
 	test -f $@
 

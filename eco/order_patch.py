@@ -324,7 +324,6 @@ def main():
         care = database_simulation.enable(target)
         if patched_simulation.enable(name) != care:
             raise RuntimeError(f"the clock gate of {key} changed, which the patch cannot follow")
-        new = patched_simulation.value(patched.cells[name][1]["D"])
         roots.append(("register", key, target, patched.cells[name][1]["D"],
                       database.cells[target][1]["D"], care))
     for port in patched.outputs:

@@ -1,15 +1,33 @@
 # Route batch of the ordering change
 
 # Split the nets without wires into bands by the middle of their pins
-# The first batch writes the bands. Every band after the current one is
-# hidden from the router as special nets, which the ECO router neither
-# routes nor holds, and the current band is made regular again.
+# The first batch writes the bands, of BATCH_SIZE nets each. Every band
+# after the current one is hidden from the router as special nets, which
+# the ECO router neither routes nor holds, and the current band is made
+# regular again.
 read_db $::env(BATCH_IN)
 set block [ord::get_db_block]
+
+# Drop the wires of the nets in BATCH_RIP instead, for a clean-up route
+if {[info exists ::env(BATCH_RIP)]} {
+  set dropped 0
+  foreach name [split [string trim [read [open $::env(BATCH_RIP)]]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  puts "order route: clean-up of $dropped nets"
+  write_db $::env(BATCH_OUT)
+  exit
+}
 set index $::env(BATCH_INDEX)
-set count $::env(BATCH_COUNT)
 set list $::env(BATCH_LIST)
-if {$index == 1} {
+if {![file exists $list]} {
   set centres {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
@@ -26,8 +44,9 @@ if {$index == 1} {
     lappend centres [list [expr {$total / $pins}] [$net getName]]
   }
   set centres [lsort -integer -index 0 $centres]
+  set size $::env(BATCH_SIZE)
+  set count [expr {int(ceil([llength $centres] / double($size)))}]
   set file [open $list w]
-  set size [expr {int(ceil([llength $centres] / double($count)))}]
   for {set position 0} {$position < [llength $centres]} {incr position} {
     puts $file "[expr {$position / $size + 1}] [lindex $centres $position 1]"
   }
@@ -61,5 +80,5 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "order route: band $index of $count, $shown nets to route, $hidden hidden"
+puts "order route: band $index, $shown nets to route, $hidden hidden"
 write_db $::env(BATCH_OUT)

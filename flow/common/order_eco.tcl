@@ -216,11 +216,11 @@ while {[llength $lost] > 0} {
     odb::dbNet_destroy $net
   }
 }
-set count 0
+set swept 0
 dict for {master number} $removed {
-  incr count $number
+  incr swept $number
 }
-puts "order: $count cells swept: $removed"
+puts "order: $swept cells swept: $removed"
 
 # Place each new cell at the mean of its connections
 # Existing cells anchor the cells that they connect to. A net with many
@@ -561,11 +561,11 @@ puts $report "added [llength $added] cells and [llength $used] spares"
 dict for {master number} $kinds {
   puts $report "  added $master $number"
 }
-puts $report "removed $count cells"
+puts $report "removed $swept cells"
 dict for {master number} $removed {
   puts $report "  removed $master $number"
 }
-puts $report "rerouted [dict size $touched] nets"
+puts $report "touched [dict size $touched] nets, $ripped of them with wires that were dropped"
 foreach name [lsort [dict keys $touched]] {
   puts $report "  net $name"
 }
