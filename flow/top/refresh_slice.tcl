@@ -13,6 +13,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $results/6_final.def
+
+# Connect every supply pin again
+# The DEF keeps no global connection rules, and an ECO round that starts
+# from this database refills the rows and connects the fill by those rules:
+# without them 139,706 fill cells of top-eco-9's second round were left on
+# no supply (signoff-top-5, grid).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 puts "refresh_slice: [llength [[ord::get_db_block] getInsts]] instances, [llength [[ord::get_db_block] getNets]] nets from 6_final.def"
 
 # Keep the replaced database beside the new one
