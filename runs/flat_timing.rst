@@ -133,3 +133,34 @@ The slices' own skew passes in all four places, and insertion passes. Skew
 across the hierarchy misses by 8.2 ps, between the top's earliest
 registers in ``u_intake`` (434.9 ps) and the slices' memories; the slices'
 pins spread by 16.9 ps, since the trunk to slices 0 and 1 is longer.
+
+After the ninth top routing
+---------------------------
+
+``flat-final-3`` (``5fc0c58``) timed both ECO'd levels flat, ``top-eco-9``'s
+top with ``slice-eco-20``'s slice, and measured the clock::
+
+    func  setup slow  WNS    -66.9 ps  TNS     -821.4 ps  into slices    -66.9 ps  out of slices     87.4 ps  violating boundary endpoints 34 of 3064  FAIL
+    func  hold  fast  WNS     -2.1 ps  TNS       -5.8 ps  into slices     42.2 ps  out of slices     27.9 ps  violating boundary endpoints 0 of 3064  FAIL
+    shift setup slow  WNS   4896.2 ps  ...  PASS
+    Insertion delay, latest sink               544.7 ps  limit  595 ps  PASS
+    Skew inside u_slice0                        76.1 ps  limit   80 ps  PASS  6452 sinks, 443.5 to 519.7 ps
+    Skew inside u_slice3                        78.5 ps  limit   80 ps  PASS  6452 sinks, 466.2 to 544.7 ps
+    Skew across the hierarchy                  101.7 ps  limit  100 ps  FAIL  31366 sinks, 443.0 to 544.7 ps
+    Skew of register pairs across the boundary    74.2 ps  limit  100 ps  PASS  3036 pairs
+
+The long nets are gone, and setup into the slices improved from -248.4 to
+-66.9 ps. The worst path runs from ``u_snoop.slice_snp_address[5]`` to
+``u_slice3/u_lookup.request_address[5]``, into an east slice, whose clock
+pins the tree ECO made earlier; the top's sign-off, which times the slice by
+its views, passes the same path, so the flat reading of the slice's input
+registers is the next thing to look at. The hold miss (-2.1 ps at FF) is
+inside slice 3, from ``u_tag_state.source[109]`` to
+``u_transmit.grant_pending``, which the slice's own sign-off passes at
++5.3 ps: hold inside a block reads a few picoseconds worse flat, and the
+slice's ECO stage keeps only 5 ps. Skew across the hierarchy came down from
+108.2 to 101.7 ps and still misses by 1.7 ps. Flat, the west slices start
+21 ps before the east ones (443.0 against 464.1 ps), twice the spread that
+the top's view-based report gave (``top-eco-9``: 239.5 to 252.7 ps at the
+pins), so one more buffer of about 10 ps at each west slice pin is the
+next step.

@@ -965,3 +965,69 @@ standard cells without taps or fill.
      - 
      - 
      - top_route.rst
+   * - ``top-eco-9``
+     - 5fc0c58
+     - top
+     - two ECO rounds on top-route-9: east branch buffer out, a BUFx12f at each west slice pin, 239 hold buffers and 219 swaps, 500 nets through the ECO router in 24.5 min; second round 17 swaps; slice pins 239.5 to 252.7 ps at SS (13.2 ps spread), setup +12.8, hold +31.6 SS, +24.1 FF
+     - +12.8
+     - 0
+     - +24.1
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - ``signoff-top-5``
+     - 5fc0c58
+     - top
+     - whole sign-off (8 jobs, --record), 40 min: 21 pass; setup, hold, slew, load, LVS and the slices' east edges clean; fails grid (fill of the second ECO round on no supply, fixed in 236b550, signoff-top-5-grid passes), clock slew 71.0 ps at TT on one leaf, one M2.S.6 marker from the ECO router
+     - +12.8
+     - 0
+     - +24.1
+     - 
+     - 1
+     - 
+     - top_signoff.rst
+   * - ``flat-final-3``
+     - 5fc0c58
+     - slice, top
+     - flat timing and clock: setup -66.9 ps into the slices (34 endpoints), hold -2.1 ps at FF inside slice 3; insertion 544.7 ps, slice skew 76.1 to 78.5 ps, hierarchy 101.7 ps, boundary pairs 74.2 ps
+     - -66.9
+     - -821.4
+     - -2.1
+     - 
+     - 
+     - 
+     - flat_timing.rst
+   * - ``own-slice-5``
+     - 28648d5
+     - slice
+     - stage databases rebuilt to slice-route-5's checksums; floorplan, utilization (52.3%) and scan shift of the 4 chains pass on slice-eco-20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - own_checks.rst
+   * - ``own-top-5``
+     - 5fc0c58
+     - slice, top
+     - SLVT share 4.66% (slice) and 3.23% (top), reset simulation on the gate netlists pass; scan shift of the 19 chains started again on the ECO'd databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - own_checks.rst
+   * - ``ci-11``
+     - 89ddaeb
+     - slice, top
+     - CI from a clean clone with an empty HOME beside the top's ECO router: 10 of 10 steps in about 19 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

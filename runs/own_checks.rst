@@ -87,3 +87,29 @@ RVT, from its hold swaps. Flat timing and the clock measurement are in
 chains through the ECO'd netlists passed, in 85 minutes of simulation::
 
     scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (5126 s)
+
+After the rail patch and the ninth top routing
+----------------------------------------------
+
+``own-slice-5`` (``28648d5``) ran the slice's scripts on ``slice-eco-20``.
+The stage databases up to the tree had been overwritten by
+``slice-route-6``'s attempts, so the slice was first placed and given its
+tree again with the committed flow; every stage's database checksum equals
+``slice-route-5``'s (``3_3_place_gp`` 352ded68, ``4_1_cts`` a0c27ca9). The
+floorplan check on the final database, the utilization check and the scan
+shift passed::
+
+    check_floorplan: PASS start utilization: 52.3%, planned 54% +/- 2 points
+    scan_shift: PASS: 4 chains in pwt_slice shift 1675 bits each (406 s)
+
+``own-top-5`` (``5fc0c58``) ran on ``top-eco-9`` with ``slice-eco-20``. The SLVT
+share and the four-state reset simulation on the gate netlists passed::
+
+    vt_share: PASS build/vt/pwt_slice_eco_6_final.v: SLVT 4.66% of 32791 cells (limit 32.0%)
+    vt_share: PASS build/vt/pwt_top_eco_6_final.v: SLVT 3.23% of 32016 cells (limit 32.0%)
+    reset_xcheck: check passed in 106 s
+
+The first start of the top's scan shift took the newest database of each
+level by date, which was the slice's re-run tree stage, and was stopped;
+it was started again on both ECO'd databases by name. Flat timing and the
+clock measurement are in ``runs/flat_timing.rst`` (``flat-final-3``).

@@ -262,3 +262,36 @@ fall into three groups.
 
 The clocks check failed only on the clock slew row of ``signoff-top-3``,
 under which nothing fails any more, and the row is gone. The drc check ran on 224 of the die's 1,118 windows.
+
+Fifth whole run
+---------------
+
+``signoff-top-5`` (``5fc0c58``, eight jobs, with ``--record``) judged the top
+of ``top-route-9`` through both ECO rounds of ``top-eco-9`` with the slice of
+``slice-eco-20``, in 40 minutes::
+
+    FAIL  grid         6 of 7 items passed, 185 s
+    FAIL  electrical   13 of 15 items passed, 313 s
+    FAIL  slack        42 of 44 items passed, 316 s
+    FAIL  lvs          7 of 8 items passed, 572 s
+    FAIL  clocks       14 of 16 items passed, 596 s
+    OPEN  routing      5 of 6 items passed, 1182 s
+    OPEN  drc          3 of 4 items passed, 2423 s
+    figures: ... setup_slack_ns=0.012793 hold_slack_ns=0.024106 ...
+    SIGNOFF FAIL pwt_top (not signed off): 21 passed; failed: grid, lvs, slack, clocks, electrical; open: routing, drc
+
+Setup (+12.8 ps), hold, slew, load and LVS now pass: their failures are
+only the pending rows under which nothing fails any more, which are gone.
+The slices' east edges are clean in drc, lvs and routing. What remains:
+
+* Grid. The second ECO round starts from the first round's refreshed
+  database, which ``refresh_slice.tcl`` had read from the DEF without the
+  supply connection rules, so its refill was left on no supply (279,412
+  pins). The refresh now adds the rules and connects again. After a refresh
+  of the final database, ``signoff-top-5-grid`` (``--only grid``) passed
+  7 of 7.
+* One M2 corner spacing marker (M2.S.6, the routing check's corner spacing
+  fault) at (140.93, 42.06) between ``_03147_`` and ``net10346``, a net that
+  the ECO router ripped and routed again in the first round.
+* Clock slew at TT, 70.975 ps against 60 ps on the five flops of one leaf
+  net of ``clk_tap_north0``, which no ECO round touched.
