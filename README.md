@@ -8,34 +8,30 @@ its line has been acknowledged. The block is a top, `pwt_top`, around four
 identical hardened slices, `pwt_slice`, with 32 SRAM macros, on ASAP7 at
 941 ps (1.0625 GHz).
 
-![Routed top (top-route-8): four slices in one row between the strips](runs/top_route.png)
+![Routed top (top-route-9): four slices in one row between the strips](runs/top_route.png)
 
-**Status: not signed off.** The slice was routed again with a reworked grid
-(`slice-route-5`, commit `954e4bc`) and closed through its ECO stage
-(`slice-eco-18`, commit `51bc4e6`). Its whole `signoff run`
-(`signoff-slice-4`, commit `2ac89a4`) passed 27 checks, setup (+15.4 ps),
-hold (+5.3 ps), drc and lvs among them, and misses one: the static drop on
-VSS, 1.64% against 1%, at a rail end on the slice's west edge that a memory
-halo cuts off from the core straps. The ECO stage now meets timing by
-threshold-voltage swaps alone, in about three minutes with no net rerouted:
-its earlier thousands of routing faults came from the global router, which
-dropped the wires of every cell that the resizer swapped. The top was
-placed, balanced and routed again against the routed slice's views, with its
-tree balanced for the trunk's known estimate error (`top-route-8`), swapped
-through its own ECO stage (`top-eco-5`), and given the final slice abstract.
-Its whole run (`signoff-top-4`, commit `fe0412b`) passed 22 checks, ir and
-macros among them. It misses on two long nets into the slices that the
-router laid on M2 and M3 (setup -135.6 ps, slew and load), on three
-slice-to-top hold paths at SS (-6.8 ps), and where its wires meet the
-slices' east edges (one LVS short, two DRC markers and routing faults),
-because it was routed against the previous slice routing's abstract, which
-ends 0.144 um short of the final one. Flat timing and the flat clock
-measurement ran on both ECO'd levels (`flat-final-2`): insertion (543.1 ps)
-and each slice's skew pass, while the hierarchy's skew (108.2 ps), setup into
-the slices and one output's hold miss. `make signoff` has not been run whole. The
-late ordering change is specified, reviewed and verified as patches on the
-RTL, bench and models (`runs/eco_bench.rst`), and not yet taken into either
-database.
+**Status: the slice is signed off, the top is not.** The ECO'd slice of
+`slice-route-5` with its rails joined to the grid (`slice-eco-20`, commit
+`28648d5`) gave `SIGNOFF PASS pwt_slice` in its whole run (`signoff-slice-6`):
+setup +15.4 ps, hold +5.3 ps, static drop 0.67% on VDD and 0.65% on VSS,
+drc, lvs and every other check. The top was placed and routed again against
+a slice abstract that covers the whole outline, so that no slice routing
+moves it (`top-route-9`), and taken through two ECO rounds that mend the
+clock tree at the slice pins and repair by swaps and buffers routed alone
+by the project's ECO router (`top-eco-9`, commit `5fc0c58`). Its whole run
+(`signoff-top-5`) passed 21 checks, setup (+12.8 ps), hold, slew, load, lvs
+and the slices' edges among them. It failed on the supply connection of the
+second round's fill, which is fixed in the flow (`236b550`) and passes on the
+refreshed database (`signoff-top-5-grid`), and it misses on the clock slew
+of one leaf net at TT (71.0 ps against 60) and on one M2 corner spacing
+marker that the ECO router left. Flat timing across both levels
+(`flat-final-3`) misses setup into the slices by 66.9 ps and hold inside a
+slice by 2.1 ps, and the clock skew across the hierarchy is 101.7 ps
+against 100. `make signoff` has not been run whole. The late ordering
+change is specified, reviewed and verified as patches on the RTL, bench and
+models (`runs/eco_bench.rst`), and its physical ECO stage on the closed
+slice (`make slice-order`, `runs/slice_order.rst`) is being brought up; no
+ECO'd database is signed off.
 The RTL was frozen at commit `11f17a2`. One change followed, for a failing
 test: the specification's start-up order loaded the reset value of
 `TX_CREDITS`, and the configuration crossing was fixed at `34de890`
@@ -48,67 +44,62 @@ is in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice +15.4 ps after the ECO stage's swaps (-28.7 ps before them); top -135.6 ps on 2 endpoints, two long nets into the slices that the router laid on M2 and M3 | `signoff-slice-4`, `slice-route-5`, `signoff-top-4` |
-| Hold at FF and SS, 8 ps uncertainty | 0 ps | slice +5.3 ps; top -6.8 ps at SS on 3 slice-to-top paths (-58.4 ps before the tree's trunk bias), FF passes | `signoff-slice-4`, `signoff-top-4`, `signoff-top-3` |
-| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at every corner at each level | `signoff-slice-4`, `signoff-top-4` |
-| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | `signoff-slice-4`, `signoff-top-4` |
-| Clock insertion, corner pin to every flop and macro | 595 ps | 543.1 ps, measured flat | `flat-final-2` |
-| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 77.3 to 78.5 ps in each slice's place; 108.2 ps across the hierarchy (the top's earliest registers against the slices' memories), 94.3 ps between register pairs across the boundary; all measured flat | `flat-final-2` |
-| Flat timing across both levels | 0 ps | setup -248.4 ps at SS into the slices on 39 boundary endpoints (the long nets); hold -5.8 ps at FF at `tx_data[189]`, none across the boundary | `flat-final-2` |
-| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2`, `signoff-slice-4` |
-| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2`, `signoff-slice-4` |
-| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2` |
-| SLVT share of cells | 32% | slice 4.66%, top 2.57% on the ECO'd netlists | `own-top-4` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice +15.4 ps after the ECO stage's swaps; top +12.8 ps | `signoff-slice-6`, `signoff-top-5` |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | slice +5.3 ps; top +24.1 ps | `signoff-slice-6`, `signoff-top-5` |
+| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at every corner at each level | `signoff-slice-6`, `signoff-top-5` |
+| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | `signoff-slice-6`, `signoff-top-5` |
+| Clock insertion, corner pin to every flop and macro | 595 ps | 544.7 ps, measured flat | `flat-final-3` |
+| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 76.1 to 78.5 ps in each slice's place; 101.7 ps across the hierarchy (the west slices start 21 ps before the east ones), 74.2 ps between register pairs across the boundary; all measured flat | `flat-final-3` |
+| Clock slew | 60 ps at TT | 71.0 ps on the 5 flops of one leaf net of the top's tree, every other clock pin within | `signoff-top-5` |
+| Flat timing across both levels | 0 ps | setup -66.9 ps at SS on 34 endpoints into the slices; hold -2.1 ps at FF inside slice 3 (the slice alone reads +5.3 ps) | `flat-final-3` |
+| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2`, `signoff-slice-6` |
+| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2`, `signoff-slice-6` |
+| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2`, `signoff-top-5` |
+| SLVT share of cells | 32% | slice 4.66%, top 3.23% on the ECO'd netlists | `own-top-5` |
 | Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um | `top-check-floorplan` on `top-place-2` |
-| Slice outline (frozen) | 83.16 um x 187.65 um | 15,605 um2; sign-off `goals` pass | `signoff-slice-4` |
-| Slice start utilization | 54% | 52.3% at the start, +3.8 points routed | `own-slice-4` |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice on M2 to M6, supply pins on M6, sign-off `routing` passes; top on M2 to M7 with the M8 and M9 mesh, 0 router violations, but sign-off `routing` finds faults where top wires meet the slices' east edges | `slice-route-5`, `signoff-slice-4`, `top-route-8`, `signoff-top-4` |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.67% on VDD and 1.64% on VSS, at a west-edge rail end (1.27% and 1.77% before the rail-end straps); top passes its 2% | `signoff-slice-4`, `signoff-slice-3`, `signoff-top-4` |
-| DRC and LVS | no class of error beyond a stock block's | slice: pass; top: one LVS short and two M5.S.2 markers where its wires meet the slices' east edges (routed against the previous slice abstract, 0.144 um smaller), and one M3.S.6 marker | `signoff-slice-4`, `signoff-top-4` |
-| Scan | full scan, every chain shifts | all 19 chains shift through the ECO'd netlists of both levels (2,836 bits each), the slice's four alone as well (1,675 bits each) | `own-top-4`, `own-slice-4` |
-| Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-3`, `top-place-2` |
-| Late ECO (ordering flag) | signs off at every level | specified, reviewed (eleven cases, no fault), patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level; about 437 cells and 5 flops a slice by synthesis, more than the spare cells; not yet in a database | `eco-bench-6`, `eco-bench-7`, `eco-model-1`, `eco-model-2`, `eco-signoff-slice-2`, `eco-signoff-top-2`, `eco-size-1` |
-| `make signoff` wall time | about 4 hours | not yet run whole; slice detailed routing 2 h 27 min at eight threads beside the top's routing, the slice's ECO stage about 3 minutes | `slice-route-5`, `slice-eco-18` |
+| Slice outline (frozen) | 83.16 um x 187.65 um | 15,605 um2; sign-off `goals` pass | `signoff-slice-6` |
+| Slice start utilization | 54% | 52.3% at the start | `own-slice-5` |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice on M2 to M6, supply pins on M6, sign-off `routing` passes; top on M2 to M7 with the M8 and M9 mesh, 0 router violations, one M2 corner spacing fault from the ECO router | `slice-route-5`, `signoff-slice-6`, `top-route-9`, `signoff-top-5` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.67% on VDD and 0.65% on VSS (1.64% on VSS before the rail patch); top passes its 2% | `signoff-slice-6`, `signoff-slice-4`, `signoff-top-5` |
+| DRC and LVS | no class of error beyond a stock block's | slice: pass; top: lvs passes, one M2.S.6 marker at (140.93, 42.06) from the ECO router | `signoff-slice-6`, `signoff-top-5` |
+| Scan | full scan, every chain shifts | the slice's four chains shift through the ECO'd slice (1,675 bits each); all 19 through the previous ECO'd databases (2,836 bits each), again on the current ones as this was written | `own-slice-5`, `own-top-4` |
+| Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-6`, `signoff-top-5` |
+| Late ECO (ordering flag) | signs off at every level | specified, reviewed (eleven cases, no fault), patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level; about 437 cells and 5 flops a slice by synthesis; the slice's physical ECO stage is in progress (`runs/slice_order.rst`), and no ECO'd database is signed off | `eco-bench-6`, `eco-bench-7`, `eco-model-1`, `eco-model-2`, `eco-signoff-slice-2`, `eco-signoff-top-2`, `eco-size-1` |
+| `make signoff` wall time | about 4 hours | not yet run whole; slice detailed routing 2 h 27 min at eight threads beside the top's routing, the top's route stage 95 min at seven, the slice's ECO stage about 3 minutes, the top's two ECO rounds about 60 minutes | `slice-route-5`, `top-route-9`, `slice-eco-20`, `top-eco-9` |
 
 The runs behind these figures, and the commit each ran at (flow and
 configuration as committed there; `runs/index.rst` has every run):
 
 | Run | Commit | Run | Commit |
 |---|---|---|---|
-| `slice-route-5` | `954e4bc` | `top-route-7` (tree stage) | `630f020` |
-| `slice-eco-18` | `51bc4e6` | `top-route-8` | `93d2cac` |
-| `signoff-slice-4` | `2ac89a4` | `signoff-top-4`, `top-eco-5`, `flat-final-2`, `own-top-4` | `fe0412b` |
-| `own-slice-4` | `51bc4e6` | `top-route-6` | `1d99dfc` |
-| `signoff-slice-3` | `1d99dfc` | `ci-9`, `ci-10` | `d96f1f4`, `6d1d3f8` |
-| `signoff-top-3`, `top-gds-6` | `ad7aca2` | `top-gds-8` | `93d2cac` |
+| `slice-route-5` | `954e4bc` | `top-route-9` | `9a6690c` to `797efd5` |
+| `slice-eco-20`, `signoff-slice-6`, `own-slice-5` | `28648d5` | `top-eco-9`, `signoff-top-5`, `flat-final-3`, `own-top-5` | `5fc0c58` |
+| `signoff-slice-4` | `2ac89a4` | `signoff-top-5-grid` | `236b550` |
+| `own-top-4` | `fe0412b` | `ci-11` | `89ddaeb` |
 | `eco-bench-6`, `eco-signoff-slice-2`, `eco-signoff-top-2` | `b42b134` | `eco-bench-7` (review) | `7df193a` |
-| `signoff-slice-2`, `own-final-1`, `flat-final-1` | `b658bea` and earlier, see the index | `function-2`, `top-place-2`, `ir-exp-5`, `signoff-top-1` | see the index |
+| `function-2`, `top-place-2`, `first_synthesis` | see the index | `eco-route-2` | `317013c` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration guide
 (`doc/`), the two protocol models (`make model`), the full-size RTL, frozen at
 `11f17a2`, the self-checking bench with its twelve runs, coverage, mutants,
-gate simulation, and at the slice every sign-off check but ir on the rebuilt,
-ECO'd slice (`signoff-slice-4`), with its floorplan, utilization and scan
-shift scripts passing on it (`own-slice-4`). The slice's setup and hold are
-met by the ECO stage's threshold-voltage swaps with no rerouting. At the
-top, 22 sign-off checks pass on the rebuilt top (`signoff-top-4`), its
-static drop and the slice abstract's match among them, and the SLVT share,
-the reset simulation on gates and the scan shift of all 19 chains pass on
-both ECO'd levels (`own-top-4`).
-Both levels route with no router violation. The late ordering change is specified,
-reviewed and verified on the RTL as patches in `eco/`.
+gate simulation, and the slice: `SIGNOFF PASS` on the ECO'd slice
+(`signoff-slice-6`), with its floorplan, utilization and scan shift scripts
+passing on it (`own-slice-5`). At the top, setup, hold, slew, load, lvs, ir
+and the slice abstract's match pass in sign-off (`signoff-top-5`), and the
+SLVT share and the reset simulation on gates pass on both ECO'd levels
+(`own-top-5`). The ECO stages of both levels repair on the routed databases
+and route only what they change (`flow/eco_route`, `runs/eco_route.rst`).
+The late ordering change is specified, reviewed and verified on the RTL as
+patches in `eco/`.
 
-Open: the slice's static drop on VSS (1.64%, a west-edge rail end, which
-needs a strap pair there and a new routing); at the top, the two long nets
-into the slices (setup, slew and load), three slice-to-top hold paths at
-SS, the hierarchy's clock skew, and a new routing against the final slice
-abstract, which the slice should write so that it does not move with the
-placed cells; one top output's hold in flat timing; the routing time (slice detailed routing
-2 h 27 min against about one hour); a `make signoff` run from a clean
-checkout; the late change taken into both databases, and the hand-off and
-release. Each sign-off miss is listed in `signoff/pending`.
+Open, each in `signoff/pending`: at the top, one leaf net's clock slew at
+TT, one M2 corner spacing marker from the ECO router, and a whole sign-off
+run after the grid fix; flat setup into the slices and hold inside a slice;
+1.7 ps of clock skew across the hierarchy; a `make signoff` run from a clean
+checkout and its wall time; the late change taken into both databases with
+its own sign-off, the hand-off on the ECO'd databases, and the release.
 
 ## Tools
 
@@ -135,7 +126,7 @@ took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
 the slice placement, and about 29 minutes at commit `53a3005` while other
 runs held most of the machine (`ci-7`). At commit `c775d86`, on an idle
 machine, it took about 20 minutes (`ci-8`): the slice's placement now runs
-routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), and at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`).
+routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), and at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`).
 
 ## Other targets
 
@@ -162,10 +153,12 @@ self-test). At commit `b658bea` they ran on both levels' final netlists
 (`top-route-1`, `slice-route-2`): scan shift of all 19 chains, the reset
 simulation on gates, the SLVT share, flat timing and the clock measurement
 (runs `own-final-1` and `flat-final-1`). On the ECO'd slice of
-`slice-route-5` the floorplan check, the utilization check and the slice's
-scan shift passed (`own-slice-4`). On both ECO'd levels the SLVT share,
-the reset simulation on gates and the scan shift of all 19 chains passed, and flat timing and the clock
-measurement failed as listed above (`own-top-4`, `flat-final-2`).
+`slice-eco-20` the floorplan check, the utilization check and the slice's
+scan shift passed (`own-slice-5`). On both ECO'd levels the SLVT share and
+the reset simulation on gates passed, and flat timing and the clock
+measurement failed as listed above (`own-top-5`, `flat-final-3`). The scan
+shift of all 19 chains last passed on the previous ECO'd databases
+(`own-top-4`).
 
 ## Layout of the repository
 
