@@ -325,3 +325,19 @@ its clock pin, and the scratch router routes the three changed nets.
 ``top-eco-7`` used a BUFx2 there, which put slice 0 62 ps later at SS
 (290.8 ps) while the east pins came 28 ps earlier; ``top-eco-8`` uses the
 trunk's chain buffer (BUFx12f).
+
+``top-eco-9`` (``5fc0c58``) ran both rounds. The first took the east
+branch's buffer out, put a BUFx12f at each west slice's pin, swapped 219
+cells and added 239 hold buffers, and the ECO router routed the 500 changed
+nets in 24.5 minutes. The second round swapped 17 cells and changed no wire::
+
+    report_clock: insertion to u_slice0/core_clk: 240.0 ps
+    report_clock: insertion to u_slice1/core_clk: 239.5 ps
+    report_clock: insertion to u_slice2/core_clk: 250.8 ps
+    report_clock: insertion to u_slice3/core_clk: 252.7 ps
+    report_clock: insertion to top flops: 5550 sinks, 460.1 to 518.1 ps, mean 482.2 ps
+    eco: round 1, routed, slow setup: wns 12.8 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, routed, fast hold: wns 24.1 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+
+Sign-off of the result is in ``runs/top_signoff.rst`` (``signoff-top-5``).
+The routed picture, ``runs/top_route.png``, is now of ``top-route-9``.
