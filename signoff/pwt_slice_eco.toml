@@ -4,23 +4,27 @@ include = "signoff/pwt_slice.limits.toml"
 design = "build/eco/src/designs/pwt_slice.json"
 
 # The design reads the patched copy that make eco-src writes. The physical
-# ECO writes its databases as the order variant of the slice flow.
+# ECO (make slice-order) starts from the closed slice, the eco variant's final
+# database, and writes its databases as the order variant of the slice flow.
 [vars]
 order_results = "build/slice/results/asap7/pwt_slice/order"
-frozen_odb = "build/slice/results/asap7/pwt_slice/base/6_final.odb"
+closed_odb = "build/slice/results/asap7/pwt_slice/eco/6_final.odb"
 
 [files]
 synth = "$order_results/1_2_yosys.v"
 odb = "$order_results/6_final.odb"
 gds = "$order_results/6_final.gds"
 
-# Outline, ports and pins stay those of the frozen slice
-# The physical ECO adds what it keeps of the placement and wiring, and the
-# spare cells that it uses as exceptions.
+# Outline, ports, pins, placement and clock tree stay those of the closed slice
+# The ECO places its new cells in free rows around the locked rest and
+# routes only the nets whose pins changed, which lie on every routing layer,
+# so no layer is kept whole. The exceptions are the names in the closed
+# slice of slice-eco-18 and of its rebuild with the new power grid.
 [frozen]
-start = "$frozen_odb"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top's floorplan, channels and views assume the frozen slice's outline and pin positions, which the ECO must not move"
+start = "$closed_odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_48210__3", "_46074_", "u_transmit.slot_order*", "u_transmit.xmit_header[11]*"]
+reason = "the top's floorplan, channels and views assume the closed slice's outline, pins and placement, which the ECO must not move; the exceptions are the two cells that the ECO sweeps (the tie on xmit_header[11] and a gate left without a load) and the five registers that it adds, which join the clock tree as new sinks"
 
 # Static IR drop at the workload's power in the functional mode
 [power]
