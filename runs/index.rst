@@ -1012,7 +1012,7 @@ standard cells without taps or fill.
    * - ``own-top-5``
      - 5fc0c58
      - slice, top
-     - SLVT share 4.66% (slice) and 3.23% (top), reset simulation on the gate netlists pass; scan shift of the 19 chains started again on the ECO'd databases
+     - SLVT share 4.66% (slice) and 3.23% (top), reset simulation on the gate netlists and scan shift of all 19 chains (2,836 bits each, 4,614 s) pass
      - 
      - 
      - 
@@ -1024,6 +1024,17 @@ standard cells without taps or fill.
      - 89ddaeb
      - slice, top
      - CI from a clean clone with an empty HOME beside the top's ECO router: 10 of 10 steps in about 19 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``ci-12``
+     - 871b3a1
+     - slice, top
+     - CI from a clean clone with an empty HOME beside the top's scan shift: 10 of 10 steps in about 27 minutes
      - 
      - 
      - 

@@ -110,6 +110,10 @@ share and the four-state reset simulation on the gate netlists passed::
     reset_xcheck: check passed in 106 s
 
 The first start of the top's scan shift took the newest database of each
-level by date, which was the slice's re-run tree stage, and was stopped;
-it was started again on both ECO'd databases by name. Flat timing and the
-clock measurement are in ``runs/flat_timing.rst`` (``flat-final-3``).
+level by date, which was the slice's re-run tree stage, and was stopped.
+Started again on both ECO'd databases by name, it passed::
+
+    scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (4614 s)
+
+Flat timing and the clock measurement are in ``runs/flat_timing.rst``
+(``flat-final-3``).

@@ -62,7 +62,7 @@ is in `runs/index.rst`.
 | Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice on M2 to M6, supply pins on M6, sign-off `routing` passes; top on M2 to M7 with the M8 and M9 mesh, 0 router violations, one M2 corner spacing fault from the ECO router | `slice-route-5`, `signoff-slice-6`, `top-route-9`, `signoff-top-5` |
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.67% on VDD and 0.65% on VSS (1.64% on VSS before the rail patch); top passes its 2% | `signoff-slice-6`, `signoff-slice-4`, `signoff-top-5` |
 | DRC and LVS | no class of error beyond a stock block's | slice: pass; top: lvs passes, one M2.S.6 marker at (140.93, 42.06) from the ECO router | `signoff-slice-6`, `signoff-top-5` |
-| Scan | full scan, every chain shifts | the slice's four chains shift through the ECO'd slice (1,675 bits each); all 19 through the previous ECO'd databases (2,836 bits each), again on the current ones as this was written | `own-slice-5`, `own-top-4` |
+| Scan | full scan, every chain shifts | all 19 chains shift through the ECO'd netlists of both levels (2,836 bits each), the slice's four alone as well (1,675 bits each) | `own-top-5`, `own-slice-5` |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-6`, `signoff-top-5` |
 | Late ECO (ordering flag) | signs off at every level | specified, reviewed (eleven cases, no fault), patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level; about 437 cells and 5 flops a slice by synthesis; the slice's physical ECO stage is in progress (`runs/slice_order.rst`), and no ECO'd database is signed off | `eco-bench-6`, `eco-bench-7`, `eco-model-1`, `eco-model-2`, `eco-signoff-slice-2`, `eco-signoff-top-2`, `eco-size-1` |
 | `make signoff` wall time | about 4 hours | not yet run whole; slice detailed routing 2 h 27 min at eight threads beside the top's routing, the top's route stage 95 min at seven, the slice's ECO stage about 3 minutes, the top's two ECO rounds about 60 minutes | `slice-route-5`, `top-route-9`, `slice-eco-20`, `top-eco-9` |
@@ -75,7 +75,7 @@ configuration as committed there; `runs/index.rst` has every run):
 | `slice-route-5` | `954e4bc` | `top-route-9` | `9a6690c` to `797efd5` |
 | `slice-eco-20`, `signoff-slice-6`, `own-slice-5` | `28648d5` | `top-eco-9`, `signoff-top-5`, `flat-final-3`, `own-top-5` | `5fc0c58` |
 | `signoff-slice-4` | `2ac89a4` | `signoff-top-5-grid` | `236b550` |
-| `own-top-4` | `fe0412b` | `ci-11` | `89ddaeb` |
+| `own-top-4` | `fe0412b` | `ci-11`, `ci-12` | `89ddaeb`, `871b3a1` |
 | `eco-bench-6`, `eco-signoff-slice-2`, `eco-signoff-top-2` | `b42b134` | `eco-bench-7` (review) | `7df193a` |
 | `function-2`, `top-place-2`, `first_synthesis` | see the index | `eco-route-2` | `317013c` |
 
@@ -88,8 +88,8 @@ gate simulation, and the slice: `SIGNOFF PASS` on the ECO'd slice
 (`signoff-slice-6`), with its floorplan, utilization and scan shift scripts
 passing on it (`own-slice-5`). At the top, setup, hold, slew, load, lvs, ir
 and the slice abstract's match pass in sign-off (`signoff-top-5`), and the
-SLVT share and the reset simulation on gates pass on both ECO'd levels
-(`own-top-5`). The ECO stages of both levels repair on the routed databases
+SLVT share, the reset simulation on gates and the scan shift of all 19
+chains pass on both ECO'd levels (`own-top-5`). The ECO stages of both levels repair on the routed databases
 and route only what they change (`flow/eco_route`, `runs/eco_route.rst`).
 The late ordering change is specified, reviewed and verified on the RTL as
 patches in `eco/`.
@@ -126,7 +126,7 @@ took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
 the slice placement, and about 29 minutes at commit `53a3005` while other
 runs held most of the machine (`ci-7`). At commit `c775d86`, on an idle
 machine, it took about 20 minutes (`ci-8`): the slice's placement now runs
-routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), and at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`).
+routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), and at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`).
 
 ## Other targets
 
@@ -154,11 +154,10 @@ self-test). At commit `b658bea` they ran on both levels' final netlists
 simulation on gates, the SLVT share, flat timing and the clock measurement
 (runs `own-final-1` and `flat-final-1`). On the ECO'd slice of
 `slice-eco-20` the floorplan check, the utilization check and the slice's
-scan shift passed (`own-slice-5`). On both ECO'd levels the SLVT share and
-the reset simulation on gates passed, and flat timing and the clock
-measurement failed as listed above (`own-top-5`, `flat-final-3`). The scan
-shift of all 19 chains last passed on the previous ECO'd databases
-(`own-top-4`).
+scan shift passed (`own-slice-5`). On both ECO'd levels the SLVT share, the
+reset simulation on gates and the scan shift of all 19 chains passed, and
+flat timing and the clock measurement failed as listed above (`own-top-5`,
+`flat-final-3`).
 
 ## Layout of the repository
 
