@@ -55,11 +55,12 @@ foreach file $::env(ORDER_SDC) {
 proc report_state {label} {
   foreach corner $::env(CORNERS) {
     foreach side {max min} check {setup hold} {
-      set worst [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
+      # Read the worst slack right away, since the next search frees the path
+      set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]]
       set failing [llength [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1]]
       puts [format "order: %s, %s %s: wns %.1f ps, %d failing endpoints" $label $corner $check \
-        [sta::time_sta_ui [$worst slack]] $failing]
+        $worst $failing]
     }
   }
 }

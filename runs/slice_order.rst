@@ -1,0 +1,242 @@
+Slice ordering ECO
+==================
+
+``make slice-order`` takes the late ordering change into the closed slice
+(see the Larawag-PWT specification, Ordering flag (late change)). It was
+proved on a copy of the closed slice of ``slice-eco-18`` in ``build/order_src``,
+with ``ORDER_SOURCE=build/order_src`` and
+``ORDER_FROZEN_SYNTH=build/order_src/frozen_1_2_yosys.v`` on the command line.
+That run, ``slice-order-1``, used four threads and the flow of the commit that
+adds this record, except where a row says otherwise. Its steps ran as the
+make targets of ``eco/order.mk``, and after the route and finish scripts were
+changed, the later steps ran with ``make -o`` on the edited and routed
+databases, whose content the changes do not touch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Result
+   * - ``order-synth-1``
+     - The patched slice synthesized with ``flow/common/synth.tcl`` and the
+       slice's settings, sources from ``build/eco/src``: 28,589 cells and 6,446
+       registers against 28,136 and 6,441, in 88 s.
+   * - ``order-synth-frozen-1``
+     - The frozen RTL through the same command: bit for bit the frozen
+       slice's netlist, so the two syntheses differ only in their sources.
+   * - ``order-timing-closed-1``
+     - The closed slice timed in the functional mode at SS and FF.
+   * - ``order-equiv-1``
+     - Equivalence of a first edited netlist fails on 24 of the 256 attempt
+       count registers. The patch had picked its fixes by random simulation
+       alone, and two functions that differ only in a rare term agreed on
+       every pattern.
+   * - ``order-equiv-2``
+     - With every reused function and root proved by Yosys before the edit,
+       equivalence passes on the edited netlist, before routing.
+   * - ``order-frozen-1``
+     - The frozen check on the edited netlist with placement and clock tree
+       kept: 880 cells added, 2 removed, none moved, and the five new
+       registers as the clock tree's only change.
+   * - ``order-route-4``
+     - The ECO router in three bands of 583 nets. The first band routed
+       clean in 33 minutes (7.8 GB). In the second, 243 held nets stood in
+       the way, and the router passed 14 GB in its second pass. It was
+       stopped.
+   * - ``order-route-5``, ``order-route-6``
+     - The second band again as 250 nets, on the ECO router of commit
+       ``6186c6e``: 5 violations left after three passes, 58 minutes, and
+       11.2 and 17.3 GB in the eighth iteration of its second and third
+       passes. Each pass now stops after seven iterations.
+   * - ``order-route-7``, ``order-route-8``
+     - The remaining 915 nets in two bands of 458 and 457, the second with
+       two passes (``ECO_PASSES=2``) to save time. Every net has a wire, but
+       651 violations are left (5, 54 and 592 in bands 2 to 4). The
+       clean-up round for their 304 nets was stopped for lack of time, and
+       band 4's result went on to the finish steps as it was.
+   * - ``order-equiv-3``
+     - ``signoff run signoff/pwt_slice_eco.toml --only equiv --out
+       build/order/signoff-equiv-3`` on the final database: pass, 6 of 6
+       items, in 33 s.
+   * - ``order-frozen-2``
+     - ``signoff run signoff/pwt_slice_eco.toml --only frozen -D
+       closed_odb=build/order_src/6_final.odb --out
+       build/order/signoff-frozen-2``: pass, 7 of 7 items, with the two
+       swept cells and five new registers under ``except``. Its figures:
+       880 cells added, 2 removed, 484 resized, none moved, and 23,282 nets
+       rerouted, against the 1,748 nets without wires and 699 held nets that
+       the stage routed. The other held nets' wires went through four DEF
+       round trips of the ECO router, and whether they changed there or only
+       compare as changed has not been looked into.
+   * - ``order-timing-1``
+     - The changed slice timed as ``order-timing-closed-1``.
+
+Patch
+-----
+
+The stage dumps the closed database's netlist and compares both syntheses
+with it on 65,536 random patterns per signal, register by register. Names
+match except for seven response registers that each synthesis kept under the
+other's name (``release_set`` and ``retry_set``), which are matched by their
+next state. Five registers are new (``u_transmit.slot_order[0..3]`` and
+``u_transmit.xmit_header[11]``), and 256 change their next state, all of them
+``u_tag_state.attempt``::
+
+    order_patch: 257 changed roots: 256 u_tag_state.attempt[], 1 xmit_header[]
+    order_patch: proof 1: 9 reused nets and 3 roots not proved, planning again
+    order_patch: proof 3: every root and reused net is proved
+    order_patch: 874 cells to add: 272 AND2x2_ASAP7_75t_L, ... 130 OR4x1_ASAP7_75t_L ...
+
+A changed register keeps its old logic and gains an AND2 gate where its new
+next state is the old one and a signal of its new cone. Here that signal is
+the inverse of the tag's flagged send, so 255 of the 256 registers take one
+gate, and one takes a copy of its new cone, whose old gate is swept. The new
+cones stop at any net whose function the database already has. A copy of all
+256 new cones up to registers and ports would have added 2,661 cells.
+
+Placement and routing
+---------------------
+
+The 880 new cells were placed at the mean of their connections and
+legalized around the locked rest, at most 7.4 um from their targets. No spare
+cell stood within 10 um of a new cell's target, so none was used. The new
+registers joined leaves ``clknet_leaf_27`` to ``29`` of the register tree and
+``clknet_leaf_3__26532_`` under the header's clock gate.
+
+The 1,748 nets without wires lie over most of the slice's tag state, between
+y = 80 and 160 um, so each band of the router still saw 6,000 to 8,400 um2
+of windows. Most of the run time went into held nets over the new cells'
+pins, which the router must rip and route again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Nets
+     - Held nets routed again
+     - Time
+     - Peak memory
+   * - 1 (``order-route-4``)
+     - 583
+     - 32
+     - 33 min
+     - 7.8 GB
+   * - 2 (``order-route-6``)
+     - 250
+     - 106
+     - 58 min
+     - 17.3 GB
+   * - 3 (``order-route-7``)
+     - 458
+     - 267
+     - 80 min
+     - 9.0 GB
+   * - 4 (``order-route-8``)
+     - 457
+     - 369
+     - 49 min
+     - 8.2 GB
+
+The held nets are those that the router listed in a new route's way, 699 in
+all. Those listed after a band's last pass were not routed again, and their
+violations are among the 651 left. Most of the violations are shorts and
+end-of-line keep-outs on M2 and M3 at new cells' pins::
+
+    259 violation type: Short
+    226 violation type: Lef58EolKeepOut
+     65 violation type: Metal Spacing
+     45 violation type: Lef58SpacingEndOfLine
+     39 violation type: Lef58CutSpacingTable
+     17 violation type: Cut Short
+
+The router kept no band under the 8 GB that this machine allows a helper run
+while the slice and top flows run: bands 2 and 3 peaked at 17.3 and 9.0 GB.
+Smaller bands lower the first iterations' memory but not the late ones'.
+
+Timing
+------
+
+Both databases were timed in the functional mode with the sign-off
+constraints of the patched copy, their own extracted wires and both corners
+in one session (``flow/common/order_timing.tcl``). After routing, 350 cells
+were swapped to a faster threshold voltage for setup and 248 to a slower one
+for hold, with the ECO stage's ``swap_paths``. No cell changed its footprint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - Closed slice (ps)
+     - Routed, before swaps (ps)
+     - Final (ps)
+   * - SS setup
+     - +15.1
+     - -370.7 (74 endpoints)
+     - -237.5 (8 endpoints, TNS -1,696.9)
+   * - SS hold
+     - +24.8
+     - +20.6
+     - +20.6
+   * - FF setup
+     - +165.9
+     - +164.4
+     - +164.4
+   * - FF hold
+     - +5.3
+     - -2.0 (2 endpoints)
+     - +2.6
+
+The closed slice's column is ``order-timing-closed-1`` and the final one
+``order-timing-1``. Setup at SS misses on the new slot flags. The worst path
+runs from ``u_transmit.capture_tag[0]`` through the copied 128-way select of
+the tags' marks, nine levels of OR4, AND3 and OR3 gates already in SLVT, into
+``u_transmit.slot_order[2]``::
+
+    Startpoint: u_transmit.capture_tag[0]$_DFFE_PP_
+    Endpoint: u_transmit.slot_order[2]$_SDFFE_PP0P_
+                               -237.5   slack (VIOLATED)
+
+Swaps cannot close it. It needs the select resized and buffered along its
+path, or placed closer to the slot registers, in a round that reroutes
+those nets.
+
+Run time
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Synthesis of the patched slice
+     - 88 s
+   * - Patch (with three Yosys proofs), edit and legalization
+     - 3.3 min
+   * - Routing, four bands
+     - 220 min (33, 58, 80 and 49), besides 2 h in stopped attempts
+   * - Extraction, swaps and fill
+     - 1.4 min after loading
+   * - Final report (database, SPEF, netlist, DEF)
+     - 3.2 min
+   * - GDS
+     - under 1 min
+   * - Timing reports, each
+     - about 2 min
+
+Routing is nearly all of the stage. ``signoff_wall_time`` therefore grows by
+about four hours if ``make signoff`` runs the stage as it stands.
+
+Not checked
+-----------
+
+The routed slice keeps 651 routing violations, and the clean-up round that
+``flow/common/order_route.sh`` runs for their nets has not been tried to the
+end. Setup at SS misses, as above. The stage proves each fix and each reused
+function, and ``equiv`` proves the whole netlist. The registers that the stage finds unchanged, the seven
+renamed ones and the clock gate of ``xmit_header[11]`` are found by
+simulation alone, and only ``equiv`` proves them. The scan paths of the five
+new registers are not timed in the shift mode, and the chains were not
+shifted in simulation. DRC, LVS, antenna, power and drop were not run on the
+changed slice. The slice that is closed with the new power grid has not been
+through the stage, and neither has the top.
