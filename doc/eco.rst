@@ -45,9 +45,9 @@ database is edited.
        without a load
      - 2
      - ``slice-order-1``
-   * - Cells swapped to another threshold voltage after routing (350
-       faster for setup, 248 slower for hold), footprints unchanged
-     - 598
+   * - Cells swapped to another threshold voltage after routing (227
+       faster for setup, 8 slower for hold), footprints unchanged
+     - 235
      - ``slice-order-1``
    * - Spare cells used
      - 0
@@ -73,7 +73,7 @@ Timing in the functional mode, with the extracted wires of each database:
      - Changed slice (ps)
    * - SS setup
      - +15.1
-     - -237.5 (8 endpoints)
+     - -237.5 (11 endpoints)
    * - SS hold
      - +24.8
      - +20.6
@@ -82,21 +82,21 @@ Timing in the functional mode, with the extracted wires of each database:
      - +164.4
    * - FF hold
      - +5.3
-     - +2.6
+     - -2.0 (2 endpoints)
 
 The closed slice's figures are from ``order-timing-closed-1`` and the changed
 slice's from ``order-timing-1``. The changed netlist is equivalent to the
-patched RTL's synthesis (``order-equiv-3``).
+patched RTL's synthesis, and sign-off's frozen check passes with the two
+swept cells and the five new registers as its only exceptions
+(``order-frozen-3``).
 
-Two faults are still open. Setup at SS misses by 237.5 ps on the four staging
-slots' new flags, whose copied 128-way select of the tags' marks is nine
-gates deep and already in SLVT. The routing leaves 651 violations, mostly
+Three faults are still open. Setup at SS misses by 237.5 ps on the four
+staging slots' new flags, whose copied 128-way select of the tags' marks is
+nine gates deep and already in SLVT. Hold at FF misses by 2.0 ps on two
+endpoints, which the stage's own extraction read as met. The routing leaves 651 violations, mostly
 shorts and end-of-line keep-outs on M2 and M3 at new cells' pins, which the
-router's clean-up round did not get to fix. Sign-off's frozen check
-(``order-frozen-2``) passes with the swept cells and the new registers as its
-only exceptions, but counts 23,282 nets rerouted, far more than the stage
-routed, which is not yet explained. The Slice ordering ECO run record gives
-the details.
+router's clean-up round did not get to fix. The Slice ordering ECO run
+record gives the details.
 
 These runs were made on a copy of the closed slice of ``slice-eco-18``. The
 slice that is closed with the new power grid has not been through the stage

@@ -55,22 +55,29 @@ databases, whose content the changes do not touch.
        651 violations are left (5, 54 and 592 in bands 2 to 4). The
        clean-up round for their 304 nets was stopped for lack of time, and
        band 4's result went on to the finish steps as it was.
-   * - ``order-equiv-3``
-     - ``signoff run signoff/pwt_slice_eco.toml --only equiv --out
-       build/order/signoff-equiv-3`` on the final database: pass, 6 of 6
-       items, in 33 s.
-   * - ``order-frozen-2``
-     - ``signoff run signoff/pwt_slice_eco.toml --only frozen -D
+   * - ``order-finish-2``
+     - The finish steps on band 4's result, with the extraction for the
+       swaps in the finish session.
+   * - ``order-equiv-3``, ``order-frozen-2``
+     - On ``order-finish-2``: equivalence passes. The frozen check passes
+       with its exceptions, but counts 23,282 nets rerouted: extraction
+       reorders every net's wire in the database that it runs in, and that
+       database was written. The held nets' routes themselves had come
+       through the ECO router unchanged.
+   * - ``order-finish-3``
+     - The finish steps again, with the extraction in a session of its own,
+       so that the database written never goes through it.
+   * - ``order-frozen-3``
+     - ``signoff run signoff/pwt_slice_eco.toml --only frozen,equiv -D
        closed_odb=build/order_src/6_final.odb --out
-       build/order/signoff-frozen-2``: pass, 7 of 7 items, with the two
-       swept cells and five new registers under ``except``. Its figures:
-       880 cells added, 2 removed, 484 resized, none moved, and 23,282 nets
-       rerouted, against the 1,748 nets without wires and 699 held nets that
-       the stage routed. The other held nets' wires went through four DEF
-       round trips of the ECO router, and whether they changed there or only
-       compare as changed has not been looked into.
+       build/order/signoff-frozen-3`` on the final database: equivalence
+       passes (6 of 6 items, 55 s), and the frozen check passes (7 of 7)
+       with the two swept cells and five new registers under ``except``.
+       Figures: 880 cells added, 2 removed, 141 resized, none moved, 2,197
+       nets rerouted.
    * - ``order-timing-1``
-     - The changed slice timed as ``order-timing-closed-1``.
+     - The final database of ``order-finish-3`` timed as
+       ``order-timing-closed-1``, on the final report's SPEF.
 
 Patch
 -----
@@ -159,38 +166,46 @@ Timing
 
 Both databases were timed in the functional mode with the sign-off
 constraints of the patched copy, their own extracted wires and both corners
-in one session (``flow/common/order_timing.tcl``). After routing, 350 cells
-were swapped to a faster threshold voltage for setup and 248 to a slower one
-for hold, with the ECO stage's ``swap_paths``. No cell changed its footprint.
+in one session (``flow/common/order_timing.tcl``). After routing, the finish
+step swapped 227 cells to a faster threshold voltage for setup and 8 to a
+slower one for hold, with the ECO stage's ``swap_paths``. No cell changed its
+footprint.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner, check
      - Closed slice (ps)
-     - Routed, before swaps (ps)
+     - Finish step, after swaps (ps)
      - Final (ps)
    * - SS setup
      - +15.1
-     - -370.7 (74 endpoints)
-     - -237.5 (8 endpoints, TNS -1,696.9)
+     - -222.8 (8 endpoints)
+     - -237.5 (11 endpoints, TNS -1,700.1)
    * - SS hold
      - +24.8
-     - +20.6
+     - +24.4
      - +20.6
    * - FF setup
      - +165.9
-     - +164.4
+     - +173.8
      - +164.4
    * - FF hold
      - +5.3
-     - -2.0 (2 endpoints)
-     - +2.6
+     - +7.7
+     - -2.0 (2 endpoints, TNS -2.8)
 
-The closed slice's column is ``order-timing-closed-1`` and the final one
-``order-timing-1``. Setup at SS misses on the new slot flags. The worst path
-runs from ``u_transmit.capture_tag[0]`` through the copied 128-way select of
-the tags' marks, nine levels of OR4, AND3 and OR3 gates already in SLVT, into
+The closed slice's column is ``order-timing-closed-1``, the final one
+``order-timing-1``. The finish step's own extraction, made from the routed
+database in a separate session, reads up to 15 ps better than the final
+report's extraction of the filled database, so its swaps left two hold
+endpoints at FF. The same swaps made against the final report's kind of
+extraction (``order-finish-2``) gave +2.6 ps of hold at FF. Why the two
+extractions differ has not been found.
+
+Setup at SS misses on the new slot flags. The worst path runs from
+``u_transmit.capture_tag[0]`` through the copied 128-way select of the tags'
+marks, nine levels of OR4, AND3 and OR3 gates already in SLVT, into
 ``u_transmit.slot_order[2]``::
 
     Startpoint: u_transmit.capture_tag[0]$_DFFE_PP_
@@ -216,7 +231,7 @@ Run time
    * - Routing, four bands
      - 220 min (33, 58, 80 and 49), besides 2 h in stopped attempts
    * - Extraction, swaps and fill
-     - 1.4 min after loading
+     - 1.5 min after loading
    * - Final report (database, SPEF, netlist, DEF)
      - 3.2 min
    * - GDS

@@ -36,11 +36,19 @@ if {[info procs swap_paths] eq "" || [info procs clock_cell] eq ""} {
   error "order: swap_paths or clock_cell not found in $::env(ECO_SCRIPT)"
 }
 
-# Extract the routed wires as the final report does
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract the routed wires in a session of their own
+# Extraction reorders every net's wire in the database, which the frozen
+# check then counts as rerouted (23,282 nets in order-frozen-2), so the
+# database written here never goes through it.
 set spef $::env(OBJECTS_DIR)/order_route.spef
-log_cmd write_spef $spef
+set script $::env(OBJECTS_DIR)/order_extract.tcl
+set file [open $script w]
+puts $file "read_db $::env(RESULTS_DIR)/5_2_route.odb"
+puts $file "define_process_corner -ext_model_index 0 X"
+puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $file "write_spef $spef"
+close $file
+exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $spef
 }
