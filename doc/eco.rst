@@ -17,7 +17,8 @@ the closed slice (the eco variant's final database), synthesizes the patched
 RTL with the frozen slice's script and settings, and writes the order variant
 of the slice flow: ``1_2_yosys.v``, ``6_final.odb``, ``.spef``, ``.v``,
 ``.def`` and ``.gds``. Only the new cells move. Every other cell keeps its
-place, and every net whose pins did not change keeps its wires.
+place, and every net whose pins did not change keeps its wires, unless it
+stood in a new route's way.
 
 The patch follows the two syntheses register by register. Each of the 256
 attempt count registers (two bits for each of the 128 tags) keeps its old

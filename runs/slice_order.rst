@@ -100,7 +100,9 @@ next state is the old one and a signal of its new cone. Here that signal is
 the inverse of the tag's flagged send, so 255 of the 256 registers take one
 gate, and one takes a copy of its new cone, whose old gate is swept. The new
 cones stop at any net whose function the database already has. A copy of all
-256 new cones up to registers and ports would have added 2,661 cells.
+257 new cones and the new registers' cones up to registers, ports and
+memory pins would have added 2,661 cells, 2,201 without the synthesis
+buffers.
 
 Placement and routing
 ---------------------
@@ -109,7 +111,13 @@ The 880 new cells were placed at the mean of their connections and
 legalized around the locked rest, at most 7.4 um from their targets. No spare
 cell stood within 10 um of a new cell's target, so none was used. The new
 registers joined leaves ``clknet_leaf_27`` to ``29`` of the register tree and
-``clknet_leaf_3__26532_`` under the header's clock gate.
+``clknet_leaf_3__26532_`` under the header's clock gate. Each is an SDFHx1,
+the scan twin that the flow swaps in, and follows the nearest scan register
+of its leaf in that register's chain. The chains then hold 1,611, 1,615,
+1,612 and 1,608 registers, and the stage writes their listing to the order
+variant's ``scan_chains.txt``, as the flow's scan stitch does. Sign-off
+compares scan in the functional mode only, with ``scan_enable`` held at 0
+under ``[[inserted]]``, so the new scan links need no entry there.
 
 The 1,748 nets without wires lie over most of the slice's tag state, between
 y = 80 and 160 um, so each band of the router still saw 6,000 to 8,400 um2
