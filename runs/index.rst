@@ -1042,3 +1042,14 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``slice-order-1``
+     - f463742 to 8adb791
+     - slice
+     - ordering ECO on a copy of slice-eco-18: 880 cells added, 2 swept, equivalence, frozen check and scan shift pass; SS setup -237.5 ps on the new slot flags, FF hold -2.0 ps, 651 routing violations left, routing about 4 h
+     - -237.5
+     - 
+     - -2.0
+     - 
+     - 651
+     - 
+     - slice_order.rst
