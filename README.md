@@ -30,8 +30,9 @@ slice by 2.1 ps, and the clock skew across the hierarchy is 101.7 ps
 against 100. `make signoff` has not been run whole. The late ordering
 change is specified, reviewed and verified as patches on the RTL, bench and
 models (`runs/eco_bench.rst`), and its physical ECO stage on the closed
-slice (`make slice-order`, `runs/slice_order.rst`) is being brought up; no
-ECO'd database is signed off.
+slice (`make slice-order`) ran on a copy of the closed slice with setup
+-237.5 ps, hold -2.0 ps and 651 routing violations left (`slice-order-1`,
+`runs/slice_order.rst`); no ECO'd database is signed off.
 The RTL was frozen at commit `11f17a2`. One change followed, for a failing
 test: the specification's start-up order loaded the reset value of
 `TX_CREDITS`, and the configuration crossing was fixed at `34de890`
@@ -64,7 +65,7 @@ is in `runs/index.rst`.
 | DRC and LVS | no class of error beyond a stock block's | slice: pass; top: lvs passes, one M2.S.6 marker at (140.93, 42.06) from the ECO router | `signoff-slice-6`, `signoff-top-5` |
 | Scan | full scan, every chain shifts | all 19 chains shift through the ECO'd netlists of both levels (2,836 bits each), the slice's four alone as well (1,675 bits each) | `own-top-5`, `own-slice-5` |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-6`, `signoff-top-5` |
-| Late ECO (ordering flag) | signs off at every level | specified, reviewed (eleven cases, no fault), patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level; about 437 cells and 5 flops a slice by synthesis; the slice's physical ECO stage is in progress (`runs/slice_order.rst`), and no ECO'd database is signed off | `eco-bench-6`, `eco-bench-7`, `eco-model-1`, `eco-model-2`, `eco-signoff-slice-2`, `eco-signoff-top-2`, `eco-size-1` |
+| Late ECO (ordering flag) | signs off at every level | specified, reviewed (eleven cases, no fault), patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level; about 437 cells and 5 flops a slice by synthesis; the slice's physical ECO stage (`make slice-order`) on a copy of the closed slice: 880 cells added, equivalence, frozen check and scan shift pass, setup -237.5 ps at SS, hold -2.0 ps at FF, 651 routing violations left (`slice-order-1`, `8adb791`); no ECO'd database is signed off | `eco-bench-6`, `eco-bench-7`, `eco-model-1`, `eco-model-2`, `eco-signoff-slice-2`, `eco-signoff-top-2`, `eco-size-1` |
 | `make signoff` wall time | about 4 hours | not yet run whole; slice detailed routing 2 h 27 min at eight threads beside the top's routing, the top's route stage 95 min at seven, the slice's ECO stage about 3 minutes, the top's two ECO rounds about 60 minutes | `slice-route-5`, `top-route-9`, `slice-eco-20`, `top-eco-9` |
 
 The runs behind these figures, and the commit each ran at (flow and
