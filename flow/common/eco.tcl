@@ -48,13 +48,15 @@ set_placement_padding -global \
 set block [ord::get_db_block]
 
 # Repair targets
-# Setup is repaired to 10 ps and slew to 5% under the Liberty limit, because
-# the nets that repair changes are only estimated until they are routed.
+# Setup is repaired to 10 ps and slew to 5% under the limit (ECO_SLEW_MARGIN),
+# because the nets that repair changes are only estimated until they are
+# routed. ECO_MAX_WIRE_LENGTH adds repeaters where the estimate reads a long
+# net as fast, which routing did not bear out at the top.
 # Hold is swapped toward the flow's margin but buffered only where it still
 # misses, because a buffer's new wires cost a detailed route that sweeps the
 # whole block (about 20 minutes a pass at eight threads on the slice).
 set setup_margin 10
-set slew_margin 5
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 0}]
 set last_round 2
@@ -429,7 +431,9 @@ proc eco_round {round spef} {
   if {$setup_left} {
     log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-    log_cmd repair_design -slew_margin $slew_margin -verbose
+    set design_args {}
+    append_env_var design_args ECO_MAX_WIRE_LENGTH -max_wire_length 1
+    log_cmd repair_design -slew_margin $slew_margin {*}$design_args -verbose
     log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   }
 

@@ -61,4 +61,51 @@ foreach slice [lsort [lmap inst [$block getInsts] {
   }
   puts "eco_clock: $slice/core_clk behind $count delay buffers"
 }
+
+# Split the far loads of a clock leaf behind a buffer of their own
+# ECO_CLOCK_SPLITS holds a leaf net, an x range in um and a buffer master
+# for each split. The buffer sits at the middle of its loads, so their
+# wire no longer hangs on the leaf driver's far end: leaf
+# clknet_leaf_10_clknet_tap_north0 spans 133 um from its driver at
+# x = 98 um, and its flops near x = 155 um read 71 ps of slew at TT
+# against the 60 ps limit (signoff-top-5).
+set splits [expr {[info exists ::env(ECO_CLOCK_SPLITS)] ? $::env(ECO_CLOCK_SPLITS) : {}}]
+set split_count 0
+foreach {net_name low high buffer_master} $splits {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    error "eco_clock: no clock net $net_name"
+  }
+  set moved {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$x >= $low * $dbu && $x <= $high * $dbu} {
+      lappend moved $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $moved] < 2} {
+    error "eco_clock: [llength $moved] loads of $net_name between $low and $high um"
+  }
+  set name clk_split_${split_count}_eco
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+  set split_net [odb::dbNet_create $block clknet_split_${split_count}_eco]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  puts "eco_clock: [llength $moved] loads of $net_name behind $name"
+  incr split_count
+}
 global_connect

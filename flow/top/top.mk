@@ -141,11 +141,19 @@ TOP_ECO_VARIANT ?= eco
 TOP_ECO := $(TOP_WORK)/results/asap7/pwt_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_PHYS_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ASAP7_USE_VT="$(ECO_VT)"
 # The routed trunk put the east slices' clock pins 31 to 52 ps after the
-# west ones (top-route-9): the east branch's delay buffer goes, and each
-# west slice gets a buffer at its pin.
-TOP_ECO_CLOCK_STAGES ?= u_slice0 1 u_slice1 1
+# west ones (top-route-9): the east branch's delay buffer goes. Every slice
+# gets a buffer at its pin, since without one the east pins, each with
+# 14.5 fF of clock pin load at the end of 2.3 kOhm of wire, read 163 to
+# 168 ps of slew at SS, and their slices' trees ran 10 ps longer flat
+# (top-eco-9, flat-final-3).
+TOP_ECO_CLOCK_STAGES ?= u_slice0 1 u_slice1 1 u_slice2 1 u_slice3 1
 TOP_ECO_REMOVE_CLOCK_DELAYS ?= clk_delay_branch_east_0
 TOP_ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+
+# Give the far loads of a long leaf their own buffer (net, x range in um,
+# buffer)
+TOP_ECO_CLOCK_SPLITS ?= clknet_leaf_10_clknet_tap_north0 140 170 BUFx4f_ASAP7_75t_SL \
+  clknet_leaf_10_clknet_tap_north0 30 45 BUFx4f_ASAP7_75t_SL
 
 # The routed database to repair, from a folder of 6_final files
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
@@ -160,7 +168,15 @@ TOP_ECO_WORK := $(TOP_WORK)/objects/asap7/pwt_top/$(TOP_ECO_VARIANT)/eco_route
 TOP_ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(abspath $(TOP_PHYS_VIEWS))/pwt_slice.lef $(TOP_REGFILE_LEF)
-TOP_ECO_ARGS = ECO_SOURCE=$(abspath $(TOP_ECO_SOURCE)) ECO_SDC="$(addprefix $(CURDIR)/,$(TOP_ECO_SDC))"
+TOP_ECO_ARGS = ECO_SOURCE=$(abspath $(TOP_ECO_SOURCE)) ECO_SDC="$(addprefix $(CURDIR)/,$(TOP_ECO_SDC))" \
+  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
+
+# Repair slew to 35% under the limit on estimated wires
+# Routed, the nets into the slices read a median 1.32 and up to 2.6 times
+# the slew that placement estimates give them. Of 988 slice inputs, 4
+# estimated at 200 ps or less read over 320 ps routed (signoff-top-5
+# database).
+TOP_ECO_SLEW_MARGIN ?= 35
 
 # Mend the tree and repair in a first round, then repair again from its
 # extracted result
@@ -182,7 +198,8 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb flow/common/eco.tcl flow/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS) \
 	  $(if $(filter scratch,$(TOP_ECO_ROUTER)),ECO_ROUTER=scratch,ECO_SWAP_ONLY=1) $(if $(filter-out 0,$(TOP_ECO_CLOCK_STAGES)),\
 	  ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_clock.tcl ECO_SLICE_CLOCK_STAGES="$(TOP_ECO_CLOCK_STAGES)" \
-	  ECO_REMOVE_CLOCK_DELAYS="$(TOP_ECO_REMOVE_CLOCK_DELAYS)" ECO_SLICE_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER))
+	  ECO_REMOVE_CLOCK_DELAYS="$(TOP_ECO_REMOVE_CLOCK_DELAYS)" ECO_SLICE_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
+	  ECO_CLOCK_SPLITS="$(TOP_ECO_CLOCK_SPLITS)")
 ifeq ($(TOP_ECO_ROUTER),scratch)
 	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_THREADS=$(TOP_CORES) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_MIN_CLK_LAYER=M6 \
 	  flow/eco_route/eco_route.sh $(TOP_ECO)/5_4_eco.odb $(TOP_ECO)/5_5_eco_route.odb $(TOP_ECO_WORK)
