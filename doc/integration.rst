@@ -289,6 +289,10 @@ constraints state the budget as follows.
        clock arrival
    * - Input drive, output load
      - ``BUFx2_ASAP7_75t_L`` on every input, 3 fF on every output
+   * - Input transition
+     - At most 320 ps at every slice input pin. The slice's views carry no
+       limit on their inputs, so the top's constraints set it on the whole
+       design.
    * - Clock uncertainty
      - 28 ps for setup, 8 ps for hold
    * - On-chip variation
