@@ -182,7 +182,7 @@ HANDOFF_SLICE_RUN = $(SLICE_ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) $(HANDOFF_VT) 
 # files exist, and write them in sessions of the hand-off otherwise
 HANDOFF_SLICE_VIEWS_6_final_base := $(SLICE_WORK)/views
 HANDOFF_SLICE_VIEWS_6_final_eco := $(SLICE_WORK)/views_eco
-HANDOFF_SLICE_VIEWS_6_final_order := $(ORDER_VIEWS)
+HANDOFF_SLICE_VIEWS_6_final_order := $(SLICE_WORK)/views_order
 HANDOFF_SLICE_VIEWS_4_cts_base := $(SLICE_WORK)/views_cts
 HANDOFF_VIEW_FILES := pwt_slice.lef $(foreach corner,$(HANDOFF_CORNERS),pwt_slice_$(corner).lib)
 HANDOFF_FLOW_VIEWS = $(HANDOFF_SLICE_VIEWS_$(HANDOFF_STAGE)_$(HANDOFF_VARIANT))
