@@ -1,6 +1,6 @@
 # Late ordering change, physical ECO of the slice
 
-.PHONY: slice-order order-synth
+.PHONY: slice-order order-synth slice-order-views
 
 # Start from the closed slice: the eco variant's final database
 # ORDER_SOURCE can name a copy of a closed slice (6_final.odb, .spef and .sdc)
@@ -9,11 +9,9 @@ ORDER_SOURCE ?= $(SLICE_ECO)
 ORDER_FROZEN_SYNTH ?= $(SLICE_RESULTS)/1_2_yosys.v
 ORDER_RESULTS := $(SLICE_WORK)/results/asap7/pwt_slice/order
 ORDER_REPORTS := $(SLICE_WORK)/reports/asap7/pwt_slice/order
-ORDER_LOGS := $(SLICE_WORK)/logs/asap7/pwt_slice/order
-ORDER_WORK := build/order/work
 
-# Four threads, pinned so that runs repeat
-ORDER_CORES := 4
+# Six threads, pinned so that runs repeat
+ORDER_CORES := 6
 ORDER_ORFS = $(SLICE_ORFS) FLOW_VARIANT=order NUM_CORES=$(ORDER_CORES)
 
 # Synthesize the patched slice with the frozen slice's script and settings
@@ -40,6 +38,18 @@ ORDER_TIMING = $(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_timing.t
 # microns of them
 ORDER_SPARE_REACH := 10
 
+# A net of the closed slice that gains this many new loads or more drives
+# them through a buffer of their own
+ORDER_SPLIT_LOADS := 4
+ORDER_SPLIT_BUFFER := BUFx4f_ASAP7_75t_SL
+
+# The new logic is repaired to this setup margin (ps) over placement
+# estimates, ahead of its routing
+ORDER_SETUP_MARGIN := 25
+
+# Hold misses on rerouted nets are buffered with this cell
+ORDER_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+
 slice-order: $(ORDER_RESULTS)/6_final.gds $(ORDER_REPORTS)/timing_closed.rpt $(ORDER_REPORTS)/timing_order.rpt
 
 # Time the closed slice as it stands
@@ -56,31 +66,31 @@ $(ORDER_RESULTS)/5_1_edit.odb: $(ORDER_SOURCE)/6_final.odb $(ORDER_RESULTS)/1_2_
 	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_eco.tcl RUN_LOG_NAME_STEM=5_1_edit \
 	  ORDER_SOURCE=$(abspath $(ORDER_SOURCE)) ORDER_FROZEN_SYNTH=$(abspath $(ORDER_FROZEN_SYNTH)) \
 	  ORDER_PATCH_SCRIPT=$(CURDIR)/eco/order_patch.py ORDER_INSERTED_PORTS="scan_in* scan_out*" \
-	  ORDER_SPARE_REACH=$(ORDER_SPARE_REACH)
+	  ORDER_SPARE_REACH=$(ORDER_SPARE_REACH) ORDER_SPLIT_LOADS=$(ORDER_SPLIT_LOADS) \
+	  ORDER_SPLIT_BUFFER=$(ORDER_SPLIT_BUFFER) ORDER_SETUP_MARGIN=$(ORDER_SETUP_MARGIN) \
+	  ORDER_HOLD_BUFFER=$(ORDER_HOLD_BUFFER) ORDER_SDC="$(ORDER_SDC)"
 	test -f $@
 
-# Route the nets without wires in bands and hold every other wire
-ORDER_KIT = $(FLOW_HOME)/platforms/asap7/lef
-ORDER_LEFS = $(ORDER_KIT)/asap7_tech_1x_201209.lef \
-  $(foreach vt,L SL R,$(ORDER_KIT)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach name,fakeram_256x128 fakeram7_128x64 fakeram_32x46,$(ORDER_KIT)/$(name).lef)
+# Route the nets without wires around every other wire
+# The detailed router keeps the held wires through its first iterations and
+# may then reroute a held net only where a fault remains.
+ORDER_ROUTE_ITERATIONS := 30
 
-# The router's eighth iteration rips up larger regions: in order-route-5 and
-# order-route-6 it took a band of 250 nets from 6.1 to 10.4 GB, so each pass
-# stops after seven.
-ORDER_ROUTE_ITERATIONS := 7
-
-$(ORDER_RESULTS)/5_2_route.odb: $(ORDER_RESULTS)/5_1_edit.odb flow/common/order_route.sh flow/common/order_batch.tcl
+$(ORDER_RESULTS)/5_2_route.odb: $(ORDER_RESULTS)/5_1_edit.odb flow/common/order_route.tcl
 	rm -f $@
-	mkdir -p $(ORDER_LOGS)
-	set -o pipefail; ECO_LEFS="$(ORDER_LEFS)" ECO_THREADS=$(ORDER_CORES) ECO_END_ITER=$(ORDER_ROUTE_ITERATIONS) \
-	  flow/common/order_route.sh $< $@ $(ORDER_WORK)/route 2>&1 | tee $(ORDER_LOGS)/5_2_route.log
+	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_route.tcl RUN_LOG_NAME_STEM=5_2_route \
+	  ORDER_ROUTE_ITERATIONS=$(ORDER_ROUTE_ITERATIONS)
 	test -f $@
 
-# Extract, swap threshold voltages where timing misses, and fill
-$(ORDER_RESULTS)/6_1_fill.odb: $(ORDER_RESULTS)/5_2_route.odb flow/common/order_finish.tcl flow/common/eco.tcl
+# Fill, extract as the final report does, and swap threshold voltages
+# where timing misses
+$(ORDER_RESULTS)/6_1_fill.odb: $(ORDER_RESULTS)/5_2_route.odb flow/common/order_fill.tcl flow/common/order_extract.tcl \
+    flow/common/order_finish.tcl flow/common/eco.tcl
 	rm -f $@
-	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_finish.tcl RUN_LOG_NAME_STEM=5_3_finish \
+	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_fill.tcl RUN_LOG_NAME_STEM=5_3_fill \
+	  ORDER_SOURCE=$(abspath $(ORDER_SOURCE))
+	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_finish.tcl RUN_LOG_NAME_STEM=5_5_swap \
 	  ORDER_SOURCE=$(abspath $(ORDER_SOURCE)) ORDER_SDC="$(ORDER_SDC)" ECO_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 	test -f $@
 
@@ -95,3 +105,13 @@ $(ORDER_REPORTS)/timing_order.rpt: $(ORDER_RESULTS)/6_final.odb flow/common/orde
 	$(ORDER_TIMING) RUN_LOG_NAME_STEM=timing_order TIMING_LABEL=order TIMING_REPORT=$(CURDIR)/$@ \
 	  TIMING_ODB=$(abspath $(ORDER_RESULTS)/6_final.odb) TIMING_SPEF=$(abspath $(ORDER_RESULTS)/6_final.spef)
 	test -f $@
+
+# Write the changed slice's views for the top, one session a corner, as the
+# closed slice's are written
+ORDER_VIEWS := $(SLICE_WORK)/views_order
+
+slice-order-views: $(addprefix $(ORDER_VIEWS)/pwt_slice_,slow.lib fast.lib typical.lib)
+
+$(ORDER_VIEWS)/pwt_slice_%.lib: $(ORDER_RESULTS)/6_final.odb $(SLICE_WORK)/constraints/pwt_slice_views.sdc flow/common/write_views.tcl
+	$(SLICE_VIEWS) FLOW_VARIANT=order ASAP7_USE_VT="$(ORDER_VT)" NUM_CORES=$(ORDER_CORES) \
+	  VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(@D) CORNERS=$*

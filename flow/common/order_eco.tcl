@@ -222,11 +222,53 @@ dict for {master number} $removed {
 }
 puts "order: $swept cells swept: $removed"
 
-# Place each new cell at the mean of its connections
-# Existing cells anchor the cells that they connect to. A net with many
-# pins pulls only through its driver, so that a register's wide fanout does
-# not drag its new loads to the middle of the slice.
-set fixed [dict create]
+# Split the new loads off the nets that gain many of them
+# The copied select reads the tag decode straight from its registers: in
+# slice-order-1 that put 64 new loads on capture_tag[0] and 64 on its
+# inverter, whose 600 ps slews set the worst setup path (-237.5 ps). A
+# buffer now takes each such net's new loads, so that its old loads keep
+# their timing, and the repair below builds the tree behind the buffer.
+set new_cells [dict create]
+foreach inst $added {
+  dict set new_cells [$inst getName] 1
+}
+set splits 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [string match order_* $name] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < $::env(ORDER_SPLIT_LOADS)} {
+    continue
+  }
+  set output [odb::dbNet_create $block order_split_net_$splits]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ORDER_SPLIT_BUFFER)] order_split_$splits]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  dict set touched [$output getName] 1
+  lappend added $buffer
+  puts "order: [llength $loads] new loads of $name behind [$buffer getName]"
+  incr splits
+}
+puts "order: $splits nets split"
+
+# Place each new cell between its inputs and its loads
+# Each side pulls as much as the other, so that a cone's gates spread along
+# the path toward its register, where a plain mean of the connections put
+# the copied select's nine levels in one heap at the middle of its 128 tags.
+# Existing cells anchor the cells that they connect to. On a net with many
+# pins a load pulls only toward its driver, so that a register's wide
+# fanout does not drag its new loads to the middle of the slice.
 set moving [dict create]
 foreach inst $added {
   dict set moving [$inst getName] 1
@@ -238,32 +280,42 @@ proc center {inst} {
 set neighbours [dict create]
 foreach inst $added {
   set name [$inst getName]
-  set anchors {}
-  set partners {}
+  set sides {in {} out {}}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
+    set side [expr {[$iterm isOutputSignal] ? "out" : "in"}]
     set pins [$net getITerms]
-    set wide [expr {[llength $pins] > 12}]
+    set wide [expr {[llength $pins] > 12 && $side eq "in"}]
     foreach other $pins {
       set peer [$other getInst]
       if {$peer eq $inst || ($wide && ![$other isOutputSignal])} {
         continue
       }
       if {[dict exists $moving [$peer getName]]} {
-        lappend partners [$peer getName]
+        dict lappend sides $side [list partner [$peer getName]]
       } else {
-        lappend anchors [center $peer]
+        dict lappend sides $side [list anchor [center $peer]]
       }
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      dict lappend sides $side [list anchor [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
-  dict set neighbours $name [list $anchors $partners]
+  dict set neighbours $name $sides
+}
+proc mean {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
@@ -272,22 +324,21 @@ foreach inst $added {
   dict set where [$inst getName] $middle
 }
 for {set pass 0} {$pass < 40} {incr pass} {
-  dict for {name links} $neighbours {
-    lassign $links anchors partners
-    set points $anchors
-    foreach partner $partners {
-      lappend points [dict get $where $partner]
+  dict for {name sides} $neighbours {
+    set means {}
+    foreach side {in out} {
+      set points {}
+      foreach link [dict get $sides $side] {
+        lassign $link kind value
+        lappend points [expr {$kind eq "anchor" ? $value : [dict get $where $value]}]
+      }
+      if {[llength $points] > 0} {
+        lappend means [mean $points]
+      }
     }
-    if {[llength $points] == 0} {
-      continue
+    if {[llength $means] > 0} {
+      dict set where $name [mean $means]
     }
-    set x 0
-    set y 0
-    foreach point $points {
-      incr x [lindex $point 0]
-      incr y [lindex $point 1]
-    }
-    dict set where $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
   }
 }
 
@@ -536,6 +587,181 @@ if {$stitched != $total} {
 
 # Connect the supplies of the new cells
 global_connect
+
+# Annotate the held nets' extracted wires over a placement estimate
+# The closed slice's SPEF goes in without the touched nets, whose pins
+# changed, so that those fall back to the estimate with the new nets.
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set plain [dict create]
+foreach name [dict keys $touched] {
+  dict set plain [string map {\\ ""} $name] 1
+}
+set held_spef $::env(OBJECTS_DIR)/order_held.spef
+set input [open $source_dir/6_final.spef]
+set output [open $held_spef w]
+set left_out [dict create]
+set in_map 0
+set dropping 0
+while {[gets $input line] >= 0} {
+  if {$dropping} {
+    if {[string match {\*END*} $line]} {
+      set dropping 0
+    }
+    continue
+  }
+  if {$line eq "*NAME_MAP"} {
+    set in_map 1
+  } elseif {[string match {\*D_NET *} $line]} {
+    set in_map 0
+    if {[dict exists $left_out [lindex $line 1]]} {
+      set dropping 1
+      continue
+    }
+  } elseif {$in_map && [regexp {^(\*\d+) (\S+)$} $line match index name]
+            && [dict exists $plain [string map {\\ ""} $name]]} {
+    dict set left_out $index 1
+  }
+  puts $output $line
+}
+close $input
+close $output
+puts "order: [dict size $left_out] touched nets left to the estimate"
+log_cmd estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $held_spef
+}
+
+# Read the functional sign-off constraints with the tree built
+set ::clock_tree_built 1
+foreach file $::env(ORDER_SDC) {
+  log_cmd read_sdc $file
+}
+
+# Report setup and hold at each corner, and the slew and load misses
+proc report_state {label} {
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} check {setup hold} {
+      set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay $side -scenes $corner] 0] slack]]
+      set failing [llength [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]]
+      puts [format "order: %s, %s %s: wns %.1f ps, %d failing endpoints" $label $corner $check $worst $failing]
+    }
+  }
+  puts "order: $label, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
+}
+report_state placed
+report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -fields {fanout cap slew} -digits 1
+
+# Repair the new logic alone
+# Every cell of the closed slice, every net that it had and every new net
+# into one of its pins is dont_touch meanwhile, so that the resizer sizes
+# and buffers only new cells on new nets.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set hold [expr {![string match order_* [$net getName]]}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $before [[$iterm getInst] getName]]} {
+      set hold 1
+    }
+  }
+  if {$hold} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+log_cmd repair_timing -setup -setup_margin $::env(ORDER_SETUP_MARGIN) -repair_tns 100 -verbose
+report_state "setup repaired"
+
+# Let go of the closed slice's cells and nets
+foreach object [concat $held_cells $held_nets] {
+  $object setDoNotTouch 0
+}
+
+# Buffer the hold misses on touched nets
+# A scan hop whose register output is rerouted loses the wire that held it
+# (snoop_wait_tags[106] to state[290] read -13.3 ps at FF on the estimate
+# in order-edit-3), and no gate lies on it to slow. Each such pin gets a
+# buffer of its own beside its register, up to three in a row. The
+# resizer's hold repair is not used, since it stops on a net whose other
+# loads are dont_touch (RSZ-3009 in order-edit-4).
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {![$pin is_top_level_port]} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [center [$iterm getInst]] x y
+    insert_buffer -load_pins $pin -buffer_cell $::env(ORDER_HOLD_BUFFER) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name order_hold -net_name order_hold_net
+    dict set touched [[$iterm getNet] getName] 1
+    incr hold_buffers
+  }
+  puts "order: hold pass $pass, [llength $pins] pins buffered"
+}
+puts "order: $hold_buffers hold buffers"
+report_state repaired
+report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -fields {fanout cap slew} -digits 1
+
+# Legalize the repaired cells around the locked rest
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && $inst ni $used} {
+    lappend statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+log_cmd detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+global_connect
+log_cmd estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $held_spef
+}
+report_state legalized
+
+# Count the repair's cells and nets with the patch's
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    lappend added $inst
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
 
 # Drop the wires of every net whose pins changed
 set ripped 0

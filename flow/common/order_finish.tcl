@@ -1,10 +1,10 @@
-# Ordering change: timing repair and fill of the routed slice
+# Ordering change threshold voltage swaps
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set start [clock seconds]
-log_cmd read_db $::env(RESULTS_DIR)/5_2_route.odb
+log_cmd read_db $::env(RESULTS_DIR)/5_3_fill.odb
 foreach lef $::env(ADDITIONAL_LEFS) {
   if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
     log_cmd read_lef $lef
@@ -13,9 +13,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-if {![design_is_routed]} {
-  error "order: the routed database has unrouted nets"
-}
 
 # Take the threshold voltage swaps from the ECO stage
 # Only its procedures are read: the file is a whole flow step, which would
@@ -36,19 +33,11 @@ if {[info procs swap_paths] eq "" || [info procs clock_cell] eq ""} {
   error "order: swap_paths or clock_cell not found in $::env(ECO_SCRIPT)"
 }
 
-# Extract the routed wires in a session of their own
-# Extraction reorders every net's wire in the database, which the frozen
-# check then counts as rerouted (23,282 nets in order-frozen-2), so the
-# database written here never goes through it.
-set spef $::env(OBJECTS_DIR)/order_route.spef
-set script $::env(OBJECTS_DIR)/order_extract.tcl
-set file [open $script w]
-puts $file "read_db $::env(RESULTS_DIR)/5_2_route.odb"
-puts $file "define_process_corner -ext_model_index 0 X"
-puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $file "write_spef $spef"
-close $file
-exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+# Annotate the filled database's extraction, made as the final report makes it
+# In slice-order-1 the swaps read an extraction of the unfilled database
+# from a bare session, which read hold up to 15 ps better than the final
+# report, and two FF hold endpoints missed by 2.0 ps.
+set spef $::env(OBJECTS_DIR)/order_fill.spef
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $spef
 }
@@ -92,11 +81,6 @@ for {set turn 1} {$turn <= 3} {incr turn} {
 puts "order: $faster cells swapped for setup and $slower for hold"
 report_state swapped
 
-# Refill every row through the flow's own fill hook
-source_env_var_if_exists PRE_FILLCELL_TCL
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ORDER_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts [format "order: finish done in %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
