@@ -158,6 +158,7 @@ package pwt_reference;
     logic [63:0] byte_enable;
     longint first_beat_time;
     longint accept_time;
+    longint tag_time;
     write_state_t state;
     int tag;
     int sends;
@@ -187,6 +188,7 @@ package pwt_reference;
       byte_enable = '0;
       first_beat_time = -1;
       accept_time = -1;
+      tag_time = -1;
       state = WRITE_WAITING;
       tag = -1;
       sends = 0;
@@ -292,6 +294,9 @@ package pwt_reference;
     pwt_write tag_owner[TAGS];
     int unsent[4];
     pwt_write waiting_writes[$];
+    pwt_write intake_writes[$];
+    int set_tags_held[TAGS / WAYS];
+    longint last_tag_time;
 
     // Intake pairing
     bit holding_first;
@@ -488,6 +493,10 @@ package pwt_reference;
       for (int s = 0; s < 4; s++)
         unsent[s] = 0;
       waiting_writes.delete();
+      intake_writes.delete();
+      foreach (set_tags_held[i])
+        set_tags_held[i] = 0;
+      last_tag_time = -2;
       holding_first = 0;
       tx_expect_second = 0;
       tx_current = null;
@@ -569,6 +578,7 @@ package pwt_reference;
       history.writes.push_back(w);
       unsent[slice_of(w.address)]++;
       waiting_writes.push_back(w);
+      intake_writes.push_back(w);
 
       // Note the conditions of the first-beat bound
       for (int way = 0; way < WAYS; way++)
@@ -694,8 +704,10 @@ package pwt_reference;
     // under contention. The bench asks only that no other write of the slice
     // goes out three times while a write that is surely ready waits, which
     // allows one line already staged and one turn of the round. A woken write
-    // is surely ready after its quiet reissue window, a new one after its
-    // first-beat limit once no older write of its line is outstanding.
+    // is surely ready after its quiet reissue window. A new write is ready only
+    // once it holds its tag and no older write of its line is outstanding, and
+    // surely so after its first-beat limit from then. A line that waits in the
+    // intake for a free tag of its set, or behind such a line, is not ready.
     function void count_passing(pwt_write waiting, pwt_write sent, longint since);
       if (!waiting.passed_by.exists(sent.id))
         waiting.passed_by[sent.id] = 0;
@@ -719,8 +731,10 @@ package pwt_reference;
         bit blocked = 0;
         if (waiting == sent || waiting.epoch != epoch || slice_of(waiting.address) != slice_of(sent.address))
           continue;
+        if (waiting.tag_time < 0)
+          continue;
         history = histories[waiting.line];
-        ready_from = waiting.accept_time;
+        ready_from = waiting.tag_time;
         foreach (history.writes[j]) begin
           if (history.writes[j] == waiting)
             break;
@@ -747,6 +761,8 @@ package pwt_reference;
       w.tag = tag;
       tag_owner[tag] = w;
       w.first_send = now;
+      if (w.tag_time < 0)
+        error($sformatf("%s sent before the intake could have given it a tag", w.name()));
       unsent[slice_of(w.address)]--;
       foreach (waiting_writes[i])
         if (waiting_writes[i] == w) begin
@@ -1041,6 +1057,8 @@ package pwt_reference;
       if (now - w.ack_time > COMPLETION_LIMIT || now <= w.ack_time)
         error($sformatf("%s: completion %0d cycles after its acknowledge", w.name(), now - w.ack_time));
       w.cpl_time = now;
+      if (w.epoch == epoch && w.tag_time >= 0)
+        set_tags_held[set_index(w.address)]--;
       if (w.tag >= 0 && tag_owner[w.tag] == w)
         tag_owner[w.tag] = null;
     endfunction
@@ -1182,8 +1200,32 @@ package pwt_reference;
       return latency;
     endfunction
 
+    // Index of a line's set in the allocator's busy map
+    function int set_index(logic [45:0] address);
+      return slice_of(address) * (TAGS / WAYS / 4) + set_of(address);
+    endfunction
+
+    // Give the intake's head line its tag as the allocator does
+    // The allocator takes one line every two cycles, in order, and holds a line
+    // whose set has no free tag together with every line behind it. A tag is
+    // counted free from its completion, no later than the allocator sees it.
+    function void allocate_intake();
+      pwt_write head;
+      if (intake_writes.size() == 0 || now < last_tag_time + 2)
+        return;
+      head = intake_writes[0];
+      if (set_tags_held[set_index(head.address)] >= WAYS)
+        return;
+      set_tags_held[set_index(head.address)]++;
+      head.tag_time = now;
+      last_tag_time = now;
+      void'(intake_writes.pop_front());
+    endfunction
+
     // Checks on time
     function void tick();
+      allocate_intake();
+
       // Completions overdue
       while (completions_due.size() > 0 && now - completions_due[0].ack_time > COMPLETION_LIMIT) begin
         pwt_write w = completions_due.pop_front();
