@@ -319,12 +319,51 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into
 ``build/handoff/<level>/<variant>/``, where the level is ``slice`` or ``top``
-and the variant is the flow variant, ``base`` or ``eco`` (the ECO stage). It
-writes the slice and then the top, each in the base variant and then in the
-eco variant where its ECO'd database exists, and says so for one that does
-not. It reads what the flow has written and never runs the flow. A level whose
-database is missing, or older than the files that it is built from, stops with
-the database's name, and so does a view whose input is missing.
+and the variant is the flow variant that is handed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Variant
+     - Database
+     - Mode constraints from
+   * - ``base``
+     - The routed block.
+     - The level's sign-off configuration, ``signoff/pwt_slice.toml`` or
+       ``signoff/pwt_top.toml``.
+   * - ``eco``
+     - The ECO stage, which is the closed block.
+     - As for ``base``.
+   * - ``order``
+     - The ordering ECO of the closed block, which ``make slice-order``
+       writes for the slice.
+     - The ECO's sign-off configuration, ``signoff/pwt_slice_eco.toml`` or
+       ``signoff/pwt_top_eco.toml``, which reads the patched constraints
+       that ``make eco-src`` writes into ``build/eco/src``.
+
+It writes the slice and then the top, each in the order base, eco and order,
+and prints a line for each variant whose database does not exist. It reads
+what the flow has written and never runs the flow. Each variant is checked
+before its first session starts, and it fails with a message when any of the
+following holds:
+
+* The database is older than the files that it is built from, so that the
+  flow's own rules would rebuild it. The message names the flow target that
+  rebuilds it (``make slice-eco``, ``make slice-order`` or ``make top-eco``).
+* The flow's views that the hand-off copies are older than the database.
+* For the order variant, the patched constraints are older than the level's
+  own constraints or the constraints patch.
+* For the top, the slice's hand-off views that it is timed with are missing
+  or older than the slice's database.
+
+A variant that fails is not written, the others are still handed off, and
+``make handoff`` then fails with the list of the variants that were not
+handed off. ``make handoff-slice`` and ``make handoff-top`` also fail when the
+database is missing. The check only asks make whether the flow's rules would
+rebuild the database and runs none of them, and the sessions read the flow's
+files without rules, so a database that the flow rewrites while the hand-off
+runs is never rebuilt by it.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +377,8 @@ the database's name, and so does a view whose input is missing.
      - A copy of the flow's ``6_final.gds``.
    * - LEF abstract
      - ``pwt_slice.lef``, ``pwt_top.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``, in the SS session.
+     - ``write_abstract_lef -bloat_occupied_layers``, in the Liberty
+       sessions.
    * - Liberty
      - ``pwt_slice_slow.lib``, ``pwt_slice_typical.lib``,
        ``pwt_slice_fast.lib``, and the same for ``pwt_top``
@@ -350,13 +390,14 @@ the database's name, and so does a view whose input is missing.
      - ``write_verilog`` without taps, fill, decaps and other physical-only
        cells.
    * - Parasitics
-     - ``pwt_slice.spef``, ``pwt_top.spef``
+     - ``pwt_slice_slow.spef``, ``pwt_slice_typical.spef``,
+       ``pwt_slice_fast.spef``, and the same for ``pwt_top``
      - ``extract_parasitics`` with the kit's extraction rules, as the flow's
-       final report does.
+       final report does, one session each with its own corner loaded.
    * - Constraints
      - ``pwt_slice_func.sdc``, ``pwt_slice_shift.sdc``, and the same for
        ``pwt_top``
-     - The constraint files that each mode lists in the level's sign-off
+     - The constraint files that each mode lists in the variant's sign-off
        configuration, joined in that order.
 
 Note the following when you read the views:
@@ -365,17 +406,26 @@ Note the following when you read the views:
   several corners in one session the fast view takes the slow corner's clock
   to output, which hides hold misses. The constraints for the views carry no
   driving cell, because ``write_timing_model`` would count it into every arc
-  and hide about 25 ps of hold from the level above. The slice's views
-  are the ones that ``make slice-gds`` and ``make slice-eco`` write from
-  ``constraints/slice/views.sdc``. For the top, ``make handoff`` joins the
-  top's flow constraints without their ``set_driving_cell`` lines into
-  ``build/handoff/constraints/pwt_top_views.sdc``, and times each slice with
+  and hide about 25 ps of hold from the level above.
+* The slice's Liberty and LEF views are copies of the ones that
+  ``make slice-gds``, ``make slice-eco`` and ``make slice-order-views`` write
+  into ``build/slice/views``, ``views_eco`` and ``views_order`` from
+  ``constraints/slice/views.sdc``. Where a variant's folder lacks any of the
+  four files, the hand-off writes them in its own sessions from the same
+  constraints, which the ordering ECO leaves unchanged.
+* For the top, ``make handoff`` joins the top's flow constraints without their
+  ``set_driving_cell`` lines into
+  ``build/handoff/constraints/pwt_top_views.sdc``, or the patched ones into
+  ``pwt_top_order_views.sdc`` for the order variant. It times each slice with
   the slice's hand-off Liberty views of the variant that the top was built
-  with.
-* The kit's extraction rules hold a single process corner, so each level has
-  one SPEF, and it serves SS, TT and FF alike. In a session with several
-  corners, read it once for each corner (``read_spef -corner``), because a
-  single read leaves hold at FF a few picoseconds off.
+  with, which is the order variant for the top's order variant.
+* The sessions of the eco and order variants load the RVT libraries as well,
+  because the ECO stages may place RVT cells.
+* The kit's extraction rules hold a single process corner, so the three SPEF
+  files of a level are identical except for their date line. In a session
+  with several corners, read a SPEF file once for each corner
+  (``read_spef -corner``), because a single read leaves hold at FF a few
+  picoseconds off.
 * The mode SDC files source the sign-off tool's clock arrival procedures
   (``/opt/signoff/sdc.tcl``), which set each port delay against the register
   nearest the mean clock arrival. Read them where that file is installed, and
@@ -386,13 +436,17 @@ Note the following when you read the views:
   hold them as empty cells. The top's GDS holds the layout of the slice
   variant that the top was built with.
 
-The target has run on the rebuilt base slice and on a base top built against
-it (``SLICE_VARIANT=base``), both at ``6_final``. Each level's netlist equals
-the flow's final netlist, and its SPEF differs from the flow's only in the date
-line. A session that reads the top's hand-off netlist, SPEF and
-functional-mode SDC with the slice's SS view gives the same worst setup and
-hold slack at SS as the top flow's final report. The eco variant has not been
-handed off yet.
+The target has run as ``handoff-3`` on the base and eco slices and on the
+base top, all at ``6_final`` (see the run record Hand-off runs). Each level's
+netlist and GDS equal the flow's final files, and each of its three SPEF files
+equals the flow's final SPEF except for the date line. An earlier run on a
+base top built against the base slice showed that a session which reads the
+top's hand-off netlist, SPEF and functional-mode SDC with the slice's SS view
+gives the same worst setup and hold slack at SS as the top flow's final
+report. The slice's order variant was not written, because its database was
+older than the files that it is built from while the ordering ECO was run
+again. The top's eco variant waited for its rebuild, and the top has no order
+variant yet.
 
 ``make handoff-slice`` and ``make handoff-top`` write one level. These
 settings select what is handed off:
@@ -406,7 +460,8 @@ settings select what is handed off:
      - Effect
    * - ``HANDOFF_VARIANT``
      - ``base``
-     - The flow variant of ``make handoff-slice`` and ``make handoff-top``.
+     - The flow variant of ``make handoff-slice`` and ``make handoff-top``:
+       ``base``, ``eco`` or ``order``.
    * - ``HANDOFF_STAGE``
      - ``6_final``
      - The stage database to read. The views of any other stage than
@@ -415,11 +470,17 @@ settings select what is handed off:
        estimated wires.
    * - ``SLICE_VARIANT``
      - ``eco``
-     - The slice variant that the top was built with. Give the same value
-       as to the top's flow.
+     - The slice variant that the top's base and eco variants were built
+       with. Give the same value as to the top's flow.
    * - ``HANDOFF_TOP_SLICE_VIEWS``
-     - ``build/handoff/slice/<SLICE_VARIANT>``
+     - ``build/handoff/slice/<SLICE_VARIANT>``, or ``slice/order`` for the
+       order variant
      - The slice views that the top's Liberty views are timed with.
+   * - ``HANDOFF_OLD``
+     - None
+     - Files that the database check takes as old, as ``make -o`` does. Name
+       the files that the flow run which wrote the database was told not to
+       rebuild.
    * - ``HANDOFF_CORES``
      - 2
      - Threads of each tool session. The sessions run one at a time.
