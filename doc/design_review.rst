@@ -274,14 +274,27 @@ Review of the change.
      - No fix needed. Every read matched the rule, and the beats matched the
        frozen RTL cycle for cycle in every bit but bit 11.
      - run ``eco-bench-10``
-   * - OF-12 Turn-taking under random traffic (open)
-     - Under the traffic of OF-11, the bench's turn-taking check reports a
-       write sent three times while a new write that had not yet been sent
-       waited, on every seed (3 to 14 messages a run), for example write 6
-       sent three times while write 18 waited since cycle 1389.
-     - unknown
-     - Not analysed. The frozen RTL gives the same messages at the same
-       cycles, so they do not come from the change. Either the scheduler
-       lets reissues starve a new write for longer than the check allows, or
-       the check is stricter than the interface's ordering rules.
-     - run ``eco-bench-10``, failing
+   * - OF-12 Turn-taking under random traffic (bench fault, fixed)
+     - Under the traffic of OF-11, all four tags of a set are often held, for
+       example by four writes to one line, one in its retries and three
+       blocked behind it. The next write to that set waits at the head of the
+       intake, and the line behind it waits with it. With seed 1, writes to line
+       ``c8001`` hold slice 1 set 0, write 17 to the same line waits at the
+       head, and write 18 (slice 1 set 1) waits behind it while write 6 is
+       sent three times. The bench's turn-taking check took every accepted
+       write as surely ready 20 cycles after its acceptance, and reported
+       write 18 as passed over from cycle 1389.
+     - none (bench)
+     - No RTL change. The rule in the Larawag-PWT interface (Link transmit)
+       covers a write that is ready to be sent, and a write that waits in the
+       intake for a free tag of its set, or behind such a line, is not ready
+       (Fabric intake, Where requests meet). The check now follows the
+       allocator from the pins. It gives the intake's head line its tag, in
+       order and at most one line every two cycles, once fewer than four
+       older writes of its set are still open, and counts a new write only
+       from that cycle. A monitor on the slices' tag states saw no tag sent
+       three times while another tag of its slice was ready or staged, and
+       a copy of the RTL that holds new writes back after each reissue fails
+       the fixed check on every seed.
+     - ``test=random_order`` (review copy), runs ``eco-bench-11`` to
+       ``eco-bench-15``

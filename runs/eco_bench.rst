@@ -326,3 +326,128 @@ shows them.
 The focused cases and the shadow live only in the review copy, so
 ``make eco-bench`` does not repeat them. Nothing in the review ran on a
 netlist.
+
+Turn-taking under random traffic
+--------------------------------
+
+The messages of ``eco-bench-10`` come from the bench, not from the RTL. The
+rule is the one in the Larawag-PWT interface under Link transmit: while one
+of a slice's writes is ready to be sent, no other write of the same slice is
+sent three times. The check took a new write as surely ready 20 cycles (the
+first-beat limit) after its line was taken on ``in_*``, once no older write
+of its line was open. Under ``random_order`` the four tags of a set are often
+all held, and the allocator then keeps the set's next line at the head of the
+intake with the line behind it, as Fabric intake and Where requests meet in
+the interface state. Neither line has a tag, so neither is ready.
+
+A scratch copy printed the intake, the allocator and the tag states of
+slice 1 for seed 1. From cycle 1370 to past 1534, ``in_ready`` is 0 and the
+intake's head is write 17 to line ``c8001``, whose set (slice 1, set 0) has
+all four ways busy. Ways 0, 2 and 3 hold blocked writes to the same line,
+and way 1 holds write 6, which is woken and sent at cycles 1453, 1496 and
+1531 at the slice's pins. Write 18 (slice 1, set 1) waits behind the head
+for the whole window, and no other write of slice 1 is ready in it.
+
+The check now follows the allocator from the pins. It gives the intake's
+head line its tag, in order and at most one line every two cycles, once
+fewer than four older writes of the set are still open (up to their
+completions, which is no later than the allocator sees the tag free). A new
+write is counted only from that cycle, plus the first-beat limit as before,
+and a write sent before the model gave it a tag is an error. The woken
+writes are counted as before. ``eco-bench-11`` kept the old rule beside the
+new one and printed the allocator's state at each old message. All 55 old
+messages of seeds 1 to 6 named a write that the model had not yet given a
+tag (54) or had given one 3 cycles before (1), and in every case the head
+line's set held four open writes::
+
+    OLDRULE 1534: write 6 (line 00000c8001, tag 0a0(s1 w1 set0)) sent three times while write 18 (line 00000c8005, tag none) waited since 1389; tag_time -1; intake 2 lines, head write 17 (line 00000c8001, tag none), its set holds 4
+
+The same copy held a monitor on the slices' own tag states, which counts the
+sends of every tag while another tag of its slice is ready or staged. It
+printed nothing in any seed, so the RTL keeps the rule. In ``eco-bench-12``
+the slice's line reader of a copy of the patched RTL skips new writes for
+255 cycles after each reissue that it stages. The fixed check fails on every
+seed, and the monitor fires as well::
+
+    ERROR cycle 3221: write 33 (line 00000c8005, tag 081(s1 w0 set1)) sent three times while write 23 (line 00000c8001, tag none) waited since cycle 3066
+    RTLRULE 3218 slice 1: tag w0s1 sent three times while w3s0 was ready
+
+The fix is in ``tb/pwt_reference.sv``, and the four patches still apply to
+it with no fuzz. The review copy took the same change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Run
+     - Command
+     - Result
+   * - ``eco-bench-11``
+     - ``+test=random_order`` with seeds 1 to 6 on a scratch copy of the
+       review bench with the fixed check, the old rule printed beside it and
+       the monitor, on the patched RTL
+     - 6 of 6 pass. 55 old messages (11, 5, 11, 11, 14 and 3), none from the
+       fixed check or the monitor.
+   * - ``eco-bench-12``
+     - as ``eco-bench-11`` on the copy of the RTL whose reader holds new
+       writes back
+     - 6 of 6 fail as they must, with 19, 16, 20, 14, 18 and 20 turn-taking
+       messages and 17 to 35 from the monitor.
+   * - ``eco-bench-13``
+     - ``make bench-local`` with the fixed bench on the frozen RTL
+     - 12 of 12 pass, 8.8 s.
+   * - ``eco-bench-14``
+     - the twelve runs, ``+test=review`` and ``+test=random_order`` with
+       seeds 1 to 6 on the review copy with the fixed check
+     - 19 of 19 pass. 14,827 line reads of the twelve runs match the rule
+       (1,157 flagged), 546 of ``review`` (158) and 5,768 of
+       ``random_order`` (554), as in ``eco-bench-8`` to ``eco-bench-10``.
+   * - ``eco-bench-15``
+     - ``+test=random_order`` with seeds 1 to 6 and ``+print_errors=100000``
+       on the review copy built against the frozen RTL, with the fixed check
+     - 6 of 6 fail on the missing flag alone, as the patched bench must on
+       the frozen RTL (102, 131, 111, 125, 107 and 150 messages), with no
+       turn-taking message. Seeds 1 to 3 gave 113, 136 and 122 before, of
+       which 11, 5 and 11 were turn-taking messages.
+   * - ``turn-signoff-top-1``
+     - ``signoff run signoff/pwt_top.toml --only bench,mutants -j 2`` with
+       the fixed bench
+     - Both pass in 15 min. Bench 16 of 16, mutants 29 of 30 and control
+       20 of 20, with survivor 23 as before.
+   * - ``turn-signoff-slice-1``
+     - ``signoff run signoff/pwt_slice.toml --only bench,mutants -j 1`` with
+       the fixed bench
+     - Both pass in 10 min. Bench 15 of 15, mutants 29 of 30 and control
+       20 of 20, with survivor 8 as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``random_order`` seeds 1 to 6, patched RTL
+     - 6 fail, 55 turn-taking messages (``eco-bench-10``)
+     - 6 pass (``eco-bench-14``)
+   * - ``random_order`` seeds 1 to 3, frozen RTL
+     - 27 turn-taking messages beside the missing flags (``eco-bench-10``)
+     - none (``eco-bench-15``)
+   * - Twelve runs on the review copy
+     - 12 of 12 (``eco-bench-8``)
+     - 12 of 12 (``eco-bench-14``)
+   * - Twelve runs of ``make bench-local``, frozen RTL
+     - 12 of 12, 10.1 s (frozen bench, see Bench)
+     - 12 of 12, 8.8 s (``eco-bench-13``)
+   * - Mutants at the top and at the slice
+     - 29 of 30, control 20 of 20 (``eco-signoff-top-2``,
+       ``eco-signoff-slice-2``, patched RTL)
+     - 29 of 30, control 20 of 20 (``turn-signoff-top-1``,
+       ``turn-signoff-slice-1``, frozen RTL)
+
+``make eco-bench`` and the sign-off of the patched configurations were not
+repeated. Their bench is the fixed one after ``make eco-src``, and it matches
+the review copy's reference model apart from the review's longer message.
+Coverage, gate simulation and ``make ci`` were not run, and the RTL is
+unchanged. The broken RTL, the monitor and the old rule beside the new one
+live only in the scratch copies, so no committed run repeats
+``eco-bench-11`` or ``eco-bench-12``.
