@@ -1053,3 +1053,36 @@ standard cells without taps or fill.
      - 651
      - 
      - slice_order.rst
+   * - ``eco-bench-11 to -15``
+     - 42f2962
+     - slice, top
+     - OF-12 turn-taking check under random ordering traffic: all 55 messages named a line held in the intake behind a set with four open tags (eco-bench-11); fixed check fails on a reader that holds new writes back (eco-bench-12), passes make bench-local 12 of 12 (eco-bench-13), the review copy 19 of 19 with random_order seeds 1 to 6 (eco-bench-14) and random_order on the frozen RTL with no turn-taking message (eco-bench-15)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_bench.rst
+   * - ``turn-signoff-top-1``
+     - 42f2962
+     - top
+     - signoff bench and mutants with the fixed bench: bench 16 of 16, mutants 29 of 30, control 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_bench.rst
+   * - ``turn-signoff-slice-1``
+     - 42f2962
+     - slice
+     - signoff bench and mutants with the fixed bench: bench 15 of 15, mutants 29 of 30, control 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_bench.rst
