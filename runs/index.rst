@@ -1086,3 +1086,14 @@ standard cells without taps or fill.
      - 
      - 
      - eco_bench.rst
+   * - ``handoff-3``
+     - d21fddd
+     - slice, top
+     - hand-off views of the base and eco slices and the base top at 6_final, SPEF at SS, TT and FF; the slice's order variant stopped at its database check during the ECO's rerun, the top's eco variant left for its rebuild
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff.rst
