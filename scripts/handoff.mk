@@ -200,7 +200,7 @@ handoff-slice:
 	@echo "handoff: slice, $(HANDOFF_VARIANT) variant at $(HANDOFF_STAGE), into $(HANDOFF_SLICE_DIR)," \
 	  "Liberty and LEF $(if $(HANDOFF_SLICE_VIEWS),from $(HANDOFF_SLICE_VIEWS),written by the hand-off)"
 	$(MAKE) --no-print-directory handoff-slice-files
-	@echo "handoff: slice views written to $(HANDOFF_SLICE_DIR)"
+	@echo "handoff: slice views complete in $(HANDOFF_SLICE_DIR)"
 
 handoff-slice-files: $(HANDOFF_SLICE_FILES)
 
@@ -284,7 +284,7 @@ handoff-top:
 	@echo "handoff: top, $(HANDOFF_VARIANT) variant at $(HANDOFF_STAGE), into $(HANDOFF_TOP_DIR)," \
 	  "timed with the slice views in $(HANDOFF_TOP_SLICE_VIEWS)"
 	$(MAKE) --no-print-directory handoff-top-files
-	@echo "handoff: top views written to $(HANDOFF_TOP_DIR)"
+	@echo "handoff: top views complete in $(HANDOFF_TOP_DIR)"
 
 handoff-top-files: $(HANDOFF_TOP_FILES)
 
