@@ -17,11 +17,11 @@ proc unwired {block} {
 }
 puts "eco_reroute: [unwired $block] nets without wires"
 
-# Route every net globally, then in detail around the kept wires
-# The detailed router keeps the wires of every net that has them and may
-# rip them where a new route needs the room, so the repaired top converges
-# where the scratch router, which holds them, did not: 3,355 new nets left
-# 6,000 violations after four passes and then left their windows (top-eco-10).
+# Route the unwired nets globally, then in detail
+# Unlike the project's ECO router, which holds every other wire, the
+# detailed router may move wires that stand in a new route's way. With
+# 3,355 new nets the ECO router still had 6,000 violations after four
+# passes, and its routes then left their windows (top-eco-10).
 source $::env(FASTROUTE_TCL)
 set access_args {}
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
