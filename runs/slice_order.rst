@@ -2,9 +2,134 @@ Slice ordering ECO
 ==================
 
 ``make slice-order`` takes the late ordering change into the closed slice
-(see the Larawag-PWT specification, Ordering flag (late change)). It was
-proved on a copy of the closed slice of ``slice-eco-18`` in ``build/order_src``,
-with ``ORDER_SOURCE=build/order_src`` and
+(see the Larawag-PWT specification, Ordering flag (late change)). Its second
+run, ``slice-order-2``, starts from the closed slice itself, the eco variant's
+final database of ``slice-eco-20`` that ``signoff-slice-6`` signed off, with
+the frozen synthesis of the base variant. It used six threads and was run as::
+
+    make -o build/eco/src/applied slice-order
+
+The ``-o`` keeps the patched copy of the sources as it stood, since an
+unrelated edit to the top's constraints would otherwise have made the copy
+and the patched synthesis again. The slice's constraints in the copy are
+unchanged.
+
+Run ``slice-order-2``
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Result
+   * - ``order-timing-closed-2``
+     - The closed slice timed in the functional mode: SS setup +15.1 ps, FF
+       hold +5.3 ps, as in ``order-timing-closed-1``.
+   * - ``order-edit-3``
+     - The patch on the closed slice, with the new loads split off and the
+       new placement (below), timed over placement estimates: the new slot
+       flags meet setup at SS by +420.5 ps, and the slice's worst setup path
+       is the closed slice's own (+15.2 ps). Hold at FF reads -13.3 ps on
+       four scan hops whose register outputs are rerouted. 5.0 minutes.
+   * - ``order-edit-4``
+     - The resizer's hold repair on those hops stops with RSZ-3009, since
+       each hop's net has other loads that are dont_touch. No database.
+   * - ``order-edit-5``
+     - A buffer of the stage's own in front of each of the five scan inputs
+       under the hold margin: FF hold +1.5 ps on the estimate, on a path
+       that no net of the change touches, and SS hold +24.7 ps. 4.2
+       minutes.
+   * - ``order-route-9``
+     - Global routing in incremental mode gave the new nets no guide, since
+       it routes only nets whose pins move while it tracks the block. No
+       database.
+   * - ``order-route-10``
+     - One global route around the held wires (9 s), then OpenROAD's
+       detailed_route. See Routing.
+
+Setup
+~~~~~
+
+The setup miss of ``slice-order-1`` came from loading, not from the depth
+of the copied select. The patch reads the tags' decode straight from the
+capture registers, so ``u_transmit.capture_tag[0]`` and its inverter
+``_32185_`` each gained 64 new loads, on top of 3 and 14 old ones. At SS
+their outputs slewed at 647 and 567 ps, and the first three stages of the
+path took 797 ps::
+
+    67   98.4  647.3  275.9  570.6 ^ u_transmit.capture_tag[0]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_L)
+    78  114.2  566.9  262.4  833.0 v _32185_/Y (INVx3_ASAP7_75t_SL)
+     1    8.1  103.3  258.4 1091.4 v order_387/Y (OR4x1_ASAP7_75t_SL)
+
+The stage now gives the new loads of every net of the closed slice that
+gains four or more of them a ``BUFx4f_ASAP7_75t_SL`` of their own (41 nets),
+so the old loads keep their timing. Each new cell is placed at the mean of
+two points, the mean of its inputs and the mean of its loads, so that a cone
+spreads along its path toward its register. The resizer then repairs the new
+logic over the closed slice's SPEF, with the touched nets left to the
+placement estimate and every old cell and net dont_touch. It found nothing
+left to repair on the new paths and resized one new gate for slew. Over
+estimates, the same path reads::
+
+     4    3.8   41.2   75.5  361.0 ^ u_transmit.capture_tag[0]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_L)
+    15    9.2   34.3   26.9  387.9 v _32185_/Y (INVx3_ASAP7_75t_L)
+    64   34.9   68.6   54.3  442.2 v order_split_16/Y (BUFx4f_ASAP7_75t_SL)
+    ...
+                             420.5   slack (MET)
+
+Hold
+~~~~
+
+A register whose output net gains a load is rerouted, and a scan hop on such
+a net loses the wire that held it. Four hops read up to -13.3 ps at FF on the
+estimate (``u_tag_state.snoop_wait_tags[106]`` to ``u_tag_state.state[290]``),
+and no gate lies on them for a threshold voltage swap. Before routing, the
+stage puts a ``BUFx2_ASAP7_75t_R`` in front of each scan input under the
+flow's hold margin (10 ps) on a touched net: five buffers. The worst of those
+hops then reads +3.0 ps on the estimate, which routing only improves. After
+routing, the swaps read an extraction of the filled database made as the
+final report makes it (the obstructions deleted, in a session loaded as the
+final report is), so that they see the wires that sign-off sees.
+
+Routing
+~~~~~~~
+
+The edit drops the wires of 869 nets and leaves 1,789 nets without wires.
+One global route of the whole slice gives them guides around the held wires,
+and detailed_route keeps every existing wire through its first three
+iterations, then may reroute a held net where a fault remains. Each of its
+iterations sweeps the whole slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after
+     - Time
+     - Peak memory
+   * - 0
+     - 9,166
+     - 34 min
+     - 15.2 GB
+   * - 1
+     - 2,182
+     - 38 min
+     - 15.7 GB
+   * - 2
+     - 2,000
+     - 33 min
+     - 15.7 GB
+
+The first three iterations route only the nets without wires, around held
+wires that they may not move, so most of the faults that are left lie between
+a new wire and a held one. The later iterations may reroute the held net.
+
+First trial on a copy (``slice-order-1``)
+-----------------------------------------
+
+The stage was first proved on a copy of the closed slice of ``slice-eco-18`` in
+``build/order_src``, with ``ORDER_SOURCE=build/order_src`` and
 ``ORDER_FROZEN_SYNTH=build/order_src/frozen_1_2_yosys.v`` on the command line.
 That run, ``slice-order-1``, used four threads and the flow of the commit that
 adds this record, except where a row says otherwise. Its steps ran as the
@@ -88,7 +213,7 @@ databases, whose content the changes do not touch.
            scan_shift:     2    1612          0  PASS
 
 Patch
------
+~~~~~
 
 The stage dumps the closed database's netlist and compares both syntheses
 with it on 65,536 random patterns per signal, register by register. Names
@@ -113,7 +238,7 @@ memory pins would have added 2,661 cells, 2,201 without the synthesis
 buffers.
 
 Placement and routing
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The 880 new cells were placed at the mean of their connections and
 legalized around the locked rest, at most 7.4 um from their targets. No spare
@@ -178,7 +303,7 @@ while the slice and top flows run: bands 2 and 3 peaked at 17.3 and 9.0 GB.
 Smaller bands lower the first iterations' memory but not the late ones'.
 
 Timing
-------
+~~~~~~
 
 Both databases were timed in the functional mode with the sign-off
 constraints of the patched copy, their own extracted wires and both corners
@@ -233,7 +358,7 @@ path, or placed closer to the slot registers, in a round that reroutes
 those nets.
 
 Run time
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +384,11 @@ Routing is nearly all of the stage. ``signoff_wall_time`` therefore grows by
 about four hours if ``make signoff`` runs the stage as it stands.
 
 Not checked
------------
+~~~~~~~~~~~
 
-The routed slice keeps 651 routing violations, and the clean-up round that
-``flow/common/order_route.sh`` runs for their nets has not been tried to the
-end. Setup at SS misses, as above. The stage proves each fix and each reused
+The routed slice keeps 651 routing violations, and the clean-up round of the
+banded route, since replaced, was not tried to the end. Setup at SS misses,
+as above. The stage proves each fix and each reused
 function, and ``equiv`` proves the whole netlist. The registers that the stage finds unchanged, the seven
 renamed ones and the clock gate of ``xmit_header[11]`` are found by
 simulation alone, and only ``equiv`` proves them. The scan paths of the five
