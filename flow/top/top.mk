@@ -164,14 +164,6 @@ TOP_ECO_SOURCE ?= $(TOP_RESULTS)
 # resizer cannot build its trees from global routes on the routed top
 # (RSZ-0074 in top-eco-4).
 TOP_ECO_ROUTER ?= scratch
-
-# Route the stage's unwired nets with the project's ECO router (scratch),
-# which holds every other wire, or with the detailed router over a fresh
-# global route (drt), which routes the whole top again. The first round's
-# slew repair at the slice inputs left 3,355 nets to route, too many for the
-# ECO router (top-eco-10), so that round routes the top again. The second
-# round changes a few hundred nets and keeps the rest.
-TOP_ECO_ROUTE_TOOL ?= $(if $(filter $(TOP_ECO_CLOCK_VARIANT),$(TOP_ECO_VARIANT)),drt,scratch)
 TOP_ECO_WORK := $(TOP_WORK)/objects/asap7/pwt_top/$(TOP_ECO_VARIANT)/eco_route
 TOP_ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -202,20 +194,15 @@ TOP_ECO_SDC := constraints/top/func.sdc constraints/top/margins.sdc constraints/
   constraints/top/west.sdc constraints/top/east.sdc constraints/top/north.sdc constraints/top/crossings.sdc
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb flow/common/eco.tcl flow/top/eco_clock.tcl $(TOP_ECO_SDC) \
-  $(if $(filter scratch,$(TOP_ECO_ROUTER)),$(if $(filter drt,$(TOP_ECO_ROUTE_TOOL)),flow/top/eco_reroute.tcl,$(wildcard flow/eco_route/*)))
+  $(if $(filter scratch,$(TOP_ECO_ROUTER)),$(wildcard flow/eco_route/*))
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS) \
 	  $(if $(filter scratch,$(TOP_ECO_ROUTER)),ECO_ROUTER=scratch,ECO_SWAP_ONLY=1) $(if $(filter-out 0,$(TOP_ECO_CLOCK_STAGES)),\
 	  ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_clock.tcl ECO_SLICE_CLOCK_STAGES="$(TOP_ECO_CLOCK_STAGES)" \
 	  ECO_REMOVE_CLOCK_DELAYS="$(TOP_ECO_REMOVE_CLOCK_DELAYS)" ECO_SLICE_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
 	  ECO_CLOCK_SPLITS="$(TOP_ECO_CLOCK_SPLITS)")
 ifeq ($(TOP_ECO_ROUTER),scratch)
-ifeq ($(TOP_ECO_ROUTE_TOOL),drt)
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_reroute \
-	  ECO_UNROUTED=$(abspath $(TOP_ECO))/5_4_eco.odb ECO_ROUTED_OUT=$(abspath $(TOP_ECO))/5_5_eco_route.odb
-else
 	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_THREADS=$(TOP_CORES) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_MIN_CLK_LAYER=M6 \
 	  flow/eco_route/eco_route.sh $(TOP_ECO)/5_4_eco.odb $(TOP_ECO)/5_5_eco_route.odb $(TOP_ECO_WORK)
-endif
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_finish $(TOP_ECO_ARGS) \
 	  ECO_ROUTER=scratch ECO_ROUTED=$(abspath $(TOP_ECO))/5_5_eco_route.odb
 endif
