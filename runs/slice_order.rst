@@ -45,8 +45,17 @@ Run ``slice-order-2``
        it routes only nets whose pins move while it tracks the block. No
        database.
    * - ``order-route-10``
-     - One global route around the held wires (9 s), then OpenROAD's
-       detailed_route. See Routing.
+     - One global route around the held wires (7 s), then OpenROAD's
+       detailed_route: 0 violations and no antenna violation after eight
+       iterations, in 151 minutes and 16.1 GB (see Routing).
+   * - ``order-finish-4``
+     - Fill, extraction as the final report makes it, swaps, final report
+       and GDS: SS setup -26.0 ps on 38 endpoints as routed, +14.8 ps after
+       238 swaps to a faster threshold voltage and 43 to a slower one. 9.5
+       minutes.
+   * - ``order-timing-2``
+     - The final database timed on the final report's SPEF: the same four
+       figures as the swap step's own view (see Timing).
 
 Setup
 ~~~~~
@@ -95,11 +104,11 @@ final report is), so that they see the wires that sign-off sees.
 Routing
 ~~~~~~~
 
-The edit drops the wires of 869 nets and leaves 1,789 nets without wires.
-One global route of the whole slice gives them guides around the held wires,
-and detailed_route keeps every existing wire through its first three
-iterations, then may reroute a held net where a fault remains. Each of its
-iterations sweeps the whole slice:
+The edit drops the wires of 869 nets and leaves 1,794 nets without wires,
+the hold buffers' nets among them. One global route of the whole slice gives
+them guides around the held wires, and detailed_route keeps every existing
+wire through its first three iterations, then may reroute a held net where
+a fault remains. Each of the first four iterations sweeps the whole slice:
 
 .. list-table::
    :header-rows: 1
@@ -107,23 +116,114 @@ iterations sweeps the whole slice:
    * - Iteration
      - Violations after
      - Time
-     - Peak memory
    * - 0
      - 9,166
      - 34 min
-     - 15.2 GB
    * - 1
      - 2,182
      - 38 min
-     - 15.7 GB
    * - 2
      - 2,000
      - 33 min
-     - 15.7 GB
+   * - 3
+     - 118
+     - 28 min
+   * - 4
+     - 2
+     - 6 min
+   * - 5 to 7
+     - 1, 1, 0
+     - 11 min
 
-The first three iterations route only the nets without wires, around held
-wires that they may not move, so most of the faults that are left lie between
-a new wire and a held one. The later iterations may reroute the held net.
+The first three iterations route only the nets without wires around held
+wires that they may not move, so most of the faults that they leave lie
+between a new wire and a held one. They gain little after the first, and
+they take 105 of the 151 minutes. The router peaked at 15.7 GB (16.1 GB
+for the session) on six threads, beside the top's flow. The route therefore
+meets its memory limit but takes twice the 75 minutes that were planned.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - Closed slice (ps)
+     - Before routing, estimated (ps)
+     - Routed, before swaps (ps)
+     - Final (ps)
+   * - SS setup
+     - +15.1
+     - +15.2
+     - -26.0 (38 endpoints)
+     - +14.8
+   * - SS hold
+     - +24.8
+     - +24.7
+     - +23.9
+     - +23.9
+   * - FF setup
+     - +165.9
+     - +166.0
+     - +166.0
+     - +166.0
+   * - FF hold
+     - +5.3
+     - +1.5
+     - +5.1
+     - +5.1
+
+The columns are ``order-timing-closed-2``, ``order-edit-5``, the swap step of
+``order-finish-4`` and ``order-timing-2``. The swap step now reads the same
+figures as the final report's SPEF, so the swaps see what the final timing
+sees. The worst FF hold path is
+a scan hop of the closed slice that no gate lies on::
+
+    Startpoint: u_transmit.slot_second_data[398]$_DFFE_PP_
+    Endpoint: u_tag_state.attempt[56]$_SDFFE_PP0P_
+                                   5.1   slack (MET)
+
+The stage buffers such hops only where the change reroutes their net, so
+this one keeps the closed slice's margin, and the 8 ps that flat timing at the
+top wants is not met on it (19 paths stay under 10 ps at FF, none under 0).
+
+Slew
+~~~~
+
+The stage's reports do not count slew, and sign-off's electrical check
+fails on the routed result (``signoff-slice-eco-1``)::
+
+    fail slew/func/SS: 74 pins over; worst _46484_/A 0.4282 ns (at most 0.32), _46469_/A 0.4281 ns (at most 0.32)
+    fail slew/func/TT: 16 pins over; worst order_454/D 0.3341 ns (at most 0.32), order_457/D 0.334 ns (at most 0.32)
+    fail slew/func/FF: 12 pins over; worst order_454/D 0.3329 ns (at most 0.32), order_457/D 0.3328 ns (at most 0.32)
+
+``order_454/D`` hangs on ``order_split_net_12``, where one ``BUFx4f`` drives
+the 64 new loads of ``capture_tag[0]``, and ``_46484_`` and ``_46469_`` are old
+loads of ``_12455_``, whose ``INVx1`` now also drives a split buffer over a
+rerouted wire. Before routing, the placement estimate gave the 64-load net
+34.9 fF and the resizer found a single slew miss, so it built no tree. The
+split buffers need their loads in groups near each other and a slew target
+that allows for the routed wire, and the change then needs another route.
+
+Run time
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Timing of the closed slice
+     - 1.9 min
+   * - Patch (with three Yosys proofs), edit, repair and legalization
+     - 4.2 min
+   * - Global and detailed routing
+     - 151 min
+   * - Fill, extraction, swaps, final report and GDS
+     - 9.5 min
+   * - Timing of the result
+     - about 2 min
 
 First trial on a copy (``slice-order-1``)
 -----------------------------------------
