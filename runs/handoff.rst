@@ -127,6 +127,72 @@ not empty, and in all three variants:
   for byte, and the GDS is the flow's ``6_final.gds``;
 * each SDC begins with the line that names its files and creates its clocks.
 
+handoff-4
+---------
+
+Run ``handoff-4`` was ``make handoff`` itself at 18:13 with commit
+``0c20853``, while the ordering ECO was still routing and the top's ECO was
+still being rebuilt. It took 0.4 s, since every view of the three variants
+that ``handoff-3`` wrote was up to date, and it ran no session. It handed off
+none of the other variants and ended with::
+
+    handoff: no top database of the order variant at 6_final, so build/handoff/top/order is not written
+    handoff: FAIL, not handed off: slice/order top/eco
+
+handoff-5
+---------
+
+Run ``handoff-5`` handed off the slice's order variant at 19:10 with commit
+``09024d6``, once ``make slice-order`` had written its final database (19:05)
+and GDS (19:10)::
+
+    make handoff-slice HANDOFF_VARIANT=order HANDOFF_OLD=build/eco/src/applied
+
+The ECO's own run was told not to rebuild ``build/eco/src/applied`` (``make
+-o``), which is older than the top's ``constraints/top/boundary.sdc``, so the
+database check was given the same file. The slice's patched constraints
+passed their own check. ``build/slice/views_order`` did not exist yet, so the
+hand-off wrote the Liberty and LEF views in its own sessions, with the RVT
+libraries loaded. It took 429 s while the ECO's sign-off ran beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - View
+     - Bytes
+     - Content
+   * - GDS
+     - 56,322,210
+     - The flow's ``6_final.gds``
+   * - LEF
+     - 123,755
+     - ``MACRO pwt_slice``, 83.16 x 187.65 um, 773 pins
+   * - Netlist
+     - 4,128,984
+     - The flow's ``6_final.v``, 771 port bits, 125 RVT cells
+   * - Liberty, SS, TT and FF
+     - 635,889, 634,683 and 634,177
+     - ``pwt_slice_<corner>``, 773 pins, 1,175 timing arcs (1,174 in the
+       eco variant)
+   * - SPEF, each corner
+     - 72,261,103
+     - 34,136 nets, the flow's ``6_final.spef`` but for the date line
+   * - SDC, func and shift
+     - 3,651 and 3,620
+     - From ``signoff/pwt_slice_eco.toml``, the same commands as the eco
+       variant's, because the ECO's patch leaves the slice's constraints
+       unchanged
+
+The read-back script of ``handoff-3`` found no failure. The database was not
+rewritten while the hand-off ran (still 19:05:59 after it).
+
+The top's eco variant was not handed off. At 19:08 no ``make top-eco`` was
+running any more, but ``build/top/results/asap7/pwt_top/eco/6_final.odb`` was
+still the one of 12:12, older than the top's changed constraints, so its check
+would fail and the variant was left for the rebuild. The top has no order
+variant yet.
+
 Checks seen to fail
 -------------------
 

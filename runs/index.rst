@@ -1097,3 +1097,25 @@ standard cells without taps or fill.
      - 
      - 
      - handoff.rst
+   * - ``handoff-4``
+     - 0c20853
+     - slice, top
+     - ``make handoff`` with every written view up to date: no session, slice/order and top/eco not handed off, top/order without a database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff.rst
+   * - ``handoff-5``
+     - 09024d6
+     - slice
+     - hand-off views of the ordering ECO's slice (order variant) at 6_final, Liberty and LEF from the hand-off's own sessions, SDC from the ECO's sign-off configuration, 429 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff.rst
