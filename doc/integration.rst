@@ -436,16 +436,15 @@ Note the following when you read the views:
   hold them as empty cells. The top's GDS holds the layout of the slice
   variant that the top was built with.
 
-The target has run as ``handoff-3`` on the base and eco slices and on the
-base top, all at ``6_final`` (see the run record Hand-off runs). Each level's
-netlist and GDS equal the flow's final files, and each of its three SPEF files
-equals the flow's final SPEF except for the date line. An earlier run on a
-base top built against the base slice showed that a session which reads the
-top's hand-off netlist, SPEF and functional-mode SDC with the slice's SS view
-gives the same worst setup and hold slack at SS as the top flow's final
-report. The slice's order variant was not written, because its database was
-older than the files that it is built from while the ordering ECO was run
-again. The top's eco variant waited for its rebuild, and the top has no order
+The target has run on the base and eco slices and on the base top
+(``handoff-3``), and on the slice's order variant (``handoff-5``), all at
+``6_final`` (see the run record Hand-off runs). Each level's netlist and GDS
+equal the flow's final files, and each of its three SPEF files equals the
+flow's final SPEF except for the date line. An earlier run on a base top built
+against the base slice showed that a session which reads the top's hand-off
+netlist, SPEF and functional-mode SDC with the slice's SS view gives the same
+worst setup and hold slack at SS as the top flow's final report. The top's eco
+variant has not been handed off since its rebuild, and the top has no order
 variant yet.
 
 ``make handoff-slice`` and ``make handoff-top`` write one level. These

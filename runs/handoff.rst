@@ -133,8 +133,8 @@ handoff-4
 Run ``handoff-4`` was ``make handoff`` itself at 18:13 with commit
 ``0c20853``, while the ordering ECO was still routing and the top's ECO was
 still being rebuilt. It took 0.4 s, since every view of the three variants
-that ``handoff-3`` wrote was up to date, and it ran no session. It handed off
-none of the other variants and ended with::
+that ``handoff-3`` wrote was up to date, and it ran no session. It found the slice's base and
+eco variants and the top's base variant complete, and ended with::
 
     handoff: no top database of the order variant at 6_final, so build/handoff/top/order is not written
     handoff: FAIL, not handed off: slice/order top/eco
