@@ -1119,3 +1119,47 @@ standard cells without taps or fill.
      - 
      - 
      - handoff.rst
+   * - ``top-eco-10``
+     - cf6c43e, b8ed050
+     - top
+     - first ECO round on top-route-9 with a 320 ps limit on the design, a BUFx12f at every slice clock pin and the north leaf split: 1,061 slew buffers, 444 hold buffers, 3,355 nets to route; ECO router stopped after 73.5 min (about 8,000 violations, routes leaving their windows), detailed router in place stuck at 14,873 violations; stopped, top-eco-9 stays closed
+     - +13.1
+     - 0
+     - +30.0
+     - 
+     - 14873
+     - 
+     - top_route.rst
+   * - ``signoff-top-6-slew``
+     - cf6c43e
+     - top
+     - ``--only electrical`` on top-eco-9 with the design-wide 320 ps limit: 682 slice input pins over at SS, worst u_slice0/wr_data[161] 1.163 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - ``top-place-10``
+     - cf6c43e
+     - top
+     - placement again with the 320 ps limit (FLOW_VARIANT=place10): slice data inputs over 320 ps on estimated wires 0 (612 in top-route-9's placement), worst 253 ps, 33,601 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - ``ci-13``
+     - 09024d6
+     - slice, top
+     - CI from a clean clone with an empty HOME beside two routing runs: 10 of 10 steps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

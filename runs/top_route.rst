@@ -312,7 +312,7 @@ with 299 buffers for slew and 384 for hold. The final report
     report_clock: hold in the functional mode: wns 9.5 ps, tns 0.0 ps
 
 The long nets into the slices are gone (no capacitance or slew pin over
-its limit), and the top's registers sit where the corrected balance put
+its limit, though the slices' inputs had no limit then, see below), and the top's registers sit where the corrected balance put
 them (460 to 515 ps against 435 to 496 ps in ``top-route-8``). The branch
 correction did not hold: the west pair came out 24 and 43 ps early against
 its estimate and the east pair, behind one delay buffer, 19 and 20 ps, so
@@ -341,3 +341,99 @@ nets in 24.5 minutes. The second round swapped 17 cells and changed no wire::
 
 Sign-off of the result is in ``runs/top_signoff.rst`` (``signoff-top-5``).
 The routed picture, ``runs/top_route.png``, is now of ``top-route-9``.
+
+Slew at the slice inputs
+------------------------
+
+Flat timing of ``top-eco-9`` (``flat-final-3``) missed setup by 66.9 ps into
+the slices, while the top's view-based sign-off passed the same paths. The
+worst path leaves ``u_snoop.slice_snp_address[5]`` and reaches
+``u_slice3/snp_address[5]`` through ``place9162`` (BUFx4) and 9.2 kOhm of
+wire, with a wire delay of 296 ps (Elmore, from the top's SPEF) and 852 ps of
+slew at the pin. The slice's Liberty view reads that slew off the end of its
+setup table, so the view-based check gave +38.1 ps, and sign-off's slew check
+ignored the pin, since the view gives its inputs no transition limit and the
+top's constraints set none. With a limit of 320 ps on the whole design,
+the closed top fails on 682 slice input pins (``signoff-top-6-slew``,
+``--only electrical`` on ``top-eco-9``)::
+
+    fail slew/shift/SS: 682 pins over; worst u_slice0/wr_data[161] 1.163 ns (at most 0.32)
+    fail slew/shift/TT: 600 pins over; worst u_slice0/wr_data[161] 1.134 ns (at most 0.32)
+    fail slew/shift/FF: 574 pins over; worst u_slice0/wr_data[161] 1.119 ns (at most 0.32)
+
+Every pin over the limit is a slice input. The top's constraints now carry
+``set_max_transition 320`` on the design (``cf6c43e``). Routed, these nets
+read a median 1.32 and up to 2.6 times the slew that placement estimates
+give them, and of the 988 slice inputs over 200 ps, 4 estimated at 200 ps or
+less went over 320 ps routed, so the ECO repairs slew 35% under the limit.
+
+The same analysis found the east slices' clock pins driven straight from
+the east branch buffer through 2.3 kOhm of wire, each with 14.5 fF of pin
+load in the view. They read 163 to 168 ps of slew at SS against 22 ps at
+the west pins, which sit behind their own BUFx12f, and flat timing ran the
+east slices' trees 10 ps longer. The clock leaf that failed the clock slew
+check at TT (``clknet_leaf_10_clknet_tap_north0``) spans 133 um from its
+driver at x = 98 um to four flops near x = 155 um and two near x = 38 um.
+The ECO settings now put a BUFx12f at every slice's clock pin and give the
+leaf's far flops buffers of their own (``ECO_CLOCK_SPLITS``).
+
+``top-eco-10`` (``cf6c43e`` and ``b8ed050``) ran the first ECO round with
+these changes on ``top-route-9``. The repair met every target on estimated
+wires, but at a size that the routing could not take::
+
+    eco: round 1, start, slew: 682 pins over the limit
+    [INFO RSZ-0038] Inserted 1061 buffers in 681 nets.
+    [INFO RSZ-0032] Inserted 444 hold buffers.
+    eco: round 1, repaired, slow setup: wns 13.1 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, repaired, fast hold: wns 30.0 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, repaired, slew: 4 pins over the limit
+    eco: round 1 reroutes 3355 nets
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Router
+     - Result
+   * - ECO router (``flow/eco_route``)
+     - First pass of four iterations in 73.5 minutes at eight threads (24,212,
+       12,414, 9,163 and about 8,000 violations, 14.6 GB). Then 444 routes
+       left their windows and the pass began again on the whole die. It was
+       stopped.
+   * - Detailed router in place
+     - A global route of the 3,355 unwired nets and OpenROAD's
+       ``detailed_route`` with every other wire kept (a script since
+       removed). The first attempt stopped with DRT-1231 on
+       ``u_ring_node.data_high[7]$_DFFE_PP_/SE``; the second ran all 64
+       iterations in 63 minutes and stuck at 14,873 violations (7,818
+       shorts, 4,132 end-of-line keep-outs, 1,077 metal spacing, 991 cut
+       spacing) on 4,470 nets, because the kept wires are fixed for it.
+
+Both attempts were stopped, and ``top-eco-9`` stays the closed top. The
+fix belongs before routing. ``top-place-10`` placed the top again with the
+new limit in the constraints (``FLOW_VARIANT=place10``, the ORFS steps of
+``make top-replace``), and placement's own repair then held every slice
+data input within the limit on estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement, estimated wires
+     - Slice data inputs over 200 ps
+     - Over 320 ps
+     - Worst
+     - Cells
+   * - ``top-route-9``'s (no limit)
+     - 900
+     - 612
+     - 854 ps (``u_slice3/test_mode``)
+     - 33,213
+   * - ``top-place-10`` (limit 320 ps)
+     - 61
+     - 0
+     - 253 ps (``u_slice3/wr_data[174]``)
+     - 33,601
+
+The tree, routing and ECO rounds have not been run on ``top-place-10``.
+Routed slew can read up to 2.6 times the estimate, so the route stage's
+repair and the ECO rounds must still be checked against the limit.
