@@ -68,17 +68,19 @@ before routing.
    * - New cells resized by the repair (AO21x1 to AO21x2)
      - 1
      - ``slice-order-2``
-   * - Cells swapped to another threshold voltage after routing
-     - pending
-     - ``slice-order-2``
+   * - Cells of another threshold voltage after the routed swaps (238
+       swaps for setup, 43 for hold), footprints unchanged
+     - 223
+     - ``slice-order-2``, ``signoff-slice-eco-1``
    * - Spare cells used
      - 0
      - ``slice-order-2``
-   * - Nets routed: 869 existing nets whose pins changed and 920 new ones
-     - 1,789
+   * - Nets routed: 869 existing nets whose pins changed and 925 new ones
+     - 1,794
      - ``slice-order-2``
-   * - Held nets rerouted, as the frozen check counts them
-     - pending
+   * - Nets rerouted in all, as the frozen check counts them (the nets
+       above and held nets that the router moved out of a new wire's way)
+     - 3,008
      - ``signoff-slice-eco-1``
 
 The new registers are scan registers. Each hangs on the clock leaf nearest to
@@ -99,26 +101,38 @@ touched nets):
    * - SS setup
      - +15.1
      - +15.2 (new slot flags +420.5)
-     - pending
+     - +14.8
    * - SS hold
      - +24.8
      - +24.7
-     - pending
+     - +23.9
    * - FF setup
      - +165.9
      - +166.0
-     - pending
+     - +166.0
    * - FF hold
      - +5.3
      - +1.5
-     - pending
+     - +5.1
 
-The closed slice's figures are from ``order-timing-closed-2``, and those
-before routing from ``order-edit-5``. The worst setup path of the changed
-slice before routing is the closed slice's own (``wr_set[0]`` to
-``u_store.beat0_set[0]``). The Slice ordering ECO run record gives the
-details, and the first trial on a copy of an older closed slice
-(``slice-order-1``), whose setup missed by 237.5 ps on the slot flags.
+The closed slice's figures are from ``order-timing-closed-2``, those before
+routing from ``order-edit-5`` and the final ones from ``order-timing-2``,
+which sign-off's slack check matches (+14.8 ps setup, +5.1 ps hold,
+``signoff-slice-eco-1``). The worst setup path before routing is the closed
+slice's own (``wr_set[0]`` to ``u_store.beat0_set[0]``). The worst FF hold
+path is a scan hop of the closed slice with no gate on it, which keeps its
+margin of the closed slice and stays under the 8 ps that flat timing at the
+top asks for.
+
+Sign-off of the changed slice (``signoff-slice-eco-1``) passes 28 checks,
+equivalence and the frozen check among them, and fails one. The electrical
+check finds 74 pins over the 320 ps slew limit at SS (up to 428 ps), on the
+nets behind the buffers that take the new loads and on an old net that
+drives one of them. Those nets need buffer trees for their routed wires and
+another route, so the changed slice is not signed off yet. The Slice
+ordering ECO run record gives the details, and the first trial on a copy of
+an older closed slice (``slice-order-1``), whose setup missed by 237.5 ps on
+the slot flags.
 
 Top
 ---

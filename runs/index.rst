@@ -1163,3 +1163,25 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``slice-order-2``
+     - ``849c006``
+     - slice
+     - ordering ECO on the closed slice of slice-eco-20: 926 cells added (41 buffers for new loads of old nets, 5 hold buffers), 2 swept, 1,794 nets routed by detailed_route to 0 violations in 151 minutes at six threads (16.1 GB); SS setup +14.8, FF hold +5.1 on a scan hop of the closed slice
+     - +14.8
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 5003.9
+     - slice_order.rst
+   * - ``signoff-slice-eco-1``
+     - ``849c006``
+     - slice
+     - sign-off of the changed slice with --record: FAIL on electrical (74 slew pins at SS, up to 428 ps against 320), 28 checks pass; frozen check from the closed slice: 926 cells added, 2 removed, 223 resized, none moved, 3,008 nets rerouted
+     - +14.8
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 5003.9
+     - slice_order.rst

@@ -2,8 +2,9 @@ Slice ordering ECO
 ==================
 
 ``make slice-order`` takes the late ordering change into the closed slice
-(see the Larawag-PWT specification, Ordering flag (late change)). Its second
-run, ``slice-order-2``, starts from the closed slice itself, the eco variant's
+(see the Larawag-PWT specification, Ordering flag (late change)), and
+``make slice-order-views`` writes the changed slice's views for the top. Its
+second run, ``slice-order-2``, starts from the closed slice itself, the eco variant's
 final database of ``slice-eco-20`` that ``signoff-slice-6`` signed off, with
 the frozen synthesis of the base variant. It used six threads and was run as::
 
@@ -56,6 +57,19 @@ Run ``slice-order-2``
    * - ``order-timing-2``
      - The final database timed on the final report's SPEF: the same four
        figures as the swap step's own view (see Timing).
+   * - ``signoff-slice-eco-1``
+     - ``signoff run signoff/pwt_slice_eco.toml -j6 --record --out
+       build/order/signoff-slice-eco-1``, 25 minutes: SIGNOFF FAIL, 28
+       checks pass and electrical fails on slew (see Slew). Equivalence
+       passes, and the frozen check passes from the closed slice with the
+       two swept cells and five new registers under ``except``: 926 cells
+       added, 2 removed, 223 resized, none moved, 3,008 nets rerouted. Its
+       slack check reads +14.8 ps of setup and +5.1 ps of hold.
+   * - ``order-views-1``
+     - ``make -o build/eco/src/applied slice-order-views``: slow, fast and
+       typical Liberty views and the abstract in ``build/slice/views_order``,
+       one session a corner, 3.2 minutes. The abstract equals the closed
+       slice's.
 
 Setup
 ~~~~~
@@ -191,8 +205,8 @@ top wants is not met on it (19 paths stay under 10 ps at FF, none under 0).
 Slew
 ~~~~
 
-The stage's reports do not count slew, and sign-off's electrical check
-fails on the routed result (``signoff-slice-eco-1``)::
+The stage's reports do not count slew after routing, and sign-off's
+electrical check fails on the routed result (``signoff-slice-eco-1``)::
 
     fail slew/func/SS: 74 pins over; worst _46484_/A 0.4282 ns (at most 0.32), _46469_/A 0.4281 ns (at most 0.32)
     fail slew/func/TT: 16 pins over; worst order_454/D 0.3341 ns (at most 0.32), order_457/D 0.334 ns (at most 0.32)
@@ -224,6 +238,17 @@ Run time
      - 9.5 min
    * - Timing of the result
      - about 2 min
+   * - Sign-off
+     - 25 min
+   * - Views for the top
+     - 3.2 min
+
+Not checked in this run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan shift of the four chains was not run on this database, and the
+scan paths of the new registers and hold buffers are timed in the shift mode
+only by sign-off's slack check. The top has not taken the new views.
 
 First trial on a copy (``slice-order-1``)
 -----------------------------------------
