@@ -222,3 +222,22 @@ before it was relied on:
 Not checked in this run: no timing session read the new views, so the
 statement that the top's hand-off views reproduce the top flow's slack rests
 on the earlier run on the base top built against the base slice.
+
+handoff-6
+---------
+
+Run ``handoff-6`` handed off the closed top (eco variant, ``top-eco-9``'s
+database, restored after ``top-eco-10`` was stopped) with commit
+``5c88896``::
+
+    make handoff "HANDOFF_OLD=build/eco/src/applied build/top/results/asap7/pwt_top/eco/6_1_fill.odb"
+
+The ECO's settings and the top's constraints changed after that database
+was built, so make counts it out of date, and the ECO's fill database is
+named as old to hand off the database as built. Its views were therefore
+written with the top's current constraints, which limit the slice inputs'
+transition. All eleven files were written in about 6 minutes: the GDS
+(117,508,842 bytes), LEF (135,434), netlist (3,847,652), Liberty at SS, TT and
+FF (680,904, 679,894 and 679,452), one SPEF per corner (58,970,448 each) and
+both modes' SDC. The top's order variant does not exist, so it was not
+written. The files were not read back by a timing session.

@@ -1185,3 +1185,25 @@ standard cells without taps or fill.
      - 0
      - 5003.9
      - slice_order.rst
+   * - ``top-cts-10``
+     - 5e826e9
+     - top
+     - tree on top-place-10 (FLOW_VARIANT=place10) with the 320 ps limit, estimated wires: slice pins 271.6 to 299.1 ps, top flops 478.1 to 534.3 ps, setup +19.9, hold +39.6; not routed
+     - +19.9
+     - 0
+     - +39.6
+     - 
+     - 
+     - 
+     - top_route.rst
+   * - ``handoff-6``
+     - 5c88896
+     - top
+     - hand-off views of the closed top (eco variant, top-eco-9's database), with HANDOFF_OLD naming the ECO's fill database, since the ECO's settings changed after it was built
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff.rst

@@ -434,6 +434,17 @@ data input within the limit on estimated wires:
      - 253 ps (``u_slice3/wr_data[174]``)
      - 33,601
 
-The tree, routing and ECO rounds have not been run on ``top-place-10``.
+``top-cts-10`` built the trunk and trees on that placement (the ORFS steps of
+``make top-cts``, eight threads), reported on estimated wires at SS::
+
+    report_clock: insertion to u_slice0/core_clk: 271.9 ps
+    report_clock: insertion to u_slice1/core_clk: 271.6 ps
+    report_clock: insertion to u_slice2/core_clk: 299.1 ps
+    report_clock: insertion to u_slice3/core_clk: 298.8 ps
+    report_clock: insertion to top flops: 5550 sinks, 478.1 to 534.3 ps, mean 498.8 ps
+    report_clock: setup in the functional mode: wns 19.9 ps, tns 0.0 ps
+    report_clock: hold in the functional mode: wns 39.6 ps, tns 0.0 ps
+
+Routing and the ECO rounds have not been run on it.
 Routed slew can read up to 2.6 times the estimate, so the route stage's
 repair and the ECO rounds must still be checked against the limit.
