@@ -56,6 +56,12 @@ slice_branch() {
     step slice slice-floorplan make slice-check-floorplan SLICE_CHECK_STAGE=6_final
     step slice slice-utilization make slice-utilization
     step slice slice-scan-shift make scan-shift-slice SCAN_SHIFT_NETLIST=$SLICE_FINAL
+
+    # Take the late ordering change into the closed slice and sign it off
+    step slice slice-order make slice-order &&
+    step slice slice-order-views make slice-order-views &&
+    step slice slice-order-signoff signoff run signoff/pwt_slice_eco.toml -j $SLICE_SIGNOFF_JOBS \
+      --out build/signoff/pwt_slice_eco
     return 0
 }
 
@@ -112,4 +118,5 @@ passed=$(grep -l pass $LOGS/*.status 2>/dev/null | wc -l)
 echo "signoff-all: wall time $((SECONDS - begin)) s; step times in $LOGS/times.csv"
 echo "signoff-all: failed steps: ${failures:-none}"
 echo "signoff-all: $passed passed"
-[ -z "$failures" ] && grep -q "^SIGNOFF PASS" $LOGS/slice-signoff.log && grep -q "^SIGNOFF PASS" $LOGS/top-signoff.log
+[ -z "$failures" ] && grep -q "^SIGNOFF PASS" $LOGS/slice-signoff.log && grep -q "^SIGNOFF PASS" $LOGS/top-signoff.log \
+  && grep -q "^SIGNOFF PASS" $LOGS/slice-order-signoff.log
