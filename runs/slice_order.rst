@@ -423,8 +423,8 @@ end-of-line keep-outs on M2 and M3 at new cells' pins::
      39 violation type: Lef58CutSpacingTable
      17 violation type: Cut Short
 
-The router kept no band under the 8 GB that this machine allows a run beside the flows
-while the slice and top flows run: bands 2 and 3 peaked at 17.3 and 9.0 GB.
+The router kept no band under the 8 GB left to it while the slice and top
+flows run: bands 2 and 3 peaked at 17.3 and 9.0 GB.
 Smaller bands lower the first iterations' memory but not the late ones'.
 
 Timing
