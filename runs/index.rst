@@ -1207,3 +1207,14 @@ standard cells without taps or fill.
      - 
      - 
      - handoff.rst
+   * - ``ci-14``
+     - 4942789
+     - slice, top
+     - CI from a clean clone with an empty HOME on an idle machine: 10 of 10 steps in about 28 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
