@@ -87,7 +87,9 @@ configuration as committed there; `runs/index.rst` has every run):
 | `slice-eco-20`, `signoff-slice-6`, `own-slice-5` | `28648d5` | `top-eco-9`, `signoff-top-5`, `flat-final-3`, `own-top-5` | `5fc0c58` |
 | `signoff-slice-4` | `2ac89a4` | `signoff-top-5-grid` | `236b550` |
 | `top-eco-10` | `cf6c43e`, `b8ed050` | `signoff-top-6-slew`, `top-place-10` | `cf6c43e` |
-| `eco-bench-11` to `eco-bench-15` | see the index | `ci-13` | `09024d6` |
+| `eco-bench-11` to `eco-bench-15` | see the index | `ci-13`, `ci-14` | `09024d6`, `4942789` |
+| `slice-order-2`, `signoff-slice-eco-1` | `849c006` | `top-cts-10` | `5e826e9` |
+| `handoff-3` to `handoff-6` | see the index | | |
 | `own-top-4` | `fe0412b` | `ci-11`, `ci-12` | `89ddaeb`, `871b3a1` |
 | `eco-bench-6`, `eco-signoff-slice-2`, `eco-signoff-top-2` | `b42b134` | `eco-bench-7` (review) | `7df193a` |
 | `function-2`, `top-place-2`, `first_synthesis` | see the index | `eco-route-2` | `317013c` |
