@@ -6,7 +6,8 @@ export TMPDIR=/tmp
 
 # Thread counts, pinned so that runs repeat
 # The slice and the top build side by side from the slice's placement on:
-# eight threads for the slice and six for the top. Override only to
+# eight threads for the slice, six for the top's placement and eight for its
+# routing. The ordering ECO's route takes six (its own setting). Override only to
 # reproduce a run made at other counts.
 SLICE_PLACE_CORES=${SLICE_PLACE_CORES:-14}
 SLICE_CORES=${SLICE_CORES:-8}
@@ -46,22 +47,27 @@ step() {
 # Slice to placement, and the placed abstract that the top synthesizes against
 step slice slice-place make slice-abstract SLICE_CORES=$SLICE_PLACE_CORES || { echo "signoff-all: stopped"; exit 1; }
 
-# Slice branch: tree, the tree's views for the top, routing, GDS, then sign-off
+# Slice branch: tree, global route and its views for the top, routing, GDS,
+# the ECO round, then the ordering ECO beside the closed slice's sign-off
 slice_branch() {
     step slice slice-cts make slice-cts SLICE_CORES=$SLICE_CORES &&
+    step slice slice-grt make slice-grt slice-grt-views SLICE_CORES=$SLICE_CORES &&
     step slice slice-route make slice-route SLICE_CORES=$SLICE_CORES &&
     step slice slice-gds make slice-gds SLICE_CORES=$SLICE_CORES &&
     step slice slice-eco make slice-eco SLICE_CORES=$SLICE_CORES || return 1
+
+    # Take the late ordering change into the closed slice and sign it off
+    # Its detailed route is the longest step left, so it starts at once.
+    ( step slice slice-order make slice-order &&
+      step slice slice-order-views make slice-order-views &&
+      step slice slice-order-signoff signoff run signoff/pwt_slice_eco.toml -j $SLICE_SIGNOFF_JOBS \
+        --out build/signoff/pwt_slice_eco ) &
+    local order_job=$!
     step slice slice-signoff signoff run signoff/pwt_slice.toml -j $SLICE_SIGNOFF_JOBS --out build/signoff/pwt_slice
     step slice slice-floorplan make slice-check-floorplan SLICE_CHECK_STAGE=6_final
     step slice slice-utilization make slice-utilization
     step slice slice-scan-shift make scan-shift-slice SCAN_SHIFT_NETLIST=$SLICE_FINAL
-
-    # Take the late ordering change into the closed slice and sign it off
-    step slice slice-order make slice-order &&
-    step slice slice-order-views make slice-order-views &&
-    step slice slice-order-signoff signoff run signoff/pwt_slice_eco.toml -j $SLICE_SIGNOFF_JOBS \
-      --out build/signoff/pwt_slice_eco
+    wait $order_job
     return 0
 }
 
@@ -72,14 +78,17 @@ await() {
 }
 
 # Top branch: synthesis beside the slice's tree, then placement, tree and
-# routing against the routed slice's views. The database keeps the slice
-# LEF that placement read, and the placed slice's abstract covers less than
-# the routed slice's wires: a top placed against it and routed against
-# later views shorted into the slices (signoff-top-3, 25 shorts).
+# routing against the slice's views from its global route, while the slice
+# routes in detail. Those views carry the slice's built tree, so the top's
+# tree is balanced to its latency, and their abstract covers the whole
+# outline, which depends only on the frozen outline and pins. (The placed
+# slice's old abstract followed its cells' extent, and a top routed against
+# it shorted into the routed slices: signoff-top-3, 25 shorts.) GDS and the
+# ECO rounds then take the closed slice's views.
 top_branch() {
-    local views="TOP_PHYS_VIEWS=build/slice/views TOP_SLICE_LATENCY="
+    local views="TOP_PHYS_VIEWS=build/slice/views_grt TOP_SLICE_LATENCY="
     step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES || return 1
-    await slice-gds || return 1
+    await slice-grt || return 1
     step top top-place make top-replace TOP_CORES=$TOP_PLACE_CORES $views &&
     step top top-cts make top-cts TOP_CORES=$TOP_PLACE_CORES $views &&
     step top top-route make top-route TOP_CORES=$TOP_ROUTE_CORES $views || return 1

@@ -171,12 +171,13 @@ TOP_ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 TOP_ECO_ARGS = ECO_SOURCE=$(abspath $(TOP_ECO_SOURCE)) ECO_SDC="$(addprefix $(CURDIR)/,$(TOP_ECO_SDC))" \
   ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
 
-# Repair slew to 35% under the limit on estimated wires
-# Routed, the nets into the slices read a median 1.32 and up to 2.6 times
-# the slew that placement estimates give them. Of 988 slice inputs, 4
-# estimated at 200 ps or less read over 320 ps routed (signoff-top-5
-# database).
-TOP_ECO_SLEW_MARGIN ?= 35
+# Repair slew to 10% under the limit
+# The round reads the routed nets' extracted parasitics and estimates only
+# the nets that it changes, with the top's signal wire figure raised to
+# about the routed one (flow/top/set_rc.tcl). A margin of 35% on the routed
+# values of top-eco-10 asked for 1,061 buffers and 3,355 nets to route,
+# which the ECO router could not finish.
+TOP_ECO_SLEW_MARGIN ?= 10
 
 # Mend the tree and repair in a first round, then repair again from its
 # extracted result
