@@ -47,6 +47,12 @@ ORDER_SPLIT_BUFFER := BUFx4f_ASAP7_75t_SL
 # estimates, ahead of its routing
 ORDER_SETUP_MARGIN := 25
 
+# and to this slew margin (percent under the limit) and fanout, since the
+# placement estimate of a new net with 64 loads read 34.9 fF and its routed
+# loads up to 428 ps at SS (signoff-slice-eco-1)
+ORDER_SLEW_MARGIN := 35
+ORDER_MAX_FANOUT := 12
+
 # Hold misses on rerouted nets are buffered with this cell
 ORDER_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 
@@ -68,6 +74,7 @@ $(ORDER_RESULTS)/5_1_edit.odb: $(ORDER_SOURCE)/6_final.odb $(ORDER_RESULTS)/1_2_
 	  ORDER_PATCH_SCRIPT=$(CURDIR)/eco/order_patch.py ORDER_INSERTED_PORTS="scan_in* scan_out*" \
 	  ORDER_SPARE_REACH=$(ORDER_SPARE_REACH) ORDER_SPLIT_LOADS=$(ORDER_SPLIT_LOADS) \
 	  ORDER_SPLIT_BUFFER=$(ORDER_SPLIT_BUFFER) ORDER_SETUP_MARGIN=$(ORDER_SETUP_MARGIN) \
+	  ORDER_SLEW_MARGIN=$(ORDER_SLEW_MARGIN) ORDER_MAX_FANOUT=$(ORDER_MAX_FANOUT) \
 	  ORDER_HOLD_BUFFER=$(ORDER_HOLD_BUFFER) ORDER_SDC="$(ORDER_SDC)"
 	test -f $@
 

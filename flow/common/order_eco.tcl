@@ -273,6 +273,14 @@ set moving [dict create]
 foreach inst $added {
   dict set moving [$inst getName] 1
 }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -339,6 +347,21 @@ for {set pass 0} {$pass < 40} {incr pass} {
     if {[llength $means] > 0} {
       dict set where $name [mean $means]
     }
+  }
+}
+
+# Put each split buffer beside the driver of the net that it splits
+# Pulled halfway toward its loads, the buffer lengthened the old net's wire,
+# and two old loads of _12455_, whose INVx1 drives a split buffer, read
+# 428 ps of slew at SS once rerouted (signoff-slice-eco-1). Beside the
+# driver it adds one pin and little wire to the old net.
+foreach inst $added {
+  if {![string match order_split_* [$inst getName]]} {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver ne "NULL"} {
+    dict set where [$inst getName] [center [$driver getInst]]
   }
 }
 
@@ -438,14 +461,6 @@ puts [format "order: new cells legalized at most %.1f um from their targets" [ex
 # Collect the clock leaves by their gate
 # A leaf net clocks registers and reaches its root, a clock gate or the
 # clock port, through tree buffers alone.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]] || [dict exists $moving [$inst getName]]} {
@@ -680,7 +695,15 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# Give the new nets a fanout limit and a slew target that allow for their
+# routed wire
+# With the flow's 15% slew margin and no fanout limit, one BUFx4f kept all
+# 64 new loads of capture_tag[0]: the placement estimate gave its net
+# 34.9 fF and one slew miss, and routed, its loads read up to 334 ps at TT
+# (signoff-slice-eco-1). The limit holds in this session only; the closed
+# slice's nets are dont_touch here, so it buffers new nets alone.
+set_max_fanout $::env(ORDER_MAX_FANOUT) [current_design]
+log_cmd repair_design -slew_margin $::env(ORDER_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 log_cmd repair_timing -setup -setup_margin $::env(ORDER_SETUP_MARGIN) -repair_tns 100 -verbose
 report_state "setup repaired"
 
