@@ -122,3 +122,21 @@ slice-order-views: $(addprefix $(ORDER_VIEWS)/pwt_slice_,slow.lib fast.lib typic
 $(ORDER_VIEWS)/pwt_slice_%.lib: $(ORDER_RESULTS)/6_final.odb $(SLICE_WORK)/constraints/pwt_slice_views.sdc flow/common/write_views.tcl
 	$(SLICE_VIEWS) FLOW_VARIANT=order ASAP7_USE_VT="$(ORDER_VT)" NUM_CORES=$(ORDER_CORES) \
 	  VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(@D) CORNERS=$*
+
+# The top's ECO for the ordering change
+# The closed top (its eco variant) is timed again against the changed
+# slice's views with the patched constraints, which no longer hold
+# u_slice*/xmit_header[11] at 0, and repaired only where a path now needs it,
+# in one round through the ECO router. The patch changes no file of the
+# top's own RTL (eco/rtl.patch touches the slice's files alone), so the
+# top's synthesized netlist stands for the patched RTL's synthesis at the
+# top, and its copy sits beside the variant's database.
+TOP_ORDER := $(TOP_WORK)/results/asap7/pwt_top/order
+TOP_ORDER_SOURCE ?= $(TOP_WORK)/results/asap7/pwt_top/eco
+
+.PHONY: top-order
+top-order: $(ECO_SRC)/applied $(addprefix $(ORDER_VIEWS)/pwt_slice_,slow.lib fast.lib typical.lib)
+	$(MAKE) --no-print-directory $(TOP_ORDER)/6_final.odb TOP_ECO_VARIANT=order \
+	  TOP_ECO_SOURCE=$(TOP_ORDER_SOURCE) TOP_PHYS_VIEWS=$(ORDER_VIEWS) TOP_SLICE_LATENCY= \
+	  TOP_ECO_SDC="$(addprefix $(ECO_SRC)/,$(TOP_ECO_SDC))" TOP_ECO_CLOCK_STAGES=0 TOP_ECO_REMOVE_CLOCK_DELAYS=
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ORDER)/1_2_yosys.v

@@ -108,6 +108,17 @@ wait $top_job
 if [ "$(cat $LOGS/top-eco.status 2>/dev/null)" = pass ]; then
     step top top-signoff signoff run signoff/pwt_top.toml -j $TOP_SIGNOFF_JOBS --out build/signoff/pwt_top &
     signoff_job=$!
+    # The top's own ECO for the ordering change, on the changed slice's views
+    if [ "$(cat $LOGS/slice-order-views.status 2>/dev/null)" = pass ]; then
+        ( step top top-order make top-order TOP_CORES=$TOP_ROUTE_CORES &&
+          step top top-order-signoff signoff run signoff/pwt_top_eco.toml -j $TOP_SIGNOFF_JOBS \
+            --out build/signoff/pwt_top_eco ) &
+    else
+        echo "signoff-all: the ordering ECO's slice views were not built, so the top's ordering ECO did not run"
+        echo FAIL > $LOGS/top-order-signoff.status
+        ( exit 0 ) &
+    fi
+    order_job=$!
     step top top-floorplan make top-check-floorplan
     step top top-scan-shift make scan-shift-top SCAN_TOP_NETLIST=$TOP_FINAL SCAN_TOP_SLICE=$SLICE_FINAL
     step top reset-rtl make reset-xcheck
@@ -116,9 +127,11 @@ if [ "$(cat $LOGS/top-eco.status 2>/dev/null)" = pass ]; then
     step top flat-timing make flat-timing
     step top clock-insertion make clock-insertion
     wait $signoff_job
+    wait $order_job
 else
     echo "signoff-all: the top was not built, so its sign-off and scripts did not run"
     echo FAIL > $LOGS/top-signoff.status
+    echo FAIL > $LOGS/top-order-signoff.status
 fi
 
 # Sum up every step
@@ -128,4 +141,4 @@ echo "signoff-all: wall time $((SECONDS - begin)) s; step times in $LOGS/times.c
 echo "signoff-all: failed steps: ${failures:-none}"
 echo "signoff-all: $passed passed"
 [ -z "$failures" ] && grep -q "^SIGNOFF PASS" $LOGS/slice-signoff.log && grep -q "^SIGNOFF PASS" $LOGS/top-signoff.log \
-  && grep -q "^SIGNOFF PASS" $LOGS/slice-order-signoff.log
+  && grep -q "^SIGNOFF PASS" $LOGS/slice-order-signoff.log && grep -q "^SIGNOFF PASS" $LOGS/top-order-signoff.log
