@@ -7,7 +7,43 @@ set chain_master [[ord::get_db] findMaster $::env(TRUNK_CHAIN_BUFFER)]
 set trunk_y $::env(TRUNK_Y)
 set chain_spacing $::env(TRUNK_CHAIN_SPACING)
 
+# Supply shapes on M6, which no trunk buffer may sit under
+# The trunk and chain nets route on M6 and M7 alone. A chain buffer at the
+# middle of the channel between slices 1 and 2, under the channel's M7
+# strap, also sat under the M6 segment of the supply stack up to M8 at
+# y = 133.6 um, so its nets had no way up out of its cell: global routing
+# put a usage of 200 against a capacity of 22 there and stopped with
+# GRT-0183 (the top's route in the first whole make signoff run, 005927c).
+set ::trunk_m6_supply {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "M6"} {
+        lappend ::trunk_m6_supply [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Whether a box (dbu) with a clearance of 0.6 um meets an M6 supply shape
+proc under_m6_supply {left bottom right top} {
+  set gap [expr {round(0.6 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach box $::trunk_m6_supply {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $right + $gap && $x1 > $left - $gap && $y0 < $top + $gap && $y1 > $bottom - $gap} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Create a clock buffer centred near x y (um) on an input net, and return its output net
+# A buffer that would sit under an M6 supply shape moves up or down by whole
+# rows to the nearest place clear of it.
 proc trunk_buffer {name master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -18,7 +54,21 @@ proc trunk_buffer {name master x y input} {
   [$inst findITerm Y] connect $output
   set left [expr {round($x * $dbu) - [$master getWidth] / 2}]
   set bottom [expr {round($y * $dbu) - [$master getHeight] / 2}]
-  $inst setLocation $left $bottom
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set placed $bottom
+  for {set step 1} {$step <= 40 && [under_m6_supply $left $placed [expr {$left + $width}] [expr {$placed + $height}]]} \
+      {incr step} {
+    set placed [expr {$bottom + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $height}]
+  }
+  if {[under_m6_supply $left $placed [expr {$left + $width}] [expr {$placed + $height}]]} {
+    error "clock_trunk: no place clear of the M6 supply near $x $y for $name"
+  }
+  if {$placed != $bottom} {
+    puts [format "clock_trunk: %s moved %.2f um to keep clear of the M6 supply" $name \
+      [expr {($placed - $bottom) / double($dbu)}]]
+  }
+  $inst setLocation $left $placed
   $inst setPlacementStatus PLACED
   return $output
 }
