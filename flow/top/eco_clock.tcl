@@ -32,7 +32,11 @@ foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_DELAYS)] ? $::env(ECO_RE
 # A BUFx2 there added 62 ps at SS to slice 0 in top-eco-7, against the
 # 20 ps that the east branch's buffer gave, so the pins take the trunk's
 # chain buffer.
+# ECO_SLICE_CLOCK_DELAYS adds, for each slice named, that many delay
+# buffers (ECO_SLICE_CLOCK_DELAY_BUFFER) upstream of the pin's buffers.
 set master [[ord::get_db] findMaster $::env(ECO_SLICE_CLOCK_BUFFER)]
+set delay_master [[ord::get_db] findMaster [expr {[info exists ::env(ECO_SLICE_CLOCK_DELAY_BUFFER)]
+  ? $::env(ECO_SLICE_CLOCK_DELAY_BUFFER) : $::env(TRUNK_DELAY_BUFFER)}]]
 set stages $::env(ECO_SLICE_CLOCK_STAGES)
 foreach slice [lsort [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "pwt_slice" ? [$inst getName] : [continue]}
@@ -44,12 +48,16 @@ foreach slice [lsort [lmap inst [$block getInsts] {
   } else {
     set count 0
   }
+  # Delay buffers go in first, so that they sit upstream of the pin's own
+  # buffer, which is made last and drives the pin
+  set delays [expr {[info exists ::env(ECO_SLICE_CLOCK_DELAYS)] && [dict exists $::env(ECO_SLICE_CLOCK_DELAYS) $slice]
+    ? [dict get $::env(ECO_SLICE_CLOCK_DELAYS) $slice] : 0}]
   set pin [[$block findInst $slice] findITerm core_clk]
   lassign [$pin getAvgXY] found x y
-  for {set stage 0} {$stage < $count} {incr stage} {
+  for {set stage 0} {$stage < $delays + $count} {incr stage} {
     set feed [$pin getNet]
     set name clk_delay_${slice}_eco_$stage
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block [expr {$stage < $delays ? $delay_master : $master}] $name]
     set net [odb::dbNet_create $block clknet_delay_${slice}_eco_$stage]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -59,7 +67,7 @@ foreach slice [lsort [lmap inst [$block getInsts] {
     $buffer setLocation $x [expr {$y - (2 + $stage) * $dbu}]
     $buffer setPlacementStatus PLACED
   }
-  puts "eco_clock: $slice/core_clk behind $count delay buffers"
+  puts "eco_clock: $slice/core_clk behind $count pin buffers and $delays delay buffers"
 }
 
 # Split the far loads of a clock leaf behind a buffer of their own

@@ -140,20 +140,29 @@ top-gds:
 TOP_ECO_VARIANT ?= eco
 TOP_ECO := $(TOP_WORK)/results/asap7/pwt_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(TOP_PHYS_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ASAP7_USE_VT="$(ECO_VT)"
-# The routed trunk put the east slices' clock pins 31 to 52 ps after the
-# west ones (top-route-9): the east branch's delay buffer goes. Every slice
-# gets a buffer at its pin, since without one the east pins, each with
-# 14.5 fF of clock pin load at the end of 2.3 kOhm of wire, read 163 to
-# 168 ps of slew at SS, and their slices' trees ran 10 ps longer flat
-# (top-eco-9, flat-final-3).
+# Every slice gets a buffer at its clock pin, since without one a pin at the
+# end of its branch's wire reads up to 149 ps of slew at SS (u_slice1 in the
+# top's route of the first whole make signoff run; the east pins of
+# top-route-9 read 163 to 168 ps), and delay buffers upstream of it.
+# Routed, the slice pins came 229.4, 246.6, 267.7 and 267.7 ps after the
+# corner pin at SS against the top's flops at 513.6 to 557.7 ps, 40 to 80 ps
+# earlier than the tree's estimate, so hold from the slices into the top
+# missed by 37.4 ps and setup into slice 0 by 31.6 ps. A BUFx12f at the pin
+# added about 10 ps at the west pins of top-eco-9, and a BUFx2 ahead of a
+# buffer about 19 ps (TRUNK_DELAY_STEP), so three, two, one and one BUFx2
+# bring the four pins to about 296 ps, where the slices' flops sit around
+# the top's.
 TOP_ECO_CLOCK_STAGES ?= u_slice0 1 u_slice1 1 u_slice2 1 u_slice3 1
-TOP_ECO_REMOVE_CLOCK_DELAYS ?= clk_delay_branch_east_0
+TOP_ECO_CLOCK_DELAYS ?= u_slice0 3 u_slice1 2 u_slice2 1 u_slice3 1
+TOP_ECO_REMOVE_CLOCK_DELAYS ?=
 TOP_ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 
 # Give the far loads of a long leaf their own buffer (net, x range in um,
-# buffer)
-TOP_ECO_CLOCK_SPLITS ?= clknet_leaf_10_clknet_tap_north0 140 170 BUFx4f_ASAP7_75t_SL \
-  clknet_leaf_10_clknet_tap_north0 30 45 BUFx4f_ASAP7_75t_SL
+# buffer), where the routed tree has such a leaf
+# The tree of top-route-9 had one (clknet_leaf_10_clknet_tap_north0, 133 um,
+# 71.0 ps of clock slew at TT in signoff-top-5); the tree built since then
+# has none.
+TOP_ECO_CLOCK_SPLITS ?=
 
 # The routed database to repair, from a folder of 6_final files
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
@@ -200,6 +209,7 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb flow/common/eco.tcl flow/
 	  $(if $(filter scratch,$(TOP_ECO_ROUTER)),ECO_ROUTER=scratch,ECO_SWAP_ONLY=1) $(if $(filter-out 0,$(TOP_ECO_CLOCK_STAGES)),\
 	  ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_clock.tcl ECO_SLICE_CLOCK_STAGES="$(TOP_ECO_CLOCK_STAGES)" \
 	  ECO_REMOVE_CLOCK_DELAYS="$(TOP_ECO_REMOVE_CLOCK_DELAYS)" ECO_SLICE_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
+	  ECO_SLICE_CLOCK_DELAYS="$(TOP_ECO_CLOCK_DELAYS)" \
 	  ECO_CLOCK_SPLITS="$(TOP_ECO_CLOCK_SPLITS)")
 ifeq ($(TOP_ECO_ROUTER),scratch)
 	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_THREADS=$(TOP_CORES) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_MIN_CLK_LAYER=M6 \
