@@ -149,11 +149,12 @@ TOP_ECO_ORFS = $(TOP_PHYS_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ASAP7_USE_VT="$(
 # earlier than the tree's estimate, so hold from the slices into the top
 # missed by 37.4 ps and setup into slice 0 by 31.6 ps. A BUFx12f at the pin
 # added about 10 ps at the west pins of top-eco-9, and a BUFx2 ahead of a
-# buffer about 19 ps (TRUNK_DELAY_STEP), so three, two, one and one BUFx2
-# bring the four pins to about 296 ps, where the slices' flops sit around
-# the top's.
+# buffer about 19 ps (TRUNK_DELAY_STEP). With three, two, one and one BUFx2
+# the routed pins read 321.0, 286.3, 287.7 and 286.2 ps (top-eco-11, first
+# round), and slice 0's flops then reached 585.6 ps against 464.1 ps for
+# the earliest, 121.4 ps apart, so slice 0 takes two.
 TOP_ECO_CLOCK_STAGES ?= u_slice0 1 u_slice1 1 u_slice2 1 u_slice3 1
-TOP_ECO_CLOCK_DELAYS ?= u_slice0 3 u_slice1 2 u_slice2 1 u_slice3 1
+TOP_ECO_CLOCK_DELAYS ?= u_slice0 2 u_slice1 2 u_slice2 1 u_slice3 1
 TOP_ECO_REMOVE_CLOCK_DELAYS ?=
 TOP_ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 
