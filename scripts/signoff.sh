@@ -20,7 +20,7 @@ LOGS=build/signoff-all
 SLICE_FINAL=build/slice/results/asap7/pwt_slice/eco/6_final.odb
 TOP_FINAL=build/top/results/asap7/pwt_top/eco/6_final.odb
 mkdir -p $LOGS
-rm -f $LOGS/*.status $LOGS/times.csv
+rm -f $LOGS/*.status $LOGS/*.done $LOGS/times.csv
 echo "step,branch,start,end,seconds,result" > $LOGS/times.csv
 begin=$SECONDS
 
@@ -71,10 +71,18 @@ slice_branch() {
     return 0
 }
 
-# Wait for a step of the other branch, and fail if it failed
+# Wait for a step of another branch, and fail if it failed, or if that
+# branch ended without running it
 await() {
-    while [ ! -f $LOGS/$1.status ]; do sleep 30; done
-    grep -q pass $LOGS/$1.status || { echo "signoff-all: $1 failed, so the top stops"; return 1; }
+    local name=$1 branch=$2
+    while [ ! -f $LOGS/$name.status ]; do
+        if [ -f $LOGS/$branch.done ] && [ ! -f $LOGS/$name.status ]; then
+            echo "signoff-all: $name never ran, so the steps after it stop"
+            return 1
+        fi
+        sleep 30
+    done
+    grep -q pass $LOGS/$name.status || { echo "signoff-all: $name failed, so the steps after it stop"; return 1; }
 }
 
 # Top branch: synthesis beside the slice's tree, then placement, tree and
@@ -88,51 +96,53 @@ await() {
 top_branch() {
     local views="TOP_PHYS_VIEWS=build/slice/views_grt TOP_SLICE_LATENCY="
     step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES || return 1
-    await slice-grt || return 1
+    await slice-grt slice || return 1
     step top top-place make top-replace TOP_CORES=$TOP_PLACE_CORES $views &&
     step top top-cts make top-cts TOP_CORES=$TOP_PLACE_CORES $views &&
     step top top-route make top-route TOP_CORES=$TOP_ROUTE_CORES $views || return 1
-    await slice-eco || return 1
+    await slice-eco slice || return 1
     step top top-gds make top-gds TOP_CORES=$TOP_ROUTE_CORES &&
-    step top top-eco make top-eco TOP_CORES=$TOP_ROUTE_CORES
-}
+    step top top-eco make top-eco TOP_CORES=$TOP_ROUTE_CORES || return 1
 
-slice_branch &
-slice_job=$!
-top_branch &
-top_job=$!
-wait $slice_job
-wait $top_job
-
-# Sign off the top, and hold it to the project's own scripts
-if [ "$(cat $LOGS/top-eco.status 2>/dev/null)" = pass ]; then
+    # Sign off the top at once, beside the project's own scripts on both
+    # closed levels
     step top top-signoff signoff run signoff/pwt_top.toml -j $TOP_SIGNOFF_JOBS --out build/signoff/pwt_top &
-    signoff_job=$!
-    # The top's own ECO for the ordering change, on the changed slice's views
-    if [ "$(cat $LOGS/slice-order-views.status 2>/dev/null)" = pass ]; then
-        ( step top top-order make top-order TOP_CORES=$TOP_ROUTE_CORES &&
-          step top top-order-signoff signoff run signoff/pwt_top_eco.toml -j $TOP_SIGNOFF_JOBS \
-            --out build/signoff/pwt_top_eco ) &
-    else
-        echo "signoff-all: the ordering ECO's slice views were not built, so the top's ordering ECO did not run"
-        echo FAIL > $LOGS/top-order-signoff.status
-        ( exit 0 ) &
-    fi
-    order_job=$!
+    local signoff_job=$!
     step top top-floorplan make top-check-floorplan
-    step top top-scan-shift make scan-shift-top SCAN_TOP_NETLIST=$TOP_FINAL SCAN_TOP_SLICE=$SLICE_FINAL
     step top reset-rtl make reset-xcheck
     step top reset-gates make reset-xcheck RESET_XCHECK_SWAP="$TOP_FINAL $SLICE_FINAL"
     step top vt-share make vt-share VT_DATABASES="$SLICE_FINAL $TOP_FINAL"
     step top flat-timing make flat-timing
     step top clock-insertion make clock-insertion
+    step top top-scan-shift make scan-shift-top SCAN_TOP_NETLIST=$TOP_FINAL SCAN_TOP_SLICE=$SLICE_FINAL
     wait $signoff_job
-    wait $order_job
-else
-    echo "signoff-all: the top was not built, so its sign-off and scripts did not run"
-    echo FAIL > $LOGS/top-signoff.status
-    echo FAIL > $LOGS/top-order-signoff.status
-fi
+    return 0
+}
+
+# The top's ECO for the ordering change, on the changed slice's views, once
+# the closed top and those views exist
+top_order_branch() {
+    await top-eco top || return 1
+    await slice-order-views slice || return 1
+    step top top-order make top-order TOP_CORES=$TOP_ROUTE_CORES &&
+    step top top-order-signoff signoff run signoff/pwt_top_eco.toml -j $TOP_SIGNOFF_JOBS \
+      --out build/signoff/pwt_top_eco
+}
+
+{ slice_branch; touch $LOGS/slice.done; } &
+slice_job=$!
+{ top_branch; touch $LOGS/top.done; } &
+top_job=$!
+top_order_branch &
+top_order_job=$!
+wait $slice_job
+wait $top_job
+wait $top_order_job
+
+# A step that never ran counts as failed
+for name in slice-signoff top-signoff slice-order-signoff top-order-signoff; do
+    [ -f $LOGS/$name.status ] || { echo "signoff-all: $name never ran"; echo FAIL > $LOGS/$name.status; }
+done
 
 # Sum up every step
 failures=$(grep -l FAIL $LOGS/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
@@ -140,5 +150,6 @@ passed=$(grep -l pass $LOGS/*.status 2>/dev/null | wc -l)
 echo "signoff-all: wall time $((SECONDS - begin)) s; step times in $LOGS/times.csv"
 echo "signoff-all: failed steps: ${failures:-none}"
 echo "signoff-all: $passed passed"
-[ -z "$failures" ] && grep -q "^SIGNOFF PASS" $LOGS/slice-signoff.log && grep -q "^SIGNOFF PASS" $LOGS/top-signoff.log \
-  && grep -q "^SIGNOFF PASS" $LOGS/slice-order-signoff.log && grep -q "^SIGNOFF PASS" $LOGS/top-order-signoff.log
+[ -z "$failures" ] && for name in slice-signoff top-signoff slice-order-signoff top-order-signoff; do
+    grep -q "^SIGNOFF PASS" $LOGS/$name.log || exit 1
+done
