@@ -138,5 +138,5 @@ TOP_ORDER_SOURCE ?= $(TOP_WORK)/results/asap7/pwt_top/eco
 top-order: $(ECO_SRC)/applied $(addprefix $(ORDER_VIEWS)/pwt_slice_,slow.lib fast.lib typical.lib)
 	$(MAKE) --no-print-directory $(TOP_ORDER)/6_final.odb TOP_ECO_VARIANT=order \
 	  TOP_ECO_SOURCE=$(TOP_ORDER_SOURCE) TOP_PHYS_VIEWS=$(ORDER_VIEWS) TOP_SLICE_LATENCY= \
-	  TOP_ECO_SDC="$(addprefix $(ECO_SRC)/,$(TOP_ECO_SDC))" TOP_ECO_CLOCK_STAGES=0 TOP_ECO_REMOVE_CLOCK_DELAYS=
+	  TOP_ECO_SDC="$(addprefix $(ECO_SRC)/,$(filter constraints/%,$(TOP_ECO_SDC))) $(filter-out constraints/%,$(TOP_ECO_SDC))" TOP_ECO_CLOCK_STAGES=0 TOP_ECO_REMOVE_CLOCK_DELAYS=
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ORDER)/1_2_yosys.v

@@ -18,7 +18,8 @@ TOP_ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_ORFS = $(TOP_ORFS_BASE) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
 
 TOP_SDC := constraints/top/flow.sdc constraints/top/margins.sdc constraints/top/boundary.sdc \
-  constraints/top/west.sdc constraints/top/east.sdc constraints/top/north.sdc constraints/top/crossings.sdc
+  constraints/top/west.sdc constraints/top/east.sdc constraints/top/north.sdc constraints/top/crossings.sdc \
+  flow/top/slice_margin.sdc
 
 # Build the slice views first
 $(TOP_SLICE_VIEWS)/pwt_slice.lef:
@@ -161,9 +162,14 @@ TOP_ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # Give the far loads of a long leaf their own buffer (net, x range in um,
 # buffer), where the routed tree has such a leaf
 # The tree of top-route-9 had one (clknet_leaf_10_clknet_tap_north0, 133 um,
-# 71.0 ps of clock slew at TT in signoff-top-5); the tree built since then
-# has none.
-TOP_ECO_CLOCK_SPLITS ?=
+# 71.0 ps of clock slew at TT in signoff-top-5). The tree built since then
+# has one gated leaf of that kind:
+# clknet_1_0_0__16355__north2 runs from its BUFx12f at x = 337 um to seven
+# flops at x = 310 to 321 um and two at x = 380 um, and they read 71.0 ps of
+# clock slew at TT (the first whole make signoff run's top sign-off), so each
+# group gets a buffer of its own.
+TOP_ECO_CLOCK_SPLITS ?= clknet_1_0_0__16355__north2 305 325 BUFx4f_ASAP7_75t_SL \
+  clknet_1_0_0__16355__north2 375 385 BUFx4f_ASAP7_75t_SL
 
 # The routed database to repair, from a folder of 6_final files
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
@@ -202,7 +208,8 @@ top-eco:
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/asap7/pwt_top/$(TOP_ECO_CLOCK_VARIANT) TOP_ECO_CLOCK_STAGES=0 TOP_ECO_REMOVE_CLOCK_DELAYS=
 
 TOP_ECO_SDC := constraints/top/func.sdc constraints/top/margins.sdc constraints/top/boundary.sdc \
-  constraints/top/west.sdc constraints/top/east.sdc constraints/top/north.sdc constraints/top/crossings.sdc
+  constraints/top/west.sdc constraints/top/east.sdc constraints/top/north.sdc constraints/top/crossings.sdc \
+  flow/top/slice_margin.sdc
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb flow/common/eco.tcl flow/top/eco_clock.tcl $(TOP_ECO_SDC) \
   $(if $(filter scratch,$(TOP_ECO_ROUTER)),$(wildcard flow/eco_route/*))
