@@ -520,3 +520,46 @@ simulation alone, and only ``equiv`` proves them. The scan paths of the five
 new registers are not timed in the shift mode. DRC, LVS, antenna, power and drop were not run on the
 changed slice. The slice that is closed with the new power grid has not been
 through the stage, and neither has the top.
+
+Run ``slice-order-3``
+---------------------
+
+The third run took the change into the slice of ``slice-eco-21``, which
+the first whole ``make signoff`` run rebuilt (``runs/make_signoff.rst``), as
+``make slice-order`` in that run at six threads. Two changes answer the slew
+misses of ``signoff-slice-eco-1``:
+
+* each split buffer sits beside the driver of the net that it splits, so that
+  the old net gains one pin and little wire;
+* the new nets are repaired to a fanout of 12 (``ORDER_MAX_FANOUT``, set for
+  that session only) and 35% under the slew limit (``ORDER_SLEW_MARGIN``).
+
+The stage's own lines::
+
+    order: 880 cells added by the patch, 5 of them registers
+    order: 41 nets split
+    [INFO RSZ-0035] Found 12 fanout violations.
+    [INFO RSZ-0038] Inserted 33 buffers in 12 nets.
+    order: 5 hold buffers
+    order: 1827 nets touched, 869 wires dropped
+    order: routed, slow setup: wns -69.5 ps, 48 failing endpoints
+    order: 289 cells swapped for setup and 35 for hold
+    order: swapped, slow setup: wns 13.4 ps, 0 failing endpoints
+    order: swapped, fast hold: wns 5.9 ps, 0 failing endpoints
+
+Detailed routing went 9,373, 2,337, 2,168, 139, 24, 1, 1, 0 violations in
+87 minutes; the whole stage took 98 minutes. Its sign-off with ``--record``
+(``signoff-slice-eco-2``) passed every check but slew::
+
+    fail slew/func/SS: 19 pins over; worst _46484_/A 0.406 ns (at most 0.32), _46469_/A 0.4059 ns (at most 0.32)
+    SIGNOFF OPEN pwt_slice_eco (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+So the new loads' misses are gone (74 pins, up to 428 ps, in
+``signoff-slice-eco-1``), but old loads of old nets remain: ``_46484_`` and
+``_46469_`` hang on ``_12455_``, whose INVx1 drives them and a split buffer
+over a wire that the change rerouted. The stage holds the closed slice's
+cells, so it cannot size such a driver up. The other 17 pins were not
+listed by the check's summary and were not read one by one. Sizing the
+drivers of the rerouted old nets, and routing again (about 90 minutes), is
+the next step; this run is the second attempt at the stage's slew, after
+``slice-order-2``.

@@ -750,10 +750,56 @@ puts "order: $hold_buffers hold buffers"
 report_state repaired
 report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -fields {fanout cap slew} -digits 1
 
+# Size up the weak drivers of the closed slice's nets that gained new loads
+# Those nets are rerouted, and the stage holds their drivers through its
+# repair. In slice-order-3, _32172_ (INVx1) read 401.8 ps at its output
+# once its net _12455_ had gained a split buffer and been rerouted, and its
+# old loads 406 ps at SS; three NAND2x1 with one new load each read up to
+# 366.6 ps (signoff-slice-eco-2). Each such driver of size x1 that is not a
+# register or latch takes size x2 of its cell, and moves with the new cells.
+set resized {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [string match order_* $name] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set gained 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $before [[$iterm getInst] getName]]} {
+      set gained 1
+    }
+  }
+  set driver [net_driver $net]
+  if {!$gained || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before [$inst getName]] || $inst in $resized
+      || ![regexp {^([A-Z0-9]+)x1(_ASAP7_75t_[A-Z]+)$} $master -> base library]
+      || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $base]} {
+    continue
+  }
+  set bigger [$db findMaster ${base}x2$library]
+  if {$bigger eq "NULL"} {
+    continue
+  }
+  $inst swapMaster $bigger
+  lappend resized $inst
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net ne "NULL" && [$pin_net getSigType] ni {POWER GROUND}} {
+      dict set touched [$pin_net getName] 1
+    }
+  }
+}
+puts "order: [llength $resized] drivers of old nets with new loads sized up"
+report_state "drivers sized up"
+
 # Legalize the repaired cells around the locked rest
 set statuses {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && $inst ni $used} {
+  if {[dict exists $before [$inst getName]] && $inst ni $used && $inst ni $resized} {
     lappend statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -809,6 +855,10 @@ set report [open $::env(REPORTS_DIR)/order_changes.txt w]
 puts $report "added [llength $added] cells and [llength $used] spares"
 dict for {master number} $kinds {
   puts $report "  added $master $number"
+}
+puts $report "resized [llength $resized] cells of the closed slice"
+foreach inst $resized {
+  puts $report "  resized [$inst getName] to [[$inst getMaster] getName]"
 }
 puts $report "removed $swept cells"
 dict for {master number} $removed {
