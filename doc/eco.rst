@@ -134,8 +134,48 @@ ordering ECO run record gives the details, and the first trial on a copy of
 an older closed slice (``slice-order-1``), whose setup missed by 237.5 ps on
 the slot flags.
 
+The run on the slice that the first whole ``make signoff`` rebuilt
+(``slice-order-3``) puts each split buffer beside the driver of the net that
+it splits and repairs the new nets to a fanout of 12 and 35% under the slew
+limit. It added the patch's 880 cells, 41 split buffers, 33 fanout buffers
+and 5 hold buffers, removed 2 cells, and rerouted 1,827 touched nets (869 of
+them with wires dropped). Setup reads +14.9 ps at SS and hold +5.9 ps at FF in
+its sign-off (``signoff-slice-eco-2``), which passes every check but slew: 19
+pins up to 406 ps, the old loads of old nets whose x1 drivers the stage held
+through its repair. The next run (``slice-order-4``) sizes those drivers up.
+
 Top
 ---
 
-The top's ordering change has not been made yet. Its cells, nets and timing
-before and after are pending.
+``make top-order`` times the closed top (``top-eco-13``) again against the
+changed slice's views and the patched constraints, which no longer hold
+``u_slice*/xmit_header[11]`` at 0, and repairs only where a path needs it
+(``top-order-2``, on the views of ``slice-order-3``). No path needed it: the
+stage swapped the threshold voltage of 3 cells, added, removed and resized
+none, and rerouted no net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed top (ps)
+     - Changed top (ps)
+   * - SS setup
+     - +13.3
+     - +13.3
+   * - SS hold
+     - +37.0
+     - +37.0
+   * - FF hold
+     - +28.1
+     - +28.1
+
+Both columns are the ECO stage's own figures in the flow's terms
+(``top-eco-13`` and ``top-order-2``), whose setup includes the flow's 30 ps
+margin at the slice clock pins. Sign-off read +10.8 ps setup and +28.1 ps
+hold on the closed top (``signoff-top-8``) and the same on the changed top,
+which gives ``SIGNOFF PASS pwt_top_eco`` with its frozen check (outline, ports,
+pins and their order as the frozen top's) and equivalence with the patched
+RTL (``signoff-top-eco-1``). That run reads the views of ``slice-order-3``,
+whose own sign-off is still open on slew, so the change is not signed off at
+the slice.

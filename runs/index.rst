@@ -1218,3 +1218,223 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``make-signoff-1``
+     - 005927c to c4d795d
+     - slice, top
+     - first whole make signoff on a replaced machine with an empty build folder; the top's route stopped at global routing, and the top's branch and later steps ran by hand with the same make targets (step times and commits in the record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``slice-route-6``
+     - 14c511a
+     - slice
+     - slice-route-5's flow again at eight threads beside the top: global route 379,671 um, detailed route 14,758 after the first pass and 0 after seven in 75 min; final report setup -28.7 ps as in slice-route-5
+     - -28.7
+     - 
+     - +11.9
+     - 0
+     - 0
+     - 
+     - make_signoff.rst
+   * - ``slice-eco-21``
+     - 74d6788
+     - slice
+     - ECO stage on slice-route-6: 358 swaps, no net rerouted, 7 min; setup +15.1, hold +5.3 at FF, as slice-eco-20
+     - +15.1
+     - 0
+     - +5.3
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``signoff-slice-7``
+     - 74d6788
+     - slice
+     - whole sign-off of slice-eco-21 in make signoff, 13 min at six jobs: SIGNOFF PASS pwt_slice, record 21 of 21 figures within 2%
+     - +15.4
+     - 0
+     - +5.3
+     - 
+     - pass
+     - 4,921.9
+     - make_signoff.rst
+   * - ``top-route-10``
+     - b103f17
+     - top
+     - placement with the signal wire estimate raised 1.15 times (34,331 cells, 62 slice inputs over 200 ps estimated), tree against the slice's global-route views; global route stopped with GRT-0183 at a chain buffer under the M6 supply
+     - -3.0
+     - 
+     - +41.5
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``top-route-10b``
+     - 74d6788
+     - top
+     - tree again with the trunk buffers kept clear of the M6 supply (22 moved), global route 0 overflow (680,733 um), detailed route 0 violations in 38 min at eight threads; with the closed slice's views: setup -31.6, hold -37.4 at SS, slice pins 229.4 to 267.7 ps; 5 slice inputs over 320 ps
+     - -31.6
+     - -224.8
+     - -37.4
+     - 0
+     - 0
+     - 
+     - make_signoff.rst
+   * - ``top-eco-11``
+     - e4d4dd7
+     - top
+     - first ECO round with a BUFx12f and 3, 2, 1, 1 BUFx2 at the slice clock pins: pins 321.0, 286.3, 287.7, 286.2 ps, flops 464.1 to 585.6 ps; stopped in its second round
+     - +13.2
+     - 0
+     - +37.0
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``top-eco-12``
+     - 66d8571
+     - top
+     - two ECO rounds with 2, 2, 1, 1 BUFx2: 755 cells added, 628 swaps, 1,131 nets through the ECO router, 30 min; setup +13.1, hold +36.6 SS, +23.7 FF, pins 285.3 to 287.6 ps
+     - +13.1
+     - 0
+     - +23.7
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``signoff-top-7``
+     - c4d795d
+     - top
+     - whole sign-off of top-eco-12 with --record, 25 min at 12 jobs: SIGNOFF FAIL pwt_top; routing, drc and electrical fail only on pending rows with nothing under them; clock slew 71.044 ps at TT on 9 pins of one gated leaf; every other check passes
+     - 
+     - 
+     - 
+     - 
+     - pass
+     - 
+     - make_signoff.rst
+   * - ``flat-final-4``
+     - c4d795d
+     - slice, top
+     - flat timing and clock insertion of slice-eco-21 and top-eco-12: setup -13.6 ps into slice 0 (5 endpoints), hold +6.5 ps, shift passes; insertion 566.8 ps, skew 75.8 ps in each slice, 78.1 ps across the hierarchy
+     - -13.6
+     - -32.3
+     - +6.5
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``slice-order-3``
+     - 74d6788
+     - slice
+     - ordering ECO on slice-eco-21 with split buffers beside their drivers and new nets repaired to a fanout of 12 and 35% under the slew limit: 880 cells from the patch, 41 nets split, 33 fanout buffers, 5 hold buffers, detailed route 0 violations, 289 setup and 35 hold swaps, 98 min at six threads
+     - +13.4
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 
+     - slice_order.rst
+   * - ``signoff-slice-eco-2``
+     - c4d795d
+     - slice
+     - whole sign-off of slice-order-3 with --record, 18 min: SIGNOFF OPEN pwt_slice_eco, every check but slew, 19 pins over 320 ps at SS up to 406 ps on old nets whose drivers the stage holds
+     - +14.9
+     - 0
+     - +5.9
+     - 
+     - pass
+     - 5,006.7
+     - slice_order.rst
+   * - ``top-order-1``
+     - c4d795d
+     - top
+     - the top's ordering ECO on top-eco-12 against slice-order-3's views and the patched constraints: no repair needed, 0 nets rerouted, 10 min
+     - +13.1
+     - 0
+     - +28.1
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``ci-15``
+     - c4d795d
+     - slice, top
+     - CI from a clean clone with an empty HOME beside the top's ECO and the ordering ECO's route: 10 of 10 steps passed in about 21 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-eco-13``
+     - d6181b0
+     - top
+     - two ECO rounds on top-route-10b with 30 ps more setup uncertainty at the slice clock pins and the gated leaf split: 756 cells added, 715 and 6 swaps, 1,133 nets through the ECO router, 35 min; setup +13.3 (with the margin), hold +37.0 SS, +28.1 FF
+     - +13.3
+     - 0
+     - +28.1
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``signoff-top-8``
+     - 64524a1
+     - top
+     - whole sign-off of top-eco-13 with --record, 21 min at 12 jobs: SIGNOFF PASS pwt_top, drop 1.75%
+     - +10.8
+     - 0
+     - +28.1
+     - 
+     - pass
+     - 5,049.5
+     - make_signoff.rst
+   * - ``flat-final-5``
+     - 64524a1
+     - slice, top
+     - flat timing and clock insertion of slice-eco-21 and top-eco-13: setup -3.7 ps on one endpoint into slice 3 (the view reads +55.4 ps), hold +6.5 ps, shift passes; insertion 567.1 ps, skew 75.8 ps in each slice, 78.1 ps across the hierarchy
+     - -3.7
+     - -3.7
+     - +6.5
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``own-top-6``
+     - 64524a1
+     - slice, top
+     - own scripts on slice-eco-21 and top-eco-13: top floorplan check, reset simulation on gates, SLVT share (4.66%, 3.27%) pass; the top's scan shift of 19 chains passed on top-eco-12 (51 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``top-order-2``
+     - 64524a1
+     - top
+     - the top's ordering ECO on top-eco-13 against slice-order-3's views and the patched constraints: 3 swaps, no net rerouted, 9 min
+     - +13.3
+     - 0
+     - +28.1
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``signoff-top-eco-1``
+     - 64524a1
+     - top
+     - whole sign-off of top-order-2 with --record against slice-order-3's views, 28 min at eight jobs: SIGNOFF PASS pwt_top_eco, frozen and equivalence included
+     - +10.8
+     - 0
+     - +28.1
+     - 
+     - pass
+     - 5,049.5
+     - make_signoff.rst

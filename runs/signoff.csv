@@ -25,18 +25,18 @@ pwt_slice_eco,bench_snoop_cycles,7
 pwt_slice_eco,bench_snoop_cycles_streaming,7
 pwt_slice_eco,bench_streams_cycles_per_line,2
 pwt_slice_eco,bench_tags_per_slice,128
-pwt_slice_eco,cell_area_um2,5003.91
+pwt_slice_eco,cell_area_um2,5006.68
 pwt_slice_eco,core_area_um2,15024.7
 pwt_slice_eco,die_area_um2,15605
 pwt_slice_eco,excepted_endpoints,0
 pwt_slice_eco,exceptions,4
-pwt_slice_eco,hold_slack_ns,0.005124
+pwt_slice_eco,hold_slack_ns,0.005918
 pwt_slice_eco,period_ns,0.941
-pwt_slice_eco,power_mw,42.6483
-pwt_slice_eco,setup_slack_ns,0.014769
+pwt_slice_eco,power_mw,42.651
+pwt_slice_eco,setup_slack_ns,0.014922
 pwt_slice_eco,synth_cells,28582
 pwt_slice_eco,timed_endpoints,27854
-pwt_slice_eco,wire_length_um,333399
+pwt_slice_eco,wire_length_um,334273
 pwt_top,bench_cycles_per_line,2
 pwt_top,bench_interleave_cycles_per_line,2
 pwt_top,bench_round_trip_cycles,999
@@ -44,17 +44,38 @@ pwt_top,bench_snoop_cycles,7
 pwt_top,bench_snoop_cycles_streaming,7
 pwt_top,bench_streams_cycles_per_line,2
 pwt_top,bench_tags_per_slice,128
-pwt_top,cell_area_um2,4849.86
+pwt_top,cell_area_um2,5049.51
 pwt_top,core_area_um2,109054
 pwt_top,die_area_um2,110532
 pwt_top,excepted_endpoints,2664
 pwt_top,exceptions,11
-pwt_top,hold_slack_ns,0.024106
+pwt_top,hold_slack_ns,0.028132
 pwt_top,max_delays_ns,10.941
 pwt_top,period_ns,0.941
-pwt_top,power_mw,51.0543
-pwt_top,setup_slack_ns,0.012793
+pwt_top,power_mw,51.5955
+pwt_top,setup_slack_ns,0.010799
 pwt_top,synth_cells,18653
 pwt_top,timed_endpoints,27788
 pwt_top,tolerated_round_trip_cycles,999
-pwt_top,wire_length_um,602849
+pwt_top,wire_length_um,604825
+pwt_top_eco,bench_cycles_per_line,2
+pwt_top_eco,bench_interleave_cycles_per_line,2
+pwt_top_eco,bench_round_trip_cycles,999
+pwt_top_eco,bench_snoop_cycles,7
+pwt_top_eco,bench_snoop_cycles_streaming,7
+pwt_top_eco,bench_streams_cycles_per_line,2
+pwt_top_eco,bench_tags_per_slice,128
+pwt_top_eco,cell_area_um2,5049.51
+pwt_top_eco,core_area_um2,109054
+pwt_top_eco,die_area_um2,110532
+pwt_top_eco,excepted_endpoints,2664
+pwt_top_eco,exceptions,10
+pwt_top_eco,hold_slack_ns,0.028132
+pwt_top_eco,max_delays_ns,10.941
+pwt_top_eco,period_ns,0.941
+pwt_top_eco,power_mw,51.6293
+pwt_top_eco,setup_slack_ns,0.010799
+pwt_top_eco,synth_cells,18653
+pwt_top_eco,timed_endpoints,27796
+pwt_top_eco,tolerated_round_trip_cycles,999
+pwt_top_eco,wire_length_um,604825

@@ -8,7 +8,7 @@ rename hook of ``f8c20bb``, at four threads: ``make top-replace`` (15 min),
 
 .. image:: top_route.png
 
-The picture is of the sixth routing, ``top-route-6`` (below).
+The picture is of the closed top of the first whole make signoff run, ``top-eco-13`` (``runs/make_signoff.rst``).
 
 The first placement had put about 2,900 cells in the channels between the
 slices, so 710 nets routed round a slice and global routing missed setup by
@@ -448,3 +448,9 @@ data input within the limit on estimated wires:
 Routing and the ECO rounds have not been run on it.
 Routed slew can read up to 2.6 times the estimate, so the route stage's
 repair and the ECO rounds must still be checked against the limit.
+
+Routing in the first whole make signoff run
+-------------------------------------------
+
+``top-route-10``, ``top-route-10b`` and the ECO runs ``top-eco-11`` to
+``top-eco-13`` are recorded in ``runs/make_signoff.rst``.

@@ -1,0 +1,347 @@
+First whole make signoff run
+============================
+
+``make-signoff-1`` rebuilt both levels on a replaced machine with an empty
+build folder, from commit ``005927c`` on, at the thread counts that
+``scripts/signoff.sh`` pins (slice placement 14, slice 8, top placement 6,
+top routing 8, ordering ECO 6). It did not run in one piece: the slice's
+placement and abstract were made first by ``make slice-abstract`` at 14
+threads (8 minutes, from synthesis), and the script's own first step then
+found them up to date. The top's route stopped at global routing, and from
+there the top's branch and the steps after it were run by hand with the
+script's make targets and step log (below). Once the new order of steps was
+written (``c4d795d``: the top signs off as soon as its ECO is done, and the
+top's ordering ECO waits for the closed top and the changed slice's views),
+the script's own shells were stopped; the ordering ECO's make, which the
+script had started, ran on to its end, and the steps after it ran by hand. Each step's wall time is in the
+table, in seconds from the script's start, with the commit that the step
+ran at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (s)
+     - Wall time
+     - Result
+     - Commit
+   * - ``slice-place`` (up to date; 8 min before the start)
+     - 0
+     - 55 s
+     - pass
+     - ``005927c``
+   * - ``top-synth``
+     - 55
+     - 43 s
+     - pass
+     - ``005927c``
+   * - ``slice-cts``
+     - 55
+     - 138 s
+     - pass
+     - ``005927c``
+   * - ``slice-grt`` (global route and its three views)
+     - 193
+     - 980 s
+     - pass
+     - ``005927c``
+   * - ``top-place`` against those views
+     - 1178
+     - 434 s
+     - pass
+     - ``14c511a``
+   * - ``top-cts``
+     - 1612
+     - 290 s
+     - pass
+     - ``b103f17``
+   * - ``top-route`` (``top-route-10``)
+     - 1902
+     - 491 s
+     - FAIL, GRT-0183
+     - ``b103f17``
+   * - ``slice-route`` (``slice-route-6``)
+     - 1173
+     - 4,513 s
+     - pass
+     - ``14c511a``
+   * - ``top-cts`` again, by hand
+     - 4048
+     - 252 s
+     - pass
+     - ``74d6788``
+   * - ``top-route`` again, by hand (``top-route-10b``)
+     - 4300
+     - 2,993 s
+     - pass
+     - ``74d6788``
+   * - ``slice-gds``
+     - 5686
+     - 372 s
+     - pass
+     - ``74d6788``
+   * - ``slice-eco`` (``slice-eco-21``)
+     - 6058
+     - 419 s
+     - pass
+     - ``74d6788``
+   * - ``slice-signoff`` (``signoff-slice-7``)
+     - 6477
+     - 799 s
+     - SIGNOFF PASS
+     - ``74d6788``
+   * - ``slice-floorplan``, ``slice-utilization``, ``slice-scan-shift``
+     - 7276
+     - 226 s
+     - pass
+     - ``74d6788``
+   * - ``slice-order`` (``slice-order-3``)
+     - 6477
+     - 5,851 s
+     - pass
+     - ``74d6788``
+   * - ``top-gds``, by hand
+     - 7659
+     - 334 s
+     - pass
+     - ``74d6788``
+   * - ``top-eco`` (``top-eco-12``), by hand
+     - 10269
+     - 1,816 s
+     - pass
+     - ``66d8571``
+   * - ``slice-order-views``, by hand
+     - 12328
+     - 104 s
+     - pass
+     - ``c4d795d``
+   * - ``top-signoff`` (``signoff-top-7``, ``--record``), by hand
+     - 12110
+     - 1,500 s
+     - SIGNOFF FAIL
+     - ``c4d795d``
+   * - ``top-floorplan``, ``reset-rtl``, ``reset-gates``, ``vt-share``, by hand
+     - 12110
+     - 73 s
+     - pass
+     - ``c4d795d``
+   * - ``flat-timing`` (``flat-final-4``), by hand
+     - 12183
+     - 639 s
+     - FAIL, setup -13.6 ps
+     - ``c4d795d``
+   * - ``clock-insertion`` (``flat-final-4``), by hand
+     - 12822
+     - 162 s
+     - pass
+     - ``c4d795d``
+   * - ``slice-order-signoff`` (``signoff-slice-eco-2``, ``--record``), by hand
+     - 12432
+     - 1,086 s
+     - SIGNOFF OPEN
+     - ``c4d795d``
+   * - ``top-order`` (``top-order-1``, on ``top-eco-12``), by hand
+     - 12448
+     - 624 s
+     - pass
+     - ``c4d795d``
+
+The slice's detailed route took 75 minutes at eight threads beside the
+top's placement, tree and route, against 2 h 27 min in ``slice-route-5``
+beside the top's route at seven threads; its violations went 14,758, 2,049,
+1,607, 65, 1, 1, 0 as in ``slice-route-5``, and the slice reproduced
+``slice-eco-20``: 358 threshold-voltage swaps, no net rerouted, and
+``SIGNOFF PASS pwt_slice`` with setup +15.4 ps and hold +5.3 ps, whose
+record check passed on 21 of 21 figures (``signoff-slice-7``)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pwt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's branch now starts from the slice's global route: placement, tree
+and routing read the views written over the slice's global route, whose
+abstract covers the whole outline (``flow/common/write_views.tcl``), so
+the top no longer waits for the slice's GDS. The top's GDS and ECO rounds
+take the closed slice's views.
+
+Top: slew into the slices
+-------------------------
+
+The top's constraints limit the whole design to 320 ps. The flow now
+estimates signal wires with 1.15 times the platform's resistance and
+capacitance (``flow/top/set_rc.tcl``), after the routed nets into the
+slices read a median 1.32 times their estimated slew in ``top-eco-9``.
+Placement repair then left 62 slice inputs over 200 ps on the raised
+estimate, worst 247 ps (34,331 cells at placement, against 33,601 in
+``top-place-10``). After routing, with the flow's extraction, 5 of 1,632
+slice input pins were over 320 ps (worst ``u_slice0/wr_data[174]`` at
+455 ps) against 682 in ``top-eco-9``, and the ECO's first round buffered
+them (9 slew misses, 10 buffers). Sign-off's electrical check passed with
+no slice input over the limit (``signoff-top-7``).
+
+Top: global route stopped (``top-route-10``)
+--------------------------------------------
+
+The first route stopped in global routing::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_chain_north1_1
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_chain_north1_2
+    [ERROR GRT-0183] Net _04840_: heap underflow during 3D maze routing.
+
+Its congestion reports named one cell at (228.6, 133.4) um with a usage of
+200 against a capacity of 22, from the chain nets on either side of
+``clk_chain_north1_2``. The chain rises through the middle of the channel
+between slices 1 and 2, under the channel's M7 supply strap, and that
+buffer sat under the M6 segment of the supply stack from M6 to M8 at
+y = 133.6 um. The trunk and chain nets route on M6 and M7 only, so neither
+net had a way up from the buffer's pins. The trunk script now moves every
+trunk, chain and tap buffer by whole rows until it keeps 0.6 um clear of
+the M6 supply (``74d6788``); 22 buffers moved by 0.27 to 1.08 um, and the
+route (``top-route-10b``) went through: global route 0 overflow
+(680,733 um), detailed route 12,770, 1,912, 1,300, 49, 3, 3, 0 violations
+in 38 minutes at eight threads.
+
+Top: the clock at the slice pins
+--------------------------------
+
+With the closed slice's views, the routed top (``top-route-10b``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Tree estimate
+     - Routed
+   * - Slice clock pins (ps)
+     - 309.9, 309.4, 337.2, 336.6
+     - 229.4, 246.6, 267.7, 267.7
+   * - Top flops (ps)
+     - 538.2 to 582.3
+     - 513.6 to 557.7
+   * - Setup WNS (ps)
+     - -3.0
+     - -31.6 (into slice 0)
+   * - Hold WNS (ps)
+     - +41.5
+     - -37.4 (from slice 1 into the merge)
+
+The slice pins came 40 to 80 ps before the estimate, and ``u_slice1/core_clk``
+read 148.6 ps of slew at the end of its branch's wire. The ECO's first round
+now puts a BUFx12f at every slice clock pin and BUFx2 delay buffers ahead of
+it. Three, two, one and one of them (``top-eco-11``, stopped after its first
+round) gave 321.0, 286.3, 287.7 and 286.2 ps, and slice 0's flops then
+reached 585.6 ps against 464.1 ps for the earliest; two for slice 0
+(``top-eco-12``) gave 287.6, 285.3, 287.6 and 286.1 ps, 2.3 ps apart.
+
+``top-eco-12``'s first round added 755 cells (741 BUFx2 for hold, the clock
+buffers and 10 slew buffers), swapped 628 cells' threshold voltage and
+routed 1,131 nets with the project's ECO router; its second round swapped
+6 cells and routed none. It ended at setup +13.1 ps and hold +36.6 ps at
+SS, hold +23.7 ps at FF, with no slew or load miss, in 30 minutes.
+
+Flat, on the closed slice and ``top-eco-12`` (``flat-final-4``)::
+
+    Insertion delay, latest sink               566.8 ps  limit  595 ps  PASS
+    Skew inside u_slice0                        75.8 ps  limit   80 ps  PASS
+    Skew across the hierarchy                   78.1 ps  limit  100 ps  PASS  31366 sinks, 488.7 to 566.8 ps
+    Skew of register pairs across the boundary    68.8 ps  limit  100 ps  PASS
+    func  setup slow  WNS    -13.6 ps  TNS      -32.3 ps  into slices    -13.6 ps  ...  FAIL
+    func  hold  fast  WNS      6.5 ps  TNS        0.0 ps  ...  PASS
+
+The setup miss is five paths into slice 0 from the east tap's flops,
+worst ``u_allocator.wr_byte_enable[1]`` to
+``u_slice0/u_store.beat_byte_enable[1]``: 464 ps across the top to the
+slice pin and eight hold buffers inside the slice. The ECO had read that
+path at +13.1 ps through the slice's views. The flow now captures at the
+slice clock pins with 30 ps more setup uncertainty
+(``flow/top/slice_margin.sdc``), which sign-off and flat timing do not read.
+
+``signoff-top-7`` (``--record``) failed on three checks. Routing, drc and
+electrical failed only because their pending rows no longer had anything
+under them (the M2 corner marker and the 682 slice pins of ``top-eco-9``
+are gone). The one real miss was clock slew at TT, 71.044 ps on 9 of 5,843
+clock pins, the flops of the gated leaf ``clknet_1_0_0__16355__north2``,
+whose BUFx12f at x = 337 um drives seven flops at x = 310 to 321 um and two
+at x = 380 um. Every other check passed: setup, hold, load, lvs, ir, the
+slices' edges and the rest.
+
+Top: ``top-eco-13`` and its sign-off
+------------------------------------
+
+``top-eco-13`` (``d6181b0``) ran both ECO rounds again from ``top-route-10b``
+with two changes: the flow captures at the slice clock pins with 30 ps more
+setup uncertainty (``flow/top/slice_margin.sdc``; sign-off and flat timing
+do not read it), and the gated leaf's two groups of flops get a BUFx4f each
+(``TOP_ECO_CLOCK_SPLITS``)::
+
+    eco_clock: 7 loads of clknet_1_0_0__16355__north2 behind clk_split_0_eco
+    eco_clock: 2 loads of clknet_1_0_0__16355__north2 behind clk_split_1_eco
+    eco: round 1, start, slow setup: wns -26.3 ps, tns -128.1 ps, 16 failing, 16 under 0.0 ps
+    eco: round 1 reroutes 1133 nets
+    eco: 756 cells added (4 BUFx12f_ASAP7_75t_SL, 4 BUFx16f_ASAP7_75t_L, 5 BUFx24_ASAP7_75t_L, 741 BUFx2_ASAP7_75t_L, 2 BUFx4f_ASAP7_75t_SL), 0 resized, 715 swapped to another threshold voltage
+    eco: round 1, routed, slow setup: wns 13.3 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, routed, slow hold: wns 37.0 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, routed, fast hold: wns 28.1 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+
+The second round swapped 6 cells and routed none; the stage took 35
+minutes at eight threads. Its whole sign-off with ``--record``
+(``signoff-top-8``, at ``64524a1``, 21 minutes at 12 jobs beside the ordering
+ECO's route)::
+
+    PASS  electrical   13 of 13 items passed, 90 s
+    PASS  clocks       16 of 16 items passed, 288 s
+    PASS  ir           2 of 2 items passed, 421 s
+    PASS  lvs          7 of 7 items passed, 452 s
+    PASS  routing      6 of 6 items passed, 472 s
+    PASS  drc          3 of 3 items passed, 1230 s
+    SIGNOFF PASS pwt_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +10.8 ps, hold +28.1 ps and a static drop of 1.75%. The record
+check is not applicable in a run with ``--record``, which wrote the top's
+21 figures to ``runs/signoff.csv``; the next run without it compares them.
+
+Flat, on ``slice-eco-21`` and ``top-eco-13`` (``flat-final-5``)::
+
+    Insertion delay, latest sink               567.1 ps  limit  595 ps  PASS
+    Skew across the hierarchy                   78.1 ps  limit  100 ps  PASS  31366 sinks, 489.1 to 567.1 ps
+    func  setup slow  WNS     -3.7 ps  TNS       -3.7 ps  into slices     -3.7 ps  out of slices     70.8 ps  violating boundary endpoints 1 of 3064  FAIL
+    func  hold  fast  WNS      6.5 ps  TNS        0.0 ps  ...  PASS
+
+The one miss is ``u_response.slice_rsp_set[1]`` into
+``u_slice3/u_response.acknowledge_set[1]``. Timed through the slice's view
+with the extracted top, that path reads +55.4 ps; flat it reads -3.7 ps.
+The net reaches ``u_slice3/rsp_set[1]`` with 217 ps of slew, and the
+slice's first hold buffer on that input takes 70 ps at that slew. The gap
+between the view and flat timing was 26.7 ps on the worst path of
+``flat-final-4`` and 59.1 ps on this one, so a fixed margin at the slice
+clock pins follows the view's error only roughly. The cause is in the
+views: ``write_timing_model`` gives each slice input a scalar setup and hold
+constraint (``rsp_set[1]``: setup 19.1 ps rise, 18.6 ps fall in
+``pwt_slice_slow.lib``), and the view constraints
+(``constraints/slice/views.sdc``) set no input transition, so the view reads
+every input as if driven with no slew. Views written at a stated input
+transition, with that transition as each input's limit so that the top
+repairs to it, are the cause-level fix; it needs the top placed and routed
+again and is not yet made.
+
+The project's own scripts on these databases (``own-top-6``, at
+``64524a1``): the top's floorplan check, the reset simulation on the gate
+netlists of both levels and the SLVT share (slice 4.66%, top 3.27%) pass,
+and the clock measurement passes as above. The top's scan shift of all 19
+chains passed through ``top-eco-12`` with the closed slice (2,836 bits each,
+3,060 s); its run through ``top-eco-13`` is listed below when it ends.
+
+The top's ordering ECO on ``top-eco-13`` (``top-order-2``), against the
+views of ``slice-order-3`` and the patched constraints, which no longer
+hold ``u_slice*/xmit_header[11]`` at 0, swapped 3 cells and rerouted no
+net: setup +13.3 ps, hold +37.0 ps at SS and +28.1 ps at FF in the flow's
+terms.
+
+Its sign-off with ``--record`` (``signoff-top-eco-1``, at ``64524a1``, 28
+minutes at eight jobs beside the top's scan shift and the ordering ECO's
+route)::
+
+    PASS  frozen       4 of 4 items passed, 124 s
+    PASS  equiv        6 of 6 items passed, 85 s
+    SIGNOFF PASS pwt_top_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It reads the views of ``slice-order-3``, whose own sign-off is open on slew.
