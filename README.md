@@ -33,6 +33,9 @@ Open, each in `signoff/pending`:
   sign-off, which times through the views, is therefore optimistic on paths
   into the slices, and only flat timing shows it; views written at a stated
   input transition, with that transition as each input's limit, are the fix.
+  The flow at `3464a57` raises its setup margin at the slice clock pins from
+  30 to 60 ps, which covers the gap seen; `top-eco-13`'s figures are from the
+  30 ps margin of `d6181b0`, and the 60 ps margin has not yet been judged.
 - The ordering ECO's slice (`slice-order-3`) gives `SIGNOFF OPEN
   pwt_slice_eco`: every check but slew, 19 pins over 320 ps up to 406 ps on old
   nets whose x1 drivers the stage held. Its next run sizes those drivers up
