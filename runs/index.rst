@@ -1408,7 +1408,7 @@ standard cells without taps or fill.
    * - ``own-top-6``
      - 64524a1
      - slice, top
-     - own scripts on slice-eco-21 and top-eco-13: top floorplan check, reset simulation on gates, SLVT share (4.66%, 3.27%) pass; the top's scan shift of 19 chains passed on top-eco-12 (51 min)
+     - own scripts on slice-eco-21 and top-eco-13: top floorplan check, reset simulation on gates, SLVT share (4.66%, 3.27%) and the top's scan shift of 19 chains (42 min; 51 min on top-eco-12) pass
      - 
      - 
      - 
@@ -1438,3 +1438,14 @@ standard cells without taps or fill.
      - pass
      - 5,049.5
      - make_signoff.rst
+   * - ``ci-16``
+     - e8a97ce
+     - slice, top
+     - CI from a clean clone with an empty HOME beside the top's ECO and the ordering ECO's route: 10 of 10 steps passed in about 18 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

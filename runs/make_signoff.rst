@@ -328,7 +328,9 @@ The project's own scripts on these databases (``own-top-6``, at
 netlists of both levels and the SLVT share (slice 4.66%, top 3.27%) pass,
 and the clock measurement passes as above. The top's scan shift of all 19
 chains passed through ``top-eco-12`` with the closed slice (2,836 bits each,
-3,060 s); its run through ``top-eco-13`` is listed below when it ends.
+3,060 s) and through ``top-eco-13`` (2,534 s)::
+
+    scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (2534 s)
 
 The top's ordering ECO on ``top-eco-13`` (``top-order-2``), against the
 views of ``slice-order-3`` and the patched constraints, which no longer
