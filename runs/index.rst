@@ -1441,7 +1441,7 @@ standard cells without taps or fill.
    * - ``ci-16``
      - e8a97ce
      - slice, top
-     - CI from a clean clone with an empty HOME beside the top's ECO and the ordering ECO's route: 10 of 10 steps passed in about 18 minutes
+     - CI from a clean clone with an empty HOME beside the top's ECO and the ordering ECO's route: 10 of 10 steps passed in about 14 minutes
      - 
      - 
      - 
