@@ -142,7 +142,11 @@ and 5 hold buffers, removed 2 cells, and rerouted 1,827 touched nets (869 of
 them with wires dropped). Setup reads +14.9 ps at SS and hold +5.9 ps at FF in
 its sign-off (``signoff-slice-eco-2``), which passes every check but slew: 19
 pins up to 406 ps, the old loads of old nets whose x1 drivers the stage held
-through its repair. The next run (``slice-order-4``) sizes those drivers up.
+through its repair. The next run (``slice-order-4``) sizes 175 such drivers
+up to x2: one slew pin is left (332 ps on a scan input), with setup +12.9 ps
+and hold +5.9 ps, but 98 of the sized cells moved in legalization, which the
+slice ECO's frozen placement forbids (``signoff-slice-eco-3``). The changed
+slice is not signed off.
 
 Top
 ---

@@ -1449,3 +1449,25 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``slice-order-4``
+     - 64524a1
+     - slice
+     - ordering ECO as slice-order-3 with 175 x1 drivers of old nets with new loads sized up to x2: detailed route 0 violations in 82 min, 113 setup and 37 hold swaps, 91 min at six threads
+     - +12.9
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 
+     - slice_order.rst
+   * - ``signoff-slice-eco-3``
+     - 64524a1
+     - slice
+     - whole sign-off of slice-order-4 with --record, 11 min: SIGNOFF FAIL pwt_slice_eco, frozen placement (98 sized cells moved) and 1 slew pin at 332 ps
+     - +12.9
+     - 0
+     - +5.9
+     - 
+     - pass
+     - 5,010.8
+     - slice_order.rst

@@ -563,3 +563,33 @@ listed by the check's summary and were not read one by one. Sizing the
 drivers of the rerouted old nets, and routing again (about 90 minutes), is
 the next step; this run is the second attempt at the stage's slew, after
 ``slice-order-2``.
+
+Run ``slice-order-4``
+---------------------
+
+The fourth run (``64524a1``, by hand as ``make -o build/eco/src/applied
+slice-order`` on the same closed slice) also sizes each x1 driver of the
+closed slice whose net gains new loads up to x2, unless it is a register,
+latch, clock gate or tie, and lets those cells move with the new ones::
+
+    order: 175 drivers of old nets with new loads sized up
+    order: 2023 nets touched, 1065 wires dropped
+    order: routed, slow setup: wns -61.4 ps, 10 failing endpoints
+    order: 113 cells swapped for setup and 37 for hold
+    order: swapped, slow setup: wns 12.9 ps, 0 failing endpoints
+    order: swapped, fast hold: wns 5.9 ps, 0 failing endpoints
+
+Detailed routing went 10,090, 2,049, 1,738, 213, 3, 0 violations in 82
+minutes; the stage took 91. Its sign-off (``signoff-slice-eco-3``)::
+
+    FAIL  frozen       6 of 7 items passed, 86 s
+            fail placement: 98 changes: _26999_ (was 60.156 100.44 R0, is 59.994 101.52 R0), _27029_ (was 54.594 115.02 R0, is 54.54 115.02 R0), ... and 93 more
+    OPEN  electrical   11 of 13 items passed, 145 s
+            fail slew/func/SS: 1 pins over; worst u_transmit.slot_first_data[459]$_DFFE_PP_/SI 0.3323 ns (at most 0.32)
+    SIGNOFF FAIL pwt_slice_eco (not signed off): 27 passed; failed: frozen; open: electrical; ...
+
+The sizing took away every slew miss on the old nets' loads but one scan
+input at 332 ps, and setup (+12.9 ps) and hold (+5.9 ps) hold. But 98 of
+the sized cells did not fit in place, and the legalizer moved them, which
+the slice ECO's frozen placement forbids. The pending list has both misses.
+This is the third attempt at the stage's slew.
