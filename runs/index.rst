@@ -1471,3 +1471,58 @@ standard cells without taps or fill.
      - pass
      - 5,010.8
      - slice_order.rst
+   * - ``top-eco-14``
+     - 3464a57
+     - top
+     - two ECO rounds on top-route-10b with 60 ps more setup uncertainty at the slice clock pins: start setup -56.3 ps on 50 endpoints in the flow's terms, 755 cells added, 868 and 6 swaps, 1,131 nets through the ECO router, 30 min
+     - +13.3
+     - 0
+     - +28.1
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``flat-final-6``
+     - 3464a57
+     - slice, top
+     - flat timing and clock insertion of slice-eco-21 and top-eco-14: FLAT TIMING PASS, setup +13.5 ps (+28.9 into the slices), hold +6.5 ps; insertion 567.1 ps, skew 75.8 ps in each slice, 78.3 ps across the hierarchy
+     - +13.5
+     - 0
+     - +6.5
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``signoff-top-9``
+     - 3464a57
+     - top
+     - whole sign-off of top-eco-14 with --record, 28 min at ten jobs: SIGNOFF PASS pwt_top, drop 1.75%
+     - +12.7
+     - 0
+     - +28.1
+     - 
+     - pass
+     - 5,049.2
+     - make_signoff.rst
+   * - ``own-top-7``
+     - 3464a57
+     - slice, top
+     - own scripts on slice-eco-21 and top-eco-14: top floorplan check, reset simulation on gates, SLVT share (4.66%, 3.72%) pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``top-order-3``
+     - 3464a57
+     - top
+     - the top's ordering ECO on top-eco-14 against slice-order-4's views and the patched constraints: no change, 7 min
+     - +11.8
+     - 0
+     - +28.1
+     - 
+     - 
+     - 
+     - make_signoff.rst

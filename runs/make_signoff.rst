@@ -347,3 +347,46 @@ route)::
     SIGNOFF PASS pwt_top_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 It reads the views of ``slice-order-3``, whose own sign-off is open on slew.
+
+Top: ``top-eco-14``, with 60 ps at the slice pins
+-------------------------------------------------
+
+``top-eco-14`` (``3464a57``) ran both ECO rounds again from ``top-route-10b``
+with the flow's setup margin at the slice clock pins raised from 30 to
+60 ps (``flow/top/slice_margin.sdc``), to cover the 59.1 ps by which the
+slice's view misread the path of ``flat-final-5``::
+
+    eco: round 1, start, slow setup: wns -56.3 ps, tns -1128.9 ps, 50 failing, 50 under 0.0 ps
+    eco: round 1 reroutes 1131 nets
+    eco: 755 cells added (4 BUFx12f_ASAP7_75t_SL, 3 BUFx16f_ASAP7_75t_L, 5 BUFx24_ASAP7_75t_L, 741 BUFx2_ASAP7_75t_L, 2 BUFx4f_ASAP7_75t_SL), 0 resized, 868 swapped to another threshold voltage
+    eco: round 1, routed, slow setup: wns 13.3 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, routed, slow hold: wns 37.1 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, routed, fast hold: wns 28.1 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+
+30 minutes at eight threads. Its whole sign-off with ``--record``
+(``signoff-top-9``, 28 minutes at ten jobs)::
+
+    PASS  electrical   13 of 13 items passed, 114 s
+    PASS  clocks       16 of 16 items passed, 374 s
+    SIGNOFF PASS pwt_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +12.7 ps, hold +28.1 ps and a static drop of 1.75%. Flat
+(``flat-final-6``)::
+
+    Insertion delay, latest sink               567.1 ps  limit  595 ps  PASS
+    Skew inside u_slice0                        75.8 ps  limit   80 ps  PASS
+    Skew across the hierarchy                   78.3 ps  limit  100 ps  PASS  31366 sinks, 488.9 to 567.1 ps
+    Skew of register pairs across the boundary    68.6 ps  limit  100 ps  PASS
+    func  setup slow  WNS     13.5 ps  TNS        0.0 ps  into slices     28.9 ps  out of slices     71.8 ps  ...  PASS
+    func  hold  fast  WNS      6.5 ps  TNS        0.0 ps  into slices     50.7 ps  out of slices     30.8 ps  ...  PASS
+    FLAT TIMING PASS
+
+The margin covers the views' error on this database; it does not remove
+it, and a path with more slew at a slice pin could still read worse flat
+than through the view. The own scripts on ``top-eco-14`` (``own-top-7``):
+the floorplan check, the reset simulation on gates and the SLVT share
+(slice 4.66%, top 3.72%) pass.
+
+The top's ordering ECO on ``top-eco-14`` (``top-order-3``) against the views
+of ``slice-order-4`` changed nothing: setup +11.8 ps, hold +37.1 ps at SS and
++28.1 ps at FF in the flow's terms.

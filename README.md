@@ -8,34 +8,35 @@ its line has been acknowledged. The block is a top, `pwt_top`, around four
 identical hardened slices, `pwt_slice`, with 32 SRAM macros, on ASAP7 at
 941 ps (1.0625 GHz).
 
-![Routed top (top-eco-13): four slices in one row between the strips](runs/top_route.png)
+![Routed top (top-eco-13; top-eco-14 differs only in ECO buffers and swaps): four slices in one row between the strips](runs/top_route.png)
 
-**Status: the slice and the top are signed off; flat timing misses by
-3.7 ps, and the late ordering change is not signed off.** The first whole
+**Status: the slice and the top are signed off, and flat timing and the
+clock measurement pass on them; the late ordering change is not signed off
+at the slice.** The first whole
 `make signoff` run on a replaced machine (`make-signoff-1`, commits
-`005927c` to `64524a1`, `runs/make_signoff.rst`) rebuilt both levels from an
+`005927c` to `3464a57`, `runs/make_signoff.rst`) rebuilt both levels from an
 empty build folder. The slice reproduced its closed database: `SIGNOFF PASS
 pwt_slice` (`signoff-slice-7`), setup +15.4 ps, hold +5.3 ps, static drop
 0.67%, its record within 2% of `runs/signoff.csv`. The top, placed with the
 320 ps slew limit on estimates calibrated to routed wire, routed clean, and
 taken through two ECO rounds that buffer every slice clock pin and split
-one gated clock leaf (`top-eco-13`, commit `d6181b0`), gives `SIGNOFF PASS
-pwt_top` (`signoff-top-8`): setup +10.8 ps, hold +28.1 ps, drop 1.75%,
+one gated clock leaf (`top-eco-14`, commit `3464a57`), gives `SIGNOFF PASS
+pwt_top` (`signoff-top-9`): setup +12.7 ps, hold +28.1 ps, drop 1.75%,
 every slice input within 320 ps, clock slew within 60 ps at TT, drc and
-lvs. Clock insertion and skew, measured flat, pass: 567.1 ps, 75.8 ps
-inside each slice, 78.1 ps across the hierarchy (`flat-final-5`).
+lvs. Flat timing across both levels passes (setup +13.5 ps, hold +6.5 ps),
+and so do clock insertion and skew measured flat: 567.1 ps, 75.8 ps inside
+each slice, 78.3 ps across the hierarchy (`flat-final-6`).
 
 Open, each in `signoff/pending`:
-- Flat timing misses setup by 3.7 ps on one path into slice 3 (`flat-final-5`),
-  which the slice's Liberty view reads 59 ps better; hold passes (+6.5 ps).
-  The slice's views give each input scalar setup and hold constraints, written
-  with no input transition, so they ignore the slew at the pin. The top's
-  sign-off, which times through the views, is therefore optimistic on paths
-  into the slices, and only flat timing shows it; views written at a stated
-  input transition, with that transition as each input's limit, are the fix.
-  The flow at `3464a57` raises its setup margin at the slice clock pins from
-  30 to 60 ps, which covers the gap seen; `top-eco-13`'s figures are from the
-  30 ps margin of `d6181b0`, and the 60 ps margin has not yet been judged.
+- A weakness, not a failing check: the slice's views give each input scalar
+  setup and hold constraints, written with no input transition, so they
+  ignore the slew at the pin, and the top's sign-off, which times through the
+  views, is optimistic on paths into the slices. Flat timing missed by 3.7 ps
+  on a path that the view read 59.1 ps better (`flat-final-5`); the flow now
+  repairs those paths with 60 ps more setup uncertainty at the slice clock
+  pins, and flat timing passes (`flat-final-6`). Views written at a stated
+  input transition, with that transition as each input's limit, are the
+  cause-level fix and are not made.
 - The ordering ECO's slice is not signed off after three runs: `slice-order-3`
   gives `SIGNOFF OPEN pwt_slice_eco` on 19 slew pins up to 406 ps on old nets
   whose x1 drivers the stage held (`signoff-slice-eco-2`); `slice-order-4`
@@ -55,27 +56,27 @@ table, recorded in `runs/`; the commit of each run is in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice +15.4 ps; top +10.8 ps | `signoff-slice-7`, `signoff-top-8` |
-| Hold at FF and SS, 8 ps uncertainty | 0 ps | slice +5.3 ps; top +28.1 ps | `signoff-slice-7`, `signoff-top-8` |
-| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at every corner at each level | `signoff-slice-7`, `signoff-top-8` |
-| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | `signoff-slice-7`, `signoff-top-8` |
-| Clock insertion, corner pin to every flop and macro | 595 ps | 567.1 ps, measured flat | `flat-final-5` |
-| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 75.8 ps in each slice's place, 78.1 ps across the hierarchy, 68.8 ps between register pairs across the boundary; slice clock pins 2.3 ps apart; all measured flat | `flat-final-5` |
-| Clock slew | 60 ps at TT | every clock pin within at both levels | `signoff-slice-7`, `signoff-top-8` |
-| Slew and load | 320 ps | every pin within at both levels, the slice inputs at the top included | `signoff-slice-7`, `signoff-top-8` |
-| Flat timing across both levels | 0 ps | setup -3.7 ps at SS on one endpoint, `u_response.slice_rsp_set[1]` into `u_slice3/u_response.acknowledge_set[1]`; hold +6.5 ps; shift passes | `flat-final-5` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice +15.4 ps; top +12.7 ps | `signoff-slice-7`, `signoff-top-9` |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | slice +5.3 ps; top +28.1 ps | `signoff-slice-7`, `signoff-top-9` |
+| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at every corner at each level | `signoff-slice-7`, `signoff-top-9` |
+| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | `signoff-slice-7`, `signoff-top-9` |
+| Clock insertion, corner pin to every flop and macro | 595 ps | 567.1 ps, measured flat | `flat-final-6` |
+| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 75.8 ps in each slice's place, 78.3 ps across the hierarchy, 68.6 ps between register pairs across the boundary; slice clock pins about 2 ps apart; all measured flat | `flat-final-6` |
+| Clock slew | 60 ps at TT | every clock pin within at both levels | `signoff-slice-7`, `signoff-top-9` |
+| Slew and load | 320 ps | every pin within at both levels, the slice inputs at the top included | `signoff-slice-7`, `signoff-top-9` |
+| Flat timing across both levels | 0 ps | setup +13.5 ps at SS (+28.9 ps into the slices), hold +6.5 ps at FF, shift passes; with the flow's 30 ps margin at the slice pins it missed by 3.7 ps (`flat-final-5`) | `flat-final-6` |
 | Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2`, `signoff-slice-7` |
 | Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2`, `signoff-slice-7` |
-| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2`, `signoff-top-8` |
-| SLVT share of cells | 32% | slice 4.66%, top 3.27% on the closed netlists | `own-top-6` |
-| Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um; the floorplan check passes on the closed top | `own-top-6` |
+| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2`, `signoff-top-9` |
+| SLVT share of cells | 32% | slice 4.66%, top 3.72% on the closed netlists | `own-top-7` |
+| Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um; the floorplan check passes on the closed top | `own-top-7` |
 | Slice outline (frozen) | 83.16 um x 187.65 um | 15,605 um2; sign-off `goals` pass | `signoff-slice-7` |
 | Slice start utilization | 54% | 52.3% at the start | `make-signoff-1` |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice on M2 to M6, supply pins on M6; top on M2 to M7 with the M8 and M9 mesh; 0 router violations at both levels, sign-off `routing` passes | `slice-route-6`, `top-route-10b`, `signoff-slice-7`, `signoff-top-8` |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.67%; top 1.75% | `signoff-slice-7`, `signoff-top-8` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | `signoff-slice-7`, `signoff-top-8` |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice on M2 to M6, supply pins on M6; top on M2 to M7 with the M8 and M9 mesh; 0 router violations at both levels, sign-off `routing` passes | `slice-route-6`, `top-route-10b`, `signoff-slice-7`, `signoff-top-9` |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.67%; top 1.75% | `signoff-slice-7`, `signoff-top-9` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | `signoff-slice-7`, `signoff-top-9` |
 | Scan | full scan, every chain shifts | the slice's four chains shift through the closed slice; all 19 chains shift through the closed slice and `top-eco-13` (2,836 bits each, 42 min), as through `top-eco-12` | `make-signoff-1`, `own-top-6` |
-| Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-7`, `signoff-top-8` |
+| Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-7`, `signoff-top-9` |
 | Late ECO (ordering flag) | signs off at every level | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level. Slice stage (`slice-order-3`): 880 cells from the patch, 41 split nets, routed clean, setup +14.9 ps, hold +5.9 ps; `SIGNOFF OPEN pwt_slice_eco` on 19 slew pins up to 406 ps; with 175 old drivers sized up (`slice-order-4`) 1 slew pin at 332 ps, but the frozen placement fails on 98 moved cells. Top stage on its views (`top-order-2`): 3 swaps, no net rerouted, and `SIGNOFF PASS pwt_top_eco` with the frozen check and equivalence (`signoff-top-eco-1`), setup +10.8 ps, hold +28.1 ps | `eco-bench-6`, `eco-model-1`, `slice-order-3`, `signoff-slice-eco-2`, `top-order-2`, `signoff-top-eco-1` |
 | `make signoff` wall time | about 4 hours, 5 with the late ECO | not run in one piece; stage times in `runs/make_signoff.rst`: slice detailed route 75 min beside the top, top route 50 min, top ECO 35 min, ordering ECO's slice stage 98 min, each sign-off 13 to 25 min | `make-signoff-1` |
 
@@ -85,7 +86,7 @@ configuration as committed there; `runs/index.rst` has every run):
 | Run | Commit | Run | Commit |
 |---|---|---|---|
 | `slice-route-6` | `14c511a` | `top-route-10b` | `74d6788` |
-| `slice-eco-21`, `signoff-slice-7` | `74d6788` | `top-eco-13` | `d6181b0` |
+| `slice-eco-21`, `signoff-slice-7` | `74d6788` | `top-eco-14`, `signoff-top-9`, `flat-final-6`, `own-top-7` | `3464a57` |
 | `signoff-top-8`, `flat-final-5`, `own-top-6`, `top-order-2`, `signoff-top-eco-1` | `64524a1` | `slice-order-3` | `74d6788` |
 | `signoff-slice-eco-2`; `slice-order-4`, `signoff-slice-eco-3` | `c4d795d`; `64524a1` | `ci-15`, `ci-16` | `c4d795d`, `e8a97ce` |
 | `eco-bench-6` | `b42b134` | | |
@@ -98,19 +99,22 @@ Closed: the specification, interface, review table and integration guide
 `11f17a2`, the self-checking bench with its twelve runs, coverage, mutants,
 gate simulation; the slice, `SIGNOFF PASS pwt_slice` (`signoff-slice-7`),
 with its floorplan, utilization and scan shift scripts passing on it; the
-top, `SIGNOFF PASS pwt_top` (`signoff-top-8`), with its floorplan check, the
-reset simulation on gates, the SLVT share, the scan shift of all 19 chains,
-and clock insertion and skew measured flat passing (`own-top-6`, `flat-final-5`). The late ordering change
+top, `SIGNOFF PASS pwt_top` (`signoff-top-9`), with its floorplan check, the
+reset simulation on gates, the SLVT share, the scan shift of all 19 chains
+(on `top-eco-13`, whose layout differs only in ECO buffers and swaps), flat
+timing, and clock insertion and skew measured flat passing (`own-top-7`,
+`own-top-6`, `flat-final-6`). The late ordering change
 is specified, reviewed and verified on the RTL as patches in `eco/`; its slice
 stage routes clean and meets timing, and the top takes its views without a
 repair and signs off as `pwt_top_eco` (`top-order-2`, `signoff-top-eco-1`),
 though against a changed slice that is not yet signed off. `make handoff` writes every view of the closed and
 ordering-ECO levels (`handoff-3` to `handoff-6`, on earlier databases).
 
-Open, each in `signoff/pending`: flat timing's 3.7 ps setup miss into slice
-3; the ordering ECO's slice slew (19 pins) and so `pwt_slice_eco`'s sign-off,
-and with it the release; and a `make signoff` run in one piece with its wall
-time. The pending file names the cause of each.
+Open, each in `signoff/pending`: the ordering ECO's slice (one slew pin and
+the frozen placement in its last run) and so `pwt_slice_eco`'s sign-off, and
+with it the release; and a `make signoff` run in one piece with its wall
+time. The pending file names the cause of each. The views' scalar input
+constraints are a listed weakness (above), covered by a margin in the flow.
 
 ## Tools
 
@@ -173,7 +177,10 @@ and the top of `top-eco-13`, the floorplan checks, the slice's utilization,
 the slice's scan shift, the reset simulation on gates, the SLVT share and the
 clock measurement passed, the top's scan shift of all 19 chains passed on
 `top-eco-12` and on `top-eco-13`, and flat timing failed by 3.7 ps
-(`own-top-6`, `flat-final-5`).
+(`own-top-6`, `flat-final-5`). On `top-eco-14`, with the flow's 60 ps margin
+at the slice pins, flat timing and the clock measurement pass, and so do the
+floorplan check, the reset simulation on gates and the SLVT share
+(`flat-final-6`, `own-top-7`).
 
 ## Layout of the repository
 
