@@ -182,4 +182,6 @@ which gives ``SIGNOFF PASS pwt_top_eco`` with its frozen check (outline, ports,
 pins and their order as the frozen top's) and equivalence with the patched
 RTL (``signoff-top-eco-1``). That run reads the views of ``slice-order-3``,
 whose own sign-off is still open on slew, so the change is not signed off at
-the slice.
+the slice. On the closed top of ``top-eco-14`` and the views of
+``slice-order-4`` the stage changed nothing again (``top-order-3``) and the
+changed top signs off (``signoff-top-eco-2``).

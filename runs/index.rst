@@ -1526,3 +1526,14 @@ standard cells without taps or fill.
      - 
      - 
      - make_signoff.rst
+   * - ``signoff-top-eco-2``
+     - 3464a57
+     - top
+     - whole sign-off of top-order-3 with --record against slice-order-4's views: SIGNOFF PASS pwt_top_eco, frozen and equivalence included
+     - +12.7
+     - 0
+     - +28.1
+     - 
+     - pass
+     - 5,049.2
+     - make_signoff.rst

@@ -390,3 +390,6 @@ the floorplan check, the reset simulation on gates and the SLVT share
 The top's ordering ECO on ``top-eco-14`` (``top-order-3``) against the views
 of ``slice-order-4`` changed nothing: setup +11.8 ps, hold +37.1 ps at SS and
 +28.1 ps at FF in the flow's terms.
+Its sign-off with ``--record`` (``signoff-top-eco-2``) gives ``SIGNOFF PASS
+pwt_top_eco: 29 passed``, frozen and equivalence included, against the views
+of a changed slice that is not signed off.

@@ -77,7 +77,7 @@ table, recorded in `runs/`; the commit of each run is in `runs/index.rst`.
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | `signoff-slice-7`, `signoff-top-9` |
 | Scan | full scan, every chain shifts | the slice's four chains shift through the closed slice; all 19 chains shift through the closed slice and `top-eco-13` (2,836 bits each, 42 min), as through `top-eco-12` | `make-signoff-1`, `own-top-6` |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-7`, `signoff-top-9` |
-| Late ECO (ordering flag) | signs off at every level | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level. Slice stage (`slice-order-3`): 880 cells from the patch, 41 split nets, routed clean, setup +14.9 ps, hold +5.9 ps; `SIGNOFF OPEN pwt_slice_eco` on 19 slew pins up to 406 ps; with 175 old drivers sized up (`slice-order-4`) 1 slew pin at 332 ps, but the frozen placement fails on 98 moved cells. Top stage on its views (`top-order-2`): 3 swaps, no net rerouted, and `SIGNOFF PASS pwt_top_eco` with the frozen check and equivalence (`signoff-top-eco-1`), setup +10.8 ps, hold +28.1 ps | `eco-bench-6`, `eco-model-1`, `slice-order-3`, `signoff-slice-eco-2`, `top-order-2`, `signoff-top-eco-1` |
+| Late ECO (ordering flag) | signs off at every level | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level. Slice stage (`slice-order-3`): 880 cells from the patch, 41 split nets, routed clean, setup +14.9 ps, hold +5.9 ps; `SIGNOFF OPEN pwt_slice_eco` on 19 slew pins up to 406 ps; with 175 old drivers sized up (`slice-order-4`) 1 slew pin at 332 ps, but the frozen placement fails on 98 moved cells. Top stage on its views (`top-order-2`): 3 swaps, no net rerouted, and `SIGNOFF PASS pwt_top_eco` with the frozen check and equivalence (`signoff-top-eco-1`), setup +10.8 ps, hold +28.1 ps; on `top-eco-14` with `slice-order-4`'s views again (`top-order-3`, `signoff-top-eco-2`) | `eco-bench-6`, `eco-model-1`, `slice-order-3`, `signoff-slice-eco-2`, `top-order-2`, `signoff-top-eco-1` |
 | `make signoff` wall time | about 4 hours, 5 with the late ECO | not run in one piece; stage times in `runs/make_signoff.rst`: slice detailed route 75 min beside the top, top route 50 min, top ECO 35 min, ordering ECO's slice stage 98 min, each sign-off 13 to 25 min | `make-signoff-1` |
 
 The runs behind these figures, and the commit each ran at (flow and
