@@ -1507,7 +1507,7 @@ standard cells without taps or fill.
    * - ``own-top-7``
      - 3464a57
      - slice, top
-     - own scripts on slice-eco-21 and top-eco-14: top floorplan check, reset simulation on gates, SLVT share (4.66%, 3.72%) pass
+     - own scripts on slice-eco-21 and top-eco-14: top floorplan check, reset simulation on gates, SLVT share (4.66%, 3.72%) and the top's scan shift of 19 chains (2,836 bits each, 46 min) pass
      - 
      - 
      - 
@@ -1537,3 +1537,14 @@ standard cells without taps or fill.
      - pass
      - 5,049.2
      - make_signoff.rst
+   * - ``ci-17``
+     - 9b362fe
+     - slice, top
+     - CI from a clean clone with an empty HOME beside the top's scan shift and the ordering ECO's sign-off: 10 of 10 steps passed in about 12 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

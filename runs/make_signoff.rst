@@ -384,8 +384,10 @@ with setup +12.7 ps, hold +28.1 ps and a static drop of 1.75%. Flat
 The margin covers the views' error on this database; it does not remove
 it, and a path with more slew at a slice pin could still read worse flat
 than through the view. The own scripts on ``top-eco-14`` (``own-top-7``):
-the floorplan check, the reset simulation on gates and the SLVT share
-(slice 4.66%, top 3.72%) pass.
+the floorplan check, the reset simulation on gates, the SLVT share
+(slice 4.66%, top 3.72%) and the top's scan shift of all 19 chains pass::
+
+    scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (2777 s)
 
 The top's ordering ECO on ``top-eco-14`` (``top-order-3``) against the views
 of ``slice-order-4`` changed nothing: setup +11.8 ps, hold +37.1 ps at SS and

@@ -75,7 +75,7 @@ table, recorded in `runs/`; the commit of each run is in `runs/index.rst`.
 | Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice on M2 to M6, supply pins on M6; top on M2 to M7 with the M8 and M9 mesh; 0 router violations at both levels, sign-off `routing` passes | `slice-route-6`, `top-route-10b`, `signoff-slice-7`, `signoff-top-9` |
 | Static IR drop | 3% (1% slice, 2% top) | slice 0.67%; top 1.75% | `signoff-slice-7`, `signoff-top-9` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | `signoff-slice-7`, `signoff-top-9` |
-| Scan | full scan, every chain shifts | the slice's four chains shift through the closed slice; all 19 chains shift through the closed slice and `top-eco-13` (2,836 bits each, 42 min), as through `top-eco-12` | `make-signoff-1`, `own-top-6` |
+| Scan | full scan, every chain shifts | the slice's four chains shift through the closed slice; all 19 chains shift through the closed slice and `top-eco-14` (2,836 bits each, 46 min), as through `top-eco-13` and `top-eco-12` | `make-signoff-1`, `own-top-7` |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-7`, `signoff-top-9` |
 | Late ECO (ordering flag) | signs off at every level | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level. Slice stage (`slice-order-3`): 880 cells from the patch, 41 split nets, routed clean, setup +14.9 ps, hold +5.9 ps; `SIGNOFF OPEN pwt_slice_eco` on 19 slew pins up to 406 ps; with 175 old drivers sized up (`slice-order-4`) 1 slew pin at 332 ps, but the frozen placement fails on 98 moved cells. Top stage on its views (`top-order-2`): 3 swaps, no net rerouted, and `SIGNOFF PASS pwt_top_eco` with the frozen check and equivalence (`signoff-top-eco-1`), setup +10.8 ps, hold +28.1 ps; on `top-eco-14` with `slice-order-4`'s views again (`top-order-3`, `signoff-top-eco-2`) | `eco-bench-6`, `eco-model-1`, `slice-order-3`, `signoff-slice-eco-2`, `top-order-2`, `signoff-top-eco-1` |
 | `make signoff` wall time | about 4 hours, 5 with the late ECO | not run in one piece; stage times in `runs/make_signoff.rst`: slice detailed route 75 min beside the top, top route 50 min, top ECO 35 min, ordering ECO's slice stage 98 min, each sign-off 13 to 25 min | `make-signoff-1` |
@@ -88,7 +88,7 @@ configuration as committed there; `runs/index.rst` has every run):
 | `slice-route-6` | `14c511a` | `top-route-10b` | `74d6788` |
 | `slice-eco-21`, `signoff-slice-7` | `74d6788` | `top-eco-14`, `signoff-top-9`, `flat-final-6`, `own-top-7` | `3464a57` |
 | `signoff-top-8`, `flat-final-5`, `own-top-6`, `top-order-2`, `signoff-top-eco-1` | `64524a1` | `slice-order-3` | `74d6788` |
-| `signoff-slice-eco-2`; `slice-order-4`, `signoff-slice-eco-3` | `c4d795d`; `64524a1` | `ci-15`, `ci-16` | `c4d795d`, `e8a97ce` |
+| `signoff-slice-eco-2`; `slice-order-4`, `signoff-slice-eco-3` | `c4d795d`; `64524a1` | `ci-15`, `ci-16`, `ci-17` | `c4d795d`, `e8a97ce`, `9b362fe` |
 | `eco-bench-6` | `b42b134` | | |
 | `function-2`, `first_synthesis`, `eco-model-1` | see the index | | |
 
@@ -100,9 +100,8 @@ Closed: the specification, interface, review table and integration guide
 gate simulation; the slice, `SIGNOFF PASS pwt_slice` (`signoff-slice-7`),
 with its floorplan, utilization and scan shift scripts passing on it; the
 top, `SIGNOFF PASS pwt_top` (`signoff-top-9`), with its floorplan check, the
-reset simulation on gates, the SLVT share, the scan shift of all 19 chains
-(on `top-eco-13`, whose layout differs only in ECO buffers and swaps), flat
-timing, and clock insertion and skew measured flat passing (`own-top-7`,
+reset simulation on gates, the SLVT share, the scan shift of all 19 chains,
+flat timing, and clock insertion and skew measured flat passing (`own-top-7`,
 `own-top-6`, `flat-final-6`). The late ordering change
 is specified, reviewed and verified on the RTL as patches in `eco/`; its slice
 stage routes clean and meets timing, and the top takes its views without a
@@ -179,8 +178,8 @@ clock measurement passed, the top's scan shift of all 19 chains passed on
 `top-eco-12` and on `top-eco-13`, and flat timing failed by 3.7 ps
 (`own-top-6`, `flat-final-5`). On `top-eco-14`, with the flow's 60 ps margin
 at the slice pins, flat timing and the clock measurement pass, and so do the
-floorplan check, the reset simulation on gates and the SLVT share
-(`flat-final-6`, `own-top-7`).
+floorplan check, the reset simulation on gates, the SLVT share and the scan
+shift of all 19 chains (`flat-final-6`, `own-top-7`).
 
 ## Layout of the repository
 
