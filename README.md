@@ -27,7 +27,7 @@ lvs. Flat timing across both levels passes (setup +13.5 ps, hold +6.5 ps),
 and so do clock insertion and skew measured flat: 567.1 ps, 75.8 ps inside
 each slice, 78.3 ps across the hierarchy (`flat-final-6`).
 
-Open, each in `signoff/pending`:
+Open, each in `signoff/pending` but the first, which is a listed weakness:
 - A weakness, not a failing check: the slice's views give each input scalar
   setup and hold constraints, written with no input transition, so they
   ignore the slew at the pin, and the top's sign-off, which times through the
