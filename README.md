@@ -86,7 +86,8 @@ configuration as committed there; `runs/index.rst` has every run):
 | Run | Commit | Run | Commit |
 |---|---|---|---|
 | `slice-route-6` | `14c511a` | `top-route-10b` | `74d6788` |
-| `slice-eco-21`, `signoff-slice-7` | `74d6788` | `top-eco-14`, `signoff-top-9`, `flat-final-6`, `own-top-7` | `3464a57` |
+| `slice-eco-21`, `signoff-slice-7` | `74d6788` | `top-eco-14`, `signoff-top-9`, `flat-final-6`, `own-top-7`, `top-order-3`, `signoff-top-eco-2` | `3464a57` |
+| `make-signoff-1` | `005927c` to `3464a57`, each step's in `runs/make_signoff.rst` | `top-eco-13` | `d6181b0` |
 | `signoff-top-8`, `flat-final-5`, `own-top-6`, `top-order-2`, `signoff-top-eco-1` | `64524a1` | `slice-order-3` | `74d6788` |
 | `signoff-slice-eco-2`; `slice-order-4`, `signoff-slice-eco-3` | `c4d795d`; `64524a1` | `ci-15`, `ci-16`, `ci-17` | `c4d795d`, `e8a97ce`, `9b362fe` |
 | `eco-bench-6` | `b42b134` | | |
