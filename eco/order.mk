@@ -90,7 +90,11 @@ $(ORDER_RESULTS)/5_2_route.odb: $(ORDER_RESULTS)/5_1_edit.odb flow/common/order_
 	test -f $@
 
 # Fill, extract as the final report does, and swap threshold voltages
-# where timing misses
+# where slew or timing misses: the slew limit is the specification's 320 ps,
+# and a driver is swapped where a pin reads over 5% under it
+ORDER_SLEW_LIMIT := 320
+ORDER_FINAL_SLEW_MARGIN := 5
+
 $(ORDER_RESULTS)/6_1_fill.odb: $(ORDER_RESULTS)/5_2_route.odb flow/common/order_fill.tcl flow/common/order_extract.tcl \
     flow/common/order_finish.tcl flow/common/eco.tcl
 	rm -f $@
@@ -98,7 +102,8 @@ $(ORDER_RESULTS)/6_1_fill.odb: $(ORDER_RESULTS)/5_2_route.odb flow/common/order_
 	  ORDER_SOURCE=$(abspath $(ORDER_SOURCE))
 	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_finish.tcl RUN_LOG_NAME_STEM=5_5_swap \
-	  ORDER_SOURCE=$(abspath $(ORDER_SOURCE)) ORDER_SDC="$(ORDER_SDC)" ECO_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+	  ORDER_SOURCE=$(abspath $(ORDER_SOURCE)) ORDER_SDC="$(ORDER_SDC)" ECO_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  ORDER_SLEW_LIMIT=$(ORDER_SLEW_LIMIT) ORDER_FINAL_SLEW_MARGIN=$(ORDER_FINAL_SLEW_MARGIN)
 	test -f $@
 
 # Write the final database, SPEF and GDS as the slice's finish stage does

@@ -19,6 +19,8 @@ TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-12}
 LOGS=build/signoff-all
 SLICE_FINAL=build/slice/results/asap7/pwt_slice/eco/6_final.odb
 TOP_FINAL=build/top/results/asap7/pwt_top/eco/6_final.odb
+SLICE_ORDER_DIR=build/slice/results/asap7/pwt_slice/order
+TOP_ORDER_DIR=build/top/results/asap7/pwt_top/order
 mkdir -p $LOGS
 rm -f $LOGS/*.status $LOGS/*.done $LOGS/times.csv
 echo "step,branch,start,end,seconds,result" > $LOGS/times.csv
@@ -124,9 +126,23 @@ top_branch() {
 top_order_branch() {
     await top-eco top || return 1
     await slice-order-views slice || return 1
-    step top top-order make top-order TOP_CORES=$TOP_ROUTE_CORES &&
+    step top top-order make top-order TOP_CORES=$TOP_ROUTE_CORES || return 1
     step top top-order-signoff signoff run signoff/pwt_top_eco.toml -j $TOP_SIGNOFF_JOBS \
-      --out build/signoff/pwt_top_eco
+      --out build/signoff/pwt_top_eco &
+    local signoff_job=$!
+    # The project's own checks on the changed databases, beside that sign-off
+    local order_flat="FLAT_WORK=build/flat_order FLAT_TOP_RESULTS=$TOP_ORDER_DIR \
+      FLAT_SLICE_RESULTS=$SLICE_ORDER_DIR FLAT_TOP_TOML=signoff/pwt_top_eco.toml \
+      FLAT_SLICE_SDC=build/eco/src/constraints/slice/margins.sdc"
+    step top order-reset-gates make reset-xcheck CHECKS_WORK=build/checks_order \
+      RESET_XCHECK_SWAP="$TOP_ORDER_DIR/6_final.odb $SLICE_ORDER_DIR/6_final.odb"
+    step top order-vt-share make vt-share VT_DATABASES="$SLICE_ORDER_DIR/6_final.odb $TOP_ORDER_DIR/6_final.odb"
+    step top order-flat-timing make flat-timing $order_flat
+    step top order-clock-insertion make clock-insertion $order_flat
+    step top order-scan-shift make scan-shift-top SCAN_TOP_WORK=build/checks_order/scan_shift \
+      SCAN_TOP_NETLIST=$TOP_ORDER_DIR/6_final.odb SCAN_TOP_SLICE=$SLICE_ORDER_DIR/6_final.odb
+    wait $signoff_job
+    return 0
 }
 
 { slice_branch; touch $LOGS/slice.done; } &

@@ -750,14 +750,89 @@ puts "order: $hold_buffers hold buffers"
 report_state repaired
 report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -fields {fanout cap slew} -digits 1
 
-# Size up the weak drivers of the closed slice's nets that gained new loads
+# Strengthen the weak drivers of the closed slice's nets that gained new loads
 # Those nets are rerouted, and the stage holds their drivers through its
 # repair. In slice-order-3, _32172_ (INVx1) read 401.8 ps at its output
 # once its net _12455_ had gained a split buffer and been rerouted, and its
 # old loads 406 ps at SS; three NAND2x1 with one new load each read up to
-# 366.6 ps (signoff-slice-eco-2). Each such driver of size x1 that is not a
-# register or latch takes size x2 of its cell, and moves with the new cells.
+# 366.6 ps (signoff-slice-eco-2). Sized to x2 and left free to move, 98 of
+# 175 such drivers moved in legalization, which the frozen placement
+# forbids (signoff-slice-eco-3). Each such driver of size x1 that is not a
+# register or latch now takes size x2 of its cell only where the wider cell
+# fits at its own origin, clear of every legal cell, macro halo and
+# blockage and inside its row; elsewhere it takes the next faster threshold
+# voltage of the same size, whose footprint is the same. Either way it
+# stays where it is. At SS and 23 fF, INVx2 of the low threshold gives
+# 136 ps of output slew against 268 ps for INVx1, and INVx1 of the super-low
+# threshold 232 ps (the kit's Liberty).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [[[lindex [$block getRows] 0] getBBox] yMin]
+set occupied [dict create]
+proc occupy {name xlo ylo xhi yhi} {
+  global occupied row_height row_base
+  set first [expr {($ylo - $row_base) / $row_height}]
+  set last [expr {($yhi - 1 - $row_base) / $row_height}]
+  for {set row $first} {$row <= $last} {incr row} {
+    dict lappend occupied $row [list $name $xlo $ylo $xhi $yhi]
+  }
+}
+proc occupy_box {name box} {
+  occupy $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc free_at {name xlo ylo xhi yhi} {
+  global occupied row_height row_base
+  set first [expr {($ylo - $row_base) / $row_height}]
+  set last [expr {($yhi - 1 - $row_base) / $row_height}]
+  for {set row $first} {$row <= $last} {incr row} {
+    if {![dict exists $occupied $row]} {
+      continue
+    }
+    foreach entry [dict get $occupied $row] {
+      lassign $entry other a b c d
+      if {$other ne $name && $a < $xhi && $c > $xlo && $b < $yhi && $d > $ylo} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set legal_new [dict create]
+foreach inst $kept {
+  dict set legal_new [$inst getName] 1
+}
+foreach inst $used {
+  dict set legal_new [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && ![dict exists $legal_new $name]} {
+    continue
+  }
+  set box [$inst getBBox]
+  occupy_box $name $box
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    occupy $name [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+  }
+}
+foreach blockage [$block getBlockages] {
+  occupy_box "" [$blockage getBBox]
+}
+proc inside_row {xlo ylo xhi yhi} {
+  global block
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $ylo && [$box yMax] >= $yhi && [$box xMin] <= $xlo && [$box xMax] >= $xhi} {
+      return 1
+    }
+  }
+  return 0
+}
 set resized {}
+set in_place 0
+set faster_vt 0
+set left_weak {}
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [string match order_* $name] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -776,15 +851,39 @@ foreach name [lsort [dict keys $touched]] {
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
   if {![dict exists $before [$inst getName]] || $inst in $resized
-      || ![regexp {^([A-Z0-9]+)x1(_ASAP7_75t_[A-Z]+)$} $master -> base library]
+      || ![regexp {^([A-Z0-9]+)x1(_ASAP7_75t_)([A-Z]+)$} $master -> base stem vt]
       || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $base]} {
     continue
   }
-  set bigger [$db findMaster ${base}x2$library]
-  if {$bigger eq "NULL"} {
+  set box [$inst getBBox]
+  set location [$inst getLocation]
+  set bigger [$db findMaster ${base}x2$stem$vt]
+  set done 0
+  if {$bigger ne "NULL"} {
+    set xhi [expr {[$box xMin] + [$bigger getWidth]}]
+    if {[inside_row [$box xMin] [$box yMin] $xhi [$box yMax]]
+        && [free_at [$inst getName] [$box xMin] [$box yMin] $xhi [$box yMax]]} {
+      $inst swapMaster $bigger
+      if {[$inst getLocation] ne $location || [[$inst getBBox] xMin] != [$box xMin]} {
+        error "order: [$inst getName] left its origin when sized to [$bigger getName]"
+      }
+      occupy_box [$inst getName] [$inst getBBox]
+      incr in_place
+      set done 1
+    }
+  }
+  if {!$done && [dict exists {R L L SL} $vt]} {
+    set quicker [$db findMaster ${base}x1$stem[dict get {R L L SL} $vt]]
+    if {$quicker ne "NULL" && [$quicker getWidth] == [[$inst getMaster] getWidth]} {
+      $inst swapMaster $quicker
+      incr faster_vt
+      set done 1
+    }
+  }
+  if {!$done} {
+    lappend left_weak [$inst getName]
     continue
   }
-  $inst swapMaster $bigger
   lappend resized $inst
   foreach iterm [$inst getITerms] {
     set pin_net [$iterm getNet]
@@ -793,13 +892,15 @@ foreach name [lsort [dict keys $touched]] {
     }
   }
 }
-puts "order: [llength $resized] drivers of old nets with new loads sized up"
-report_state "drivers sized up"
+puts "order: [llength $resized] drivers of old nets with new loads strengthened in place,\
+  $in_place sized to x2 and $faster_vt given a faster threshold voltage;\
+  [llength $left_weak] left as they were: $left_weak"
+report_state "drivers strengthened"
 
 # Legalize the repaired cells around the locked rest
 set statuses {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && $inst ni $used && $inst ni $resized} {
+  if {[dict exists $before [$inst getName]] && $inst ni $used} {
     lappend statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -856,7 +957,7 @@ puts $report "added [llength $added] cells and [llength $used] spares"
 dict for {master number} $kinds {
   puts $report "  added $master $number"
 }
-puts $report "resized [llength $resized] cells of the closed slice"
+puts $report "resized [llength $resized] cells of the closed slice in place ($in_place to x2, $faster_vt to a faster threshold voltage)"
 foreach inst $resized {
   puts $report "  resized [$inst getName] to [[$inst getMaster] getName]"
 }
