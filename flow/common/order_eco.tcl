@@ -760,12 +760,18 @@ report_checks -path_delay max -scenes [lindex $::env(CORNERS) 0] -fields {fanout
 # forbids (signoff-slice-eco-3). Each such driver of size x1 that is not a
 # register or latch now takes size x2 of its cell only where the wider cell
 # fits at its own origin, clear of every legal cell, macro halo and
-# blockage and inside its row; elsewhere it takes the next faster threshold
-# voltage of the same size, whose footprint is the same. Either way it
-# stays where it is. At SS and 23 fF, INVx2 of the low threshold gives
+# blockage, with both paddings clear to its east neighbour, and inside its
+# row; elsewhere it takes the next faster threshold voltage of the same
+# size, whose footprint is the same. Either way it stays where it is. At SS and 23 fF, INVx2 of the low threshold gives
 # 136 ps of output slew against 268 ps for INVx1, and INVx1 of the super-low
 # threshold 232 ps (the kit's Liberty).
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# The placement check wants the padded outlines of two cells apart, so two
+# neighbours keep two sites between them: sized to x2 into a gap of one site,
+# 70 drivers failed it (DPL-0011 in the first trial of slice-order-5), and
+# with one site clear, 68. The wider cell must leave its own padding and its
+# east neighbour's clear.
+set pad [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 set row_base [[[lindex [$block getRows] 0] getBBox] yMin]
 set occupied [dict create]
 proc occupy {name xlo ylo xhi yhi} {
@@ -862,7 +868,7 @@ foreach name [lsort [dict keys $touched]] {
   if {$bigger ne "NULL"} {
     set xhi [expr {[$box xMin] + [$bigger getWidth]}]
     if {[inside_row [$box xMin] [$box yMin] $xhi [$box yMax]]
-        && [free_at [$inst getName] [$box xMin] [$box yMin] $xhi [$box yMax]]} {
+        && [free_at [$inst getName] [$box xMin] [$box yMin] [expr {$xhi + 2 * $pad}] [$box yMax]]} {
       $inst swapMaster $bigger
       if {[$inst getLocation] ne $location || [[$inst getBBox] xMin] != [$box xMin]} {
         error "order: [$inst getName] left its origin when sized to [$bigger getName]"
