@@ -875,22 +875,28 @@ foreach name [lsort [dict keys $touched]] {
       }
       occupy_box [$inst getName] [$inst getBBox]
       incr in_place
-      set done 1
+      set done wider
     }
   }
-  if {!$done && [dict exists {R L L SL} $vt]} {
+  if {$done eq 0 && [dict exists {R L L SL} $vt]} {
     set quicker [$db findMaster ${base}x1$stem[dict get {R L L SL} $vt]]
     if {$quicker ne "NULL" && [$quicker getWidth] == [[$inst getMaster] getWidth]} {
       $inst swapMaster $quicker
       incr faster_vt
-      set done 1
+      set done faster
     }
   }
-  if {!$done} {
+  if {$done eq 0} {
     lappend left_weak [$inst getName]
     continue
   }
   lappend resized $inst
+  # A faster threshold voltage keeps every pin shape, so only a wider cell's
+  # nets lose their wires (in the first trial of slice-order-5 every
+  # strengthened driver's nets did, 1,320 wires in all)
+  if {$done ne "wider"} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set pin_net [$iterm getNet]
     if {$pin_net ne "NULL" && [$pin_net getSigType] ni {POWER GROUND}} {
