@@ -241,3 +241,36 @@ transition. All eleven files were written in about 6 minutes: the GDS
 FF (680,904, 679,894 and 679,452), one SPEF per corner (58,970,448 each) and
 both modes' SDC. The top's order variant does not exist, so it was not
 written. The files were not read back by a timing session.
+
+handoff-7
+---------
+
+Run ``handoff-7`` handed off the closed levels of this build (the slice of
+``slice-eco-21`` and its base, the top of ``top-eco-14`` and its base of
+``top-route-10b``) with commit ``910d7fc``, one variant at a time::
+
+    make handoff-slice HANDOFF_VARIANT=base
+    make handoff-slice HANDOFF_VARIANT=eco
+    make handoff-top HANDOFF_VARIANT=base
+    make handoff-top HANDOFF_VARIANT=eco
+
+Each wrote its eleven files in 90 to 159 seconds. Each GDS equals the flow's
+``6_final.gds`` byte for byte. Each SPEF of the slice's two variants and of
+the top's base equals the flow's ``6_final.spef`` except for the date line.
+
+The top's eco SPEF did not. Every one of its 36,078 nets read less
+resistance than in the flow's final SPEF, by about 2.5 times on long nets
+(``core_clk``'s port net 40.0 ohm in one resistor, against 139.7 ohm in
+four segments), and 188 nets a different capacitance. The flow's final
+SPEF, which flat timing reads, matches the sign-off's own extraction
+(139.7 ohm for ``core_clk``, ``signoff-top-9``). The cause: the top's ECO
+rebuilds its closed database from its DEF with the final slice abstract
+(``flow/top/refresh_slice.tcl``), reading the kit's technology LEF afresh,
+which has no via resistances, while the flow's sessions load the platform's
+layer and via resistances whenever they load a design. The hand-off's
+extraction session read the database alone. It now sources the platform's
+resistance settings before extracting, as the flow's final report does
+(``scripts/handoff.mk``). Run again with that change, the top's eco SPEF
+equals the flow's final SPEF except for the date line and the names of
+fill cells in the name map, which carry no parasitics; every net section is
+identical.

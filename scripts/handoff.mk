@@ -119,7 +119,15 @@ source $$::env(SCRIPTS_DIR)/util.tcl
 source $$::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $$::env(HANDOFF_DB)
 
-# Extract with the kit's rules, as the final report does
+# Extract with the kit's rules and the platform's via resistances, as the
+# final report does
+# The flow's sessions load the platform's layer and via resistances when
+# they load a design, and a database keeps them. The top's closed database
+# is rebuilt from its DEF with the final slice abstract, which leaves its
+# vias without resistance: in handoff-7 every one of its 36,078 nets read
+# less resistance than in the flow's final SPEF (core_clk 40.0 ohm against
+# 139.7 ohm).
+source $$::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $$::env(RCX_RULES)
 write_spef $$::env(HANDOFF_OUT)
