@@ -89,13 +89,34 @@ $(ORDER_RESULTS)/5_2_route.odb: $(ORDER_RESULTS)/5_1_edit.odb flow/common/order_
 	  ORDER_ROUTE_ITERATIONS=$(ORDER_ROUTE_ITERATIONS)
 	test -f $@
 
+# Buffer the nets whose routed wires read over the slew limit less 5%, each
+# beside its driver, and route the nets that changed around every other wire
+ORDER_SLEW_BUFFER := BUFx4f_ASAP7_75t_SL
+
+$(ORDER_RESULTS)/5_2_slew.odb: $(ORDER_RESULTS)/5_2_route.odb flow/common/order_slew.tcl flow/common/order_extract.tcl
+	rm -f $@
+	cp $(ORDER_SOURCE)/6_final.sdc $(ORDER_RESULTS)/5_2_route.sdc
+	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
+	  ORDER_EXTRACT_STEM=5_2_route ORDER_EXTRACT_SPEF=order_route.spef
+	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_slew.tcl RUN_LOG_NAME_STEM=5_2_slew \
+	  ORDER_SDC="$(ORDER_SDC)" ORDER_SLEW_LIMIT=$(ORDER_SLEW_LIMIT) \
+	  ORDER_FINAL_SLEW_MARGIN=$(ORDER_FINAL_SLEW_MARGIN) ORDER_SLEW_BUFFER=$(ORDER_SLEW_BUFFER)
+	test -f $@
+
+$(ORDER_RESULTS)/5_2_reroute.odb: $(ORDER_RESULTS)/5_2_slew.odb flow/common/order_route.tcl
+	rm -f $@
+	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_route.tcl RUN_LOG_NAME_STEM=5_2_reroute \
+	  ORDER_ROUTE_ITERATIONS=$(ORDER_ROUTE_ITERATIONS) ORDER_ROUTE_INPUT=5_2_slew.odb \
+	  ORDER_ROUTE_OUTPUT=5_2_reroute.odb ORDER_ROUTE_DRC=5_route_drc_slew.rpt
+	test -f $@
+
 # Fill, extract as the final report does, and swap threshold voltages
 # where slew or timing misses: the slew limit is the specification's 320 ps,
 # and a driver is swapped where a pin reads over 5% under it
 ORDER_SLEW_LIMIT := 320
 ORDER_FINAL_SLEW_MARGIN := 5
 
-$(ORDER_RESULTS)/6_1_fill.odb: $(ORDER_RESULTS)/5_2_route.odb flow/common/order_fill.tcl flow/common/order_extract.tcl \
+$(ORDER_RESULTS)/6_1_fill.odb: $(ORDER_RESULTS)/5_2_reroute.odb flow/common/order_fill.tcl flow/common/order_extract.tcl \
     flow/common/order_finish.tcl flow/common/eco.tcl
 	rm -f $@
 	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_fill.tcl RUN_LOG_NAME_STEM=5_3_fill \
@@ -138,6 +159,11 @@ $(ORDER_VIEWS)/pwt_slice_%.lib: $(ORDER_RESULTS)/6_final.odb $(SLICE_WORK)/const
 # top, and its copy sits beside the variant's database.
 TOP_ORDER := $(TOP_WORK)/results/asap7/pwt_top/order
 TOP_ORDER_SOURCE ?= $(TOP_WORK)/results/asap7/pwt_top/eco
+
+# The top's ECO round reads the slice's views, which its own rule does not
+# name: without this line top-order-4 found the top's order variant up to
+# date after slice-order-6 had rewritten the views, and timed nothing.
+$(TOP_ORDER)/6_1_fill.odb: $(addprefix $(ORDER_VIEWS)/pwt_slice_,slow.lib fast.lib typical.lib)
 
 .PHONY: top-order
 top-order: $(ECO_SRC)/applied $(addprefix $(ORDER_VIEWS)/pwt_slice_,slow.lib fast.lib typical.lib)

@@ -197,8 +197,13 @@ HANDOFF_FLOW_VIEWS = $(HANDOFF_SLICE_VIEWS_$(HANDOFF_STAGE)_$(HANDOFF_VARIANT))
 HANDOFF_SLICE_VIEWS = $(if $(HANDOFF_FLOW_VIEWS),$(if $(word 4,$(wildcard $(addprefix $(HANDOFF_FLOW_VIEWS)/,$(HANDOFF_VIEW_FILES)))),$(HANDOFF_FLOW_VIEWS)))
 
 # Check that the flow's views are newer than the database and their constraints
+# The files in HANDOFF_OLD are taken as old here too, as in the database's
+# check: the views of the slice's order variant failed it in handoff-8 on a
+# deleted intermediate route database that the database's check was told
+# to take as old.
 handoff_check_views = $(if $(HANDOFF_SLICE_VIEWS),\
-  $(MAKE) --no-print-directory -q $(addprefix $(HANDOFF_SLICE_VIEWS)/,$(filter %.lib,$(HANDOFF_VIEW_FILES))) || \
+  $(MAKE) --no-print-directory -q $(addprefix -o ,$(HANDOFF_OLD)) \
+    $(addprefix $(HANDOFF_SLICE_VIEWS)/,$(filter %.lib,$(HANDOFF_VIEW_FILES))) || \
   { echo "handoff: the views in $(HANDOFF_SLICE_VIEWS) are older than the files they are written from; write them again with the flow first"; exit 1; },true)
 
 handoff-slice:

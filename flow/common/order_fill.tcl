@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-log_cmd read_db $::env(RESULTS_DIR)/5_2_route.odb
+log_cmd read_db $::env(RESULTS_DIR)/5_2_reroute.odb
 if {![design_is_routed]} {
   error "order: the routed database has unrouted nets"
 }

@@ -3,7 +3,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 set start [clock seconds]
-log_cmd read_db $::env(RESULTS_DIR)/5_1_edit.odb
+# The first route reads the edit; the second routes the nets that the slew
+# buffers changed (ORDER_ROUTE_INPUT, ORDER_ROUTE_OUTPUT and ORDER_ROUTE_DRC)
+set route_input [expr {[info exists ::env(ORDER_ROUTE_INPUT)] ? $::env(ORDER_ROUTE_INPUT) : "5_1_edit.odb"}]
+set route_output [expr {[info exists ::env(ORDER_ROUTE_OUTPUT)] ? $::env(ORDER_ROUTE_OUTPUT) : "5_2_route.odb"}]
+set route_drc [expr {[info exists ::env(ORDER_ROUTE_DRC)] ? $::env(ORDER_ROUTE_DRC) : "5_route_drc_order.rpt"}]
+log_cmd read_db $::env(RESULTS_DIR)/$route_input
 set block [ord::get_db_block]
 
 # List the signal nets without wires
@@ -62,7 +67,7 @@ append_env_var route_args ORDER_ROUTE_ITERATIONS -droute_end_iter 1
 for {set attempt 1} {$attempt <= 5} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_order.rpt -verbose 1 {*}$route_args
+    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/$route_drc -verbose 1 {*}$route_args
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} {
@@ -90,9 +95,9 @@ if {![design_is_routed]} {
   error "order route: nets are left without wires"
 }
 set faults 0
-if {[file exists $::env(REPORTS_DIR)/5_route_drc_order.rpt]} {
-  set faults [regexp -all -line {^\s*violation type:} [read [open $::env(REPORTS_DIR)/5_route_drc_order.rpt]]]
+if {[file exists $::env(REPORTS_DIR)/$route_drc]} {
+  set faults [regexp -all -line {^\s*violation type:} [read [open $::env(REPORTS_DIR)/$route_drc]]]
 }
 puts "order route: $faults routing violations left"
-log_cmd write_db $::env(RESULTS_DIR)/5_2_route.odb
+log_cmd write_db $::env(RESULTS_DIR)/$route_output
 puts [format "order route: done in %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
