@@ -32,15 +32,30 @@ takes from the database is proved equal to the new netlist's before the
 database is edited.
 
 Where a net of the closed slice gains four or more new loads, the new loads
-hang on a buffer of their own, so that the old loads keep their timing. The
-copied select of the tags' marks reads the tag decode straight from the
-capture registers, and without these buffers ``capture_tag[0]`` and its
-inverter carried 64 new loads each. Each new cell is placed between the
-mean of its inputs and the mean of its loads, and the resizer then repairs
-the new logic alone over the closed slice's extracted wires. A scan hop whose
+hang on a buffer of their own beside the net's driver, so that the old loads
+keep their timing. The copied select of the tags' marks reads the tag decode
+straight from the capture registers, and without these buffers
+``capture_tag[0]`` and its inverter carried 64 new loads each. Each new cell
+is placed between the mean of its inputs and the mean of its loads, and the
+resizer then repairs the new logic alone, to a fanout of 12 and 35% under
+the slew limit, over the closed slice's extracted wires. A scan hop whose
 register output is rerouted can lose the wire delay that held it, so each
 scan input that then misses the hold margin gets a buffer in front of it
 before routing.
+
+No cell of the closed slice moves. An old net that gains new loads is
+rerouted, and its driver, if of size x1, is strengthened where it stands:
+to size x2 where the wider cell fits at its own origin with the placement
+padding kept to its neighbour, and otherwise to the next faster threshold
+voltage of the same cell, whose footprint and pins are the same. After the
+route, each net whose routed wire reads over 304 ps at SS (the limit less
+5%) gets a new buffer beside its driver that takes all its loads, and the
+nets that changed are routed again around every other wire. The routed,
+filled database then takes threshold voltage swaps where setup or hold
+misses.
+
+The changes of the signed-off run (``slice-order-6``), from its change
+report and the sign-off's frozen check (``signoff-slice-eco-6``):
 
 .. list-table::
    :header-rows: 1
@@ -49,39 +64,52 @@ before routing.
    * - Change
      - Count
      - Run
-   * - Cells added by the patch: AND2x2 272, OR4x1 130, INVx1 120, AO21x1 98,
+   * - Cells added by the patch: AND2x2 272, OR4x1 130, INVx1 120, AO21x1 99,
        AND3x1 90, OR3x1 44, NAND2x1 32, NOR2x1 23, OA211x2 15, AOI21x1 15,
        OR2x2 10, AO221x1 6, OAI21x1 6, SDFHx1 5, OA21x2 4, OAI22x1 4, one
-       each of AO21x2, AO22x1, NAND3x1, OR5x1, OA31x2 and BUFx2
+       each of AO22x1, NAND3x1, OR5x1, OA31x2 and BUFx2
      - 880
-     - ``slice-order-2``
-   * - Buffers for the new loads of old nets (BUFx4f)
+     - ``slice-order-6``
+   * - Buffers for the new loads of old nets (BUFx4f, SLVT)
      - 41
-     - ``slice-order-2``
+     - ``slice-order-6``
+   * - Buffers of the new logic's repair (BUFx2 27, BUFx6f 5, BUFx3 1)
+     - 33
+     - ``slice-order-6``
    * - Hold buffers in front of rerouted scan inputs (BUFx2, RVT)
      - 5
-     - ``slice-order-2``
+     - ``slice-order-6``
+   * - Buffers for the routed slew misses (BUFx4f, SLVT)
+     - 6
+     - ``slice-order-6``
    * - Cells removed: the tie on ``xmit_header[11]`` and one OA21x2 left
        without a load
      - 2
-     - ``slice-order-2``
-   * - New cells resized by the repair (AO21x1 to AO21x2)
-     - 1
-     - ``slice-order-2``
-   * - Cells of another threshold voltage after the routed swaps (238
-       swaps for setup, 43 for hold), footprints unchanged
-     - 223
-     - ``slice-order-2``, ``signoff-slice-eco-1``
+     - ``slice-order-6``
+   * - Old drivers strengthened in place: 78 to size x2 (INVx2 37, AND3x2
+       15, NOR2x2 11, AND4x2 6 and others), 224 to a faster threshold
+       voltage (AOI21x1 128, INVx1 43 and others)
+     - 302
+     - ``slice-order-6``
+   * - Threshold voltage swaps on the routed, filled database (134 for
+       setup, 39 for hold), footprints unchanged
+     - 173
+     - ``slice-order-6``
    * - Spare cells used
      - 0
-     - ``slice-order-2``
-   * - Nets routed: 869 existing nets whose pins changed and 925 new ones
-     - 1,794
-     - ``slice-order-2``
+     - ``slice-order-6``
+   * - Nets routed in the first route (976 existing nets whose pins
+       changed and 958 new ones) and again after the slew buffers
+     - 1,934 and 12
+     - ``slice-order-6``
    * - Nets rerouted in all, as the frozen check counts them (the nets
        above and held nets that the router moved out of a new wire's way)
-     - 3,008
-     - ``signoff-slice-eco-1``
+     - 3,313
+     - ``signoff-slice-eco-6``
+   * - As the frozen check counts them: cells added, removed, of the
+       closed slice with another cell (strengthened or swapped), moved
+     - 965, 2, 388, 0
+     - ``signoff-slice-eco-6``
 
 The new registers are scan registers. Each hangs on the clock leaf nearest to
 it under its own clock gate and follows the nearest scan register of that
@@ -100,63 +128,58 @@ touched nets):
      - Changed slice, final (ps)
    * - SS setup
      - +15.1
-     - +15.2 (new slot flags +420.5)
-     - +14.8
+     - +15.2
+     - +10.5
    * - SS hold
      - +24.8
      - +24.7
-     - +23.9
+     - +23.5
    * - FF setup
      - +165.9
      - +166.0
-     - +166.0
+     - +166.4
    * - FF hold
      - +5.3
      - +1.5
-     - +5.1
+     - +4.8
 
-The closed slice's figures are from ``order-timing-closed-2``, those before
-routing from ``order-edit-5`` and the final ones from ``order-timing-2``,
-which sign-off's slack check matches (+14.8 ps setup, +5.1 ps hold,
-``signoff-slice-eco-1``). The worst setup path before routing is the closed
-slice's own (``wr_set[0]`` to ``u_store.beat0_set[0]``). The worst FF hold
-path is a scan hop of the closed slice with no gate on it, which keeps its
-margin of the closed slice and stays under the 8 ps that flat timing at the
-top asks for.
+The closed slice's figures are from the stage's timing of the closed slice,
+those before routing from the edit's report after legalization, and the
+final ones from the stage's timing of its result, all in ``slice-order-6``;
+sign-off's slack check reads the same (+10.5 ps setup, +4.8 ps hold,
+``signoff-slice-eco-6``). The worst FF hold path is a scan hop of the closed
+slice with no gate on it.
 
-Sign-off of the changed slice (``signoff-slice-eco-1``) passes 28 checks,
-equivalence and the frozen check among them, and fails one. The electrical
-check finds 74 pins over the 320 ps slew limit at SS (up to 428 ps), on the
-nets behind the buffers that take the new loads and on an old net that
-drives one of them. Those nets need buffer trees for their routed wires and
-another route, so the changed slice is not signed off yet. The Slice
-ordering ECO run record gives the details, and the first trial on a copy of
-an older closed slice (``slice-order-1``), whose setup missed by 237.5 ps on
-the slot flags.
-
-The run on the slice that the first whole ``make signoff`` rebuilt
-(``slice-order-3``) puts each split buffer beside the driver of the net that
-it splits and repairs the new nets to a fanout of 12 and 35% under the slew
-limit. It added the patch's 880 cells, 41 split buffers, 33 fanout buffers
-and 5 hold buffers, removed 2 cells, and rerouted 1,827 touched nets (869 of
-them with wires dropped). Setup reads +14.9 ps at SS and hold +5.9 ps at FF in
-its sign-off (``signoff-slice-eco-2``), which passes every check but slew: 19
-pins up to 406 ps, the old loads of old nets whose x1 drivers the stage held
-through its repair. The next run (``slice-order-4``) sizes 175 such drivers
-up to x2: one slew pin is left (332 ps on a scan input), with setup +12.9 ps
-and hold +5.9 ps, but 98 of the sized cells moved in legalization, which the
-slice ECO's frozen placement forbids (``signoff-slice-eco-3``). The changed
-slice is not signed off.
+Sign-off of the changed slice gives ``SIGNOFF PASS pwt_slice_eco``
+(``signoff-slice-eco-6``), with the frozen check (outline, ports, pins and
+their order, placement and clock tree as the closed slice's, the exceptions
+listed in the configuration) and equivalence with the patched RTL's
+synthesis. It took six runs on closed slices. The first two left 74 slew
+pins over 320 ps on the nets behind the new loads' buffers
+(``slice-order-2``, ``signoff-slice-eco-1``); buffers beside the drivers
+and a tighter repair left 19 on old nets whose x1 drivers the stage held
+(``slice-order-3``, ``signoff-slice-eco-2``); sizing those drivers and
+letting them move left one, but moved 98 cells of the closed slice
+(``slice-order-4``, ``signoff-slice-eco-3``); strengthening them in place
+kept every cell where it was and left seven on routed wires
+(``slice-order-5``, ``signoff-slice-eco-4``); and the routed slew buffers
+took those away (``slice-order-6``). The Slice ordering ECO run record has
+each run's lines.
 
 Top
 ---
 
-``make top-order`` times the closed top (``top-eco-13``) again against the
+``make top-order`` times the closed top (``top-eco-14``) again against the
 changed slice's views and the patched constraints, which no longer hold
-``u_slice*/xmit_header[11]`` at 0, and repairs only where a path needs it
-(``top-order-2``, on the views of ``slice-order-3``). No path needed it: the
-stage swapped the threshold voltage of 3 cells, added, removed and resized
-none, and rerouted no net.
+``u_slice*/xmit_header[11]`` at 0, and repairs only where a path needs it.
+On the views of the signed-off slice (``top-order-4``, on ``slice-order-6``'s
+views) no path needed it: the stage added, removed, resized and swapped no
+cell and rerouted no net, and its netlist and DEF are identical to those of
+its run on the earlier slice's views (``top-order-3``). The frozen check of
+the top's sign-off starts from the top's routed base, before the closed
+top's own ECO rounds, and counts those rounds: 755 cells added, 0 removed,
+873 resized, 0 moved and 1,229 nets rerouted (``signoff-top-eco-4``), the
+same as the closed top's, since the ordering stage changed none.
 
 .. list-table::
    :header-rows: 1
@@ -164,24 +187,27 @@ none, and rerouted no net.
    * - Figure
      - Closed top (ps)
      - Changed top (ps)
-   * - SS setup
+   * - SS setup, flow
      - +13.3
      - +13.3
-   * - SS hold
-     - +37.0
-     - +37.0
-   * - FF hold
+   * - SS hold, flow
+     - +37.1
+     - +37.1
+   * - FF hold, flow
+     - +28.1
+     - +28.1
+   * - SS setup, sign-off
+     - +12.7
+     - +12.7
+   * - Hold, sign-off
      - +28.1
      - +28.1
 
-Both columns are the ECO stage's own figures in the flow's terms
-(``top-eco-13`` and ``top-order-2``), whose setup includes the flow's 30 ps
-margin at the slice clock pins. Sign-off read +10.8 ps setup and +28.1 ps
-hold on the closed top (``signoff-top-8``) and the same on the changed top,
-which gives ``SIGNOFF PASS pwt_top_eco`` with its frozen check (outline, ports,
-pins and their order as the frozen top's) and equivalence with the patched
-RTL (``signoff-top-eco-1``). That run reads the views of ``slice-order-3``,
-whose own sign-off is still open on slew, so the change is not signed off at
-the slice. On the closed top of ``top-eco-14`` and the views of
-``slice-order-4`` the stage changed nothing again (``top-order-3``) and the
-changed top signs off (``signoff-top-eco-2``).
+The flow's figures are the ECO stage's own (``top-eco-14`` and
+``top-order-4``), whose setup includes the flow's 60 ps margin at the slice
+clock pins; the sign-off's are ``signoff-top-9`` and ``signoff-top-eco-4``, which gives
+``SIGNOFF PASS pwt_top_eco`` with its frozen check (outline, ports, pins and
+their order as the frozen top's) and equivalence with the patched RTL.
+Flat timing across both changed levels passes with setup +10.5 ps and hold
++6.4 ps, and the clock reaches its latest sink at 569.8 ps with 78.4 ps of
+skew inside each slice and 80.9 ps across the hierarchy (``flat-order-1``).

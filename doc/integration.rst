@@ -178,9 +178,33 @@ pin, are:
    * - Skew across the hierarchy
      - 100 ps
 
-The measured insertion delay and skew of the rebuilt block will be given here
-once it has been timed flat. Until then, take the insertion delay from the
-block's Liberty view, which is written with the tree propagated.
+Measured flat at SS with extracted parasitics on the closed block (the top
+of ``top-eco-14`` with the slice of ``slice-eco-21``, run ``flat-final-6``),
+the tree gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Insertion delay, clock pin to the latest flop or macro
+     - 567.1 ps
+     - 595 ps
+   * - Skew inside each slice
+     - 75.8 ps
+     - 80 ps
+   * - Skew across the hierarchy
+     - 78.3 ps
+     - 100 ps
+
+The block's 31,366 sinks lie 488.9 to 567.1 ps after its clock pin.
+The top's ECO puts a BUFx12f at each slice clock pin with two, two, one and
+one BUFx2 ahead of it, which brings the four pins to within 2.3 ps of each
+other, 285.3 to 287.6 ps after the block's clock pin (``top-eco-12``, whose
+clock buffers ``top-eco-14`` keeps). The block's Liberty view is written
+with the tree propagated, so its clock-to-output arcs include the insertion.
 
 ``ring_clk`` runs at 10 ns, asynchronous to ``core_clk``, and has a small tree
 of its own near the north pins. In scan shift both clocks run at 10 ns.
@@ -306,6 +330,46 @@ these figures and their reserves of 36 ps and 75 ps. The slice keeps
 941 - 565 - 28 = 348 ps from each input pin to its register and from each
 output register to its pin. Hold across the boundary is checked in flat timing
 of both levels.
+
+As signed off, with the specification's 5% on-chip variation and the
+uncertainties above, each side of the boundary keeps the following slack
+(the slice's whole sign-off ``signoff-slice-7`` on ``slice-eco-21``, the
+top's ``signoff-top-9`` on ``top-eco-14`` through the slice's views, and flat
+timing of both levels ``flat-final-6``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - Slice
+     - Top
+     - Flat
+   * - Setup at SS, worst path
+     - +15.4 ps
+     - +12.7 ps
+     - +13.5 ps, +28.9 ps on paths into the slices
+   * - Hold at FF, worst path
+     - +5.3 ps
+     - +28.1 ps
+     - +6.5 ps
+   * - Slew at every slice input pin
+     - (budget)
+     - within 320 ps
+     -
+
+The slice's Liberty views give each input pin scalar setup and hold
+constraints, written without an input transition, so a top that times
+through the views does not see the slew at a slice pin. Flat timing read
+one path into a slice 59.1 ps worse than the view (``flat-final-5``). The
+top's flow therefore adds 60 ps of setup uncertainty at the slice clock
+pins (``flow/top/slice_margin.sdc``, in the flow's constraints only), which
+covers that path on the signed-off block. If you build your own top around
+the slice, time the boundary flat, or keep the same reserve on paths into
+the slice.
+
+The ordering change leaves these budgets as they are; its figures are in
+the Larawag-PWT ordering change note, sections Slice and Top.
 
 The top reads each slice through its views. It is placed against the views of
 the slice's clock tree stage, and its tree and routing are built against those
@@ -436,16 +500,13 @@ Note the following when you read the views:
   hold them as empty cells. The top's GDS holds the layout of the slice
   variant that the top was built with.
 
-The target has run on the base and eco slices and on the base top
-(``handoff-3``), and on the slice's order variant (``handoff-5``), all at
-``6_final`` (see the run record Hand-off runs). Each level's netlist and GDS
-equal the flow's final files, and each of its three SPEF files equals the
-flow's final SPEF except for the date line. An earlier run on a base top built
-against the base slice showed that a session which reads the top's hand-off
-netlist, SPEF and functional-mode SDC with the slice's SS view gives the same
-worst setup and hold slack at SS as the top flow's final report. The top's eco
-variant has not been handed off since its rebuild, and the top has no order
-variant yet.
+The target has run on every variant of both levels at ``6_final``: the base
+and eco variants of the closed slice and top (``handoff-7``) and the order
+variants of the signed-off ordering ECO (``handoff-8``); see the run record
+Hand-off runs. Each level's GDS and netlist equal the flow's final files,
+and each of its three SPEF files equals the flow's final SPEF except for the
+date line (and, for the top's eco variant, the names of fill cells in the
+name map, which carry no parasitics).
 
 ``make handoff-slice`` and ``make handoff-top`` write one level. These
 settings select what is handed off:

@@ -164,3 +164,38 @@ slice's ECO stage keeps only 5 ps. Skew across the hierarchy came down from
 the top's view-based report gave (``top-eco-9``: 239.5 to 252.7 ps at the
 pins), so one more buffer of about 10 ps at each west slice pin is the
 next step.
+
+``flat-order-1``
+----------------
+
+Flat timing and the clock measurement of the ordering ECO'd design, at
+commit ``df770be``'s flow files, as ``make signoff`` now runs them::
+
+    make flat-timing FLAT_WORK=build/flat_order FLAT_TOP_RESULTS=build/top/results/asap7/pwt_top/order \
+      FLAT_SLICE_RESULTS=build/slice/results/asap7/pwt_slice/order FLAT_TOP_TOML=signoff/pwt_top_eco.toml \
+      FLAT_SLICE_SDC=build/eco/src/constraints/slice/margins.sdc
+    make clock-insertion (the same settings)
+
+The slice is ``slice-order-6``. The top's order variant was the database of
+``top-order-3``; ``top-order-4``, run after it against ``slice-order-6``'s
+views, wrote a netlist and a DEF identical to it, so the figures stand for
+``top-order-4``::
+
+    func  setup slow  WNS     10.5 ps  TNS        0.0 ps  into slices     31.4 ps  out of slices     61.3 ps  violating boundary endpoints 0 of 3068  unannotated 0.000%  PASS
+    func  hold  fast  WNS      6.4 ps  TNS        0.0 ps  into slices     48.7 ps  out of slices     20.3 ps  violating boundary endpoints 0 of 3068  unannotated 0.000%  PASS
+    shift setup slow  WNS   4965.1 ps  ...  PASS
+    shift hold  fast  WNS      6.4 ps  ...  PASS
+    FLAT TIMING PASS
+    Insertion delay, latest sink               569.8 ps  limit  595 ps  PASS  u_slice0/u_memory.u_ram_byte_enable.u_macro/clk
+    Skew inside u_slice0                        78.4 ps  limit   80 ps  PASS  6457 sinks, 491.3 to 569.8 ps
+    Skew across the hierarchy                   80.9 ps  limit  100 ps  PASS  31386 sinks, 488.9 to 569.8 ps
+    Skew of register pairs across the boundary    68.7 ps  limit  100 ps  PASS  3040 pairs
+    Spread of the slice clock pins 2.4 ps
+
+Against the closed design (``flat-final-6``) the slice's tree reaches its
+latest sink 2.5 ps later (tree 280.4 ps against 277.9 ps from the slice
+pin), and the skew inside each slice rises from 75.8 to 78.4 ps, 1.6 ps
+under its limit: the five new registers and the strengthened and buffered
+nets load the leaves near the address memories. The worst setup path is
+the slice's own. A trial of the same target on ``slice-order-4`` and
+``top-order-3`` also passed (setup +13.5 ps, hold +7.4 ps).

@@ -274,3 +274,30 @@ resistance settings before extracting, as the flow's final report does
 equals the flow's final SPEF except for the date line and the names of
 fill cells in the name map, which carry no parasitics; every net section is
 identical.
+
+handoff-8
+---------
+
+Run ``handoff-8`` handed off the order variants, the signed-off ordering
+ECO (``slice-order-6``, and ``top-order-4`` against its views), at commit
+``df770be`` with two changes to ``scripts/handoff.mk`` that the run found::
+
+    make handoff-slice HANDOFF_VARIANT=order HANDOFF_OLD="build/eco/src/applied build/slice/results/asap7/pwt_slice/order/5_2_route.odb"
+    make handoff-top HANDOFF_VARIANT=order HANDOFF_OLD="build/eco/src/applied build/slice/results/asap7/pwt_slice/order/5_2_route.odb"
+
+The slice stage's first route database had been deleted by a mistaken
+rebuild (Slice ordering ECO runs, ``slice-order-6``), so the check is told
+to take it as old. The check of the slice's flow views did not take
+``HANDOFF_OLD`` and failed on it; it now does. The top's order variant then
+stopped on ``build/eco/src/flow/top/slice_margin.sdc``: the flow's own
+margin file has no patched copy, and it is now taken as it is, as ``make
+top-order`` does. The slice wrote its eleven files in 82 s and the top in
+262 s. Both GDS files and netlists equal the flow's final files; the
+slice's SPEF equals its final SPEF except for the date line, and the top's
+except for the date line and the names of fill cells in the name map.
+
+The top's Liberty views of the eco and order variants are written with the
+top's flow constraints, which include that margin (60 ps more setup
+uncertainty at the slice clock pins), so an arc from a top port whose path
+ends in a slice would carry up to 60 ps more setup than the sign-off reads.
+Whether any such arc exists was not checked.

@@ -1548,3 +1548,157 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``make-signoff-2``
+     - 8f68757
+     - slice, top
+     - make signoff from a clean clone in a work tree of its own; the top's detailed route was killed by the out-of-memory killer beside the slice's route and the hand-run slice-order-5 route; stopped whole after the top's route was started again by hand, no step after the routes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - ``handoff-7``
+     - 910d7fc, 8dea5db
+     - slice, top
+     - hand-off of the closed levels (base and eco variants of slice-eco-21 and top-eco-14): GDS equal to the flow's; the top eco SPEF read every net's resistance low until the extraction loaded the platform's via resistances (8dea5db), then its net sections equal the flow's final SPEF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff.rst
+   * - ``slice-order-5``
+     - 8f68757
+     - slice
+     - ordering ECO on slice-eco-21: 302 old x1 drivers strengthened in place (78 to x2, 224 a faster threshold voltage), 1,934 nets touched, 976 wires dropped; route 0 violations in 87.6 min; routed slew pass stepped 4 drivers
+     - +11.4
+     - 0
+     - +5.3
+     - 
+     - 0
+     - 
+     - slice_order.rst
+   * - ``signoff-slice-eco-4``
+     - 8f68757
+     - slice
+     - whole sign-off of slice-order-5 with --record: SIGNOFF FAIL pwt_slice_eco, the frozen placement holds (the only frozen fail is the pending row with no miss left), 7 slew pins over 320 ps up to 341.8 ps
+     - +11.4
+     - 0
+     - +5.3
+     - 
+     - pass
+     - 
+     - slice_order.rst
+   * - ``slice-order-6``
+     - 8f68757, df770be
+     - slice
+     - ordering ECO: slice-order-5's edit and first route, then 6 slew buffers beside their drivers (37 pins over 304 ps on 7 nets), 12 nets routed again (0 violations, 54.2 min), 134 setup and 39 hold swaps
+     - +10.5
+     - 0
+     - +4.8
+     - 
+     - 0
+     - 
+     - slice_order.rst
+   * - ``signoff-slice-eco-5``
+     - df770be
+     - slice
+     - whole sign-off of slice-order-6 with --record: every check passes, SIGNOFF FAIL only on the pending slew row that had no miss left
+     - +10.5
+     - 0
+     - +4.8
+     - 
+     - pass
+     - 
+     - slice_order.rst
+   * - ``signoff-slice-eco-6``
+     - df770be
+     - slice
+     - whole sign-off of slice-order-6 with --record after the pending rows were removed: SIGNOFF PASS pwt_slice_eco, frozen (0 cells moved, 965 added, 2 removed, 388 of another cell, 3,313 nets rerouted) and equivalence included; drop 0.67%
+     - +10.5
+     - 0
+     - +4.8
+     - 
+     - pass
+     - 
+     - slice_order.rst
+   * - ``signoff-top-eco-3``
+     - df770be
+     - top
+     - whole sign-off of top-order-3's database against slice-order-6's views with --record: SIGNOFF PASS pwt_top_eco
+     - +12.7
+     - 0
+     - +28.1
+     - 
+     - pass
+     - 
+     - eco.rst
+   * - ``top-order-4``
+     - df770be
+     - top
+     - the top's ordering ECO on top-eco-14 against slice-order-6's views: no swap, no repair; netlist and DEF identical to top-order-3's; 6 min
+     - +13.3
+     - 0
+     - +28.1
+     - 
+     - 
+     - 
+     - eco.rst
+   * - ``flat-order-1``
+     - df770be
+     - slice, top
+     - flat timing and clock insertion of slice-order-6 and the top's order variant: FLAT TIMING PASS, setup +10.5 ps (+31.4 into the slices), hold +6.4 ps; insertion 569.8 ps, skew 78.4 ps in each slice, 80.9 ps across
+     - +10.5
+     - 0
+     - +6.4
+     - 
+     - 
+     - 
+     - flat_timing.rst
+   * - ``own-order-1``
+     - df770be
+     - slice, top
+     - own checks on the ordering ECO'd databases: reset simulation on gates, SLVT share (slice 5.72%, top 3.72%) and the scan shift of all 19 chains pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - own_checks.rst
+   * - ``handoff-8``
+     - df770be
+     - slice, top
+     - hand-off of the order variants: the slice's GDS, netlist and SPEF equal to the flow's; the top's after top-order-4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff.rst
+   * - ``signoff-top-eco-4``
+     - df770be
+     - top
+     - whole sign-off of top-order-4 with --record against slice-order-6's views, 25 min at ten jobs: SIGNOFF PASS pwt_top_eco, frozen and equivalence included; drop 1.75%
+     - +12.7
+     - 0
+     - +28.1
+     - 
+     - pass
+     - 
+     - eco.rst
+   * - ``ci-18``
+     - df770be
+     - slice, top
+     - CI from a clean clone with an empty HOME beside the top's ordering sign-off: 10 of 10 steps passed in about 16 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

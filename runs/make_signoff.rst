@@ -395,3 +395,65 @@ of ``slice-order-4`` changed nothing: setup +11.8 ps, hold +37.1 ps at SS and
 Its sign-off with ``--record`` (``signoff-top-eco-2``) gives ``SIGNOFF PASS
 pwt_top_eco: 29 passed``, frozen and equivalence included, against the views
 of a changed slice that is not signed off.
+
+Second run (``make-signoff-2``)
+-------------------------------
+
+``make signoff`` ran from a clean clone of commit ``8f68757`` in a work tree
+of its own under ``/var/cache``, with an empty build folder, started at
+05:04. Two trials at ``c49de93`` and ``910d7fc`` were stopped within ten
+minutes, each when the ordering ECO's sizing was found to fail its
+placement check in the hand run beside it. The steps that ran, from its
+``times.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (s)
+     - Time (s)
+     - Result
+   * - slice-place (14 threads)
+     - 0
+     - 730
+     - pass
+   * - top-synth
+     - 730
+     - 46
+     - pass
+   * - slice-cts
+     - 730
+     - 132
+     - pass
+   * - slice-grt and its views
+     - 862
+     - 1,037
+     - pass
+   * - top-place (against the slice's global-route views)
+     - 1,916
+     - 589
+     - pass
+   * - top-cts
+     - 2,505
+     - 379
+     - pass
+   * - top-route (8 threads)
+     - 2,884
+     - 2,002
+     - FAIL
+   * - slice-route (8 threads)
+     - 1,899
+     - stopped
+     - stopped by hand
+
+The top's detailed route was killed by the kernel's out-of-memory killer in
+its first pass (``Command terminated by signal 9``; the kernel log reads
+``Out of memory: Killed process ... (openroad.bin) ... anon-rss:16606380kB``).
+Beside it ran the slice's detailed route of the same run (15.1 GB) and the
+hand-run ordering ECO's route in the main work tree (``slice-order-5``,
+16.3 GB), which is what took the machine's 47 GB. The run's own steps hold
+two detailed routes at once, as in ``make-signoff-1``; a third beside them
+does not fit. The top's steps were started again by hand, and then the run
+was stopped whole, since its ordering ECO stage was the one that
+``slice-order-5`` showed to leave slew misses. No step after the routes ran.
+``make signoff`` has therefore still not run in one piece.

@@ -117,3 +117,28 @@ Started again on both ECO'd databases by name, it passed::
 
 Flat timing and the clock measurement are in ``runs/flat_timing.rst``
 (``flat-final-3``).
+
+``own-order-1``
+---------------
+
+The own checks of ``make signoff``'s ordering branch, at commit
+``df770be``'s flow files, on ``slice-order-6`` and the top's order variant
+(``top-order-3``'s database, to which ``top-order-4``'s netlist and DEF are
+identical)::
+
+    make reset-xcheck CHECKS_WORK=build/checks_order RESET_XCHECK_SWAP="<top order 6_final.odb> <slice order 6_final.odb>"
+    make vt-share VT_DATABASES="<slice order 6_final.odb> <top order 6_final.odb>"
+    make scan-shift-top SCAN_TOP_WORK=build/checks_order/scan_shift SCAN_TOP_NETLIST=<top order 6_final.odb> SCAN_TOP_SLICE=<slice order 6_final.odb>
+
+The four-state reset simulation on the gates passed (54 s). The SLVT share
+is 5.72% of 33,755 cells in the changed slice (4.66% closed; the 224
+drivers given a faster threshold voltage and the routed swaps) and 3.72% in
+the top, against 32%. All 19 chains shift through the changed databases::
+
+    vt_share: PASS build/vt/pwt_slice_order_6_final.v: SLVT 5.72% of 33755 cells (limit 32.0%)
+    vt_share: PASS build/vt/pwt_top_order_6_final.v: SLVT 3.72% of 33886 cells (limit 32.0%)
+    reset_xcheck: PASS
+    scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (2307 s)
+
+The same targets had passed as a trial on ``slice-order-4`` and
+``top-order-3`` (scan shift in 2,547 s).

@@ -593,3 +593,111 @@ input at 332 ps, and setup (+12.9 ps) and hold (+5.9 ps) hold. But 98 of
 the sized cells did not fit in place, and the legalizer moved them, which
 the slice ECO's frozen placement forbids. The pending list has both misses.
 This is the third attempt at the stage's slew.
+
+Run ``slice-order-5``
+---------------------
+
+The fifth run (``8f68757``, by hand as ``make -o build/eco/src/applied
+slice-order`` on the same closed slice) strengthens the old nets' x1
+drivers in place instead: size x2 where the wider cell fits at its own
+origin with both placement paddings clear to its east neighbour, and
+otherwise the next faster threshold voltage of the same cell, whose pins
+are the same, so that only a sized cell's nets lose their wires. After
+routing, the drivers of pins over 304 ps (the limit less 5%) take one more
+threshold step where they have one. Two trials came first: sizing into any
+free gap failed the placement check on 70 drivers (DPL-0011), and with one
+site clear on 68; the run with both paddings clear also dropped every
+strengthened driver's wires (1,320), which the last change stopped::
+
+    order: 302 drivers of old nets with new loads strengthened in place, 78 sized to x2 and 224 given a faster threshold voltage; 1 left as they were: _32302_
+    order: 1934 nets touched, 976 wires dropped
+    order: edit done in 2.7 minutes
+    order route: 0 routing violations left
+    order route: done in 87.6 minutes
+    order: routed, slow setup: wns -82.0 ps, 40 failing endpoints
+    order: slew pass 1, 37 pins under 304 ps missed, 4 drivers swapped
+    order: slew pass 2, 17 pins under 304 ps missed, 0 drivers swapped
+    order: 137 cells swapped for setup and 37 for hold
+    order: swapped, slow setup: wns 11.4 ps, 0 failing endpoints
+    order: swapped, fast hold: wns 5.3 ps, 0 failing endpoints
+
+Detailed routing went 9,867, 2,201, 1,915, 110, 9, 0 violations beside the
+detailed routes of a ``make signoff`` run in another work tree (whose top
+route the kernel's out-of-memory killer stopped, ``make-signoff-2``). Its
+sign-off with ``--record`` (``signoff-slice-eco-4``)::
+
+    FAIL  frozen       7 of 8 items passed, 89 s
+            fail pending/placement: nothing fails under the pending row pwt_slice_eco:frozen:placement: remove the row
+    OPEN  electrical   11 of 13 items passed, 220 s
+            fail slew/func/SS: 7 pins over; worst _48184_/ENA 0.3418 ns (at most 0.32), u_transmit.slot_first_data[459]$_DFFE_PP_/SI 0.3375 ns (at most 0.32)
+    SIGNOFF FAIL pwt_slice_eco (not signed off): 27 passed; failed: frozen; open: electrical; ...
+
+The frozen placement holds: no cell of the closed slice moved, and the
+only fail is the pending row that no longer has a miss, since removed.
+Setup reads +11.4 ps and hold +5.3 ps. Seven pins are over 320 ps, up to
+341.8 ps. The routed slew pass had found 37 pins over 304 ps on six nets
+driven by cells and on one port's net (``wr_data[51]``, 306.9 ps, under the
+limit); it stepped four drivers' threshold voltage, and two others
+(``_47766_`` and ``_32172_``) and then ``snoop_wait_tags[18]`` had no faster
+one. So 78 drivers at x2 and the threshold steps do less than 175 drivers
+at x2 did (``slice-order-4``). This is the fourth attempt at the stage's
+slew.
+
+Run ``slice-order-6``
+---------------------
+
+The sixth run (the edit and first route are ``slice-order-5``'s, at
+``8f68757``; the steps after them ran from a working copy whose flow files
+were then committed unchanged as ``df770be``, by hand as ``make -o
+build/eco/src/applied -o .../order/5_2_route.odb slice-order``) adds a step
+after the first route: each net with a pin over 304 ps at SS on the routed
+wires gets a new buffer beside its driver (BUFx4f, SLVT) that takes all its
+loads, and the nets that changed are routed again around every other wire.
+The routed wires are extracted in a session of their own, as the final
+report does; the first trial extracted in the step's own session and wrote
+the database after it, and the second route's first pass then counted
+1,100,285 violations at 60%, so it was stopped::
+
+    order slew: 37 pins over 304 ps at the routed wires
+    order slew: _00574_ (4 loads, driven by u_tag_state.snoop_wait_tags\[18\]$_SDFFE_PP0P_) behind a buffer
+    order slew: _07629_ (2 loads, driven by _47766_) behind a buffer
+    order slew: _12455_ (7 loads, driven by _32172_) behind a buffer
+    order slew: _12558_ (27 loads, driven by _32316_) behind a buffer
+    order slew: _00697_ (5 loads, driven by u_tag_state.attempt\[27\]$_SDFFE_PP0P_) behind a buffer
+    order slew: wr_data[51] is driven by a port, drives one or is a clock net, and is left
+    order slew: _02129_ (2 loads, driven by u_transmit.slot_second_data\[981\]$_DFFE_PP_) behind a buffer
+    order slew: 6 buffers inserted
+    order slew: buffers placed at most 2.8 um from their drivers
+    order route: 12 nets without wires
+    order route: 0 routing violations left
+    order route: done in 54.2 minutes
+    order: slew pass 1, 1 pins under 304 ps missed, 0 drivers swapped
+    order: 134 cells swapped for setup and 39 for hold
+    order: swapped, slow setup: wns 10.5 ps, 0 failing endpoints
+    order: swapped, fast hold: wns 4.8 ps, 0 failing endpoints
+
+The second route went 594, 349, 345, 0 violations; each pass visits the
+whole slice, so 12 nets took 54 minutes. The one pin left over 304 ps is
+the input buffer of ``wr_data[51]`` at 306.9 ps, under the limit, which the
+port's own driver sets. The first sign-off (``signoff-slice-eco-5``) passed
+every check and failed only on the pending slew row, which had no miss
+left; with that row and the ``order_eco`` row removed, the whole sign-off
+with ``--record`` (``signoff-slice-eco-6``, 10 minutes at six jobs)::
+
+    PASS  equiv        6 of 6 items passed, 81 s
+    PASS  frozen       7 of 7 items passed, 85 s
+    PASS  electrical   13 of 13 items passed, 124 s
+    SIGNOFF PASS pwt_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +10.5 ps, hold +4.8 ps, a static drop of 0.67% on VDD and 0.66%
+on VSS, and the frozen check's figures: 965 cells added, 2 removed, 388 of
+the closed slice with another cell, 0 moved, 3,313 nets rerouted. The own
+checks on the changed slice with the top's order variant (``own-order-1``,
+``flat-order-1``) are in the Flat timing and Own checks records.
+
+A later ``make top-order`` without ``-o`` on the first route's database
+found ``order_route.tcl`` newer than it and began the slice stage again; it
+was stopped in the first pass, and its rule had already deleted
+``5_2_route.odb``. Every later file of ``slice-order-6`` is as the run wrote
+it, and later steps on it name that database as old (``-o``,
+``HANDOFF_OLD``).

@@ -327,10 +327,15 @@ $(HANDOFF_TOP_DIR)/pwt_top.gds: $(call handoff_input,$(HANDOFF_TOP_RESULTS)/$(HA
 
 # Join the top's flow constraints for its timing views, the patched ones
 # for the order variant
+# The flow's own file (flow/top/slice_margin.sdc, the 60 ps setup reserve at
+# the slice clock pins for the slice views' scalar input constraints) has no
+# patched copy, so the order variant takes it as it is, as make top-order
+# does; handoff-8 stopped on the missing patched copy.
 $(HANDOFF_WORK)/constraints/pwt_top_views.sdc: $(TOP_SDC)
 	$(call handoff_join_views,pwt_top)
 
-$(HANDOFF_WORK)/constraints/pwt_top_order_views.sdc: $(addprefix $(ECO_SRC)/,$(TOP_SDC))
+$(HANDOFF_WORK)/constraints/pwt_top_order_views.sdc: $(addprefix $(ECO_SRC)/,$(filter constraints/%,$(TOP_SDC))) \
+    $(filter-out constraints/%,$(TOP_SDC))
 	$(call handoff_join_views,pwt_top order variant)
 
 # Write one Liberty view a session, each with only its own corner loaded

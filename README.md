@@ -6,45 +6,44 @@ the link, and returns a completion when the host acknowledges it. A retry puts
 the write into backoff, and a snoop from the host waits until every write to
 its line has been acknowledged. The block is a top, `pwt_top`, around four
 identical hardened slices, `pwt_slice`, with 32 SRAM macros, on ASAP7 at
-941 ps (1.0625 GHz).
+941 ps (1.0625 GHz). One late change, the ordering flag of a write that a
+snoop finds after its third retry, is made as an ECO on the closed databases.
 
-![Routed top (top-eco-13; top-eco-14 differs only in ECO buffers and swaps): four slices in one row between the strips](runs/top_route.png)
+![Routed top after the ordering ECO (`top-order-4`): four slices in one row between the strips](runs/top_order.png)
 
-**Status: the slice and the top are signed off, and flat timing and the
-clock measurement pass on them; the late ordering change is not signed off
-at the slice.** The first whole
-`make signoff` run on a replaced machine (`make-signoff-1`, commits
-`005927c` to `3464a57`, `runs/make_signoff.rst`) rebuilt both levels from an
-empty build folder. The slice reproduced its closed database: `SIGNOFF PASS
-pwt_slice` (`signoff-slice-7`), setup +15.4 ps, hold +5.3 ps, static drop
-0.67%, its record within 2% of `runs/signoff.csv`. The top, placed with the
-320 ps slew limit on estimates calibrated to routed wire, routed clean, and
-taken through two ECO rounds that buffer every slice clock pin and split
-one gated clock leaf (`top-eco-14`, commit `3464a57`), gives `SIGNOFF PASS
-pwt_top` (`signoff-top-9`): setup +12.7 ps, hold +28.1 ps, drop 1.75%,
-every slice input within 320 ps, clock slew within 60 ps at TT, drc and
-lvs. Flat timing across both levels passes (setup +13.5 ps, hold +6.5 ps),
-and so do clock insertion and skew measured flat: 567.1 ps, 75.8 ps inside
-each slice, 78.3 ps across the hierarchy (`flat-final-6`).
+**Status: the closed design and the ordering ECO'd design both give SIGNOFF
+PASS at both levels, and the project's own checks pass on both. `make
+signoff` has not yet run in one piece, so release 1.0 is not declared.**
 
-Open, each in `signoff/pending` but the first, which is a listed weakness:
-- A weakness, not a failing check: the slice's views give each input scalar
-  setup and hold constraints, written with no input transition, so they
-  ignore the slew at the pin, and the top's sign-off, which times through the
-  views, is optimistic on paths into the slices. Flat timing missed by 3.7 ps
-  on a path that the view read 59.1 ps better (`flat-final-5`); the flow now
-  repairs those paths with 60 ps more setup uncertainty at the slice clock
-  pins, and flat timing passes (`flat-final-6`). Views written at a stated
-  input transition, with that transition as each input's limit, are the
+- Closed design: `SIGNOFF PASS pwt_slice` (`signoff-slice-7`, slice
+  `slice-eco-21`) and `SIGNOFF PASS pwt_top` (`signoff-top-9`, top
+  `top-eco-14`), both with `--record`; flat timing, clock insertion and skew,
+  the scan shift of all 19 chains, the reset simulation on gates, the SLVT
+  share, the floorplan and utilization checks pass (`flat-final-6`,
+  `own-top-7`, `make-signoff-1`).
+- Ordering ECO: `SIGNOFF PASS pwt_slice_eco` (`signoff-slice-eco-6`, slice
+  `slice-order-6`) with the frozen check (outline, ports, pins, pin order,
+  placement and clock tree of the closed slice; 0 cells moved) and
+  equivalence with the patched RTL, and `SIGNOFF PASS pwt_top_eco`
+  (`signoff-top-eco-4`, top `top-order-4`); flat timing, clock insertion and skew, the scan
+  shift of all 19 chains, the reset simulation on gates and the SLVT share
+  pass on the changed databases (`flat-order-1`, `own-order-1`).
+- Open (`signoff/pending`): `make signoff` in one piece. Its second run
+  (`make-signoff-2`) lost the top's detailed route to the kernel's
+  out-of-memory killer, with a hand-run ordering ECO route beside the run's
+  own two routes, and was stopped. The stage times are in
+  `runs/make_signoff.rst`; the whole, with the ordering ECO's new second
+  route, estimates at about 5 h 40 min. Release 1.0 waits for that run from
+  a clean checkout and `signoff run --release` on each level.
+- A listed weakness, not a failing check: the slice's views give each input
+  scalar setup and hold constraints, written with no input transition, so
+  the top's sign-off through the views is optimistic on paths into the
+  slices. Flat timing missed by 3.7 ps on a path that the view read 59.1 ps
+  better (`flat-final-5`); the top's flow repairs those paths with 60 ps
+  more setup uncertainty at the slice clock pins, and flat timing passes
+  (`flat-final-6`, `flat-order-1`). Views written at a stated input
+  transition, with that transition as each input's limit, are the
   cause-level fix and are not made.
-- The ordering ECO's slice is not signed off after three runs: `slice-order-3`
-  gives `SIGNOFF OPEN pwt_slice_eco` on 19 slew pins up to 406 ps on old nets
-  whose x1 drivers the stage held (`signoff-slice-eco-2`); `slice-order-4`
-  sizes those drivers up and leaves one slew pin (332 ps), but 98 sized cells
-  moved, which the frozen placement forbids (`signoff-slice-eco-3`).
-- `make signoff` ran whole only with the top's branch and the later steps run
-  by hand after a stop at the top's global route; the script's new order is
-  committed but has not run in one piece, and release 1.0 is not declared.
 
 The RTL was frozen at commit `11f17a2`. One change followed, for a failing
 test: the specification's start-up order loaded the reset value of
@@ -54,31 +53,31 @@ table, recorded in `runs/`; the commit of each run is in `runs/index.rst`.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Closed design | Ordering ECO'd design |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice +15.4 ps; top +12.7 ps | `signoff-slice-7`, `signoff-top-9` |
-| Hold at FF and SS, 8 ps uncertainty | 0 ps | slice +5.3 ps; top +28.1 ps | `signoff-slice-7`, `signoff-top-9` |
-| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at every corner at each level | `signoff-slice-7`, `signoff-top-9` |
-| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | `signoff-slice-7`, `signoff-top-9` |
-| Clock insertion, corner pin to every flop and macro | 595 ps | 567.1 ps, measured flat | `flat-final-6` |
-| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 75.8 ps in each slice's place, 78.3 ps across the hierarchy, 68.6 ps between register pairs across the boundary; slice clock pins about 2 ps apart; all measured flat | `flat-final-6` |
-| Clock slew | 60 ps at TT | every clock pin within at both levels | `signoff-slice-7`, `signoff-top-9` |
-| Slew and load | 320 ps | every pin within at both levels, the slice inputs at the top included | `signoff-slice-7`, `signoff-top-9` |
-| Flat timing across both levels | 0 ps | setup +13.5 ps at SS (+28.9 ps into the slices), hold +6.5 ps at FF, shift passes; with the flow's 30 ps margin at the slice pins it missed by 3.7 ps (`flat-final-5`) | `flat-final-6` |
-| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles | `function-2`, `signoff-slice-7` |
-| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 (one stream), 2.000 (two streams 4 KB apart), 2.000 (four aligned streams) | `function-2`, `signoff-slice-7` |
-| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice | `function-2`, `signoff-top-9` |
-| SLVT share of cells | 32% | slice 4.66%, top 3.72% on the closed netlists | `own-top-7` |
-| Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um; the floorplan check passes on the closed top | `own-top-7` |
-| Slice outline (frozen) | 83.16 um x 187.65 um | 15,605 um2; sign-off `goals` pass | `signoff-slice-7` |
-| Slice start utilization | 54% | 52.3% at the start | `make-signoff-1` |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice on M2 to M6, supply pins on M6; top on M2 to M7 with the M8 and M9 mesh; 0 router violations at both levels, sign-off `routing` passes | `slice-route-6`, `top-route-10b`, `signoff-slice-7`, `signoff-top-9` |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.67%; top 1.75% | `signoff-slice-7`, `signoff-top-9` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels | `signoff-slice-7`, `signoff-top-9` |
-| Scan | full scan, every chain shifts | the slice's four chains shift through the closed slice; all 19 chains shift through the closed slice and `top-eco-14` (2,836 bits each, 46 min), as through `top-eco-13` and `top-eco-12` | `make-signoff-1`, `own-top-7` |
-| Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis. 64 tags a slice would come nearer the estimate, but at 64 the round trip scales to 499 cycles and leaves the block 12 cycles of its own tag occupancy against the measured need, so 128 tags stand (`runs/first_synthesis.rst`) | `signoff-slice-7`, `signoff-top-9` |
-| Late ECO (ordering flag) | signs off at every level | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level. Slice stage (`slice-order-3`): 880 cells from the patch, 41 split nets, routed clean, setup +14.9 ps, hold +5.9 ps; `SIGNOFF OPEN pwt_slice_eco` on 19 slew pins up to 406 ps; with 175 old drivers sized up (`slice-order-4`) 1 slew pin at 332 ps, but the frozen placement fails on 98 moved cells. Top stage on its views (`top-order-2`): 3 swaps, no net rerouted, and `SIGNOFF PASS pwt_top_eco` with the frozen check and equivalence (`signoff-top-eco-1`), setup +10.8 ps, hold +28.1 ps; on `top-eco-14` with `slice-order-4`'s views again (`top-order-3`, `signoff-top-eco-2`) | `eco-bench-6`, `eco-model-1`, `slice-order-3`, `signoff-slice-eco-2`, `top-order-2`, `signoff-top-eco-1` |
-| `make signoff` wall time | about 4 hours, 5 with the late ECO | not run in one piece; stage times in `runs/make_signoff.rst`: slice detailed route 75 min beside the top, top route 50 min, top ECO 35 min, ordering ECO's slice stage 98 min, each sign-off 13 to 25 min | `make-signoff-1` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice +15.4 ps, top +12.7 ps (`signoff-slice-7`, `signoff-top-9`) | slice +10.5 ps, top +12.7 ps (`signoff-slice-eco-6`, `signoff-top-eco-4`) |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | slice +5.3 ps, top +28.1 ps (same runs) | slice +4.8 ps, top +28.1 ps (same runs) |
+| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at every corner at each level (same runs) | the same (same runs) |
+| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels | the same, with the patched constraints |
+| Clock insertion, corner pin to every flop and macro | 595 ps | 567.1 ps, measured flat (`flat-final-6`) | 569.8 ps (`flat-order-1`) |
+| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 75.8 ps in each slice, 78.3 ps across (`flat-final-6`) | 78.4 ps in each slice, 80.9 ps across (`flat-order-1`) |
+| Clock slew | 60 ps at TT | every clock pin within at both levels | the same |
+| Slew and load | 320 ps | every pin within at both levels, the slice inputs at the top included | the same (`signoff-slice-eco-6`, `signoff-top-eco-4`) |
+| Flat timing across both levels | 0 ps | setup +13.5 ps (+28.9 ps into the slices), hold +6.5 ps, shift passes (`flat-final-6`) | setup +10.5 ps (+31.4 ps into the slices), hold +6.4 ps, shift passes (`flat-order-1`) |
+| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles (`function-2`, `signoff-slice-7`) | 7 cycles (`signoff-slice-eco-6`) |
+| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 for one stream, two streams 4 KB apart and four aligned streams (`function-2`, `signoff-slice-7`) | 2.000 (`signoff-slice-eco-6`) |
+| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice (`signoff-top-9`) | 999 cycles (`signoff-top-eco-4`) |
+| SLVT share of cells | 32% | slice 4.66%, top 3.72% (`own-top-7`) | slice 5.72%, top 3.72% (`own-order-1`) |
+| Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um (`own-top-7`) | unchanged; frozen outline, ports and pins (`signoff-top-eco-4`) |
+| Slice outline (frozen) | 83.16 um x 187.65 um | 15,605 um2; sign-off `goals` pass (`signoff-slice-7`) | unchanged; frozen outline, ports, pins, placement and clock tree (`signoff-slice-eco-6`) |
+| Slice start utilization | 54% | 52.3% at the start (`make-signoff-1`) | not applicable: the ECO starts from the closed slice |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice M2 to M6, top M2 to M7 with the M8 and M9 mesh; 0 router violations (`slice-route-6`, `top-route-10b`) | the same; 0 router violations after both of the slice ECO's routes (`slice-order-6`) |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.67%, top 1.75% (`signoff-slice-7`, `signoff-top-9`) | slice 0.67%, top 1.75% (`signoff-slice-eco-6`, `signoff-top-eco-4`) |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | pass at both levels |
+| Scan | full scan, every chain shifts | all 19 chains through the closed slice and `top-eco-14`, 2,836 bits each (`own-top-7`) | all 19 chains through the changed databases (`own-order-1`) |
+| Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis; 128 tags stand (`runs/first_synthesis.rst`) | 28,582 per slice at the patched RTL's synthesis; 965 cells added to the closed slice, 2 removed, 388 of another cell, 0 moved, 3,313 nets rerouted (`signoff-slice-eco-6`) |
+| Late ECO (ordering flag) | signs off at every level | | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level (`eco-bench-6`, `eco-model-1`); `doc/eco.rst` has the changes and timing |
+| `make signoff` wall time | about 4 hours, 5 with the late ECO | not run in one piece (`make-signoff-1` finished by hand, `make-signoff-2` stopped); stage times in `runs/make_signoff.rst` | as for the closed design |
 
 The runs behind these figures, and the commit each ran at (flow and
 configuration as committed there; `runs/index.rst` has every run):
@@ -86,35 +85,28 @@ configuration as committed there; `runs/index.rst` has every run):
 | Run | Commit | Run | Commit |
 |---|---|---|---|
 | `slice-route-6` | `14c511a` | `top-route-10b` | `74d6788` |
-| `slice-eco-21`, `signoff-slice-7` | `74d6788` | `top-eco-14`, `signoff-top-9`, `flat-final-6`, `own-top-7`, `top-order-3`, `signoff-top-eco-2` | `3464a57` |
-| `make-signoff-1` | `005927c` to `3464a57`, each step's in `runs/make_signoff.rst` | `top-eco-13` | `d6181b0` |
-| `signoff-top-8`, `flat-final-5`, `own-top-6`, `top-order-2`, `signoff-top-eco-1` | `64524a1` | `slice-order-3` | `74d6788` |
-| `signoff-slice-eco-2`; `slice-order-4`, `signoff-slice-eco-3` | `c4d795d`; `64524a1` | `ci-15`, `ci-16`, `ci-17` | `c4d795d`, `e8a97ce`, `9b362fe` |
-| `eco-bench-6` | `b42b134` | | |
-| `function-2`, `first_synthesis`, `eco-model-1` | see the index | | |
+| `slice-eco-21`, `signoff-slice-7` | `74d6788` | `top-eco-14`, `signoff-top-9`, `flat-final-6`, `own-top-7` | `3464a57` |
+| `make-signoff-1` | `005927c` to `3464a57`, each step's in `runs/make_signoff.rst` | `make-signoff-2` | `8f68757` |
+| `slice-order-6` | `8f68757` (edit and first route), `df770be` (the rest) | `signoff-slice-eco-6` | `df770be` |
+| `top-order-4`, `signoff-top-eco-4` | `df770be` | `flat-order-1`, `own-order-1`, `handoff-8` | `df770be` |
+| `eco-bench-6` | `b42b134` | `function-2`, `first_synthesis`, `eco-model-1` | see the index |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration guide
 (`doc/`), the two protocol models (`make model`), the full-size RTL, frozen at
 `11f17a2`, the self-checking bench with its twelve runs, coverage, mutants,
-gate simulation; the slice, `SIGNOFF PASS pwt_slice` (`signoff-slice-7`),
-with its floorplan, utilization and scan shift scripts passing on it; the
-top, `SIGNOFF PASS pwt_top` (`signoff-top-9`), with its floorplan check, the
-reset simulation on gates, the SLVT share, the scan shift of all 19 chains,
-flat timing, and clock insertion and skew measured flat passing (`own-top-7`,
-`own-top-6`, `flat-final-6`). The late ordering change
-is specified, reviewed and verified on the RTL as patches in `eco/`; its slice
-stage routes clean and meets timing, and the top takes its views without a
-repair and signs off as `pwt_top_eco` (`top-order-2`, `signoff-top-eco-1`),
-though against a changed slice that is not yet signed off. `make handoff` writes every view of the closed and
-ordering-ECO levels (`handoff-3` to `handoff-6`, on earlier databases).
+gate simulation; the slice and the top of the closed design, each `SIGNOFF
+PASS` with every own check passing on them; the ordering change, specified,
+reviewed and verified on the RTL as patches in `eco/`, taken through the
+closed slice and top as ECO stages (`make slice-order`, `make top-order`),
+`SIGNOFF PASS` at both levels with its own checks passing; `make handoff`
+for every variant of both levels (`handoff-7`, `handoff-8`).
 
-Open, each in `signoff/pending`: the ordering ECO's slice (one slew pin and
-the frozen placement in its last run) and so `pwt_slice_eco`'s sign-off, and
-with it the release; and a `make signoff` run in one piece with its wall
-time. The pending file names the cause of each. The views' scalar input
-constraints are a listed weakness (above), covered by a margin in the flow.
+Open, in `signoff/pending`: `make signoff` in one piece with its wall time,
+and with it release 1.0, which also needs `signoff run --release` on each
+level. The views' scalar input constraints are a listed weakness (above),
+covered by a margin in the flow.
 
 ## Tools
 
@@ -141,13 +133,14 @@ took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
 the slice placement, and about 29 minutes at commit `53a3005` while other
 runs held most of the machine (`ci-7`). At commit `c775d86`, on an idle
 machine, it took about 20 minutes (`ci-8`): the slice's placement now runs
-routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), and at `4942789` in about 28 minutes on an idle machine (`ci-14`).
+routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), at `4942789` in about 28 minutes on an idle machine (`ci-14`), at `c4d795d`, `e8a97ce` and `9b362fe` in 12 to 21 minutes (`ci-15` to `ci-17`), and at `df770be` in about 16 minutes beside the top's ordering sign-off (`ci-18`).
 
 ## Other targets
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Both levels from a clean checkout to GDS and through their ECO stages, the ordering ECO at both levels, the whole `signoff` runs of `pwt_slice`, `pwt_top`, `pwt_slice_eco` and `pwt_top_eco`, and the project's own scripts, with each step's wall time in `build/signoff-all/times.csv`. The top places, builds its tree and routes against the slice's global-route views while the slice routes in detail; the top signs off as soon as its ECO is done, and the ordering ECO's slice stage runs beside the closed slice's sign-off. It runs outside CI and takes hours. Its first run (`make-signoff-1`) stopped at the top's global route and was finished by hand with the same targets (`runs/make_signoff.rst`); the order of steps committed at `c4d795d` has not run in one piece. |
+| `make signoff` | Both levels from a clean checkout to GDS and through their ECO stages, the ordering ECO at both levels, the whole `signoff` runs of `pwt_slice`, `pwt_top`, `pwt_slice_eco` and `pwt_top_eco`, and the project's own scripts on the closed and on the changed databases, with each step's wall time in `build/signoff-all/times.csv`. The top places, builds its tree and routes against the slice's global-route views while the slice routes in detail; the top signs off as soon as its ECO is done, and the ordering ECO's slice stage runs beside the closed slice's sign-off. It runs outside CI and takes hours. It has not run in one piece: `make-signoff-1` stopped at the top's global route (since fixed) and was finished by hand, and `make-signoff-2` lost the top's detailed route to the out-of-memory killer beside a hand-run route and was stopped (`runs/make_signoff.rst`). |
+| `make slice-order`, `make slice-order-views`, `make top-order` | The ordering ECO: the slice stage on the closed slice (patch, placement at its own site, in-place strengthening, route, slew buffers and a second route, swaps), its views, and the top's stage against them |
 | `make slice-eco`, `make top-eco` | The ECO stage of each level on its routed database, as the `eco` flow variant; their results are the closed databases that sign-off reads |
 | `make model` | Runs both Murphi models and their broken variants |
 | `make bench-local` | Builds the bench with Verilator and runs every test |
@@ -180,7 +173,7 @@ clock measurement passed, the top's scan shift of all 19 chains passed on
 (`own-top-6`, `flat-final-5`). On `top-eco-14`, with the flow's 60 ps margin
 at the slice pins, flat timing and the clock measurement pass, and so do the
 floorplan check, the reset simulation on gates, the SLVT share and the scan
-shift of all 19 chains (`flat-final-6`, `own-top-7`).
+shift of all 19 chains (`flat-final-6`, `own-top-7`). On the ordering ECO'd databases (`slice-order-6` and the top's order variant) flat timing, the clock measurement, the reset simulation on gates, the SLVT share and the scan shift of all 19 chains pass (`flat-order-1`, `own-order-1`).
 
 ## Layout of the repository
 
