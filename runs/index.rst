@@ -1702,3 +1702,14 @@ standard cells without taps or fill.
      - 
      - 
      - 
+   * - ``ci-19``
+     - ca998ac
+     - slice, top
+     - CI from a clean clone with an empty HOME on an idle machine: 10 of 10 steps passed in 763 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
