@@ -1635,7 +1635,7 @@ standard cells without taps or fill.
      - 
      - pass
      - 
-     - eco.rst
+     - top_signoff.rst
    * - ``top-order-4``
      - df770be
      - top
@@ -1646,7 +1646,7 @@ standard cells without taps or fill.
      - 
      - 
      - 
-     - eco.rst
+     - top_signoff.rst
    * - ``flat-order-1``
      - df770be
      - slice, top
@@ -1690,7 +1690,7 @@ standard cells without taps or fill.
      - 
      - pass
      - 
-     - eco.rst
+     - top_signoff.rst
    * - ``ci-18``
      - df770be
      - slice, top

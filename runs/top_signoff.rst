@@ -295,3 +295,40 @@ The slices' east edges are clean in drc, lvs and routing. What remains:
   the ECO router ripped and routed again in the first round.
 * Clock slew at TT, 70.975 ps against 60 ps on the five flops of one leaf
   net of ``clk_tap_north0``, which no ECO round touched.
+
+The top's ordering ECO on the signed-off slice
+----------------------------------------------
+
+``signoff-top-eco-3`` (commit ``df770be``) signed off the top's order
+variant as it stood, ``top-order-3``'s database, against the views of
+``slice-order-6``, with ``--record``::
+
+    SIGNOFF PASS pwt_top_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +12.7 ps and hold +28.1 ps. ``make top-order`` had found the
+order variant up to date, since its rule did not name the slice's views;
+it now does. ``top-order-4`` then ran the top's ordering ECO on
+``top-eco-14`` against those views, as the sub-make of ``make top-order``
+with the views named old (``-o``), in 382 s::
+
+    eco: round 1, start, slow setup: wns 13.3 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, start, fast hold: wns 28.1 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, 0 cells swapped for setup and 0 for hold
+    eco: round 1, swapped, slew: 0 pins over the limit
+
+Its netlist and its DEF, date lines aside, are identical to
+``top-order-3``'s. Its whole sign-off with ``--record``
+(``signoff-top-eco-4``, 25 minutes at ten jobs)::
+
+    PASS  equiv        6 of 6 items passed, 105 s
+    PASS  electrical   13 of 13 items passed, 124 s
+    PASS  frozen       4 of 4 items passed, 150 s
+    SIGNOFF PASS pwt_top_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +12.7 ps, hold +28.1 ps and a static drop of 1.25% on VDD and
+1.75% on VSS. The frozen check starts from the top's routed base and counts
+the closed top's own ECO rounds: 755 cells added, 873 resized, 0 removed,
+0 moved, 1,229 nets rerouted. The routed picture of this database is
+``runs/top_order.png``, written with ``flow/common/picture.tcl``
+(``PICTURE_ODB`` the order variant's ``6_final.odb``, ``PICTURE_WIDTH=600``,
+``PICTURE_WIRES=1``).
