@@ -116,4 +116,47 @@ foreach {net_name low high buffer_master} $splits {
   puts "eco_clock: [llength $moved] loads of $net_name behind $name"
   incr split_count
 }
+
+# Split every leaf whose register loads spread too far, as found from the
+# routed tree (flow/top/clock_splits.tcl): ECO_CLOCK_SPLIT_SPAN and
+# ECO_CLOCK_SPLIT_GAP in um, ECO_CLOCK_SPLIT_BUFFER the master. Each group
+# gets a buffer at its middle, a lone far flop too, so that every register
+# of the leaf keeps about the same latency.
+if {[info exists ::env(ECO_CLOCK_SPLIT_SPAN)] && $::env(ECO_CLOCK_SPLIT_SPAN) ne ""} {
+  source [file join [file dirname [info script]] clock_splits.tcl]
+  set split_master [[ord::get_db] findMaster $::env(ECO_CLOCK_SPLIT_BUFFER)]
+  if {$split_master eq "NULL"} {
+    error "eco_clock: no master $::env(ECO_CLOCK_SPLIT_BUFFER)"
+  }
+  set leaves [clock_split_groups $block $::env(ECO_CLOCK_SPLIT_SPAN) $::env(ECO_CLOCK_SPLIT_GAP)]
+  puts "eco_clock: [llength $leaves] leaves span more than $::env(ECO_CLOCK_SPLIT_SPAN) um in groups\
+    over $::env(ECO_CLOCK_SPLIT_GAP) um apart"
+  foreach leaf $leaves {
+    lassign $leaf net groups
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name clk_split_${split_count}_eco
+      set buffer [odb::dbInst_create $block $split_master $name]
+      set split_net [odb::dbNet_create $block clknet_split_${split_count}_eco]
+      $split_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $split_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      puts [format "eco_clock: %d loads of %s behind %s at (%.1f, %.1f) um" [llength $group] [$net getName] $name \
+        [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+      incr split_count
+    }
+  }
+}
 global_connect

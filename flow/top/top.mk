@@ -159,17 +159,21 @@ TOP_ECO_CLOCK_DELAYS ?= u_slice0 2 u_slice1 2 u_slice2 1 u_slice3 1
 TOP_ECO_REMOVE_CLOCK_DELAYS ?=
 TOP_ECO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 
-# Give the far loads of a long leaf their own buffer (net, x range in um,
-# buffer), where the routed tree has such a leaf
-# The tree of top-route-9 had one (clknet_leaf_10_clknet_tap_north0, 133 um,
-# 71.0 ps of clock slew at TT in signoff-top-5). The tree built since then
-# has one gated leaf of that kind:
-# clknet_1_0_0__16355__north2 runs from its BUFx12f at x = 337 um to seven
-# flops at x = 310 to 321 um and two at x = 380 um, and they read 71.0 ps of
-# clock slew at TT (the first whole make signoff run's top sign-off), so each
-# group gets a buffer of its own.
-TOP_ECO_CLOCK_SPLITS ?= clknet_1_0_0__16355__north2 305 325 BUFx4f_ASAP7_75t_SL \
-  clknet_1_0_0__16355__north2 375 385 BUFx4f_ASAP7_75t_SL
+# Give the far loads of a long leaf their own buffer
+# TOP_ECO_CLOCK_SPLITS names a leaf net, an x range in um and a buffer for
+# each split by hand. The tree's names and loads change with the placement:
+# the split of clknet_1_0_0__16355__north2 (flops at x = 310 to 321 um and
+# at 380 um, 71.0 ps of clock slew at TT in the first whole make signoff
+# run's top sign-off) named a net that the third whole run's tree does not
+# have, and its top ECO stopped. So the stage now finds such leaves itself
+# (flow/top/clock_splits.tcl): register loads spanning more than 60 um in
+# groups over 20 um apart each get a BUFx4f. On the tree of top-route-10b
+# the rule gives the same two groups of that leaf (7 and 2 flops) and one
+# more leaf (8 and 1 flops); on the third run's tree it gives two leaves.
+TOP_ECO_CLOCK_SPLITS ?=
+TOP_ECO_CLOCK_SPLIT_SPAN ?= 60
+TOP_ECO_CLOCK_SPLIT_GAP ?= 20
+TOP_ECO_CLOCK_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_SL
 
 # The routed database to repair, from a folder of 6_final files
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
@@ -211,14 +215,16 @@ TOP_ECO_SDC := constraints/top/func.sdc constraints/top/margins.sdc constraints/
   constraints/top/west.sdc constraints/top/east.sdc constraints/top/north.sdc constraints/top/crossings.sdc \
   flow/top/slice_margin.sdc
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb flow/common/eco.tcl flow/top/eco_clock.tcl $(TOP_ECO_SDC) \
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb flow/common/eco.tcl flow/top/eco_clock.tcl \
+  flow/top/clock_splits.tcl $(TOP_ECO_SDC) \
   $(if $(filter scratch,$(TOP_ECO_ROUTER)),$(wildcard flow/eco_route/*))
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_ARGS) \
 	  $(if $(filter scratch,$(TOP_ECO_ROUTER)),ECO_ROUTER=scratch,ECO_SWAP_ONLY=1) $(if $(filter-out 0,$(TOP_ECO_CLOCK_STAGES)),\
 	  ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_clock.tcl ECO_SLICE_CLOCK_STAGES="$(TOP_ECO_CLOCK_STAGES)" \
 	  ECO_REMOVE_CLOCK_DELAYS="$(TOP_ECO_REMOVE_CLOCK_DELAYS)" ECO_SLICE_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
 	  ECO_SLICE_CLOCK_DELAYS="$(TOP_ECO_CLOCK_DELAYS)" \
-	  ECO_CLOCK_SPLITS="$(TOP_ECO_CLOCK_SPLITS)")
+	  ECO_CLOCK_SPLITS="$(TOP_ECO_CLOCK_SPLITS)" ECO_CLOCK_SPLIT_SPAN=$(TOP_ECO_CLOCK_SPLIT_SPAN) \
+	  ECO_CLOCK_SPLIT_GAP=$(TOP_ECO_CLOCK_SPLIT_GAP) ECO_CLOCK_SPLIT_BUFFER=$(TOP_ECO_CLOCK_SPLIT_BUFFER))
 ifeq ($(TOP_ECO_ROUTER),scratch)
 	ECO_LEFS="$(TOP_ECO_LEFS)" ECO_THREADS=$(TOP_CORES) ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_MIN_CLK_LAYER=M6 \
 	  flow/eco_route/eco_route.sh $(TOP_ECO)/5_4_eco.odb $(TOP_ECO)/5_5_eco_route.odb $(TOP_ECO_WORK)
