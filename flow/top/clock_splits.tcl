@@ -2,8 +2,9 @@
 #
 # A leaf is a clock net driven by a cell and loading at least two register
 # clock pins (pins of sig type CLOCK), with no buffer among its loads. Its
-# register loads are sorted by x and cut into groups wherever two
-# neighbours lie more than `gap` um apart. A leaf whose register loads span
+# register loads are grouped so that each load lies within `gap` um (x plus
+# y) of another in its group, and the groups lie further apart. A leaf whose
+# register loads span
 # more than `span` um (width plus height of their box) in two groups or more
 # gets a buffer for each group, so that no group hangs on the far end of
 # another's wire. Other loads (the tree's dummy loads) stay on the leaf.
@@ -55,19 +56,31 @@ proc clock_split_groups {block span gap} {
     if {$extent <= $span} {
       continue
     }
+    # Single-linkage groups: a load joins every group that holds a load
+    # within `gap` um of it, in x plus y
+    set limit [expr {$gap * $dbu}]
     set groups {}
-    set group {}
-    set last {}
-    foreach sink [lsort -integer -index 0 $sinks] {
+    foreach sink $sinks {
       lassign $sink x y iterm
-      if {$last ne {} && ($x - $last) > $gap * $dbu} {
-        lappend groups $group
-        set group {}
+      set joined [list $iterm]
+      set kept {}
+      foreach group $groups {
+        set near 0
+        foreach member $group {
+          lassign [$member getAvgXY] ok mx my
+          if {abs($mx - $x) + abs($my - $y) <= $limit} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend joined {*}$group
+        } else {
+          lappend kept $group
+        }
       }
-      lappend group $iterm
-      set last $x
+      set groups [linsert $kept end $joined]
     }
-    lappend groups $group
     if {[llength $groups] >= 2} {
       lappend found [list $net $groups]
     }
