@@ -300,4 +300,22 @@ The top's Liberty views of the eco and order variants are written with the
 top's flow constraints, which include that margin (60 ps more setup
 uncertainty at the slice clock pins), so an arc from a top port whose path
 ends in a slice would carry up to 60 ps more setup than the sign-off reads.
-Whether any such arc exists was not checked.
+Whether any such arc exists was checked once (``views-margin-1``, below).
+
+The top's views with and without the margin (``views-margin-1``)
+-----------------------------------------------------------------
+
+At ``34d859a``, the top's slow view of the eco variant was written again
+from ``top-eco-14``'s database in a session of its own, with the same
+command and slice views as ``handoff-7``, but from the joined view
+constraints with the one line of the margin file left out
+(``set_clock_uncertainty -setup 88 [get_pins {u_slice*/core_clk}]``; 139
+of 140 lines). The two files, both 681,351 bytes, differ in no line other
+than the date. So no arc of the top's slow view carries the margin: every
+path from a top port is captured at the top's own registers before it
+reaches a slice. The typical and fast views were not written again; the
+margin is a setup uncertainty on the same pins at each corner, and the
+view's arcs come from the same paths, so they are expected to be
+unaffected too, but that was not run. The order variant was not written
+again either; its constraints differ from the eco variant's only in the
+constant on ``u_slice*/xmit_header[11]``.

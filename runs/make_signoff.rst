@@ -457,3 +457,188 @@ does not fit. The top's steps were started again by hand, and then the run
 was stopped whole, since its ordering ECO stage was the one that
 ``slice-order-5`` showed to leave slew misses. No step after the routes ran.
 ``make signoff`` has therefore still not run in one piece.
+
+Third run (``make-signoff-3``)
+------------------------------
+
+``make signoff`` ran from a clean clone of commit ``34d859a`` in a work
+tree of its own under ``/var/cache``, with an empty build folder, started
+at 10:59:31, alone on the machine (one light hand-run session of two
+threads beside it, ``views-margin-1``). The steps, from its ``times.csv``
+(seconds from the start; the rows after the first ``top-eco`` ran by hand,
+below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (s)
+     - Time (s)
+     - Result
+   * - slice-place (14 threads)
+     - 0
+     - 574
+     - pass
+   * - top-synth
+     - 574
+     - 44
+     - pass
+   * - slice-cts
+     - 574
+     - 127
+     - pass
+   * - slice-grt and its views
+     - 701
+     - 972
+     - pass
+   * - top-place (against the slice's global-route views)
+     - 1,698
+     - 376
+     - pass
+   * - top-cts
+     - 2,074
+     - 222
+     - pass
+   * - top-route (8 threads, ``top-route-11``)
+     - 2,296
+     - 2,662
+     - pass
+   * - slice-route (8 threads)
+     - 1,673
+     - 4,289
+     - pass
+   * - slice-gds
+     - 5,962
+     - 328
+     - pass
+   * - slice-eco (``slice-eco-22``)
+     - 6,290
+     - 395
+     - pass
+   * - top-gds
+     - 6,698
+     - 313
+     - pass
+   * - top-eco (``top-eco-15``)
+     - 7,011
+     - 17
+     - FAIL
+   * - slice-signoff (``signoff-slice-8``)
+     - 6,685
+     - 635
+     - SIGNOFF PASS
+   * - slice-floorplan, slice-utilization, slice-scan-shift
+     - 7,320
+     - 180
+     - pass
+   * - slice-order (6 threads, ``slice-order-7``)
+     - 6,685
+     - 8,066
+     - pass
+   * - slice-order-views
+     - 14,751
+     - 88
+     - pass
+   * - slice-order-signoff (``signoff-slice-eco-7``)
+     - 14,839
+     - 805
+     - SIGNOFF PASS
+   * - top-eco again, by hand at ``4993d0f`` (``top-eco-16``)
+     - 13,271
+     - 1,763
+     - pass
+   * - top-floorplan, reset-rtl, reset-gates, vt-share, by hand
+     - 15,034
+     - 119
+     - pass
+   * - top-signoff, by hand (``signoff-top-10``)
+     - 15,034
+     - 2,084
+     - SIGNOFF FAIL, clock slew
+   * - flat-timing, clock-insertion, by hand (``flat-final-7``)
+     - 15,153
+     - 1,214
+     - pass
+   * - top-order, by hand (``top-order-5``)
+     - 15,042
+     - 773
+     - pass
+   * - order-reset-gates, order-vt-share, order-flat-timing,
+       order-clock-insertion, by hand (``flat-order-2``)
+     - 15,815
+     - 1,379
+     - pass
+   * - top-order-signoff, by hand (``signoff-top-eco-5``)
+     - 15,815
+     - 1,928
+     - SIGNOFF FAIL, clock slew
+
+The slice reproduced the recorded runs: its detailed route went 14,758,
+2,049, 1,607, 65, 1, 1, 0 violations as in ``slice-route-6``, its sign-off
+read setup +15.4 ps, hold +5.3 ps and a drop of 0.67% (``signoff-slice-8``,
+record check 21 of 21), and the ordering ECO's slice stage read setup
++10.5 ps and hold +4.8 ps as in ``slice-order-6``, in 2 h 14 min against
+2 h 30 min before::
+
+    SIGNOFF PASS pwt_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pwt_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+(The lock check is not applicable in a clone outside the project's home.)
+
+The top did not reproduce ``top-route-10b``. Its synthesis was identical,
+but its floorplan stage's repair met 16 endpoints with setup misses where
+the database of ``top-route-10b`` had met 4: that top's floorplan had been
+made before its placement was redone by hand against the slice's
+global-route views (``make-signoff-1``), so the clean build placed a
+different netlist, and its tree differs. The top's ECO then stopped at
+once on a leaf that it names::
+
+    Error: eco.tcl, 605 eco_clock: no clock net clknet_1_0_0__16355__north2
+
+The split of that leaf had been set by hand for the tree of
+``top-route-10b``. At ``4993d0f`` the stage finds such leaves from the
+routed tree (``flow/top/clock_splits.tcl``: register loads spanning more
+than 60 um, in groups more than 20 um apart in x, a BUFx4f for each group),
+and its top branches were finished by hand from there, with the script's
+own commands and step log. ``top-eco-16`` split two leaves
+(``clknet_1_0__leaf__16355__north2``, 3 and 1 flops, and
+``clknet_leaf_16_clknet_tap_south0``, 17 and 9)::
+
+    eco: 574 cells added (4 BUFx12f_ASAP7_75t_SL, 566 BUFx2_ASAP7_75t_L, 4 BUFx4f_ASAP7_75t_SL), 0 resized, 484 swapped to another threshold voltage
+    eco: round 1, routed, slow setup: wns 15.2 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, routed, fast hold: wns 24.6 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+
+Its sign-off (``signoff-top-10``) passed every check but one, the record
+check included (23 of 23), with setup +15.2 ps, hold +24.6 ps and a drop of
+1.75%::
+
+    FAIL  clocks       14 of 16 items passed, 575 s
+    PASS  drc          3 of 3 items passed, 2081 s
+    SIGNOFF FAIL pwt_top (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The miss is clock slew at TT: 62.743 ps against 60 ps on 8 of 5,843 clock
+pins, worst ``u_allocator.wr_data[149]$_DFF_P_/CLK``. Its leaf,
+``clknet_leaf_19_clknet_tap_east``, is driven by a BUFx12f at
+(419.5, 108.1) um and loads 12 flops at y = 148 to 160 um and 9 at y = 45
+to 48 um, 115 um apart in y, which the grouping by x did not split. The
+ordering ECO's top stage on this database (``top-order-5``) and its
+sign-off (``signoff-top-eco-5``) carry the same miss and pass every other
+check, frozen and equivalence included::
+
+    SIGNOFF FAIL pwt_top_eco (not signed off): 28 passed; failed: clocks; not applicable: lock, antenna, rebuilt, levels, faults
+
+Flat, on the clean build's closed databases (``flat-final-7``) and on its
+ordering ECO databases (``flat-order-2``)::
+
+    flat-final-7  func  setup slow  WNS     15.2 ps  ...  PASS
+    flat-final-7  func  hold  fast  WNS      6.5 ps  ...  PASS
+    flat-final-7  Insertion delay, latest sink               576.7 ps  limit  595 ps  PASS
+    flat-final-7  Skew inside u_slice0                        75.8 ps  limit   80 ps  PASS
+    flat-final-7  Skew across the hierarchy                   85.7 ps  limit  100 ps  PASS
+    flat-order-2  func  setup slow  WNS     10.5 ps  ...  PASS
+    flat-order-2  func  hold  fast  WNS      6.4 ps  ...  PASS
+    flat-order-2  Skew inside u_slice0                        78.4 ps  limit   80 ps  PASS
+
+Shift passes in both (hold +6.5 ps and +6.4 ps). The reset simulation on
+gates passed on both, and the SLVT share was 4.66% in the slice and 2.82% in
+the top, and 5.72% in the changed slice.
