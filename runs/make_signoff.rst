@@ -639,6 +639,44 @@ ordering ECO databases (``flat-order-2``)::
     flat-order-2  func  hold  fast  WNS      6.4 ps  ...  PASS
     flat-order-2  Skew inside u_slice0                        78.4 ps  limit   80 ps  PASS
 
-Shift passes in both (hold +6.5 ps and +6.4 ps). The reset simulation on
+Shift passes in both (hold +6.5 ps and +6.4 ps). The top's scan shift of
+all 19 chains passed on ``top-eco-16`` (3,104 s) and on ``top-order-5``
+(2,958 s)::
+
+    scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (3104 s)
+    scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (2958 s)
+ The reset simulation on
 gates passed on both, and the SLVT share was 4.66% in the slice and 2.82% in
 the top, and 5.72% in the changed slice.
+
+Top: leaves grouped in x and y (``top-eco-17``, ``signoff-top-11``)
+--------------------------------------------------------------------
+
+At ``0f3ad4e`` a leaf's flops join a group when they lie within 20 um, in x
+plus y, of any of its members, so the east leaf's two rows 115 um apart are
+split too. On ``top-route-11`` the stage found six leaves and gave them 13
+BUFx4f (``top-eco-17``, 2,077 s at eight threads)::
+
+    eco_clock: 6 leaves span more than 60 um in groups over 20 um apart
+    eco_clock: 12 loads of clknet_leaf_19_clknet_tap_east behind clk_split_11_eco at (418.7, 153.3) um
+    eco_clock: 9 loads of clknet_leaf_19_clknet_tap_east behind clk_split_12_eco at (418.7, 46.7) um
+    eco: 583 cells added (4 BUFx12f_ASAP7_75t_SL, 566 BUFx2_ASAP7_75t_L, 13 BUFx4f_ASAP7_75t_SL), 0 resized, 515 swapped to another threshold voltage
+    eco: round 1, routed, slow setup: wns 15.2 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, routed, fast hold: wns 24.2 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+
+The other leaves are ``clknet_3_7_0_ring_clk_regs``,
+``clknet_1_0__leaf__16355__north2``, ``clknet_leaf_28_clknet_tap_west``,
+``clknet_leaf_30_clknet_tap_west`` and ``clknet_leaf_16_clknet_tap_south0``.
+Its whole sign-off (``signoff-top-11``, 1,155 s at twelve jobs beside the
+two scan shifts)::
+
+    PASS  clocks       16 of 16 items passed, 274 s
+    PASS  drc          3 of 3 items passed, 1151 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pwt_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +15.2 ps, hold +24.2 ps, a drop of 1.75%, the worst clock slew
+at TT 43.8 ps (against 62.7 ps in ``signoff-top-10``) and port skew at
+35.9 ps of 47.05 ps. Not yet run on ``top-eco-17``: the ordering ECO's top
+stage and its sign-off, flat timing, the clock measurement and the top's
+scan shift; those above ran on ``top-eco-16``.

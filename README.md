@@ -12,8 +12,10 @@ snoop finds after its third retry, is made as an ECO on the closed databases.
 ![Routed top after the ordering ECO (`top-order-4`): four slices in one row between the strips](runs/top_order.png)
 
 **Status: the closed design and the ordering ECO'd design both give SIGNOFF
-PASS at both levels, and the project's own checks pass on both. `make
-signoff` has not yet run in one piece, so release 1.0 is not declared.**
+PASS at both levels on the databases named below, and the project's own
+checks pass on both. `make signoff` has not yet run in one piece, and the top
+that a clean checkout builds is not the recorded one and is not yet signed
+off through its ordering ECO, so release 1.0 is not declared.**
 
 - Closed design: `SIGNOFF PASS pwt_slice` (`signoff-slice-7`, slice
   `slice-eco-21`) and `SIGNOFF PASS pwt_top` (`signoff-top-9`, top
@@ -28,13 +30,29 @@ signoff` has not yet run in one piece, so release 1.0 is not declared.**
   (`signoff-top-eco-4`, top `top-order-4`); flat timing, clock insertion and skew, the scan
   shift of all 19 chains, the reset simulation on gates and the SLVT share
   pass on the changed databases (`flat-order-1`, `own-order-1`).
-- Open (`signoff/pending`): `make signoff` in one piece. Its second run
-  (`make-signoff-2`) lost the top's detailed route to the kernel's
-  out-of-memory killer, with a hand-run ordering ECO route beside the run's
-  own two routes, and was stopped. The stage times are in
-  `runs/make_signoff.rst`; the whole, with the ordering ECO's new second
-  route, estimates at about 5 h 40 min. Release 1.0 waits for that run from
-  a clean checkout and `signoff run --release` on each level.
+- Open (`signoff/pending`): `make signoff` in one piece. Its third run
+  (`make-signoff-3`, commit `34d859a`, a clean clone alone on the machine)
+  rebuilt the slice exactly as recorded: `SIGNOFF PASS pwt_slice`
+  (`signoff-slice-8`) and `SIGNOFF PASS pwt_slice_eco`
+  (`signoff-slice-eco-7`), with the same slack, drop and router counts, and
+  its slice branch ran whole in 15,644 s. Its top placed differently from
+  `top-route-10b` (that top's floorplan had been made by an earlier stage
+  of the flow), and the top's ECO stopped on a clock leaf named for the
+  older tree. The ECO now finds long clock leaves from the routed tree
+  (`4993d0f`, `0f3ad4e`), and the top's branches were finished by hand. With
+  the first rule, the top missed clock slew at TT by 2.7 ps on 8 pins and
+  passed every other check (`signoff-top-10`, `signoff-top-eco-5`). With the
+  second, which groups a leaf's flops in x and y (`top-eco-17`), the clean
+  build's top gives `SIGNOFF PASS pwt_top` (`signoff-top-11`: setup
+  +15.2 ps, hold +24.2 ps, clock slew at TT 43.8 ps, drop 1.75%, record
+  23 of 23); its ordering ECO stage, flat timing and scan shift have not yet
+  run on it. The whole in one piece would take about 5 h 30 min
+  against about five hours (`runs/make_signoff.rst`). Release 1.0 waits for
+  that run from a clean checkout and `signoff run --release` on each level.
+- A listed weakness: the recorded closed top (`top-eco-14` on
+  `top-route-10b`) was built by hand over several commits and is not the
+  database that a clean checkout builds. Its figures stand for that
+  database; the clean build's figures are in `runs/make_signoff.rst`.
 - A listed weakness, not a failing check: the slice's views give each input
   scalar setup and hold constraints, written with no input transition, so
   the top's sign-off through the views is optimistic on paths into the
@@ -43,7 +61,8 @@ signoff` has not yet run in one piece, so release 1.0 is not declared.**
   more setup uncertainty at the slice clock pins, and flat timing passes
   (`flat-final-6`, `flat-order-1`). Views written at a stated input
   transition, with that transition as each input's limit, are the
-  cause-level fix and are not made.
+  cause-level fix and are not made. The top's own slow view carries none of
+  that margin (`views-margin-1`: written again without it, it is identical).
 
 The RTL was frozen at commit `11f17a2`. One change followed, for a failing
 test: the specification's start-up order loaded the reset value of
@@ -77,7 +96,7 @@ table, recorded in `runs/`; the commit of each run is in `runs/index.rst`.
 | Scan | full scan, every chain shifts | all 19 chains through the closed slice and `top-eco-14`, 2,836 bits each (`own-top-7`) | all 19 chains through the changed databases (`own-order-1`) |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis; 128 tags stand (`runs/first_synthesis.rst`) | 28,582 per slice at the patched RTL's synthesis; 965 cells added to the closed slice, 2 removed, 388 of another cell, 0 moved, 3,313 nets rerouted (`signoff-slice-eco-6`) |
 | Late ECO (ordering flag) | signs off at every level | | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level (`eco-bench-6`, `eco-model-1`); `doc/eco.rst` has the changes and timing |
-| `make signoff` wall time | about 4 hours, 5 with the late ECO | not run in one piece (`make-signoff-1` finished by hand, `make-signoff-2` stopped); stage times in `runs/make_signoff.rst` | as for the closed design |
+| `make signoff` wall time | about 4 hours, 5 with the late ECO | not run in one piece (`make-signoff-1` finished by hand, `make-signoff-2` stopped, `make-signoff-3` stopped at the top's ECO and finished by hand; its slice branch ran whole in 15,644 s); stage times in `runs/make_signoff.rst` | as for the closed design |
 
 The runs behind these figures, and the commit each ran at (flow and
 configuration as committed there; `runs/index.rst` has every run):
@@ -87,6 +106,7 @@ configuration as committed there; `runs/index.rst` has every run):
 | `slice-route-6` | `14c511a` | `top-route-10b` | `74d6788` |
 | `slice-eco-21`, `signoff-slice-7` | `74d6788` | `top-eco-14`, `signoff-top-9`, `flat-final-6`, `own-top-7` | `3464a57` |
 | `make-signoff-1` | `005927c` to `3464a57`, each step's in `runs/make_signoff.rst` | `make-signoff-2` | `8f68757` |
+| `make-signoff-3`, `signoff-slice-8`, `signoff-slice-eco-7` | `34d859a` | `top-eco-16`, `signoff-top-10`, `signoff-top-eco-5`; `top-eco-17`, `signoff-top-11` | `4993d0f`; `0f3ad4e` |
 | `slice-order-6` | `8f68757` (edit and first route), `df770be` (the rest) | `signoff-slice-eco-6` | `df770be` |
 | `top-order-4`, `signoff-top-eco-4` | `df770be` | `flat-order-1`, `own-order-1`, `handoff-8` | `df770be` |
 | `eco-bench-6` | `b42b134` | `function-2`, `first_synthesis`, `eco-model-1` | see the index |
@@ -105,7 +125,9 @@ for every variant of both levels (`handoff-7`, `handoff-8`).
 
 Open, in `signoff/pending`: `make signoff` in one piece with its wall time,
 and with it release 1.0, which also needs `signoff run --release` on each
-level. The views' scalar input constraints are a listed weakness (above),
+level. The top that a clean checkout builds has not yet been signed off
+through its ordering ECO with the present clock-leaf rule (`top-order-5`
+and `signoff-top-eco-5` ran on `top-eco-16`). The views' scalar input constraints are a listed weakness (above),
 covered by a margin in the flow.
 
 ## Tools
@@ -133,13 +155,13 @@ took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
 the slice placement, and about 29 minutes at commit `53a3005` while other
 runs held most of the machine (`ci-7`). At commit `c775d86`, on an idle
 machine, it took about 20 minutes (`ci-8`): the slice's placement now runs
-routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), at `4942789` in about 28 minutes on an idle machine (`ci-14`), at `c4d795d`, `e8a97ce` and `9b362fe` in 12 to 21 minutes (`ci-15` to `ci-17`), at `df770be` in about 16 minutes beside the top's ordering sign-off (`ci-18`), and at `ca998ac` in about 13 minutes on an idle machine (`ci-19`).
+routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), at `4942789` in about 28 minutes on an idle machine (`ci-14`), at `c4d795d`, `e8a97ce` and `9b362fe` in 12 to 21 minutes (`ci-15` to `ci-17`), at `df770be` in about 16 minutes beside the top's ordering sign-off (`ci-18`), at `ca998ac` in about 13 minutes on an idle machine (`ci-19`), and at `adc0ba6` in 826 s beside the top's ECO and sign-off (`ci-20`).
 
 ## Other targets
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Both levels from a clean checkout to GDS and through their ECO stages, the ordering ECO at both levels, the whole `signoff` runs of `pwt_slice`, `pwt_top`, `pwt_slice_eco` and `pwt_top_eco`, and the project's own scripts on the closed and on the changed databases, with each step's wall time in `build/signoff-all/times.csv`. The top places, builds its tree and routes against the slice's global-route views while the slice routes in detail; the top signs off as soon as its ECO is done, and the ordering ECO's slice stage runs beside the closed slice's sign-off. It runs outside CI and takes hours. It has not run in one piece: `make-signoff-1` stopped at the top's global route (since fixed) and was finished by hand, and `make-signoff-2` lost the top's detailed route to the out-of-memory killer beside a hand-run route and was stopped (`runs/make_signoff.rst`). |
+| `make signoff` | Both levels from a clean checkout to GDS and through their ECO stages, the ordering ECO at both levels, the whole `signoff` runs of `pwt_slice`, `pwt_top`, `pwt_slice_eco` and `pwt_top_eco`, and the project's own scripts on the closed and on the changed databases, with each step's wall time in `build/signoff-all/times.csv`. The top places, builds its tree and routes against the slice's global-route views while the slice routes in detail; the top signs off as soon as its ECO is done, and the ordering ECO's slice stage runs beside the closed slice's sign-off. It runs outside CI and takes hours. It has not run in one piece: `make-signoff-1` stopped at the top's global route (since fixed) and was finished by hand, `make-signoff-2` lost the top's detailed route to the out-of-memory killer beside a hand-run route and was stopped, and `make-signoff-3` stopped at the top's ECO on a clock leaf named for an older tree (since fixed) and was finished by hand (`runs/make_signoff.rst`). |
 | `make slice-order`, `make slice-order-views`, `make top-order` | The ordering ECO: the slice stage on the closed slice (patch, placement at its own site, in-place strengthening, route, slew buffers and a second route, swaps), its views, and the top's stage against them |
 | `make slice-eco`, `make top-eco` | The ECO stage of each level on its routed database, as the `eco` flow variant; their results are the closed databases that sign-off reads |
 | `make model` | Runs both Murphi models and their broken variants |
@@ -173,7 +195,7 @@ clock measurement passed, the top's scan shift of all 19 chains passed on
 (`own-top-6`, `flat-final-5`). On `top-eco-14`, with the flow's 60 ps margin
 at the slice pins, flat timing and the clock measurement pass, and so do the
 floorplan check, the reset simulation on gates, the SLVT share and the scan
-shift of all 19 chains (`flat-final-6`, `own-top-7`). On the ordering ECO'd databases (`slice-order-6` and the top's order variant) flat timing, the clock measurement, the reset simulation on gates, the SLVT share and the scan shift of all 19 chains pass (`flat-order-1`, `own-order-1`).
+shift of all 19 chains (`flat-final-6`, `own-top-7`). On the ordering ECO'd databases (`slice-order-6` and the top's order variant) flat timing, the clock measurement, the reset simulation on gates, the SLVT share and the scan shift of all 19 chains pass (`flat-order-1`, `own-order-1`). In `make-signoff-3`, on the clean build's closed slice and `top-eco-16`, the floorplan checks, the slice's utilization and scan shift, the reset simulation on gates, the SLVT share (slice 4.66%, top 2.82%), flat timing, the clock measurement and the top's scan shift of all 19 chains (3,104 s) pass (`flat-final-7`); on its ordering ECO databases (`slice-order-7`, `top-order-5`) the reset simulation on gates, the SLVT share, flat timing, the clock measurement and the top's scan shift of all 19 chains (2,958 s) pass (`flat-order-2`). These ran on `top-eco-16`'s database, not on `top-eco-17`'s.
 
 ## Layout of the repository
 
