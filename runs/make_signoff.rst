@@ -680,3 +680,7 @@ at TT 43.8 ps (against 62.7 ps in ``signoff-top-10``) and port skew at
 35.9 ps of 47.05 ps. Not yet run on ``top-eco-17``: the ordering ECO's top
 stage and its sign-off, flat timing, the clock measurement and the top's
 scan shift; those above ran on ``top-eco-16``.
+
+The routed picture of ``top-eco-17``'s database is ``runs/top_clean.png``,
+written with ``flow/common/picture.tcl`` (``PICTURE_ODB`` the clean build's
+``eco/6_final.odb``, ``PICTURE_WIDTH=600``, ``PICTURE_WIRES=1``).

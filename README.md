@@ -45,8 +45,8 @@ off through its ordering ECO, so release 1.0 is not declared.**
   second, which groups a leaf's flops in x and y (`top-eco-17`), the clean
   build's top gives `SIGNOFF PASS pwt_top` (`signoff-top-11`: setup
   +15.2 ps, hold +24.2 ps, clock slew at TT 43.8 ps, drop 1.75%, record
-  23 of 23); its ordering ECO stage, flat timing and scan shift have not yet
-  run on it. The whole in one piece would take about 5 h 30 min
+  23 of 23; picture `runs/top_clean.png`); its ordering ECO stage, flat
+  timing and scan shift have not yet run on it. The whole in one piece would take about 5 h 30 min
   against about five hours (`runs/make_signoff.rst`). Release 1.0 waits for
   that run from a clean checkout and `signoff run --release` on each level.
 - A listed weakness: the recorded closed top (`top-eco-14` on
@@ -107,6 +107,8 @@ configuration as committed there; `runs/index.rst` has every run):
 | `slice-eco-21`, `signoff-slice-7` | `74d6788` | `top-eco-14`, `signoff-top-9`, `flat-final-6`, `own-top-7` | `3464a57` |
 | `make-signoff-1` | `005927c` to `3464a57`, each step's in `runs/make_signoff.rst` | `make-signoff-2` | `8f68757` |
 | `make-signoff-3`, `signoff-slice-8`, `signoff-slice-eco-7` | `34d859a` | `top-eco-16`, `signoff-top-10`, `signoff-top-eco-5`; `top-eco-17`, `signoff-top-11` | `4993d0f`; `0f3ad4e` |
+| `views-margin-1` | `34d859a` | `top-order-5`, `flat-final-7`, `flat-order-2` (own checks of `make-signoff-3`) | `4993d0f` |
+| `ci-20` | `adc0ba6` | | |
 | `slice-order-6` | `8f68757` (edit and first route), `df770be` (the rest) | `signoff-slice-eco-6` | `df770be` |
 | `top-order-4`, `signoff-top-eco-4` | `df770be` | `flat-order-1`, `own-order-1`, `handoff-8` | `df770be` |
 | `eco-bench-6` | `b42b134` | `function-2`, `first_synthesis`, `eco-model-1` | see the index |
