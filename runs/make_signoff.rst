@@ -684,3 +684,27 @@ scan shift; those above ran on ``top-eco-16``.
 The routed picture of ``top-eco-17``'s database is ``runs/top_clean.png``,
 written with ``flow/common/picture.tcl`` (``PICTURE_ODB`` the clean build's
 ``eco/6_final.odb``, ``PICTURE_WIDTH=600``, ``PICTURE_WIRES=1``).
+
+Release bars on the clean build (``release-probe-1``, ``release-probe-2``)
+--------------------------------------------------------------------------
+
+Before the fourth run, ``signoff run --release`` ran on the third run's
+databases (slice ``slice-eco-22``, top ``top-eco-17``), from its work tree
+brought to commit ``cd16999`` with ``signoff/pending`` emptied in the work
+tree only (a release run accepts no open item), at ``nice 19`` beside the
+fourth run's first steps: ``pwt_slice`` at four jobs in 993 s
+(``release-probe-1``) and ``pwt_top`` at six jobs in 2,297 s
+(``release-probe-2``). Both reports carry ``release: true``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pwt_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 2296 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pwt_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The figures are those of ``signoff-slice-8`` and ``signoff-top-11``: slice
+setup +15.4 ps, hold +5.3 ps, drop 0.67%; top setup +15.2 ps, hold
++24.2 ps, clock slew at TT 43.8 ps, drop 1.75%. These probes only show that
+the release bars add nothing that the whole runs do not pass; they do not
+stand for the release, which runs on the fourth run's databases. The
+ordering ECO levels were not probed.
