@@ -178,9 +178,10 @@ pin, are:
    * - Skew across the hierarchy
      - 100 ps
 
-Measured flat at SS with extracted parasitics on the closed block (the top
-of ``top-eco-14`` with the slice of ``slice-eco-21``, run ``flat-final-6``),
-the tree gives:
+Measured flat at SS with extracted parasitics on the closed block as the
+release build makes it (the top of ``top-eco-18`` with the slice of
+``slice-eco-23``, run ``flat-final-8`` in ``make-signoff-4``), the tree
+gives:
 
 .. list-table::
    :header-rows: 1
@@ -190,16 +191,16 @@ the tree gives:
      - Measured
      - Limit
    * - Insertion delay, clock pin to the latest flop or macro
-     - 567.1 ps
+     - 577.3 ps
      - 595 ps
    * - Skew inside each slice
      - 75.8 ps
      - 80 ps
    * - Skew across the hierarchy
-     - 78.3 ps
+     - 86.7 ps
      - 100 ps
 
-The block's 31,366 sinks lie 488.9 to 567.1 ps after its clock pin.
+The block's 31,366 sinks lie 490.6 to 577.3 ps after its clock pin.
 The top's ECO puts a BUFx12f at each slice clock pin with two, two, one and
 one BUFx2 ahead of it, which brings the four pins to within 2.3 ps of each
 other, 285.3 to 287.6 ps after the block's clock pin (``top-eco-12``, whose
@@ -333,9 +334,10 @@ of both levels.
 
 As signed off, with the specification's 5% on-chip variation and the
 uncertainties above, each side of the boundary keeps the following slack
-(the slice's whole sign-off ``signoff-slice-7`` on ``slice-eco-21``, the
-top's ``signoff-top-9`` on ``top-eco-14`` through the slice's views, and flat
-timing of both levels ``flat-final-6``):
+(the release build's runs, ``make-signoff-4`` from a clean checkout: the
+slice's whole sign-off ``signoff-slice-9`` on ``slice-eco-23``, the top's
+``signoff-top-12`` on ``top-eco-18`` through the slice's views, and flat
+timing of both levels ``flat-final-8``):
 
 .. list-table::
    :header-rows: 1
@@ -347,11 +349,11 @@ timing of both levels ``flat-final-6``):
      - Flat
    * - Setup at SS, worst path
      - +15.4 ps
-     - +12.7 ps
-     - +13.5 ps, +28.9 ps on paths into the slices
+     - +15.2 ps
+     - +15.2 ps, +48.1 ps on paths into the slices
    * - Hold at FF, worst path
      - +5.3 ps
-     - +28.1 ps
+     - +24.2 ps
      - +6.5 ps
    * - Slew at every slice input pin
      - (budget)

@@ -708,3 +708,79 @@ setup +15.4 ps, hold +5.3 ps, drop 0.67%; top setup +15.2 ps, hold
 the release bars add nothing that the whole runs do not pass; they do not
 stand for the release, which runs on the fourth run's databases. The
 ordering ECO levels were not probed.
+
+Fourth run (``make-signoff-4``)
+-------------------------------
+
+``make signoff`` ran from a clean clone of commit ``cd16999`` in a work
+tree of its own under ``/var/cache``, with an empty build folder, started
+at 17:04:02. Beside it ran the two release probes above in its first hour
+(at ``nice 19``), and later the release runs of the closed levels (below).
+Its first steps took 26% to 51% longer than in ``make-signoff-3``, and a
+one-thread step that ran alone (``slice-gds``, 428 s against 328 s) took
+31% longer, so the machine ran slower than on the day of the third run.
+
+Closed design
+~~~~~~~~~~~~~
+
+The slice rebuilt exactly again: its detailed route went 14,758, 2,049,
+1,607, 65, 1, 1, 0 violations (in 5,444 s, against 4,289 s), and its
+sign-off read setup +15.4 ps, hold +5.3 ps, clock slew 27.0 ps and a drop
+of 0.67% (``signoff-slice-9``). The top's route repeated ``top-route-11``
+(11,107, 1,590, 1,033, 51, 1, 1, 0; ``top-route-12``), and its ECO, now in
+one piece, found the same six clock leaves (``top-eco-18``)::
+
+    eco_clock: 6 leaves span more than 60 um in groups over 20 um apart
+    eco: 583 cells added (4 BUFx12f_ASAP7_75t_SL, 566 BUFx2_ASAP7_75t_L, 13 BUFx4f_ASAP7_75t_SL), 0 resized, 515 swapped to another threshold voltage
+    eco: round 1, routed, slow setup: wns 15.2 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, routed, fast hold: wns 24.2 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: 0 cells added (), 0 resized, 32 swapped to another threshold voltage
+
+Sign-off of both closed levels::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pwt_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  clocks       16 of 16 items passed, 343 s
+    PASS  drc          3 of 3 items passed, 1484 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS pwt_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top read setup +15.2 ps, hold +24.2 ps, clock slew at TT 43.8 ps, port
+skew 35.9 ps of 47.05 ps and a drop of 1.75% (``signoff-top-12``). The
+project's own scripts on the closed databases (``own-top-8``,
+``flat-final-8``)::
+
+    check_floorplan: PASS start utilization: 52.3%, planned 54% +/- 2 points
+    check_floorplan: PASS aspect: 1.66:1, allowed 1.5 to 1.7
+    check_floorplan: PASS channel: u_slice0 to u_slice1: 11.88 um, at most 12.0 um
+    scan_shift: PASS: 4 chains in pwt_slice shift 1675 bits each
+    reset_xcheck: PASS
+    vt_share: PASS build/vt/pwt_slice_eco_6_final.v: SLVT 4.66% of 32791 cells (limit 32.0%)
+    vt_share: PASS build/vt/pwt_top_eco_6_final.v: SLVT 2.85% of 33675 cells (limit 32.0%)
+    func  setup slow  WNS     15.2 ps  TNS        0.0 ps  into slices     48.1 ps  out of slices     99.1 ps  violating boundary endpoints 0 of 3064  unannotated 0.000%  PASS
+    func  hold  fast  WNS      6.5 ps  TNS        0.0 ps  into slices     59.7 ps  out of slices     31.2 ps  violating boundary endpoints 0 of 3064  unannotated 0.000%  PASS
+    FLAT TIMING PASS
+    Insertion delay, latest sink               577.3 ps  limit  595 ps  PASS  u_merge.capture_data[27]$_DFF_P_/CLK
+    Skew inside u_slice0                        75.8 ps  limit   80 ps  PASS  6452 sinks, 490.6 to 566.4 ps
+    Skew across the hierarchy                   86.7 ps  limit  100 ps  PASS  31366 sinks, 490.6 to 577.3 ps
+    CLOCK INSERTION PASS
+    scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (2826 s)
+
+The reset simulation passed on the RTL and on the gates of both closed
+levels, and each slice's skew is 75.7 to 75.8 ps. The top's SLVT share and
+cell count differ from ``top-eco-17``'s (2.82% of 33,666 cells) by the
+second round's 32 swaps and nine cells.
+
+Release runs of the closed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once ``signoff-top-12`` had passed, ``signoff/pending`` was emptied in the
+run's work tree (its one row said that ``make signoff`` had not run in one
+piece, and matched no check) and ``signoff run --release`` ran on the
+closed levels at ``nice 10`` beside the ordering ECO's slice stage:
+``pwt_slice`` at three jobs in 1,348 s (``release-1``) and ``pwt_top`` at
+five jobs in 2,658 s (``release-2``), both with ``release: true`` and the
+figures of ``signoff-slice-9`` and ``signoff-top-12``::
+
+    SIGNOFF PASS pwt_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pwt_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
