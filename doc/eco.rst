@@ -55,7 +55,11 @@ filled database then takes threshold voltage swaps where setup or hold
 misses.
 
 The changes of the signed-off run (``slice-order-6``), from its change
-report and the sign-off's frozen check (``signoff-slice-eco-6``):
+report and the sign-off's frozen check (``signoff-slice-eco-6``). A clean
+checkout rebuilds that run exactly: the release build's ordering stage
+(``slice-order-8`` in ``make-signoff-4``) gave the same router counts,
+changes and figures, and its sign-off (``signoff-slice-eco-8``) the same
+frozen counts, setup +10.5 ps, hold +4.8 ps and a drop of 0.67%:
 
 .. list-table::
    :header-rows: 1
