@@ -207,7 +207,21 @@ same as the closed top's, since the ordering stage changed none.
      - +28.1
      - +28.1
 
-The flow's figures are the ECO stage's own (``top-eco-14`` and
+The release build (``make-signoff-4``, a clean checkout of ``cd16999``)
+builds a top of its own, whose ECO splits six long clock leaves
+(``top-eco-18``). Its ordering stage (``top-order-6``) again needed no
+repair: 0 cells added, resized or swapped, 0 nets rerouted, setup +15.2 ps
+and hold at FF +24.2 ps before and after. Its sign-off
+(``signoff-top-eco-6``) gives ``SIGNOFF PASS pwt_top_eco`` with the frozen
+check and equivalence passing and setup +15.2 ps, hold +24.2 ps, as the
+closed top's ``signoff-top-12``; the frozen check counts that top's own
+ECO rounds from its routed base: 583 cells added, 0 removed, 547 resized,
+0 moved and 935 nets rerouted. Flat timing across both changed levels
+passes with setup +10.5 ps and hold +6.4 ps, and the clock reaches its
+latest sink at 577.3 ps with 78.4 ps of skew inside each slice and
+86.7 ps across the hierarchy (``flat-order-3``).
+
+The table above gives the earlier recorded top. Its flow figures are the ECO stage's own (``top-eco-14`` and
 ``top-order-4``), whose setup includes the flow's 60 ps margin at the slice
 clock pins; the sign-off's are ``signoff-top-9`` and ``signoff-top-eco-4``, which gives
 ``SIGNOFF PASS pwt_top_eco`` with its frozen check (outline, ports, pins and

@@ -319,3 +319,18 @@ view's arcs come from the same paths, so they are expected to be
 unaffected too, but that was not run. The order variant was not written
 again either; its constraints differ from the eco variant's only in the
 constant on ``u_slice*/xmit_header[11]``.
+
+Release build (``handoff-9``)
+-----------------------------
+
+After ``make-signoff-4`` (commit ``cd16999``), ``make handoff`` ran in that
+run's work tree on its databases and wrote every variant of both levels
+(base, eco and order) in 760 s: eleven files in each of
+``build/handoff/slice/{base,eco,order}`` and
+``build/handoff/top/{base,eco,order}``, and each mode's SDC. Its last lines::
+
+    handoff: top, order variant at 6_final, into build/handoff/top/order, timed with the slice views in build/handoff/slice/order
+    handoff: top views complete in build/handoff/top/order
+
+The views were not compared with those of ``handoff-7`` and ``handoff-8``,
+whose top was the earlier recorded one.

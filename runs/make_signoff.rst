@@ -645,7 +645,8 @@ all 19 chains passed on ``top-eco-16`` (3,104 s) and on ``top-order-5``
 
     scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (3104 s)
     scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (2958 s)
- The reset simulation on
+
+The reset simulation on
 gates passed on both, and the SLVT share was 4.66% in the slice and 2.82% in
 the top, and 5.72% in the changed slice.
 
@@ -784,3 +785,228 @@ figures of ``signoff-slice-9`` and ``signoff-top-12``::
 
     SIGNOFF PASS pwt_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS pwt_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Ordering ECO
+~~~~~~~~~~~~
+
+The ordering ECO's slice stage rebuilt ``slice-order-6`` exactly again
+(``slice-order-8``): its first route went 9,867, 2,201, 1,915, 110, 9, 0
+violations and its second 594, 349, 345, 0, in 10,055 s (8,066 s in
+``make-signoff-3``; the release runs of the closed levels ran beside it).
+The top's ordering stage needed no repair on ``top-eco-18``
+(``top-order-6``)::
+
+    eco: round 1 reroutes 0 nets
+    eco: 0 cells added (), 0 resized, 0 swapped to another threshold voltage
+    eco: round 1, routed, slow setup: wns 15.2 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+    eco: round 1, routed, fast hold: wns 24.2 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+
+Sign-off of both changed levels::
+
+    PASS  frozen       7 of 7 items passed, 135 s
+    PASS  equiv        6 of 6 items passed, 159 s
+    SIGNOFF PASS pwt_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  equiv        6 of 6 items passed, 135 s
+    PASS  frozen       4 of 4 items passed, 172 s
+    SIGNOFF PASS pwt_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The slice read setup +10.5 ps, hold +4.8 ps, clock slew 28.0 ps, a drop of
+0.67% and frozen counts of 965 cells added, 2 removed, 388 of another cell,
+0 moved and 3,313 nets rerouted (``signoff-slice-eco-8``); the top read
+setup +15.2 ps, hold +24.2 ps, clock slew 43.8 ps, a drop of 1.75% and
+frozen counts, from its routed base through its own ECO rounds, of 583
+added, 0 removed, 547 resized, 0 moved and 935 nets rerouted
+(``signoff-top-eco-6``). The project's own scripts on the changed
+databases (``own-order-3``, ``flat-order-3``)::
+
+    vt_share: PASS build/vt/pwt_slice_order_6_final.v: SLVT 5.72% of 33755 cells (limit 32.0%)
+    vt_share: PASS build/vt/pwt_top_order_6_final.v: SLVT 2.85% of 33675 cells (limit 32.0%)
+    func  setup slow  WNS     10.5 ps  TNS        0.0 ps  into slices     50.5 ps  out of slices     87.9 ps  violating boundary endpoints 0 of 3068
+    func  hold  fast  WNS      6.4 ps  TNS        0.0 ps  into slices     57.7 ps  out of slices     28.2 ps  violating boundary endpoints 0 of 3068
+    Insertion delay, latest sink               577.3 ps  limit  595 ps  PASS  u_merge.capture_data[27]$_DFF_P_/CLK
+    Skew inside u_slice0                        78.4 ps  limit   80 ps  PASS  6457 sinks, 490.6 to 569.0 ps
+    Skew across the hierarchy                   86.7 ps  limit  100 ps  PASS  31386 sinks, 490.6 to 577.3 ps
+    scan_shift: PASS: 19 chains in pwt_top shift 2836 bits each (2895 s)
+
+The reset simulation on the changed gates passed, and flat timing and the
+clock measurement printed ``FLAT TIMING PASS`` and ``CLOCK INSERTION
+PASS``. The run ended::
+
+    signoff-all: wall time 22904 s; step times in build/signoff-all/times.csv
+    signoff-all: failed steps: none
+    signoff-all: 34 passed
+
+Release runs of the changed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``signoff/pending`` still empty in the run's work tree,
+``signoff run --release`` ran on the changed levels at ``nice 10``:
+``pwt_slice_eco`` at three jobs once its sign-off step was done, beside the
+top's ordering sign-off, in about 1,560 s (``release-3``), and
+``pwt_top_eco`` at eight jobs beside the last scan shift, in 1,819 s
+(``release-4``). Both carry ``release: true`` and the figures of
+``signoff-slice-eco-8`` and ``signoff-top-eco-6``::
+
+    SIGNOFF PASS pwt_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pwt_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Steps and wall time
+~~~~~~~~~~~~~~~~~~~
+
+From the run's ``times.csv`` (seconds from its start; every step ran from
+the script, none by hand):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (s)
+     - Time (s)
+     - Result
+   * - slice-place (14 threads)
+     - 0
+     - 726
+     - pass
+   * - top-synth
+     - 726
+     - 59
+     - pass
+   * - slice-cts
+     - 726
+     - 138
+     - pass
+   * - slice-grt
+     - 864
+     - 1,176
+     - pass
+   * - top-place (against the slice's global-route views)
+     - 2,045
+     - 569
+     - pass
+   * - top-cts
+     - 2,614
+     - 311
+     - pass
+   * - top-route (8 threads, ``top-route-12``)
+     - 2,925
+     - 3,295
+     - pass
+   * - slice-route (8 threads)
+     - 2,040
+     - 5,444
+     - pass
+   * - slice-gds
+     - 7,484
+     - 428
+     - pass
+   * - slice-eco (``slice-eco-23``)
+     - 7,912
+     - 490
+     - pass
+   * - top-gds
+     - 8,410
+     - 345
+     - pass
+   * - slice-signoff (``signoff-slice-9``)
+     - 8,402
+     - 737
+     - SIGNOFF PASS
+   * - slice-floorplan
+     - 9,139
+     - 16
+     - pass
+   * - slice-utilization
+     - 9,155
+     - 2
+     - pass
+   * - slice-scan-shift
+     - 9,157
+     - 218
+     - pass
+   * - top-eco (``top-eco-18``)
+     - 8,755
+     - 2,012
+     - pass
+   * - top-floorplan
+     - 10,767
+     - 2
+     - pass
+   * - reset-rtl
+     - 10,769
+     - 2
+     - pass
+   * - reset-gates
+     - 10,771
+     - 82
+     - pass
+   * - vt-share
+     - 10,853
+     - 4
+     - pass
+   * - flat-timing (``flat-final-8``)
+     - 10,857
+     - 754
+     - pass
+   * - clock-insertion
+     - 11,611
+     - 203
+     - pass
+   * - top-signoff (``signoff-top-12``)
+     - 10,767
+     - 1,488
+     - SIGNOFF PASS
+   * - top-scan-shift
+     - 11,814
+     - 2,827
+     - pass
+   * - slice-order (6 threads, ``slice-order-8``)
+     - 8,402
+     - 10,055
+     - pass
+   * - slice-order-views
+     - 18,457
+     - 95
+     - pass
+   * - top-order (``top-order-6``)
+     - 18,579
+     - 460
+     - pass
+   * - order-reset-gates
+     - 19,039
+     - 74
+     - pass
+   * - order-vt-share
+     - 19,113
+     - 7
+     - pass
+   * - slice-order-signoff (``signoff-slice-eco-8``)
+     - 18,552
+     - 816
+     - SIGNOFF PASS
+   * - order-flat-timing (``flat-order-3``)
+     - 19,120
+     - 690
+     - pass
+   * - order-clock-insertion
+     - 19,810
+     - 198
+     - pass
+   * - top-order-signoff (``signoff-top-eco-6``)
+     - 19,039
+     - 1,489
+     - SIGNOFF PASS
+   * - order-scan-shift
+     - 20,008
+     - 2,896
+     - pass
+
+The whole took 22,904 s (6 h 22 min) against the planned about five hours.
+Its longest chain is the slice's placement, global route and detailed route
+(7,484 s), the slice's GDS and ECO (918 s), the ordering ECO's slice stage
+(10,055 s), the changed slice's views, the top's ordering stage and the
+checks on the changed databases (1,551 s), and the top's scan shift of the
+changed databases (2,896 s). The top's branch finished its closed-design
+work at 14,641 s and then waited for the changed slice.
+
+``make handoff`` then wrote the eleven views of every variant of both levels
+from this run's databases in 760 s (``handoff-9``, in the hand-off record).
