@@ -40,7 +40,9 @@ databases, with nothing open (`release-1` to `release-4`). Commits after
   none of them a failing check, follow.
 - A goal missed, not a failing check: `make signoff` took 22,904 s
   (6 h 22 min) against the planned about five hours with
-  the late change. The longest chain is the ordering ECO's slice stage
+  the late change. The closed design's part, both levels to sign-off with
+  their own scripts, was done at 14,641 s (4 h 4 min) of that run, against
+  the planned about four hours. The longest chain is the ordering ECO's slice stage
   (10,055 s, two detailed routes at six threads, after the slice's own
   route of 5,444 s) followed by the top's
   ordering stage, its checks and the scan shift of its 19 chains
