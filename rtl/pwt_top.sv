@@ -149,7 +149,10 @@ module pwt_top (
     .rst_n_out (core_reset_n)
   );
 
-  pwt_reset_sync u_ring_reset_sync (
+  // The ring node takes a frame that starts in the first ring_clk cycle that
+  // begins with ring_rst_n high, so its reset is released by one register,
+  // which has the rest of the 10 ns cycle to resolve
+  pwt_reset_sync #(.Stages(1)) u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),

@@ -37,11 +37,25 @@ module slice_memory (
   logic [4:0]   address_set;
   logic [45:0]  address_write_data;
 
-  // Give intake writes priority, then snoops, then the transmit reader
+  logic         reader_waited;
+  logic         reader_turn;
+
+  // Give intake writes priority, then snoops, then the transmit reader, except
+  // that a first line read that waited in the cycle before goes ahead of a
+  // snoop, so that snoops in every cycle cannot hold it off. The reader then
+  // waits for the intake and at most one snoop, and a snoop for the intake and
+  // at most one line read.
   assign data_write = beat0_valid | beat1_valid;
-  assign snoop_read = snoop_pending & ~beat0_valid;
+  assign reader_turn = reader_waited & reader_first_pending & ~data_write;
+  assign snoop_read = snoop_pending & ~beat0_valid & ~reader_turn;
   assign reader_first_read = reader_first_pending & ~data_write & ~snoop_read;
   assign reader_second_read = reader_second_pending & ~data_write;
+
+  // The flag needs no reset: the reader is idle in reset, so it clears on the
+  // first edge
+  always_ff @(posedge core_clk) begin
+    reader_waited <= reader_first_pending & ~reader_first_read;
+  end
 
   // Select the line data address
   always_comb begin

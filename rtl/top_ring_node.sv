@@ -74,10 +74,14 @@ module top_ring_node (
   );
 
   // Track the byte position of the frame
-  // The frame logic has no reset. It restarts at every gap in ring_in_valid,
-  // so a frame that starts in the first cycle after a ring reset is handled
-  // while the reset synchronizer is still releasing.
-  assign command_ours = ring_in_data[7] & (ring_in_data[5:0] == NodeNumber);
+  // rst_n is released by one register, so the output and the frame logic
+  // leave reset together in the first ring_clk cycle that begins with
+  // ring_rst_n high, and a frame that starts in that cycle is handled. The
+  // byte position counts through a reset and restarts at every gap in
+  // ring_in_valid, so the framing of the bytes that pass stays intact. A frame
+  // with a byte in reset is not ours: its bytes after the release pass
+  // unchanged and write nothing.
+  assign command_ours = rst_n & ring_in_data[7] & (ring_in_data[5:0] == NodeNumber);
 
   always_ff @(posedge ring_clk) begin
     if (ring_in_valid) begin
@@ -85,8 +89,12 @@ module top_ring_node (
     end else begin
       byte_position <= 2'd0;
     end
-    if (ring_in_valid && (byte_position == 2'd0)) begin
+    if (!rst_n) begin
+      frame_ours <= 1'b0;
+    end else if (ring_in_valid && (byte_position == 2'd0)) begin
       frame_ours <= command_ours;
+    end
+    if (ring_in_valid && (byte_position == 2'd0)) begin
       frame_write <= ring_in_data[6];
     end
     if (ring_in_valid && (byte_position == 2'd1)) begin

@@ -36,6 +36,9 @@ declare -A STEPS=(
     [lock]="signoff lock"
     [top-function]="signoff run signoff/pwt_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-top-function"
     [slice-function]="signoff run signoff/pwt_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-slice-function"
+    [eco-src]="make eco-src"
+    [top-eco-function]="signoff run signoff/pwt_top_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-top-eco-function"
+    [slice-eco-function]="signoff run signoff/pwt_slice_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-slice-eco-function"
     [floorplan-selftest]="make check-floorplan-selftest"
     [slice-place]="make slice-place"
     [slice-floorplan-rules]="make slice-check-floorplan"
@@ -44,16 +47,28 @@ declare -A STEPS=(
     [top-synth]="make top-synth"
     [top-early]="make top-early-synth"
 )
-ORDER=(lock top-function slice-function floorplan-selftest slice-place slice-floorplan-rules slice-early
+ORDER=(lock top-function slice-function eco-src top-eco-function slice-eco-function floorplan-selftest slice-place slice-floorplan-rules slice-early
        slice-layout top-synth top-early)
 
 # Check the locked limits
 group lock
 
-# Run the bench and its checks on the RTL at both levels, beside the slice
-# flow through placement and the top's synthesis, which needs the slice's views
+# The released design is the ordering change: apply its patches, then run the
+# same checks on the patched copy at both levels
+eco_function() {
+    group eco-src
+    [ "$(cat build/ci/eco-src.status)" = passed ] || return 0
+    group top-eco-function &
+    group slice-eco-function &
+    wait
+}
+
+# Run the bench and its checks on the RTL and on the patched copy at both
+# levels, beside the slice flow through placement and the top's synthesis,
+# which needs the slice's views
 group top-function &
 group slice-function &
+eco_function &
 group floorplan-selftest slice-place slice-floorplan-rules slice-early slice-layout top-synth top-early &
 wait
 

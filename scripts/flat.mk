@@ -40,8 +40,9 @@ $(FLAT_LIBRARY_DIR)/libraries_%.txt:
 	test -s $@.tmp
 	mv $@.tmp $@
 
-# One session for each mode and check: setup at SS, hold at FF
-FLAT_SESSIONS ?= func_setup func_hold shift_setup shift_hold
+# One session for each mode, check and corner: setup at SS, hold at SS and at
+# FF. The sessions run side by side, FLAT_THREADS threads each.
+FLAT_SESSIONS ?= func_setup_slow func_hold_slow func_hold_fast shift_setup_slow shift_hold_slow shift_hold_fast
 FLAT_THREADS ?= 2
 FLAT_STA := sta -no_init -no_splash -exit
 FLAT_ENV = FLAT_OUT=$(FLAT_WORK) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
@@ -53,15 +54,14 @@ flat-timing: $(FLAT_LIBRARY_DIR)/libraries_slow.txt $(FLAT_LIBRARY_DIR)/librarie
 	mkdir -p $(FLAT_WORK)
 	rm -rf $(FLAT_WORK)/sessions $(FLAT_WORK)/flat_timing.txt
 	@for session in $(FLAT_SESSIONS); do \
-	  mode=$${session%_*}; \
-	  check=$${session#*_}; \
-	  if [ $$check = setup ]; then corner=slow; else corner=fast; fi; \
+	  IFS=_ read -r mode check corner <<< "$$session"; \
 	  echo "flat-timing: $$mode $$check at $$corner, log in $(FLAT_WORK)/$$session.log"; \
 	  FLAT_MODE=$$mode FLAT_CHECK=$$check FLAT_CORNER=$$corner \
 	  FLAT_LIBRARIES="$(call FLAT_LIBRARIES,$$corner)" FLAT_SDC="$(call FLAT_MODE_SDC,$$mode)" \
-	  $(FLAT_ENV) $(FLAT_STA) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_WORK)/$$session.log | \
-	  grep --line-buffered -E '^(flat_timing:|Error)'; \
-	done
+	  $(FLAT_ENV) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/$$session.log 2>&1 & \
+	done; \
+	wait; \
+	for session in $(FLAT_SESSIONS); do grep -hE '^(flat_timing:|Error)' $(FLAT_WORK)/$$session.log; done
 	FLAT_STEP=summary FLAT_SESSIONS="$(FLAT_SESSIONS)" $(FLAT_ENV) $(FLAT_STA) scripts/flat_timing.tcl
 
 # Measure the tree at SS in the functional mode
@@ -119,13 +119,13 @@ flat-timing-selftest:
 	@grep -qx "FLAT TIMING FAIL" build/flat/selftest/flat_timing.txt || \
 	  { echo "flat-timing-selftest: FAIL, no FLAT TIMING FAIL line"; exit 1; }
 	@echo "flat-timing-selftest: timing $(FLAT_BAD) without the slice SPEF"
-	@if $(FLAT_SELFTEST) FLAT_SESSIONS=func_setup FLAT_SLICE_SPEF=$(FLAT_BAD)/absent.spef flat-timing \
+	@if $(FLAT_SELFTEST) FLAT_SESSIONS=func_setup_slow FLAT_SLICE_SPEF=$(FLAT_BAD)/absent.spef flat-timing \
 	  > build/flat/selftest_spef.log 2>&1; then \
 	  echo "flat-timing-selftest: FAIL, the run without the slice SPEF passed"; exit 1; fi
 	@grep "missing SPEF $(FLAT_BAD)/absent.spef" build/flat/selftest/flat_timing.txt || \
 	  { echo "flat-timing-selftest: FAIL, the missing SPEF was not reported"; exit 1; }
 	@echo "flat-timing-selftest: timing $(FLAT_BAD) with the slice SPEF in place of the top's"
-	@if $(FLAT_SELFTEST) FLAT_SESSIONS=func_setup FLAT_TOP_SPEF=$(FLAT_BAD)/pwt_slice.spef flat-timing \
+	@if $(FLAT_SELFTEST) FLAT_SESSIONS=func_setup_slow FLAT_TOP_SPEF=$(FLAT_BAD)/pwt_slice.spef flat-timing \
 	  > build/flat/selftest_annotation.log 2>&1; then \
 	  echo "flat-timing-selftest: FAIL, the run without the top's parasitics passed"; exit 1; fi
 	@grep "of the drivers have loads and no parasitics" build/flat/selftest/flat_timing.txt || \

@@ -45,8 +45,8 @@ set mode [flat_setting FLAT_MODE]
 set check [flat_setting FLAT_CHECK]
 set corner [flat_setting FLAT_CORNER]
 set min_max [dict get {setup max hold min} $check]
-set session_file $session_dir/${mode}_$check.txt
-set report_file $out_dir/${mode}_$check.rpt
+set session_file $session_dir/${mode}_${check}_$corner.txt
+set report_file $out_dir/${mode}_${check}_$corner.rpt
 file delete $session_file $report_file
 
 # Write the session line and leave with its verdict

@@ -108,15 +108,18 @@ top_branch() {
 
     # Sign off the top at once, beside the project's own scripts on both
     # closed levels
+    # The scan shift is the longest of them, so it starts first, beside the rest.
     step top top-signoff signoff run signoff/pwt_top.toml -j $TOP_SIGNOFF_JOBS --out build/signoff/pwt_top &
     local signoff_job=$!
+    step top top-scan-shift make scan-shift-top SCAN_TOP_NETLIST=$TOP_FINAL SCAN_TOP_SLICE=$SLICE_FINAL &
+    local scan_job=$!
     step top top-floorplan make top-check-floorplan
     step top reset-rtl make reset-xcheck
     step top reset-gates make reset-xcheck RESET_XCHECK_SWAP="$TOP_FINAL $SLICE_FINAL"
     step top vt-share make vt-share VT_DATABASES="$SLICE_FINAL $TOP_FINAL"
     step top flat-timing make flat-timing
     step top clock-insertion make clock-insertion
-    step top top-scan-shift make scan-shift-top SCAN_TOP_NETLIST=$TOP_FINAL SCAN_TOP_SLICE=$SLICE_FINAL
+    wait $scan_job
     wait $signoff_job
     return 0
 }
@@ -134,13 +137,15 @@ top_order_branch() {
     local order_flat="FLAT_WORK=build/flat_order FLAT_TOP_RESULTS=$TOP_ORDER_DIR \
       FLAT_SLICE_RESULTS=$SLICE_ORDER_DIR FLAT_TOP_TOML=signoff/pwt_top_eco.toml \
       FLAT_SLICE_SDC=build/eco/src/constraints/slice/margins.sdc"
+    step top order-scan-shift make scan-shift-top SCAN_TOP_WORK=build/checks_order/scan_shift \
+      SCAN_TOP_NETLIST=$TOP_ORDER_DIR/6_final.odb SCAN_TOP_SLICE=$SLICE_ORDER_DIR/6_final.odb &
+    local scan_job=$!
     step top order-reset-gates make reset-xcheck CHECKS_WORK=build/checks_order \
       RESET_XCHECK_SWAP="$TOP_ORDER_DIR/6_final.odb $SLICE_ORDER_DIR/6_final.odb"
     step top order-vt-share make vt-share VT_DATABASES="$SLICE_ORDER_DIR/6_final.odb $TOP_ORDER_DIR/6_final.odb"
     step top order-flat-timing make flat-timing $order_flat
     step top order-clock-insertion make clock-insertion $order_flat
-    step top order-scan-shift make scan-shift-top SCAN_TOP_WORK=build/checks_order/scan_shift \
-      SCAN_TOP_NETLIST=$TOP_ORDER_DIR/6_final.odb SCAN_TOP_SLICE=$SLICE_ORDER_DIR/6_final.odb
+    wait $scan_job
     wait $signoff_job
     return 0
 }
