@@ -149,9 +149,9 @@ module pwt_top (
     .rst_n_out (core_reset_n)
   );
 
-  // The ring node takes a frame that starts in the first ring_clk cycle that
-  // begins with ring_rst_n high, so its reset is released by one register,
-  // which has the rest of the 10 ns cycle to resolve
+  // The ring reset is released synchronously to ring_clk, and one register
+  // times it, so that the ring node takes a frame that starts in the first
+  // ring_clk cycle that begins with ring_rst_n high
   pwt_reset_sync #(.Stages(1)) u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),

@@ -59,6 +59,13 @@ name = "scan_*"
 input_pct = [0, 35]
 output_pct = [0, 35]
 
+# The ring reset is released synchronously to ring_clk, with the ring inputs'
+# budget
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.5]
+
 [[timing.port]]
 name = "tx_*"
 modes = ["shift"]
@@ -94,14 +101,14 @@ output_ns = [0.0, 0.470]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_enable = 0, test_mode = 0 }
 stage = "layout"
-reason = "the flow swaps the top's registers for their scan twins after the floorplan and stitches chains 16 to 18 by placement, so those scan outputs are driven only in the layout; the clock gates from synthesis take test_mode on their test enable"
+reason = "the flow swaps the top's registers for their scan twins after the floorplan and stitches chains 16 to 18 by placement, so those scan outputs are driven only in the layout; the clock gates from synthesis take scan_enable on their test enable, as the flow's CLOCK_GATE_TEST_PORT sets"
 
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through the two-stage synchronizer of its own domain"
+reason = "the core reset is asserted asynchronously and released through the two-stage synchronizer of the core domain; the ring reset is released synchronously to ring_clk and timed on the north edge"
 
 [[crossing]]
 scheme = "other"

@@ -9,8 +9,9 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# Both resets are asserted asynchronously and released through synchronizer
-# stages in their own domain, so bound their wires by one core period and drop
-# hold.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {core_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# The core reset is asserted asynchronously and released through a two-stage
+# synchronizer, so bound its wire by one core period and drop hold. The ring
+# reset is released synchronously to ring_clk and has a budget on the north
+# edge.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

@@ -1,8 +1,9 @@
 # North edge: register ring and scan
 
 # Budget 4.5 ns on the ring
+# The ring reset is released synchronously, so it has the ring inputs' budget.
 set ring_edge [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring_edge -max 4500 $ring_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_inputs
