@@ -214,8 +214,11 @@ Resets and start-up
 -------------------
 
 Each clock domain has its own reset, ``core_rst_n`` and ``ring_rst_n``, both
-active low. Each is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Every register past the synchronizers resets
+active low, and each is asserted asynchronously. ``core_rst_n`` is released
+through a two-stage synchronizer. ``ring_rst_n`` must be released
+synchronously to ``ring_clk``, within the 4.5 ns budget of the ring inputs,
+because the ring node takes a frame in the first ``ring_clk`` cycle that
+begins with ``ring_rst_n`` high and one register times the release. Every register past the synchronizers resets
 synchronously, because no ASAP7 scan flop has an asynchronous reset, so keep
 both clocks running while a reset is low. Hold ``scan_enable`` and
 ``test_mode`` at 0 in functional operation, since ``test_mode`` bypasses both
@@ -260,7 +263,7 @@ its constraints.
      - 470 ps
      - 443 ps
      - ``core_clk``, 941 ps
-   * - ``ring_in_*``, ``ring_out_*``
+   * - ``ring_in_*``, ``ring_out_*``, the release of ``ring_rst_n``
      - 4.5 ns
      - 5.47 ns
      - ``ring_clk``, 10 ns
@@ -289,7 +292,7 @@ uncertainty. The chip must meet the following:
 
 The two clocks are asynchronous, and every path between them ends in a
 two-stage synchronizer or in data held stable from request to acknowledge.
-Those paths and the wires from ``core_rst_n`` and ``ring_rst_n`` are bound to
+Those paths and the wire from ``core_rst_n`` are bound to
 one ``core_clk`` period (941 ps in the functional mode), without clock latency
 and with no hold check.
 

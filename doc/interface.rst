@@ -28,8 +28,10 @@ Clocks and resets
      - Register ring clock, 10 ns, asynchronous to ``core_clk``.
    * - ``ring_rst_n``
      - in
-     - Ring reset, active low, handled like ``core_rst_n`` in the ``ring_clk``
-       domain.
+     - Ring reset, active low. Asserted asynchronously, released
+       synchronously to ``ring_clk`` within the ring inputs' budget (see the
+       integration guide), so that the ring node works from the first
+       ``ring_clk`` cycle that begins with ``ring_rst_n`` high (see Resets).
    * - ``scan_enable``
      - in
      - Scan shift enable. It also opens every clock gate, so that the whole
@@ -109,7 +111,8 @@ with exactly one completion on ``cpl_*`` once the host acknowledges it.
 configuration after the reset has arrived from the ring (see Resets).
 ``in_ready`` also falls when the line at the head of the intake waits for a
 free tag in its set. The intake holds two lines, so a few beats can still be
-taken after that.
+taken after that. At all other times ``in_ready`` is 1, except in the 6 cycles
+after such a line takes its tag.
 
 Completions (east edge)
 -----------------------
@@ -205,6 +208,11 @@ other write is waiting to be sent, a write's first beat appears on ``tx_*``
 within 20 cycles of the cycle in which its second beat was taken. This bounds
 the block's own share of the tag occupancy (see the specification).
 
+A write that waits to be read from the memories (a reissue, or a write released
+from blocked or promoted by a snoop) is delayed beyond the bounds in this
+document by up to two cycles for each line taken for its slice meanwhile,
+because intake writes take the slice's memories first.
+
 Host responses (west edge)
 --------------------------
 
@@ -228,8 +236,10 @@ Host responses (west edge)
      - 1
      - 0 for an acknowledge, 1 for a retry.
 
-An acknowledge of a tag in flight (sent, not yet answered) ends the write. Its
-completion follows on ``cpl_*`` and the tag becomes free.
+An acknowledge of a tag in flight (from 4 cycles before its first beat appears
+on ``tx_*`` until it is answered) ends the write. Its completion follows on
+``cpl_*`` and the tag becomes free. An answer presented 1 to 4 cycles before
+the first beat therefore answers that transmission.
 
 A retry of a tag in flight puts the write into backoff. The write keeps its
 tag, and its retry count (0 to 3, saturating, and restarted by the late change
@@ -240,8 +250,10 @@ the second, and so on, with ``BACKOFF3`` for every retry after the third. The
 wait is counted from the cycle in which the retry reaches the scheduler, so a
 reissue's first beat appears between ``BACKOFFn`` and ``BACKOFFn + 40`` cycles
 after the retry is presented, when credits are available and the class queue
-is not full. When the class queue is full, the retry uses the next class with
-room (class+1 up to 3, then class-1 down to 0) and that class's backoff. When
+is not full. Each class queue is a FIFO, so after ``BACKOFFn`` is lowered a
+retry can also wait until the entries queued before it with the old value fall
+due. When the class queue is full (128 retries), the retry uses the next class
+with room (class+1 up to 3, then class-1 down to 0) and that class's backoff. When
 all four queues are full, the write is sent again at once.
 
 A queue entry that a snoop made stale (the write was promoted and sent before
@@ -294,9 +306,9 @@ Snoops (west edge)
      - 1
      - 1 when the snoop found at least one write to its line and waited for it.
 
-The block holds up to 16 snoops. ``snp_ready`` is 1 while fewer than 16 are
-held, counting one taken in the same cycle, so every taken snoop is answered
-exactly once. ``snp_ready`` is 0 while the core is in reset and until the first
+The block holds up to 16 snoops. ``snp_ready`` is 1 in a cycle exactly when
+fewer than 16 of the snoops taken in earlier cycles were unanswered at its
+start, so every taken snoop is answered exactly once. ``snp_ready`` is 0 while the core is in reset and until the first
 configuration after it has arrived.
 
 A snoop looks up its line among the writes held by the block. Each write that
@@ -306,12 +318,18 @@ it finds is a hit:
   waiting for its backoff time.
 - A write that is retried while a snoop waits for it is sent again at once.
 - The answer has ``snp_answer_hit`` at 1 and is presented only after every
-  write found has been acknowledged.
+  write found has been acknowledged, within 8 cycles of the last of those
+  acknowledges, plus one cycle for each other answer presented meanwhile.
+
+"At once" means that the first beat appears within 24 cycles of the snoop, or
+of the retry, when credits are available and no other write is waiting to be
+sent.
 
 A snoop that finds nothing is answered with ``snp_answer_hit`` at 0. Without
 contention, the answer of such a miss is presented no later than 8 cycles
 after the snoop (7 in this design). A snoop is delayed (contention) by
-allocations in its slice, by older snoops to its slice, or by another answer
+allocations in its slice, by older snoops to its slice, by one cycle for each
+write that its slice reads from the memories to send, or by another answer
 presented in the same cycle.
 
 Answers are presented one per cycle. When several are due in one cycle, the
@@ -395,8 +413,8 @@ count back to 3, and that reissue carries the flag again.
        offered in the first ready cycle are taken, as after any core reset.
    * - A ring reset between the snoop and the flagged reissue
      - The count and the flag are not affected, and the flagged reissue is
-       sent as without the reset. A frame that starts in the first
-       ``ring_clk`` cycle after the reset is handled.
+       sent as without the reset. Frames after the reset are handled as
+       described under Resets.
 
 Registers
 ---------
@@ -450,8 +468,9 @@ The node number of this block is 1. Every byte is passed on one cycle later. A
 request whose node number is 1 is turned into a response: bit 7 of byte 0 is
 cleared, a write updates the register, and a read replaces bytes 2 and 3 with
 the register's value. A write leaves bytes 2 and 3 as they were. Any other
-frame, and a frame cut short by a gap in ``ring_in_valid``, passes unchanged and
-does nothing. A write to a read-only or unused address does nothing, and a read
+frame passes unchanged and does nothing. A frame cut short by a gap in
+``ring_in_valid`` writes no register, and its bytes before the gap leave as
+those of a whole frame. A write to a read-only or unused address does nothing, and a read
 of an unused address returns 0.
 
 .. list-table::
@@ -522,16 +541,22 @@ of an unused address returns 0.
      - read
      - 0
      - Bit 0 is 1 when the core has its configuration and its ports are
-       ready.
+       ready. Bits [15:1] read 0.
 
 The read-only registers live in the ``core_clk`` domain and reach the ring as
 periodic snapshots, so a read can return a value up to 64 ``core_clk`` cycles
-plus 8 ``ring_clk`` cycles old. They are cleared by a core reset.
+plus 8 ``ring_clk`` cycles old. They are cleared by a core reset. For 64
+``core_clk`` cycles plus 16 ``ring_clk`` cycles after a ring reset ends, a read
+can return a snapshot as old as the ring reset. Each event is counted within 8
+``core_clk`` cycles of its cycle at the ports.
 
 Configuration values (``BACKOFF0`` to ``BACKOFF3`` and ``TX_CREDITS``) cross to
 ``core_clk`` as one set. A set is sent after each write to one of them, and
-again whenever either domain leaves reset. The backoff values take effect for
-retries that reach the scheduler after the set arrives. ``TX_CREDITS`` is used
+again whenever either domain leaves reset. A set reaches the core within 16
+``ring_clk`` cycles of the last byte of the frame that wrote it, or of the end
+of a ring reset. The backoff values take effect for retries that reach the
+scheduler after the set arrives, behind the entries already queued in their
+class (see Host responses). ``TX_CREDITS`` is used
 only from the set that the ring node sends in answer to the core after a core
 reset, which holds every value written before the core left reset. Later sets do not
 change the credit count, so a ring reset or a rewrite of the same value in
@@ -555,8 +580,9 @@ A core reset alone (``core_rst_n`` low, ``ring_rst_n`` high):
 - clears the counters;
 - after the reset ends, waits for the ring node to send the configuration
   again. ``in_ready`` and ``snp_ready`` rise within 64 ``core_clk`` cycles plus
-  16 ``ring_clk`` cycles of the end of the reset, and a beat or snoop offered
-  in the first cycle in which they are 1 is taken.
+  16 ``ring_clk`` cycles of the end of the reset, counted from the later
+  release when the ring was in reset too, and a beat or snoop offered in the
+  first cycle in which they are 1 is taken.
 
 A line of which only the first beat was taken when the reset came is lost with
 the rest. Its second beat, offered again by the fabric after the reset, is
@@ -568,8 +594,10 @@ A ring reset alone (``ring_rst_n`` low, ``core_rst_n`` high):
   in progress. ``ring_out_valid`` is 0 while the ring is in reset;
 - lets traffic on every ``core_clk`` port go on. The backoff values return to
   their reset values for later retries, and the credit count is unchanged;
-- after the reset ends, a frame that starts in the first ``ring_clk`` cycle is
-  handled.
+- after the reset ends, handles a frame that starts in the first ``ring_clk``
+  cycle that begins with ``ring_rst_n`` high and passes it on whole. A frame
+  that started while ``ring_rst_n`` was low does nothing, and its bytes after
+  the release pass unchanged.
 
 Where requests meet
 -------------------
@@ -581,7 +609,9 @@ Where requests meet
      - Outcome
    * - Two or more writes to one line
      - Sent one at a time in acceptance order. Each waits for the acknowledge
-       of the one before, through any number of its retries.
+       of the one before, through any number of its retries. A write released
+       by that acknowledge is sent within 24 cycles of it, when credits are
+       available and no other write is waiting to be sent.
    * - A write's line is in a set whose four tags are busy
      - The write waits at the head of the intake, and ``in_ready`` falls when
        the intake is full. Lines behind it wait too.
@@ -589,8 +619,9 @@ Where requests meet
        other, or a snoop and a write still in the block but not yet sent
      - The order is free. If the snoop finds the write, its answer waits for
        that write's acknowledge.
-   * - A snoop and a write that was sent at least 24 cycles before the snoop
-       was presented, and is acknowledged after the snoop's lookup
+   * - A snoop and a write that was accepted at least 24 cycles before the
+       snoop was presented and sent before it, and is acknowledged after the
+       snoop's lookup
      - The snoop finds the write. ``snp_answer_hit`` is 1, and the answer is
        presented after that acknowledge. Without contention the lookup comes
        early enough that every such write acknowledged 4 or more cycles after

@@ -222,8 +222,8 @@ strip sees the request, grants the slice and forwards the two beats to
 
 A write that is not staged from the intake beats (released from blocked, woken,
 promoted, or new when the queue was full) is staged from the memories instead,
-in cycles that no write or snoop uses, and then requests the merge in the same
-way.
+and then requests the merge in the same way. Its line read waits for intake
+writes and at most one snoop (see Slice timing rules).
 
 Answers
 ~~~~~~~
@@ -421,8 +421,11 @@ Transmit
   new write that is ready when it arrives, and finds room, is staged straight
   from the intake beats, without a memory read. Every other ready write
   (released from blocked, woken, promoted, or a new write that found the queue
-  full) is staged by reading the data, byte-enable and address memories in
-  cycles that no write or snoop uses. Each newly staged line gives one cycle of
+  full) is staged by reading the data, byte-enable and address memories in a
+  cycle that no intake write uses. A snoop at the head of the queue reads
+  first, except that a first line read that waited in the cycle before goes
+  ahead of it. A line read therefore waits for intake writes and at most one
+  snoop, and snoops in every cycle cannot hold it off. Each newly staged line gives one cycle of
   ``xmit_request``. Lines leave the queue in the order in which they were
   staged. When ``xmit_grant`` is 1 in cycle ``g``, the slice presents the head
   line's beat 0 on ``xmit_*`` in cycle ``g+2`` and beat 1 in cycle ``g+3``, and
@@ -447,7 +450,8 @@ Responses and wakes
 Snoops
   A snoop enters a 16-entry queue in the slice, which can never overflow
   because the top holds at most 16 snoops. The queue's head reads all four
-  address memories in any cycle that no intake beat 0 uses them. Without
+  address memories in any cycle that no intake beat 0 and no waiting line read
+  uses them (see Transmit), so each line read delays it by at most one cycle. Without
   contention, a snoop on the slice's pins in cycle ``k`` reads the memories in
   cycle ``k+1``, compares in cycle ``k+2`` and gives ``snp_result_*`` in cycle
   ``k+4``. A way is a hit when its address matches and its state after that
@@ -1111,9 +1115,13 @@ sign-off configuration lists these points.
 Resets
 ------
 
-Each clock domain has its own reset port, asserted asynchronously and released
-through a two-stage synchronizer in its own domain. ``test_mode`` bypasses both
-synchronizers. Every other flop has a synchronous reset or none, because no
+Each clock domain has its own reset port, asserted asynchronously.
+``core_rst_n`` is released through a two-stage synchronizer. ``ring_rst_n`` is
+released synchronously to ``ring_clk``, with the budget of the ring inputs, and
+one register times the release, because the ring node must take a frame in the
+first ``ring_clk`` cycle that begins with ``ring_rst_n`` high. A two-stage
+release would leave that cycle's first byte to a node still in reset.
+``test_mode`` bypasses both reset registers. Every other flop has a synchronous reset or none, because no
 ASAP7 scan flop has an asynchronous reset. The top drives each slice's
 ``rst_n`` from a register, like every other slice input.
 
@@ -1150,8 +1158,8 @@ ASAP7 scan flop has an asynchronous reset. The top drives each slice's
    * - After the reset
      - The core asks for the configuration. ``in_ready`` and ``snp_ready``
        rise within 64 ``core_clk`` cycles plus 16 ``ring_clk`` cycles.
-     - The ring node sends a set, and a frame that starts in the first
-       ``ring_clk`` cycle is handled.
+     - The ring node sends a set. Frames are handled as the interface
+       describes under Resets.
 
 Start the block in this order:
 
