@@ -817,6 +817,7 @@ module pwt_tb;
     end
     progress($sformatf("reissue delays after the retry:%s", outcomes));
     drain(3000);
+    snoop_stream_reads();
 
     snoop_at_grant();
     snoop_every_tag();
@@ -920,6 +921,144 @@ module pwt_tb;
         fail($sformatf("%0d of 512 snoops on held writes answered hit", model.snoop_hits - hits));
     end
     drain(2000);
+  endtask
+
+  // Snoop stream to one slice
+  // While stream_slice names a slice, one snoop is offered in every cycle, each
+  // to a line of that slice with a random set and random upper bits. Address
+  // bit 45 is set, which no write of this run uses, so every snoop must miss.
+  int stream_slice = -1;
+  int stream_offered = 0;
+  int stream_ready_low = 0;
+
+  always @(negedge core_clk)
+    if (stream_slice >= 0) begin
+      if (!snp_ready)
+        stream_ready_low++;
+      if (snooper.pending() < 2) begin
+        snooper.push(wide_address({1'b1, 32'(random.next())}, random.range(0, 31), stream_slice));
+        stream_offered++;
+      end
+    end
+
+  // Line reads of each slice under a snoop in every cycle
+  // A woken or released write is staged by a line read, which a snoop in
+  // every cycle must not hold off. A write retried 20 cycles after its first
+  // beat must be reissued within its BACKOFF0 window, and a write blocked
+  // behind the one before it on its line must be sent within 24 cycles of
+  // that write's acknowledge. Each wait gives up after 800 cycles.
+  task automatic snoop_stream_reads();
+    int backoff = 100;
+    int release_limit = 24;
+    int wait_limit = 800;
+    int answered = snooper.answered;
+    int hits = snooper.hits;
+    int offered = stream_offered;
+    int ready_low = stream_ready_low;
+    progress($sformatf("a snoop in every cycle to each slice in turn, BACKOFF0 %0d, TX_CREDITS 64, credit delay 3",
+                       backoff));
+
+    // Load the credits with a core reset
+    write_register(REG_BACKOFF0, 16'(backoff));
+    write_register(REG_TX_CREDITS, 16'd64);
+    core_reset_pulse(6);
+    wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
+    host.credit_delay = 3;
+    step(CONFIG_SETTLE);
+
+    for (int slice = 0; slice < 4; slice++) begin
+      pwt_line write;
+      pwt_line older;
+      pwt_line younger;
+      pwt_write reissued;
+      pwt_write released;
+      pwt_write acknowledged;
+      longint start;
+      longint delay;
+      string reissue_seen = "no reissue";
+      string release_seen = "no release";
+
+      // Send a write during the stream and retry it
+      stream_slice = slice;
+      step(40);
+      write = send_line(line_address(next_upper(), 9 + slice, slice), '1);
+      host.plan(write.id, 20, 1);
+      host.plan(write.id, 20, 0);
+      wait_sent(write.id, 200);
+      reissued = written(write.id);
+      start = now();
+      while (reissued != null && reissued.sends < 2 && now() - start < wait_limit)
+        step(1);
+
+      // Time the reissue from the retry on rsp_* to its first beat on tx_*
+      if (reissued == null || reissued.retry_time < 0)
+        fail($sformatf("bench: write %0d in slice %0d never retried", write.id, slice));
+      else if (reissued.sends < 2)
+        fail($sformatf("%s not reissued within %0d cycles of its retry, with a snoop in every cycle",
+                       reissued.name(), now() - reissued.retry_time));
+      else begin
+        delay = reissued.last_send - reissued.retry_time;
+        reissue_seen = $sformatf("reissue %0d cycles after the retry", delay);
+        if (delay < backoff || delay > backoff + REISSUE_SLACK)
+          fail($sformatf("%s reissued %0d cycles after its retry with a snoop in every cycle, allowed %0d to %0d",
+                         reissued.name(), delay, backoff, backoff + REISSUE_SLACK));
+      end
+      stream_slice = -1;
+      wait_completed(write.id, 2000);
+      wait_snoops(400);
+
+      // Block a write behind another of its line, and stream once the first is sent
+      older = send_line(line_address(next_upper(), 17 + slice, slice), '1);
+      younger = send_line(older.address, '1);
+      host.plan(older.id, 600, 0);
+      host.plan(younger.id, 20, 0);
+      wait_sent(older.id, 200);
+      stream_slice = slice;
+      wait_completed(older.id, 800);
+      acknowledged = written(older.id);
+      released = written(younger.id);
+      start = now();
+      while (released != null && released.first_send < 0 && now() - start < wait_limit)
+        step(1);
+
+      // Time the release from the acknowledge on rsp_* to the first beat on tx_*
+      if (acknowledged == null || released == null || acknowledged.ack_time < 0)
+        fail($sformatf("bench: writes %0d and %0d in slice %0d not taken and acknowledged", older.id, younger.id,
+                       slice));
+      else if (released.first_send < 0)
+        fail($sformatf("%s not sent within %0d cycles of the acknowledge before it, with a snoop in every cycle",
+                       released.name(), now() - acknowledged.ack_time));
+      else begin
+        delay = released.first_send - acknowledged.ack_time;
+        release_seen = $sformatf("release %0d cycles after the acknowledge", delay);
+        if (delay > release_limit)
+          fail($sformatf("%s sent %0d cycles after the acknowledge before it with a snoop in every cycle, allowed %0d",
+                         released.name(), delay, release_limit));
+      end
+      stream_slice = -1;
+      wait_completed(younger.id, 2000);
+      wait_snoops(400);
+      progress($sformatf("slice %0d: %s, %s", slice, reissue_seen, release_seen));
+    end
+
+    // Check that every stream snoop missed and none was refused
+    progress($sformatf("%0d stream snoops, %0d answered, %0d hits, snp_ready low in %0d stream cycles",
+                       stream_offered - offered, snooper.answered - answered, snooper.hits - hits,
+                       stream_ready_low - ready_low));
+    if (snooper.answered - answered != stream_offered - offered)
+      fail($sformatf("%0d of %0d stream snoops answered", snooper.answered - answered, stream_offered - offered));
+    if (snooper.hits != hits)
+      fail($sformatf("%0d stream snoops to lines without a write answered hit", snooper.hits - hits));
+    if (stream_ready_low != ready_low)
+      fail($sformatf("snp_ready low in %0d cycles of the snoop stream", stream_ready_low - ready_low));
+
+    // Restore the run's backoff and credits
+    host.credit_delay = 1;
+    write_register(REG_BACKOFF0, 16'd400);
+    write_register(REG_TX_CREDITS, 16'd16);
+    core_reset_pulse(6);
+    wait_ready(READY_CORE_CYCLES + scoreboard.ring_allowance + 8);
+    step(CONFIG_SETTLE);
   endtask
 
   // 6. Snoop table full, answers due together, and snoop backlogs in every slice
