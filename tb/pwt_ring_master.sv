@@ -13,8 +13,7 @@ module pwt_ring_master
 
   longint ring_cycle = 0;
   bit checking = 0;
-  bit synchronized_first = 0;
-  bit synchronized_second = 0;
+  bit synchronized = 0;
   bit expect_valid = 0;
   int expect_position = 0;
   bit taken_last = 0;
@@ -24,6 +23,16 @@ module pwt_ring_master
   bit frame_seen[4];
   int frames_checked = 0;
   int frames_cut = 0;
+
+  // Output planned for each ring cycle of a release case
+  logic [8:0] planned_output[longint];
+  int planned_cycle[longint];
+  string release_case = "";
+  int release_bytes = 0;
+  int release_idle = 0;
+  real release_delay_ns = 0.0;
+  realtime edge_time = 0;
+  realtime rise_time = 0;
 
   logic drive_rst_n = 1'b1;
   logic drive_valid = 1'b0;
@@ -40,12 +49,20 @@ module pwt_ring_master
   // Drive the ring pins from a clocked process
   // The tasks below only set drive_*. Verilator does not always settle logic
   // behind a pin that a task assigns after an event control, so the pins
-  // change in this block alone, as the core-side models do.
+  // change in clocked blocks alone, as the core-side models do.
   always @(posedge ring_clk) begin
     ring_rst_n <= drive_rst_n;
     ring_in_valid <= drive_valid;
     ring_in_data <= drive_data;
   end
+
+  // Raise ring_rst_n a set delay after the edge in a release case
+  // Keep the delay out of the block above. It would make that block a timed
+  // process, which wakes in another order against the tasks that set drive_*
+  // on the same edge and moves their frames by a cycle.
+  always @(posedge ring_clk)
+    if (release_delay_ns > 0.0)
+      ring_rst_n <= #(release_delay_ns) 1'b1;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -56,6 +73,13 @@ module pwt_ring_master
       frame_seen[i] = 0;
     end
   end
+
+  // Time the last edge and the last release
+  always @(posedge ring_clk)
+    edge_time = $realtime;
+
+  always @(posedge ring_rst_n)
+    rise_time = $realtime;
 
   // Judge one frame once it is complete or cut short
   function automatic void judge(int length);
@@ -93,11 +117,30 @@ module pwt_ring_master
   // Every byte leaves exactly one cycle after it entered
   always @(posedge ring_clk) begin
     bit taken;
+    logic [8:0] planned;
     ring_cycle <= ring_cycle + 1;
+
+    // Compare the cycle that ends here with the release case's plan
+    if (planned_output.exists(ring_cycle)) begin
+      planned = planned_output[ring_cycle];
+      if (ring_out_valid !== planned[8])
+        model.error($sformatf("%s: ring_out_valid %b in cycle %0d, expected %b", release_case, ring_out_valid,
+                              planned_cycle[ring_cycle], planned[8]));
+      else if (planned[8] && ring_out_data !== planned[7:0])
+        model.error($sformatf("%s: ring_out_data %h in cycle %0d, expected %h", release_case, ring_out_data,
+                              planned_cycle[ring_cycle], planned[7:0]));
+      if (planned[8])
+        release_bytes++;
+      else
+        release_idle++;
+      planned_output.delete(ring_cycle);
+      planned_cycle.delete(ring_cycle);
+    end
+
     if (checking && model != null && ring_cycle >= 2) begin
       if (ring_rst_n && ring_out_valid !== expect_valid)
         model.error($sformatf("ring_out_valid %b, expected %b, ring cycle %0d", ring_out_valid, expect_valid, ring_cycle));
-      if (!ring_rst_n && synchronized_second == 0 && ring_out_valid !== 1'b0)
+      if (!ring_rst_n && synchronized == 0 && ring_out_valid !== 1'b0)
         model.error($sformatf("ring_out_valid during ring reset, ring cycle %0d", ring_cycle));
       if (ring_out_valid === 1'b1 && expect_valid) begin
         frame_out[expect_position] = ring_out_data;
@@ -108,7 +151,7 @@ module pwt_ring_master
     end
 
     // Frame boundaries on the input side
-    taken = ring_in_valid && ring_rst_n && synchronized_second;
+    taken = ring_in_valid && ring_rst_n && synchronized;
     if (taken_last && !taken && position != 0 && checking && model != null)
       judge(position);
     if (taken) begin
@@ -122,14 +165,10 @@ module pwt_ring_master
     expect_valid = taken;
     taken_last = taken;
 
-    // Model of the node's reset synchronizer
-    if (!ring_rst_n) begin
-      synchronized_first = 0;
-      synchronized_second = 0;
-    end else begin
-      synchronized_second = synchronized_first;
-      synchronized_first = 1;
-    end
+    // Model of the node's reset release
+    // Bytes are taken from the first cycle that begins with ring_rst_n high,
+    // the one that starts at the first edge to see it high.
+    synchronized = ring_rst_n;
   end
 
   // Send up to four bytes on consecutive cycles and return what came out
@@ -163,6 +202,75 @@ module pwt_ring_master
     drive_rst_n = 1'b1;
     @(posedge ring_clk);
     model.ring_reset();
+  endtask
+
+  // Bytes a frame leaves as when this node handles it
+  // Reads take the model's configuration registers, so release cases read no
+  // counter.
+  function automatic void answer(input logic [7:0] bytes[4], output logic [7:0] expected[4]);
+    expected = bytes;
+    if (bytes[0][7] && bytes[0][5:0] == 6'(NODE)) begin
+      expected[0] = bytes[0] & 8'h7F;
+      if (!bytes[0][6])
+        {expected[2], expected[3]} = model.config_value(bytes[1]);
+    end
+  endfunction
+
+  // Reset the ring, release it delay_ns after an edge and send a frame around the release
+  // Cycle 0 is the one in which ring_rst_n rises, so cycle 1 is the first that
+  // begins with it high. The frame's first byte goes in cycle first: from 1 on
+  // the node handles it, and a frame with a byte in reset passes unchanged.
+  // Each output cycle is planned here and compared by the monitor above.
+  task automatic reset_with_frame(input int hold, input real delay_ns, input int first, input logic [7:0] bytes[4]);
+    logic [7:0] expected[4];
+    bit handled = first >= 1;
+    release_case = $sformatf("frame %h %h %h %h from cycle %0d, ring reset %0d cycles, released %0d ps after an edge",
+                             bytes[0], bytes[1], bytes[2], bytes[3], first, hold, $rtoi(delay_ns * 1000.0 + 0.5));
+    expected = bytes;
+    @(negedge ring_clk);
+    for (int c = -hold - 1; c <= first + 5; c++) begin
+      int index;
+      int previous;
+      index = c - first;
+      previous = index - 1;
+
+      // Drive the cycle that starts at the next edge
+      drive_rst_n = c < -hold || c >= 1;
+      release_delay_ns = c == 0 ? delay_ns : 0.0;
+      drive_valid = index >= 0 && index < 4;
+      drive_data = drive_valid ? bytes[index] : 8'h00;
+
+      // Return the model to its reset values as the ring leaves reset
+      if (c == 0 || c == 1)
+        model.ring_reset();
+      if (c == 0 && handled)
+        answer(bytes, expected);
+
+      // Check that the pin rose as planned, since every case depends on it
+      if (c == 1 && (!ring_rst_n || rise_time - edge_time < delay_ns - 0.0005 ||
+                     rise_time - edge_time > delay_ns + 0.0005))
+        model.error($sformatf("bench: ring_rst_n rose %0d ps after the edge in %s",
+                              $rtoi((rise_time - edge_time) * 1000.0), release_case));
+
+      // Plan its output: the byte of the cycle before, if that began out of reset
+      if (c >= -hold) begin
+        planned_cycle[ring_cycle + 1] = c;
+        if (previous >= 0 && previous < 4 && c - 1 >= 1)
+          planned_output[ring_cycle + 1] = {1'b1, expected[previous]};
+        else
+          planned_output[ring_cycle + 1] = 9'h000;
+      end
+      @(negedge ring_clk);
+    end
+    release_delay_ns = 0.0;
+
+    // Wait for the last planned cycle to be compared
+    @(negedge ring_clk);
+    if (planned_output.size() != 0)
+      model.error($sformatf("bench: %0d planned ring cycles of %s never compared", planned_output.size(),
+                            release_case));
+    if (handled && bytes[0][7:6] == 2'b11 && bytes[0][5:0] == 6'(NODE))
+      model.register_written(bytes[1], {bytes[2], bytes[3]});
   endtask
 
   // Assert the ring reset and leave it asserted

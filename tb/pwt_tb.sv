@@ -1439,6 +1439,60 @@ module pwt_tb;
     model.strict = saved;
   endtask
 
+  // Ring resets alone in mid-traffic, each released 1 to 300 ps after an edge
+  // Every phase has a read, a write and a frame for another node from cycle 1,
+  // and a frame that is on the ring as the reset rises, started inside the
+  // reset with one to three of its bytes. The reset lasts one to six cycles.
+  task automatic release_frames();
+    real delays[4] = '{0.001, 0.050, 0.150, 0.300};
+    logic [7:0] others[4] = '{8'h85, 8'hC2, 8'hBF, 8'hC0};
+    int line_count = 0;
+    int quiet = 0;
+    int taken = fabric.lines_taken;
+    progress("ring resets released 1 to 300 ps after an edge, frames from cycle 1");
+    foreach (delays[k]) begin
+      logic [7:0] address = 8'(k);
+      logic [15:0] value = 16'h0100 * 16'(k + 1) + 16'h0023;
+      int ahead = k < 2 ? 1 : k;
+      for (int kind = 0; kind < 4; kind++) begin
+        int hold = 1 + (4 * k + kind) % 6;
+        int taken_before;
+
+        // Keep lines queued so that the core never goes quiet
+        while (fabric.pending() < 96) begin
+          void'(send_line(line_address(16'h1400, 0, 0) + 46'(64 * line_count), random_byte_enable()));
+          line_count++;
+        end
+        taken_before = fabric.lines_taken;
+
+        // Release with one frame, then read back what it addressed
+        case (kind)
+          0: ring.reset_with_frame(hold, delays[k], 1, '{8'h81, address, 8'h00, 8'h00});
+          1: begin
+            ring.reset_with_frame(hold, delays[k], 1, '{8'hC1, address, value[15:8], value[7:0]});
+            expect_register(address, value, "written in cycle 1 after a ring reset");
+          end
+          2: ring.reset_with_frame(hold, delays[k], 1, '{others[k], 8'h02, 8'h12, 8'h34});
+          default: begin
+            if (k % 2 == 0)
+              ring.reset_with_frame(hold, delays[k], 1 - ahead, '{8'hC1, address, 8'hAB, 8'hCD});
+            else
+              ring.reset_with_frame(hold, delays[k], 1 - ahead, '{8'h81, address, 8'h5A, 8'hA5});
+            expect_register(address, model.config_value(address), "after a frame that started in ring reset");
+          end
+        endcase
+        if (fabric.lines_taken == taken_before)
+          quiet++;
+      end
+      progress($sformatf("released %0d ps after the edge: %0d bytes and %0d idle cycles compared so far",
+                         $rtoi(delays[k] * 1000.0 + 0.5), ring.release_bytes, ring.release_idle));
+    end
+    progress($sformatf("%0d lines taken across the ring resets", fabric.lines_taken - taken));
+    if (quiet != 0)
+      fail($sformatf("bench: no line taken through %0d of the ring resets", quiet));
+    check_config();
+  endtask
+
   // 8. Ring reset alone and register access
   task automatic test_ring_reset();
     logic [15:0] value;
@@ -1471,6 +1525,7 @@ module pwt_tb;
     expect_register(REG_BACKOFF0, 16'd64, "BACKOFF0 after ring reset");
     check_config();
     step(150);
+    release_frames();
     progress("TX_CREDITS rewritten in mid-traffic");
     write_register(REG_TX_CREDITS, 16'd16);
     drain(6000);
