@@ -442,7 +442,7 @@
 +
 +  // Ring reset between a promotion at count 3 and its flagged reissue
 +  // The core goes on through a ring reset, so the reissue carries the flag.
-+  // A frame in the first ring cycle after the reset reads BACKOFF0's reset
++  // A frame in the second ring cycle after the reset reads BACKOFF0's reset
 +  // value.
 +  task automatic ordering_ring_reset();
 +    pwt_line lines[$];

@@ -1521,7 +1521,7 @@ module pwt_tb;
       void'(send_line(line_address(16'h1100, 0, 0) + 46'(64 * i), random_byte_enable()));
     step(200);
     ring.reset_pulse(3);
-    progress("frame in the first ring cycle after the reset");
+    progress("frame in the second ring cycle after the reset");
     expect_register(REG_BACKOFF0, 16'd64, "BACKOFF0 after ring reset");
     check_config();
     step(150);
