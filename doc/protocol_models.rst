@@ -132,7 +132,9 @@ cleared on completion.
 The model leaves out the attempt count (it changes no decision in the slice,
 and the message model carries it), the staging queue (any ready write may be
 granted, in any cycle), the data memories and beat 1 (apart from one line every
-two cycles), the register stages in the top (set to none, equal for release and
+two cycles), the line reads of writes staged from the memories (so the model
+never delays a snoop's read for one, which the block does by at most one cycle
+per line read), the register stages in the top (set to none, equal for release and
 result), and more than one snoop. The host may answer in the cycle after a
 grant and a wake may arrive in the cycle after its retry, which is earlier than
 the real block allows and so covers it.
