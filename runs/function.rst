@@ -285,3 +285,70 @@ so it is left as a survivor.
 
 The ``core_reset`` run also passed on the RTL from random starts 1 and 2. The
 slice's mutant and coverage checks and gate simulation were not repeated.
+
+First ring frame after a ring reset, and line reads under snoops
+----------------------------------------------------------------
+
+Two bench cases were added with the mends of the ring node's release and of
+the slice's memory arbitration. Each was run on the RTL before its mend (commit
+``9eecff9``) and after it.
+
+Run ``tb-ring-release-1`` is the ``ring_reset`` run with 16 ring resets alone in
+mid-traffic, held for 1 to 6 ``ring_clk`` cycles and released 1, 50, 150 or
+300 ps after a rising edge. In each one a read, a write or a frame for another
+node starts in the first cycle that begins with ``ring_rst_n`` high, or a frame
+is on ``ring_in_*`` as the reset rises, and every output cycle is compared with
+the byte and valid that the interface gives. The existing step after
+``reset_pulse`` started its frame in the second cycle, which is why it had
+passed. On the old RTL the run failed with 50 errors::
+
+  frame 81 00 00 00 from cycle 1, ring reset 1 cycles, released 1 ps after an edge: ring_out_valid 0 in cycle 2, expected 1
+  ERROR cycle 4104: ring byte 0 of frame 81 00 00 00 never left
+  ERROR cycle 4700: register 00 (after a frame that started in ring reset) reads abcd, expected 0040
+  ERROR cycle 5316: frame 81 01 5a a5 from cycle 0, ring reset 2 cycles, released 50 ps after an edge: ring_out_data 01 in cycle 3, expected 5a
+
+Run ``tb-snoop-stream-1`` is the ``snoop_race`` run with a snoop in every cycle
+to one slice at a time, each a miss, with ``BACKOFF0`` 100, ``TX_CREDITS`` 64
+and credits back 3 cycles after each beat. A write retried 20 cycles after its
+first beat must be reissued 100 to 140 cycles after the retry, and a write
+blocked behind the one before it on its line must be sent within 24 cycles of
+that one's acknowledge. On the old RTL it failed with 16 errors, four in each
+slice::
+
+  ERROR cycle 5501: write 205 (line 0000148024, tag 009(s0 w0 set9)) not reissued within 781 cycles of its retry, with a snoop in every cycle
+  ERROR cycle 6960: write 207 (line 00001480c4, tag none) not sent within 806 cycles of the acknowledge before it, with a snoop in every cycle
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL before the mends
+     - RTL after the mends
+   * - ``ring_reset`` run
+     - FAIL, 50 errors
+     - PASS, 57 bytes and 100 idle cycles compared
+   * - ``snoop_race`` run
+     - FAIL, 16 errors
+     - PASS
+   * - Reissue after the retry, each slice, under the snoop stream
+     - none within 781 cycles
+     - 119 cycles
+   * - Blocked write sent after the acknowledge, each slice
+     - none within 806 cycles
+     - 15 cycles
+   * - Stream snoops answered, hits, cycles with ``snp_ready`` at 0
+     - 9040, 0, 0
+     - 3236, 0, 0
+   * - The other runs
+     - PASS
+     - PASS
+
+Run ``function-5`` repeated the bench, coverage and mutant checks at every
+level on the mended RTL: ``pwt_slice`` at ``0d0c595``, and ``pwt_top``,
+``pwt_slice_eco`` and ``pwt_top_eco`` at ``74d2d23``. Each caught 29 of 30
+mutants and 20 of 20 in control logic, with the survivors described above
+(8 in the slice and 23 in the top). The slice's lines and branches are all
+covered (435 and 164), and the top's reach 99.7% of lines (1045 of 1048) and
+98.0% of branches (393 of 401). The branch that ``test_mode`` takes in the
+ring's reset register is one of the eight left, since no run releases the ring
+reset with ``test_mode`` at 1.

@@ -119,6 +119,7 @@ export CAP_MARGIN = 15
 # Routing layers: M1 to M6, supply pins on M6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(SLICE_FLOW)/fastroute.tcl
 
 # Finishing: the kit's memories have no layout
 export GDS_ALLOW_EMPTY = fakeram.*
