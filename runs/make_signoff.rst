@@ -1010,3 +1010,81 @@ work at 14,641 s and then waited for the changed slice.
 
 ``make handoff`` then wrote the eleven views of every variant of both levels
 from this run's databases in 760 s (``handoff-9``, in the hand-off record).
+
+Fifth run (``make-signoff-5``)
+------------------------------
+
+``make-signoff-5`` rebuilds both levels after the mends of the ring node's
+release and of the slice's line reads under snoops, in a clean clone under
+``/var/cache``. It was started three times before its slice reached global
+route, and then resumed in the same clone after each fix, so its step table
+below is that of the last start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Start
+     - Commit
+     - Outcome
+   * - 06:24
+     - ``9b06137``
+     - Stopped after two minutes to correct a constraint comment (``3b309fd``).
+   * - 06:26
+     - ``3b309fd``
+     - Stopped during the slice's tree. signoff's crossings check, run on
+       the top's synthesized netlist, rejected the ring reset's one-stage
+       release (``stage 1 of 2 (u_ring_reset_sync.stage_last) must feed one
+       flip-flop of its own clock and nothing else``) and a reset entry with
+       ``stages = 1`` (``stages is 2 or more``). The ring reset is now a
+       ``ring_clk`` input with the ring inputs' budget (``7a9c91e``), and the
+       crossings check passes 8 of 8 items on the same netlist.
+   * - 06:43
+     - ``7a9c91e``
+     - Slice placement 483 s and tree 99 s. The global route stopped after
+       1,366 s with GRT-0232 (see below).
+   * - 07:27
+     - ``c012eef``
+     - Resumed at the slice's global route with a 15% layer margin. The
+       router's reports were byte for byte those of the run before, because
+       ORFS reads ``FASTROUTE_TCL`` only in the floorplan, so the slice's
+       results from the floorplan on were deleted.
+   * - 07:37
+     - ``c012eef``
+     - Slice placement 496 s, tree, and global route 288 s with 0 overflow.
+
+Slice global route (``slice-grt-7a9c91e``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first global route reached 0 overflow only in its last extra iterations.
+After the timing repair (WNS -109.2 ps before, -45.7 ps after), the
+incremental route stopped::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Its report lists 123 cells with one to three tracks over, all between x 17
+and 24 um and y 168 and 186 um, above and beside the way 1 address macro
+(19.16 to 25.24 um by 175.34 to 186.54 um). The nets there are the address
+memories' write bus (``beat0_address``) and the north pins' data, which cross
+the four address macros along the north edge. With the platform's 25% margin
+a cell over the macro had six horizontal tracks. The slice now keeps a 15%
+margin on M2 to M6 (``flow/slice/fastroute.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 25% margin (``7a9c91e``)
+     - 15% margin (``c012eef``)
+   * - First global route
+     - 211 s, 0 overflow after the extra iterations
+     - 22 s, 0 overflow, 29.2% of the resources used
+   * - Setup WNS before and after the route's timing repair
+     - -109.2 ps, -45.7 ps
+     - -31.4 ps, +2.2 ps
+   * - Incremental route after the repair
+     - GRT-0232, 123 cells over
+     - 0 overflow
+   * - Step time
+     - 1,366 s, FAIL
+     - 288 s, pass

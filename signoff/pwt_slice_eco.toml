@@ -18,13 +18,14 @@ gds = "$order_results/6_final.gds"
 # Outline, ports, pins, placement and clock tree stay those of the closed slice
 # The ECO places its new cells in free rows around the locked rest and
 # routes only the nets whose pins changed, which lie on every routing layer,
-# so no layer is kept whole. The exceptions are the names in the closed
-# slice of slice-eco-18 and of its rebuild with the new power grid.
+# so no layer is kept whole. The swept tie is named as the closed slice of
+# make-signoff-5 names it (order: 1 cells swept: TIELOx1_ASAP7_75t_L 1), and a
+# closed slice built from other sources names it otherwise.
 [frozen]
 start = "$closed_odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_48210__3", "_46074_", "u_transmit.slot_order*", "u_transmit.xmit_header[11]*"]
-reason = "the top's floorplan, channels and views assume the closed slice's outline, pins and placement, which the ECO must not move; the exceptions are the two cells that the ECO sweeps (the tie on xmit_header[11] and a gate left without a load) and the five registers that it adds, which join the clock tree as new sinks"
+except = ["_48223__3", "u_transmit.slot_order*", "u_transmit.xmit_header[11]*"]
+reason = "the top's floorplan, channels and views assume the closed slice's outline, pins and placement, which the ECO must not move; the exceptions are the cell that the ECO sweeps (the tie on xmit_header[11]) and the five registers that it adds, which join the clock tree as new sinks"
 
 # Static IR drop at the workload's power in the functional mode
 [power]

@@ -131,9 +131,12 @@ slice-eco: $(addprefix $(SLICE_WORK)/views_eco/pwt_slice_,slow.lib fast.lib typi
 SLICE_ECO_SDC := constraints/slice/func.sdc constraints/slice/margins.sdc constraints/slice/boundary.sdc \
   constraints/slice/north.sdc constraints/slice/south.sdc
 
-# Route the changed nets in place (detailed), or alone with SLICE_ECO_ROUTER=scratch
-# The scratch router reads the slice's own LEFs and layers by default.
-SLICE_ECO_ROUTER ?= detailed
+# Route the changed nets alone (scratch), or in place with SLICE_ECO_ROUTER=detailed
+# The scratch router reads the slice's own LEFs and layers by default. In
+# place, the resizer builds its trees from the global router's routes, and on
+# the slice of make-signoff-5 it stopped there (RSZ-0074 on net _17384_), as
+# it had on the routed top.
+SLICE_ECO_ROUTER ?= scratch
 SLICE_ECO_WORK := $(SLICE_WORK)/objects/asap7/pwt_slice/eco/eco_route
 SLICE_ECO_ARGS = ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS) ECO_SDC="$(addprefix $(CURDIR)/,$(SLICE_ECO_SDC))"
 

@@ -162,8 +162,10 @@ as signed off.
 make ci
 ```
 
-It runs `signoff lock`, then three groups side by side:
-`signoff run --only lock,design,bench,mutants,coverage` for each level, and
+It runs `signoff lock`, then four groups side by side:
+`signoff run --only lock,design,bench,mutants,coverage` for each level,
+`make eco-src` followed by the same checks of `pwt_slice_eco` and
+`pwt_top_eco` on the patched copy that the ordering change builds from, and
 the floorplan check on a bad input followed by the slice flow through
 placement with its floorplan and scan check, `signoff run --early`, signoff's
 macro and supply-grid checks on the placed slice, and the top's synthesis with
@@ -173,7 +175,7 @@ took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
 the slice placement, and about 29 minutes at commit `53a3005` while other
 runs held most of the machine (`ci-7`). At commit `c775d86`, on an idle
 machine, it took about 20 minutes (`ci-8`): the slice's placement now runs
-routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), at `4942789` in about 28 minutes on an idle machine (`ci-14`), at `c4d795d`, `e8a97ce` and `9b362fe` in 12 to 21 minutes (`ci-15` to `ci-17`), at `df770be` in about 16 minutes beside the top's ordering sign-off (`ci-18`), at `ca998ac` in about 13 minutes on an idle machine (`ci-19`), at `adc0ba6` in 826 s beside the top's ECO and sign-off (`ci-20`), at `75ff5f9` in 997 s beside the last release run and scan shift (`ci-21`), and at `d442e74` in 815 s on an idle machine (`ci-22`).
+routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), at `4942789` in about 28 minutes on an idle machine (`ci-14`), at `c4d795d`, `e8a97ce` and `9b362fe` in 12 to 21 minutes (`ci-15` to `ci-17`), at `df770be` in about 16 minutes beside the top's ordering sign-off (`ci-18`), at `ca998ac` in about 13 minutes on an idle machine (`ci-19`), at `adc0ba6` in 826 s beside the top's ECO and sign-off (`ci-20`), at `75ff5f9` in 997 s beside the last release run and scan shift (`ci-21`), and at `d442e74` in 815 s on an idle machine (`ci-22`). With the ordering change's checks added it passed 13 of 13 at `c012eef` in about 880 s beside the slice's global route and the top's placement (`ci-23`).
 
 ## Other targets
 
@@ -190,7 +192,7 @@ routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in abo
 | `make handoff` | The hand-off views of both levels in every flow variant whose database exists: base, eco (the closed blocks) and order (the ordering ECO). Each has GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and each mode's SDC, in `build/handoff/<level>/<variant>/` (Larawag-PWT integration guide, section Hand-off views) |
 | `make reset-xcheck` | Four-state reset simulation of the RTL, or of gate netlists with `RESET_XCHECK_SWAP` |
 | `make scan-shift-slice`, `make scan-shift-top` | Scan shift simulation of the slice, and of the top through its slices |
-| `make flat-timing`, `make clock-insertion` | Both levels flat with extracted parasitics: setup at SS and hold at FF across the slice boundaries, and the clock insertion and skew from the corner pin |
+| `make flat-timing`, `make clock-insertion` | Both levels flat with extracted parasitics: setup at SS and hold at SS and at FF across the slice boundaries, in both modes, and the clock insertion and skew from the corner pin |
 | `make slice-check-floorplan`, `make top-check-floorplan`, `make slice-utilization` | Floorplan, channel, outline and scan rules, and the slice's utilization against its 54% start |
 | `make vt-share` | SLVT share of the netlists |
 | `make *-selftest` | Each own check run on a bad input, which must fail |
