@@ -138,7 +138,14 @@ SLICE_ECO_SDC := constraints/slice/func.sdc constraints/slice/margins.sdc constr
 # it had on the routed top.
 SLICE_ECO_ROUTER ?= scratch
 SLICE_ECO_WORK := $(SLICE_WORK)/objects/asap7/pwt_slice/eco/eco_route
-SLICE_ECO_ARGS = ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS) ECO_SDC="$(addprefix $(CURDIR)/,$(SLICE_ECO_SDC))"
+SLICE_ECO_ARGS = ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS) ECO_SDC="$(addprefix $(CURDIR)/,$(SLICE_ECO_SDC))" \
+  ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN)
+
+# Repair slew to 10% under the limit, as at the top
+# The scratch router's one round repairs on placement estimates of the nets
+# that it changes. With 5% the routed nets of make-signoff-5 left 4 pins at
+# 320.5 ps against 320 ps (signoff-slice-10).
+SLICE_ECO_SLEW_MARGIN ?= 10
 
 $(SLICE_ECO)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl $(SLICE_ECO_SDC) flow/slice/rail_vias.py \
   $(if $(filter scratch,$(SLICE_ECO_ROUTER)),$(wildcard flow/eco_route/*))
