@@ -1088,3 +1088,120 @@ margin on M2 to M6 (``flow/slice/fastroute.tcl``).
    * - Step time
      - 1,366 s, FAIL
      - 288 s, pass
+
+Slice and top through routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the 07:37 start, in seconds from that start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Seconds
+     - Result
+   * - slice-place
+     - 0
+     - 496
+     - pass
+   * - slice-cts
+     - 496
+     - 231
+     - pass
+   * - slice-grt
+     - 727
+     - 288
+     - pass, 0 overflow
+   * - top-synth
+     - 496
+     - 104
+     - pass
+   * - top-place
+     - 1,020
+     - 541
+     - pass, setup -0.5 ps
+   * - top-cts
+     - 1,561
+     - 297
+     - pass
+   * - top-route
+     - 1,858
+     - 3,662
+     - pass, 0 violations
+   * - slice-route
+     - 1,015
+     - 8,209
+     - pass, 0 violations
+   * - slice-gds
+     - 9,224
+     - 346
+     - pass
+   * - slice-eco
+     - 9,570
+     - 124
+     - FAIL, RSZ-0074
+
+The slice's detailed route took 8,209 s against 5,444 s in ``make-signoff-4``:
+17,541 violations after the first pass, 2,692 after the third, and five held
+through several single-thread passes before the last one cleared them. The
+top routed beside it in 3,662 s.
+
+Slice ECO (``slice-eco-24``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed slice started its ECO at setup -35.4 ps (38 endpoints) and 61 slew
+pins over 320 ps. Routing in place, the swaps mended setup, and
+``repair_design`` then stopped::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_37750_/Y' and net '_17384_' at grid (29925, 159885): found route to 1 pins, expected 2
+
+This is the fault for which the top routes its ECO with the scratch router.
+The slice's stage was run again by hand with ``SLICE_ECO_ROUTER=scratch``,
+which is now the slice's default (``2ce1a6a``). It added 4 buffers, swapped
+273 cells to another threshold voltage and routed the 8 changed nets alone::
+
+  eco: round 1, repaired, slow setup: wns 10.4 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+  eco: round 1, repaired, slew: 0 pins over the limit
+  eco: round 1, routed, slew: 4 pins over the limit
+  eco: 4 cells added (1 BUFx12_ASAP7_75t_L, 2 BUFx24_ASAP7_75t_L, 1 BUFx6f_ASAP7_75t_L), 0 resized, 273 swapped to another threshold voltage
+
+``make signoff`` was then started again in the same clone, and took every
+finished stage as it stood.
+
+Closed slice sign-off (``signoff-slice-10``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check passes except two::
+
+  FAIL  electrical   11 of 13 items passed, 174 s
+        fail slew/func/FF: 4 pins over; worst _45040_/A1 0.3205 ns (at most 0.32), _45039_/A 0.3205 ns (at most 0.32)
+  FAIL  record       20 of 21 items passed, 0 s
+        fail wire_length_um: 3.0856e+05, recorded as 3.1654e+05 (within 6.33e+03)
+  SIGNOFF FAIL pwt_slice (not signed off): 26 passed; failed: electrical, record
+
+Setup is +10.5 ps at SS and hold +4.7 ps at FF (+19.4 ps at SS), the clock
+slew at TT 36.5 ps, the drop 0.65%, and the bench, mutants (29 of 30, 20 of
+20), coverage (100% of lines and branches), gate simulation, equivalence,
+DRC and LVS pass. The record is of the earlier layout. ``runs/signoff.csv``
+is renewed from this slice with ``--record`` (``signoff-slice-10r``). The slew
+pins miss by 0.5 ps after the scratch router's one round, which repaired on
+placement estimates 5% under the limit. The slice's ECO now repairs 10% under
+it, as the top's does (``flow/slice/slice.mk``); that has not yet run. The
+slice's floorplan and utilization checks and its scan shift passed (229 s).
+
+Closed top and ordering ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the second start the top's branch placed the top again, because the
+slice's global-route views had been written again. The placement's database
+digests matched the earlier ones stage by stage (``3_6_place_repair_timing``
+``29ab0ed167a9e5eaf605`` both times), so the branch was stopped before its
+tree, the earlier tree and route were kept, and the top's GDS, ECO, sign-off
+and checks were run by hand with the commands of ``scripts/signoff.sh``. The
+top's GDS took 452 s.
+
+The ordering ECO's slice stage started on the closed slice. Its patch adds
+890 cells, 5 of them registers, and sweeps one, the tie on ``xmit_header[11]``
+(``_48223__3``), which ``signoff/pwt_slice_eco.toml`` now names in its frozen
+exceptions.

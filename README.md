@@ -11,6 +11,22 @@ snoop finds after its third retry, is made as an ECO on the closed databases.
 
 ![Routed top after the ordering ECO, as a clean checkout builds it (`top-order-6` in `make-signoff-4`, written by `flow/common/picture.tcl`; the ordering stage changed no top cell, and the picture is byte for byte that of `top-eco-17`): four slices in one row between the strips](runs/top_clean.png)
 
+**The design on main is not released.** Two faults of release 1.0 are mended
+in its RTL. The ring node now leaves reset in the first `ring_clk` cycle that
+begins with `ring_rst_n` high, so a frame that starts in that cycle is passed
+on whole, and `ring_rst_n` is released synchronously to `ring_clk` within the
+ring inputs' budget. In the slice, a line read that waited a cycle goes ahead
+of a snoop, so snoops in every cycle no longer hold off reissues and released
+writes. The bench has a test for each that fails on release 1.0's RTL
+(`tb-ring-release-1`, `tb-snoop-stream-1`, `runs/function.rst`). Flat timing
+now also times hold at SS, and CI runs the ordering change's checks. The
+mended design is being laid out in `make-signoff-5` (`runs/make_signoff.rst`).
+Its closed slice reached `signoff-slice-10`: every check passes except 4
+slew pins at 320.5 ps against 320 ps, for which the slice's ECO margin is now
+raised, untested. Its closed top, ordering ECO, flat timing and release runs
+have not finished. `signoff/pending` lists each open item, and the figures
+below, unless a row says otherwise, are release 1.0's.
+
 **Release 1.0 is the design at commit `cd16999`.** One `make signoff` from a clean
 checkout of commit `cd16999` (`make-signoff-4`, `runs/make_signoff.rst`)
 rebuilt both levels to GDS and through their ECO stages and the ordering
@@ -18,9 +34,7 @@ ECO, and gave `SIGNOFF PASS` for `pwt_slice`, `pwt_top`, `pwt_slice_eco`
 and `pwt_top_eco`; the project's own scripts passed on its closed and its
 changed databases. It took 22,904 s (6 h 22 min) of wall time. `signoff run --release`
 then gave `SIGNOFF PASS` on each of the four levels, on that run's
-databases, with nothing open (`release-1` to `release-4`). Commits after
-`cd16999` change only records, documents, the README, the picture and
-`signoff/pending`, which is empty.
+databases, with nothing open (`release-1` to `release-4`).
 
 - Closed design: `SIGNOFF PASS pwt_slice` (`signoff-slice-9`, slice
   `slice-eco-23`) and `SIGNOFF PASS pwt_top` (`signoff-top-12`, top
@@ -85,9 +99,10 @@ run and its commit.
 
 ## Targets
 
-The figures are from `make-signoff-4` (commit `cd16999`, a clean
-checkout) unless a row names another run; the release runs on its
-databases gave the same figures.
+The figures are release 1.0's, from `make-signoff-4` (commit `cd16999`, a
+clean checkout) unless a row names another run; the release runs on its
+databases gave the same figures. The mended design's figures so far follow
+the table.
 
 | Target | Limit | Closed design | Ordering ECO'd design |
 |---|---|---|---|
@@ -101,7 +116,7 @@ databases gave the same figures.
 | Slew and load | 320 ps | every pin within at both levels, the slice inputs at the top included (same runs) | the same (`signoff-slice-eco-8`, `signoff-top-eco-6`) |
 | Flat timing across both levels | 0 ps | setup +15.2 ps (+48.1 ps into the slices), hold +6.5 ps, shift passes (`flat-final-8`) | setup +10.5 ps (+50.5 ps into the slices), hold +6.4 ps, shift passes (`flat-order-3`) |
 | Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles (`signoff-slice-9`) | 7 cycles (`signoff-slice-eco-8`) |
-| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 for one stream, two streams 4 KB apart and four aligned streams (`signoff-slice-9`) | 2.000 (`signoff-slice-eco-8`) |
+| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 for one stream, for two streams 4 KB apart in the set order and for four 8 KB apart, each stream placed 1 MB further on so that no line is written twice (`signoff-slice-9`) | 2.000 (`signoff-slice-eco-8`) |
 | Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice (`signoff-top-12`) | 999 cycles (`signoff-top-eco-6`) |
 | SLVT share of cells | 32% | slice 4.66%, top 2.85% (`own-top-8`) | slice 5.72%, top 2.85% (`own-order-3`) |
 | Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um (`own-top-8`) | unchanged; frozen outline, ports and pins (`signoff-top-eco-6`) |
@@ -128,6 +143,25 @@ included):
 
 CI: `ci-21`, 10 of 10 steps in 997 s from a clean clone with an empty HOME at `75ff5f9`, beside the last release run and the scan shift.
 
+The mended design so far, from `make-signoff-5` (commit `c012eef`, the
+slice's ECO run by hand with the scratch router and a 5% slew margin):
+
+| Target | Limit | Mended closed slice (`signoff-slice-10`) |
+|---|---|---|
+| Core clock at SS, setup | 941 ps | +10.5 ps |
+| Hold at SS and FF | 0 ps | +19.4 ps at SS, +4.7 ps at FF |
+| Slew and load | 320 ps | 4 pins at 320.5 ps at FF (open) |
+| Clock slew at TT | 60 ps | 36.5 ps |
+| Static IR drop | 1% | 0.65% |
+| DRC, LVS, equivalence, gate simulation, bench, mutants, coverage | pass | pass |
+| Snoop lookup, throughput, tolerated round trip | 8 cycles, 2.0 cycles per line, 990 cycles | 7 cycles, 2.000, 999 cycles with 128 tags |
+
+Its closed top was routed with 0 router violations after placement at
+-0.5 ps. The ordering ECO on its closed slice sweeps one cell, the tie on
+`xmit_header[11]`, and adds 890. The rest of the run had not finished when
+this README was written.
+
+
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration guide
@@ -143,10 +177,20 @@ with `signoff run --release` at each level; `make handoff` for every
 variant of both levels (`handoff-7`, `handoff-8` on the earlier recorded
 databases, and `handoff-9` on the release build's).
 
-Open: nothing in `signoff/pending`. The wall time of `make signoff`
-(22,904 s) is over the planned about five hours, and the views' scalar
-input constraints are a listed weakness covered by a margin in the flow
-(both above).
+Closed on main since release 1.0: the two RTL mends with their tests, the
+interface, specification and integration guide rules that go with them, flat
+hold at SS in `make flat-timing`, and the ordering change's checks in CI.
+
+Open, each a row in `signoff/pending`: the mended design's layout and
+sign-off. Of `make-signoff-5`, only the closed slice is signed off, with 4
+slew pins 0.5 ps over; the closed top, the ordering ECO at both levels, flat
+timing (hold at SS among it) and the release runs have not finished, and the
+design has not been built by one `make signoff`. The pipeline model does not
+model the line reads, which can now delay a snoop by a cycle
+(`doc/protocol_models.rst`). For release 1.0, the wall time of `make signoff`
+(22,904 s) is over the planned about five hours, and the views' scalar input
+constraints are a listed weakness covered by a margin in the flow (both
+above).
 
 ## Tools
 
