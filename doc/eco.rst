@@ -9,6 +9,11 @@ specification, each under Ordering flag (late change). The change is made on
 the closed databases, so the frozen RTL and flow still rebuild the frozen
 design.
 
+The figures below are those of release 1.0's closed databases. On the closed
+slice of the mended design (``make-signoff-5``) the patch adds 890 cells and
+sweeps one, the tie on ``xmit_header[11]``. The rest of the stage has not yet
+been run to its end on that slice.
+
 Slice
 -----
 
