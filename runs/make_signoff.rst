@@ -1205,3 +1205,16 @@ The ordering ECO's slice stage started on the closed slice. Its patch adds
 890 cells, 5 of them registers, and sweeps one, the tie on ``xmit_header[11]``
 (``_48223__3``), which ``signoff/pwt_slice_eco.toml`` now names in its frozen
 exceptions.
+
+The top's ECO (``top-eco-19``) finished its first stage, the clock mends and
+repair in the ``eco_clock`` variant: 1,443 cells added (1,429 of them BUFx2),
+360 swapped, and 2,335 nets routed by the scratch router::
+
+  eco: round 1, routed, slow setup: wns 10.9 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+  eco: round 1, routed, slow hold: wns 37.2 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+  eco: round 1, routed, fast hold: wns 23.2 ps, tns 0.0 ps, 0 failing, 0 under 0.0 ps
+  eco: round 1, routed, slew: 0 pins over the limit
+
+Its second stage, the top's sign-off, flat timing, the clock measurement, the
+top's scan shift and the ordering ECO's route had not finished when the
+session's runs stopped. They are the open items of ``signoff/pending``.

@@ -157,7 +157,8 @@ slice's ECO run by hand with the scratch router and a 5% slew margin):
 | Snoop lookup, throughput, tolerated round trip | 8 cycles, 2.0 cycles per line, 990 cycles | 7 cycles, 2.000, 999 cycles with 128 tags |
 
 Its closed top was routed with 0 router violations after placement at
--0.5 ps. The ordering ECO on its closed slice sweeps one cell, the tie on
+-0.5 ps, and the first stage of its ECO ended at setup +10.9 ps and hold
++37.2 ps at SS and +23.2 ps at FF, with no slew pin over (`top-eco-19`). The ordering ECO on its closed slice sweeps one cell, the tie on
 `xmit_header[11]`, and adds 890. The rest of the run had not finished when
 this README was written.
 
@@ -219,7 +220,7 @@ took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
 the slice placement, and about 29 minutes at commit `53a3005` while other
 runs held most of the machine (`ci-7`). At commit `c775d86`, on an idle
 machine, it took about 20 minutes (`ci-8`): the slice's placement now runs
-routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), at `4942789` in about 28 minutes on an idle machine (`ci-14`), at `c4d795d`, `e8a97ce` and `9b362fe` in 12 to 21 minutes (`ci-15` to `ci-17`), at `df770be` in about 16 minutes beside the top's ordering sign-off (`ci-18`), at `ca998ac` in about 13 minutes on an idle machine (`ci-19`), at `adc0ba6` in 826 s beside the top's ECO and sign-off (`ci-20`), at `75ff5f9` in 997 s beside the last release run and scan shift (`ci-21`), and at `d442e74` in 815 s on an idle machine (`ci-22`). With the ordering change's checks added it passed 13 of 13 at `c012eef` in about 880 s beside the slice's global route and the top's placement (`ci-23`).
+routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), at `4942789` in about 28 minutes on an idle machine (`ci-14`), at `c4d795d`, `e8a97ce` and `9b362fe` in 12 to 21 minutes (`ci-15` to `ci-17`), at `df770be` in about 16 minutes beside the top's ordering sign-off (`ci-18`), at `ca998ac` in about 13 minutes on an idle machine (`ci-19`), at `adc0ba6` in 826 s beside the top's ECO and sign-off (`ci-20`), at `75ff5f9` in 997 s beside the last release run and scan shift (`ci-21`), and at `d442e74` in 815 s on an idle machine (`ci-22`). With the ordering change's checks added it passed 13 of 13 at `c012eef` in about 880 s beside the slice's global route and the top's placement (`ci-23`), and at `918e711` in about 930 s beside the top's ECO (`ci-24`).
 
 ## Other targets
 
