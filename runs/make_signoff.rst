@@ -1218,3 +1218,10 @@ repair in the ``eco_clock`` variant: 1,443 cells added (1,429 of them BUFx2),
 Its second stage, the top's sign-off, flat timing, the clock measurement, the
 top's scan shift and the ordering ECO's route had not finished when the
 session's runs stopped. They are the open items of ``signoff/pending``.
+
+Pictures of this run: ``runs/slice_mended.png`` is the closed slice of
+``slice-eco-24``, written by the slice's ECO stage with
+``flow/common/picture.tcl``. ``runs/top_mended.png`` is the routed top after
+the first stage of ``top-eco-19``, the flow's ``final_routing`` image of the
+``eco_clock`` variant scaled to 800 pixels wide with ImageMagick's
+``convert``.

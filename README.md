@@ -158,7 +158,9 @@ slice's ECO run by hand with the scratch router and a 5% slew margin):
 
 Its closed top was routed with 0 router violations after placement at
 -0.5 ps, and the first stage of its ECO ended at setup +10.9 ps and hold
-+37.2 ps at SS and +23.2 ps at FF, with no slew pin over (`top-eco-19`). The ordering ECO on its closed slice sweeps one cell, the tie on
++37.2 ps at SS and +23.2 ps at FF, with no slew pin over (`top-eco-19`).
+Pictures of the mended slice and top are `runs/slice_mended.png` and
+`runs/top_mended.png`. The ordering ECO on its closed slice sweeps one cell, the tie on
 `xmit_header[11]`, and adds 890. The rest of the run had not finished when
 this README was written.
 
