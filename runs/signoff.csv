@@ -6,18 +6,18 @@ pwt_slice,bench_snoop_cycles,7
 pwt_slice,bench_snoop_cycles_streaming,7
 pwt_slice,bench_streams_cycles_per_line,2
 pwt_slice,bench_tags_per_slice,128
-pwt_slice,cell_area_um2,4910.68
+pwt_slice,cell_area_um2,4912.63
 pwt_slice,core_area_um2,15024.7
 pwt_slice,die_area_um2,15605
 pwt_slice,excepted_endpoints,0
 pwt_slice,exceptions,4
-pwt_slice,hold_slack_ns,0.004733
+pwt_slice,hold_slack_ns,0.004875
 pwt_slice,period_ns,0.941
-pwt_slice,power_mw,42.5981
-pwt_slice,setup_slack_ns,0.010462
+pwt_slice,power_mw,42.6083
+pwt_slice,setup_slack_ns,0.010538
 pwt_slice,synth_cells,28136
 pwt_slice,timed_endpoints,27836
-pwt_slice,wire_length_um,308562
+pwt_slice,wire_length_um,308532
 pwt_slice_eco,bench_cycles_per_line,2
 pwt_slice_eco,bench_interleave_cycles_per_line,2
 pwt_slice_eco,bench_round_trip_cycles,999
