@@ -169,18 +169,14 @@ pin, are:
      - Value
    * - Insertion delay to every flop and macro
      - 595 ps
-   * - Trunk and tap to each slice's clock pin
-     - 250 ps
-   * - Slice clock pin to every flop and macro in the slice
-     - 300 ps
    * - Skew within a slice
      - 80 ps
    * - Skew across the hierarchy
      - 100 ps
 
-Measured flat at SS with extracted parasitics on the closed block as the
-release build makes it (the top of ``top-eco-18`` with the slice of
-``slice-eco-23``, run ``flat-final-8`` in ``make-signoff-4``), the tree
+Measured flat at SS with extracted parasitics on the closed block as
+``make signoff`` builds it (the top of ``top-eco-20`` with the slice of
+``slice-eco-25``, run ``flat-final-9`` in ``make-signoff-6``), the tree
 gives:
 
 .. list-table::
@@ -191,20 +187,28 @@ gives:
      - Measured
      - Limit
    * - Insertion delay, clock pin to the latest flop or macro
-     - 577.3 ps
+     - 583.8 ps
      - 595 ps
+   * - Trunk and tap, clock pin to each slice's clock pin
+     - 287.8 to 292.8 ps
+     -
+   * - Slice clock pin to the slice's latest flop or macro
+     - 286.2 to 286.4 ps
+     -
+   * - Reserve left under the insertion limit
+     - 11.2 ps
+     -
    * - Skew inside each slice
-     - 75.8 ps
+     - 78.9 ps
      - 80 ps
    * - Skew across the hierarchy
-     - 86.7 ps
+     - 88.6 ps
      - 100 ps
 
-The block's 31,366 sinks lie 490.6 to 577.3 ps after its clock pin.
-The top's ECO puts a BUFx12f at each slice clock pin with two, two, one and
-one BUFx2 ahead of it, which brings the four pins to within 2.3 ps of each
-other, 285.3 to 287.6 ps after the block's clock pin (``top-eco-12``, whose
-clock buffers ``top-eco-14`` keeps). The block's Liberty view is written
+The block's 31,370 sinks lie 495.3 to 583.8 ps after its clock pin; the
+latest is a top flop (``u_merge.request[2]``). The top's ECO puts a BUFx12f
+at each slice clock pin with two, two, one and one delay buffers ahead of
+it, which brings the four pins to within 4.9 ps of each other. The block's Liberty view is written
 with the tree propagated, so its clock-to-output arcs include the insertion.
 
 ``ring_clk`` runs at 10 ns, asynchronous to ``core_clk``, and has a small tree

@@ -877,31 +877,42 @@ Clock insertion and skew
 
 Insertion delay is at most 595 ps at SS from the ``core_clk`` pin to every flop
 and macro. Skew is at most 80 ps within a slice and 100 ps across the
-hierarchy. The trunk and each slice's own tree share them as follows.
+hierarchy. These three are the limits. The trunk and each slice's own tree
+share the insertion delay as built below, measured flat at SS with extracted
+parasitics on the closed block (``make clock-insertion``, run ``flat-final-9``
+in ``make-signoff-6``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Part
-     - Budget (ps)
+     - As built (ps)
+     - Limit (ps)
    * - Pin to each slice's clock pin, trunk and tap
-     - 250
-   * - Slice clock pin to every flop and macro in the slice
-     - 300
-   * - Reserve
-     - 45
-   * - Insertion delay
+     - 287.8 to 292.8
+     -
+   * - Slice clock pin to the slice's latest flop or macro
+     - 286.2 to 286.4
+     -
+   * - Insertion delay, pin to the latest flop or macro (a top flop)
+     - 583.8
      - 595
+   * - Reserve left
+     - 11.2
+     -
    * - Spread of the four slice clock pins
-     - 20
+     - 4.9
+     -
    * - Spread within one slice
+     - 78.9
      - 80
    * - Skew across the hierarchy
+     - 88.6
      - 100
 
 The four slices are one hardened block with one tree, so their inner spreads
-line up and the 20 ps between their clock pins adds to them. The top's own
+line up and the spread of their clock pins adds to them. The top's own
 flops and macros are balanced to the slices' sinks, so they fall inside the
 same 100 ps window. With the clock pin at the middle of the south
 edge, the farthest slice clock pin is about 380 um of trunk from the corner
