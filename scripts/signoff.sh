@@ -117,6 +117,11 @@ top_branch() {
     step top reset-rtl make reset-xcheck
     step top reset-gates make reset-xcheck RESET_XCHECK_SWAP="$TOP_FINAL $SLICE_FINAL"
     step top vt-share make vt-share VT_DATABASES="$SLICE_FINAL $TOP_FINAL"
+    # Flat timing holds both levels' netlists and parasitics in six sessions
+    # at once; beside the ordering ECO's slice route they overran the
+    # machine's memory and the route was killed (make-signoff-6). It waits
+    # for that step to end.
+    while [ ! -f $LOGS/slice-order.status ] && [ ! -f $LOGS/slice.done ]; do sleep 30; done
     step top flat-timing make flat-timing
     step top clock-insertion make clock-insertion
     wait $scan_job
