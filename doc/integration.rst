@@ -341,10 +341,10 @@ of both levels.
 
 As signed off, with the specification's 5% on-chip variation and the
 uncertainties above, each side of the boundary keeps the following slack
-(the release build's runs, ``make-signoff-4`` from a clean checkout: the
-slice's whole sign-off ``signoff-slice-9`` on ``slice-eco-23``, the top's
-``signoff-top-12`` on ``top-eco-18`` through the slice's views, and flat
-timing of both levels ``flat-final-8``):
+(the runs of ``make-signoff-6``: the slice's whole sign-off
+``signoff-slice-12`` on ``slice-eco-25``, the top's ``signoff-top-14`` on
+``top-eco-20`` through the slice's views, and flat timing of both levels
+``flat-final-9``):
 
 .. list-table::
    :header-rows: 1
@@ -355,13 +355,17 @@ timing of both levels ``flat-final-8``):
      - Top
      - Flat
    * - Setup at SS, worst path
+     - +10.5 ps
+     - +11.4 ps
+     - +11.4 ps, +36.4 ps on paths into the slices
+   * - Hold at SS, worst path
+     - +19.4 ps
+     - +37.9 ps
      - +15.4 ps
-     - +15.2 ps
-     - +15.2 ps, +48.1 ps on paths into the slices
    * - Hold at FF, worst path
-     - +5.3 ps
-     - +24.2 ps
-     - +6.5 ps
+     - +4.9 ps
+     - +23.8 ps
+     - +4.9 ps
    * - Slew at every slice input pin
      - (budget)
      - within 320 ps

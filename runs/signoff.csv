@@ -44,20 +44,20 @@ pwt_top,bench_snoop_cycles,7
 pwt_top,bench_snoop_cycles_streaming,7
 pwt_top,bench_streams_cycles_per_line,2
 pwt_top,bench_tags_per_slice,128
-pwt_top,cell_area_um2,5049.19
+pwt_top,cell_area_um2,5044.08
 pwt_top,core_area_um2,109054
 pwt_top,die_area_um2,110532
-pwt_top,excepted_endpoints,2664
+pwt_top,excepted_endpoints,2502
 pwt_top,exceptions,11
-pwt_top,hold_slack_ns,0.028132
+pwt_top,hold_slack_ns,0.023788
 pwt_top,max_delays_ns,10.941
 pwt_top,period_ns,0.941
-pwt_top,power_mw,51.6319
-pwt_top,setup_slack_ns,0.012657
-pwt_top,synth_cells,18653
-pwt_top,timed_endpoints,27788
+pwt_top,power_mw,51.577
+pwt_top,setup_slack_ns,0.011444
+pwt_top,synth_cells,18855
+pwt_top,timed_endpoints,27783
 pwt_top,tolerated_round_trip_cycles,999
-pwt_top,wire_length_um,604837
+pwt_top,wire_length_um,607391
 pwt_top_eco,bench_cycles_per_line,2
 pwt_top_eco,bench_interleave_cycles_per_line,2
 pwt_top_eco,bench_round_trip_cycles,999

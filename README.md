@@ -9,191 +9,81 @@ identical hardened slices, `pwt_slice`, with 32 SRAM macros, on ASAP7 at
 941 ps (1.0625 GHz). One late change, the ordering flag of a write that a
 snoop finds after its third retry, is made as an ECO on the closed databases.
 
-![Routed top after the ordering ECO, as a clean checkout builds it (`top-order-6` in `make-signoff-4`, written by `flow/common/picture.tcl`; the ordering stage changed no top cell, and the picture is byte for byte that of `top-eco-17`): four slices in one row between the strips](runs/top_clean.png)
+![Routed top (the closed top of `top-eco-20` in `make-signoff-6`, written by `flow/common/picture.tcl`): four slices in one row between the strips](runs/top_final.png)
 
-**The design on main is not released.** Two faults of release 1.0 are mended
-in its RTL. The ring node now leaves reset in the first `ring_clk` cycle that
-begins with `ring_rst_n` high, so a frame that starts in that cycle is passed
-on whole, and `ring_rst_n` is released synchronously to `ring_clk` within the
-ring inputs' budget. In the slice, a line read that waited a cycle goes ahead
-of a snoop, so snoops in every cycle no longer hold off reissues and released
-writes. The bench has a test for each that fails on release 1.0's RTL
+**The design on main is not released.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), and the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`). The ordering ECO on it is not yet signed off at either level: its slice route was killed for memory in the run and is being run again by hand, and the top's ordering stage waits for it. `signoff/pending` lists each open item.
+
+Two faults of release 1.0 (commit `cd16999`) are mended in the RTL. The ring
+node leaves reset in the first `ring_clk` cycle that begins with `ring_rst_n`
+high, so a frame that starts in that cycle is passed on whole, and
+`ring_rst_n` is released synchronously to `ring_clk` within the ring inputs'
+budget. In the slice, a line read that waited a cycle goes ahead of a snoop,
+so snoops in every cycle no longer hold off reissues and released writes. The
+bench has a test for each that fails on release 1.0's RTL
 (`tb-ring-release-1`, `tb-snoop-stream-1`, `runs/function.rst`). Flat timing
-now also times hold at SS, and CI runs the ordering change's checks. The
-mended design is being laid out in `make-signoff-5` (`runs/make_signoff.rst`).
-Its closed slice reached `signoff-slice-10`: every check passes except 4
-slew pins at 320.5 ps against 320 ps, for which the slice's ECO margin is now
-raised, untested. Its closed top, ordering ECO, flat timing and release runs
-have not finished. `signoff/pending` lists each open item, and the figures
-below, unless a row says otherwise, are release 1.0's.
-
-**Release 1.0 is the design at commit `cd16999`.** One `make signoff` from a clean
-checkout of commit `cd16999` (`make-signoff-4`, `runs/make_signoff.rst`)
-rebuilt both levels to GDS and through their ECO stages and the ordering
-ECO, and gave `SIGNOFF PASS` for `pwt_slice`, `pwt_top`, `pwt_slice_eco`
-and `pwt_top_eco`; the project's own scripts passed on its closed and its
-changed databases. It took 22,904 s (6 h 22 min) of wall time. `signoff run --release`
-then gave `SIGNOFF PASS` on each of the four levels, on that run's
-databases, with nothing open (`release-1` to `release-4`).
-
-- Closed design: `SIGNOFF PASS pwt_slice` (`signoff-slice-9`, slice
-  `slice-eco-23`) and `SIGNOFF PASS pwt_top` (`signoff-top-12`, top
-  `top-eco-18`), record check 21 of 21 and 23 of 23; flat timing, clock
-  insertion and skew, the scan shift of all 19 chains, the four-state reset
-  simulation on the RTL and on gates, the SLVT share, the slice's
-  utilization and the floorplan, channel and outline checks pass
-  (`flat-final-8`, `own-top-8`).
-- Ordering ECO: `SIGNOFF PASS pwt_slice_eco` (`signoff-slice-eco-8`, slice
-  `slice-order-8`) with the frozen check (outline, ports, pins, pin order,
-  placement and clock tree of the closed slice) and equivalence with the
-  patched RTL, and `SIGNOFF PASS pwt_top_eco` (`signoff-top-eco-6`, top
-  `top-order-6`); flat timing, clock insertion and skew, the scan shift of
-  all 19 chains, the reset simulation on gates and the SLVT share pass on
-  the changed databases (`flat-order-3`, `own-order-3`).
-- Open: nothing in `signoff/pending`. A missed goal and listed weaknesses,
-  none of them a failing check, follow.
-- A goal missed, not a failing check: `make signoff` took 22,904 s
-  (6 h 22 min) against the planned about five hours with
-  the late change. The closed design's part, both levels to sign-off with
-  their own scripts, was done at 14,641 s (4 h 4 min) of that run, against
-  the planned about four hours. The longest chain is the ordering ECO's slice stage
-  (10,055 s, two detailed routes at six threads, after the slice's own
-  route of 5,444 s) followed by the top's
-  ordering stage, its checks and the scan shift of its 19 chains
-  (2,896 s in gate simulation). The run was also slowed by the two
-  release probes that ran beside its first hour (`release-probe-1` and
-  `-2`): its first steps took 26% to 51% longer than the same steps of
-  `make-signoff-3`, and a one-thread step that ran alone took 31% longer,
-  so part of the difference is the machine's speed that day; the release
-  runs of the closed levels ran beside the ordering ECO's slice stage. From
-  `make-signoff-3`'s step times the same chain would take about 5 h 30 min.
-  The requirements set no wall time for `make signoff`, so the miss is not
-  a sign-off item and stands here rather than in `signoff/pending`.
-- The slice's views give each input scalar setup and hold constraints,
-  written with no input transition, so the top's sign-off through the
-  views is optimistic on paths into the slices. Flat timing missed by
-  3.7 ps on a path that the view read 59.1 ps better (`flat-final-5`); the
-  top's flow repairs those paths with 60 ps more setup uncertainty at the
-  slice clock pins, and flat timing passes (`flat-final-8`,
-  `flat-order-3`). Views written at a stated input transition, with that
-  transition as each input's limit, are the cause-level fix and are not
-  made. The top's own slow view carries none of that margin
-  (`views-margin-1`: written again without it, it is identical).
-- One mutant survives at each level's sign-off: in the slice, the byte-enable
-  memory's clock inverted at its pin (survivor 8), and at the top, the ring
-  node's ask synchronizer stuck at 1 (survivor 23). `runs/function.rst`
-  gives the reasoning for each and why no test of the ports catches it.
-- Earlier recorded databases (`top-eco-14` and `top-order-4`, whose top
-  was built by hand over several commits) are not what a clean checkout
-  builds; their runs stay in `runs/` and the figures below are the clean
-  build's.
-
-The RTL was frozen at commit `11f17a2`. One change followed, for a failing
-test: the specification's start-up order loaded the reset value of
-`TX_CREDITS`, and the configuration crossing was fixed at `34de890`
-(`runs/rtl_freeze.rst`). The targets below come from `make-signoff-4`, at
-commit `cd16999`, and the release runs on its databases, recorded in
-`runs/make_signoff.rst`, except the size at synthesis and the late ECO's
-bench and model row, which name their own runs; `runs/index.rst` has every
-run and its commit.
+times hold at SS as well as at FF, and CI runs the ordering change's checks.
+Release 1.0's figures and runs stay in `runs/make_signoff.rst` and
+`runs/index.rst`.
 
 ## Targets
 
-The figures are release 1.0's, from `make-signoff-4` (commit `cd16999`, a
-clean checkout) unless a row names another run; the release runs on its
-databases gave the same figures. The mended design's figures so far follow
-the table.
+Figures of the closed design are from `make-signoff-6` (commit `f5bcae7`),
+those of the ordering ECO'd design are not yet measured (the ordering ECO of `make-signoff-6` is still running). Each names its run;
+`runs/index.rst` gives every run's commit and `runs/make_signoff.rst` the
+tools' own lines.
 
 | Target | Limit | Closed design | Ordering ECO'd design |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice +15.4 ps, top +15.2 ps (`signoff-slice-9`, `signoff-top-12`) | slice +10.5 ps, top +15.2 ps (`signoff-slice-eco-8`, `signoff-top-eco-6`) |
-| Hold at FF and SS, 8 ps uncertainty | 0 ps | slice +5.3 ps, top +24.2 ps (same runs) | slice +4.8 ps, top +24.2 ps (same runs) |
-| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at every corner at each level (same runs) | the same (same runs) |
-| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints; sign-off `sdc` and `constrained` pass at both levels; port skew at the top 35.9 ps of 47.05 ps | the same, with the patched constraints |
-| Clock insertion, corner pin to every flop and macro | 595 ps | 577.3 ps, measured flat (`flat-final-8`) | 577.3 ps (`flat-order-3`) |
-| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 75.8 ps in each slice, 86.7 ps across (`flat-final-8`) | 78.4 ps in each slice, 86.7 ps across (`flat-order-3`) |
-| Clock slew | 60 ps at TT | slice 27.0 ps, top 43.8 ps (`signoff-slice-9`, `signoff-top-12`) | slice 28.0 ps, top 43.8 ps |
-| Slew and load | 320 ps | every pin within at both levels, the slice inputs at the top included (same runs) | the same (`signoff-slice-eco-8`, `signoff-top-eco-6`) |
-| Flat timing across both levels | 0 ps | setup +15.2 ps (+48.1 ps into the slices), hold +6.5 ps, shift passes (`flat-final-8`) | setup +10.5 ps (+50.5 ps into the slices), hold +6.4 ps, shift passes (`flat-order-3`) |
-| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles (`signoff-slice-9`) | 7 cycles (`signoff-slice-eco-8`) |
-| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 for one stream, for two streams 4 KB apart in the set order and for four 8 KB apart, each stream placed 1 MB further on so that no line is written twice (`signoff-slice-9`) | 2.000 (`signoff-slice-eco-8`) |
-| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice (`signoff-top-12`) | 999 cycles (`signoff-top-eco-6`) |
-| SLVT share of cells | 32% | slice 4.66%, top 2.85% (`own-top-8`) | slice 5.72%, top 2.85% (`own-order-3`) |
-| Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um (`own-top-8`) | unchanged; frozen outline, ports and pins (`signoff-top-eco-6`) |
-| Slice outline (frozen) | 83.16 um x 187.65 um | 15,605 um2; sign-off `goals` pass (`signoff-slice-9`) | unchanged; frozen outline, ports, pins, placement and clock tree (`signoff-slice-eco-8`) |
-| Slice start utilization | 54% | 52.3% at the start (`own-top-8`) | not applicable: the ECO starts from the closed slice |
-| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice M2 to M6, top M2 to M7 with the M8 and M9 mesh; 0 router violations (`signoff-slice-9`, `signoff-top-12`) | the same; 0 router violations (`signoff-slice-eco-8`, `signoff-top-eco-6`) |
-| Static IR drop | 3% (1% slice, 2% top) | slice 0.67%, top 1.75% (`signoff-slice-9`, `signoff-top-12`) | slice 0.67%, top 1.75% (`signoff-slice-eco-8`, `signoff-top-eco-6`) |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels (same runs) | pass at both levels (same runs) |
-| Scan | full scan, every chain shifts | all 19 chains through the closed slice and top, 2,836 bits each (`own-top-8`) | all 19 chains through the changed databases (`own-order-3`) |
-| Size | about 20,000 cells per slice, 12,000 at the top | 28,129 per slice and 18,653 at the top at synthesis; 128 tags stand (`runs/first_synthesis.rst`) | 28,582 per slice at the patched RTL's synthesis; 965 cells added to the closed slice, 2 removed, 388 of another cell, 0 moved, 3,313 nets rerouted (`signoff-slice-eco-8`); at the top, counted from its routed base through its ECO rounds, 583 added, 0 removed, 547 resized, 0 moved, 935 nets rerouted (`signoff-top-eco-6`) |
-| Late ECO (ordering flag) | signs off at every level | | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart, mutants 29 of 30 at each level (`eco-bench-6`, `eco-model-1`); `doc/eco.rst` has the changes and timing |
-| `make signoff` wall time | about 4 hours, 5 with the late ECO | 22,904 s (6 h 22 min) in one piece, over the planned about five hours (`make-signoff-4`); stage times in `runs/make_signoff.rst` | as for the closed design |
-| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS pwt_slice`, `SIGNOFF PASS pwt_top` (`release-1`, `release-2`) | `SIGNOFF PASS pwt_slice_eco`, `SIGNOFF PASS pwt_top_eco` (`release-3`, `release-4`) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | slice +10.5 ps, top +11.4 ps (`signoff-slice-12`, `signoff-top-14`) | not yet signed off |
+| Hold at FF and SS, 8 ps uncertainty | 0 ps | slice +4.9 ps at FF and +19.4 ps at SS, top +23.8 ps at FF and +37.9 ps at SS (same runs) | not yet signed off |
+| Ring clock and scan shift clock | 10 ns, asynchronous | both modes timed at every corner at each level (same runs) | not yet signed off |
+| Port budgets: west, east, ring | 330 ps, 470 ps, 4.5 ns | in the constraints, `ring_rst_n` with the ring inputs; sign-off `sdc` and `constrained` pass at both levels; port skew 28.4 ps in the slice and 39.3 ps at the top, of 47.05 ps (same runs) | not yet signed off |
+| Clock insertion, corner pin to every flop and macro | 595 ps | 583.8 ps, measured flat (`flat-final-9`): trunk and tap 287.8 to 292.8 ps to the slice clock pins, 286.2 to 286.4 ps in each slice, 11.2 ps left | not yet signed off |
+| Skew within a slice, across the hierarchy | 80 ps, 100 ps | 78.9 ps in each slice, 88.6 ps across (`flat-final-9`) | not yet signed off |
+| Clock slew | 60 ps at TT | slice 36.5 ps, top 40.9 ps (`signoff-slice-12`, `signoff-top-14`) | not yet signed off |
+| Slew and load | 320 ps | every pin within at both levels, worst 278 ps in the slice and 304 ps at the top (same runs) | not yet signed off |
+| Flat timing across both levels | 0 ps | setup +11.4 ps at SS (+36.4 ps into the slices), hold +15.4 ps at SS and +4.9 ps at FF, in both modes (`flat-final-9`) | not yet signed off |
+| Snoop lookup, west pin to west pin, uncontended | 8 cycles | 7 cycles (`signoff-slice-12`, `signoff-top-14`) | not yet signed off |
+| Throughput at a 999-cycle round trip | 2.0 cycles per line | 2.000 for one stream, for two streams 4 KB apart in the set order and for four 8 KB apart, each stream placed 1 MB further on so that no line is written twice (`signoff-slice-12`, `signoff-top-14`) | not yet signed off |
+| Tolerated round trip, scaled to 128 tags | 990 cycles | 999 cycles with 128 tags per slice (`signoff-top-14`) | not yet signed off |
+| SLVT share of cells | 32% | slice 4.49%, top 3.13% (`own-top-9`) | not yet signed off |
+| Top outline and channels | about 1.6:1, at most 12 um | 428.22 um x 258.12 um (1.66:1), 11.88 um (`own-top-9`) | frozen outline, ports and pins; not yet signed off |
+| Slice outline (frozen) | 83.16 um x 187.65 um | 15,605 um2; sign-off `goals` pass (`signoff-slice-12`) | frozen outline, ports, pins, placement and clock tree; not yet signed off |
+| Slice start utilization | 54% | 52.4% at the start (`own-top-9`) | not applicable: the ECO starts from the closed slice |
+| Routing layers | slice M1 to M6, top M1 to M7, M8 and M9 for power | slice M2 to M6, top M2 to M7 with the M8 and M9 mesh; 0 router violations (`signoff-slice-12`, `signoff-top-14`) | not yet signed off |
+| Static IR drop | 3% (1% slice, 2% top) | slice 0.65%, top 1.75% (same runs) | not yet signed off |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels (same runs) | not yet signed off |
+| Equivalence, gate simulation, mutants, coverage | pass; mutants 85% and 70% of control | pass at both levels; mutants 29 of 30 and 20 of 20 at each level; coverage 100% of lines and branches in the slice, 99.7% and 98.0% at the top (same runs) | not yet signed off |
+| Scan | full scan, every chain shifts | all 19 chains through the closed slice and top (`own-top-9`) | not yet signed off |
+| Size | about 20,000 cells per slice, 12,000 at the top | 28,136 per slice and 18,855 at the top at synthesis (`signoff-slice-12`, `signoff-top-14`); 128 tags stand (`runs/first_synthesis.rst`) | not yet signed off |
+| Late ECO (ordering flag) | signs off at every level | | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart (`eco-bench-6`, `eco-model-1`); `doc/eco.rst` has the changes; its layout is not yet signed off |
+| `make signoff` wall time | about 4 hours, 5 with the late ECO | not measured for the mended design: `make-signoff-6` reused `make-signoff-5`'s slice stages up to the GDS, and its ordering route was killed for memory; release 1.0's whole run took 22,904 s (6 h 22 min, `make-signoff-4`) | as for the closed design |
+| Release bars (`signoff run --release`) | nothing open | not yet run on the mended design | not yet run on the mended design |
 
-The runs behind these figures, all at commit `cd16999` in `make-signoff-4`
-(`runs/make_signoff.rst`; `runs/index.rst` has every run, earlier ones
+The runs behind these figures (`runs/index.rst` has every run, earlier ones
 included):
 
 | Level | Closed design | Ordering ECO'd design |
 |---|---|---|
-| Slice | `slice-eco-23`, `signoff-slice-9`, `release-1` | `slice-order-8`, `signoff-slice-eco-8`, `release-3` |
-| Top | `top-route-12`, `top-eco-18`, `signoff-top-12`, `release-2` | `top-order-6`, `signoff-top-eco-6`, `release-4` |
-| Both, own scripts | `flat-final-8`, `own-top-8` | `flat-order-3`, `own-order-3` |
+| Slice | `slice-eco-25`, `signoff-slice-12` | running |
+| Top | `top-route-13`, `top-eco-20`, `signoff-top-14` | not yet run |
+| Both, own scripts | `flat-final-9`, `own-top-9` | not yet run |
 
-CI: `ci-21`, 10 of 10 steps in 997 s from a clean clone with an empty HOME at `75ff5f9`, beside the last release run and the scan shift.
+CI: `ci-24`, 13 of 13 steps in about 930 s from a clean clone with an empty HOME at `918e711`; later commits change documents, run records, `signoff/pending`, `runs/signoff.csv` and the schedule of `scripts/signoff.sh`, which CI does not run.
 
-The mended design so far, from `make-signoff-5` (commit `c012eef`, the
-slice's ECO run by hand with the scratch router and a 5% slew margin):
-
-| Target | Limit | Mended closed slice (`signoff-slice-10`) |
-|---|---|---|
-| Core clock at SS, setup | 941 ps | +10.5 ps |
-| Hold at SS and FF | 0 ps | +19.4 ps at SS, +4.7 ps at FF |
-| Slew and load | 320 ps | 4 pins at 320.5 ps at FF (open) |
-| Clock slew at TT | 60 ps | 36.5 ps |
-| Static IR drop | 1% | 0.65% |
-| DRC, LVS, equivalence, gate simulation, bench, mutants, coverage | pass | pass |
-| Snoop lookup, throughput, tolerated round trip | 8 cycles, 2.0 cycles per line, 990 cycles | 7 cycles, 2.000, 999 cycles with 128 tags |
-
-Its closed top was routed with 0 router violations after placement at
--0.5 ps, and the first stage of its ECO ended at setup +10.9 ps and hold
-+37.2 ps at SS and +23.2 ps at FF, with no slew pin over (`top-eco-19`).
-Pictures of the mended slice and top are `runs/slice_mended.png` and
-`runs/top_mended.png`. The ordering ECO on its closed slice sweeps one cell, the tie on
-`xmit_header[11]`, and adds 890. The rest of the run had not finished when
-this README was written.
-
+Pictures: `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-6`) and `runs/slice_final.png`
+(the closed slice of `slice-eco-25`, written by its ECO stage with
+`flow/common/picture.tcl`).
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review table and integration guide
-(`doc/`), the two protocol models (`make model`), the full-size RTL, frozen at
-`11f17a2`, the self-checking bench with its twelve runs, coverage, mutants,
-gate simulation; the slice and the top of the closed design, each `SIGNOFF
-PASS` with every own check passing on them; the ordering change, specified,
-reviewed and verified on the RTL as patches in `eco/`, taken through the
-closed slice and top as ECO stages (`make slice-order`, `make top-order`),
-`SIGNOFF PASS` at both levels with its own checks passing; all of it rebuilt
-by one `make signoff` from a clean checkout (`make-signoff-4`) and passed
-with `signoff run --release` at each level; `make handoff` for every
-variant of both levels (`handoff-7`, `handoff-8` on the earlier recorded
-databases, and `handoff-9` on the release build's).
+Closed: the specification, interface, review table and integration guide (`doc/`), the two protocol models (`make model`), the RTL with its two mends, the self-checking bench with its runs, coverage, mutants and gate simulation; the mended closed slice and top, each `SIGNOFF PASS` in `make-signoff-6` with every own check passing on them, flat hold at SS included; the ordering change, specified, reviewed and verified on the RTL as patches in `eco/`, with its checks in CI.
 
-Closed on main since release 1.0: the two RTL mends with their tests, the
-interface, specification and integration guide rules that go with them, flat
-hold at SS in `make flat-timing`, and the ordering change's checks in CI.
+Open, each a row in `signoff/pending`: the ordering ECO's layout and sign-off at both levels on the mended design, with its own checks (flat hold at SS on the ordering databases among them), and the release runs. The wall time of one whole `make signoff` of the mended design is not measured. The pipeline model does not model the line reads, which can delay a snoop by a cycle (`doc/protocol_models.rst`). Listed weaknesses, none a failing check:
 
-Open, each a row in `signoff/pending`: the mended design's layout and
-sign-off. Of `make-signoff-5`, only the closed slice is signed off, with 4
-slew pins 0.5 ps over; the closed top, the ordering ECO at both levels, flat
-timing (hold at SS among it) and the release runs have not finished, and the
-design has not been built by one `make signoff`. The pipeline model does not
-model the line reads, which can now delay a snoop by a cycle
-(`doc/protocol_models.rst`). For release 1.0, the wall time of `make signoff`
-(22,904 s) is over the planned about five hours, and the views' scalar input
-constraints are a listed weakness covered by a margin in the flow (both
-above).
+- The slice's views give each input scalar setup and hold constraints, written with no input transition, so the top's sign-off through the views is optimistic on paths into the slices. The top's flow repairs those paths with 60 ps more setup uncertainty at the slice clock pins, and flat timing passes (`flat-final-9`). Views written at a stated input transition are the cause-level fix and are not made.
+- One mutant survives at each level's sign-off: in the slice, the byte-enable memory's clock inverted at its pin (survivor 8), and at the top, the ring node's ask synchronizer stuck at 1 (survivor 23). `runs/function.rst` gives the reasoning for each.
+- `make signoff` starts flat timing while the ordering ECO's slice route may run; together they overran the machine's 47 GB in `make-signoff-6`. The schedule now makes flat timing wait for that route (after `f5bcae7`), and has not yet run so.
 
 ## Tools
 
