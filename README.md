@@ -11,7 +11,7 @@ snoop finds after its third retry, is made as an ECO on the closed databases.
 
 ![Routed top (the closed top of `top-eco-20` in `make-signoff-6`, written by `flow/common/picture.tcl`): four slices in one row between the strips](runs/top_final.png)
 
-**The design on main is not released.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), and the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`). The ordering ECO on it is not yet signed off at either level: its slice route was killed for memory in the run and is being run again by hand, and the top's ordering stage waits for it. `signoff/pending` lists each open item.
+**The design on main is not released.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), and the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`). The ordering ECO on it is not yet signed off at either level: its slice route was killed for memory in the run and is being run again by hand, and the top's ordering stage waits for it. The closed slice also passes the release bars (`release-5`). `signoff/pending` lists each open item.
 
 Two faults of release 1.0 (commit `cd16999`) are mended in the RTL. The ring
 node leaves reset in the first `ring_clk` cycle that begins with `ring_rst_n`
@@ -58,14 +58,14 @@ tools' own lines.
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,136 per slice and 18,855 at the top at synthesis (`signoff-slice-12`, `signoff-top-14`); 128 tags stand (`runs/first_synthesis.rst`) | not yet signed off |
 | Late ECO (ordering flag) | signs off at every level | | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart (`eco-bench-6`, `eco-model-1`); `doc/eco.rst` has the changes; its layout is not yet signed off |
 | `make signoff` wall time | about 4 hours, 5 with the late ECO | not measured for the mended design: `make-signoff-6` reused `make-signoff-5`'s slice stages up to the GDS, and its ordering route was killed for memory; release 1.0's whole run took 22,904 s (6 h 22 min, `make-signoff-4`) | as for the closed design |
-| Release bars (`signoff run --release`) | nothing open | not yet run on the mended design | not yet run on the mended design |
+| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS pwt_slice` (`release-5`); `pwt_top` not yet run | not yet run on the mended design |
 
 The runs behind these figures (`runs/index.rst` has every run, earlier ones
 included):
 
 | Level | Closed design | Ordering ECO'd design |
 |---|---|---|
-| Slice | `slice-eco-25`, `signoff-slice-12` | running |
+| Slice | `slice-eco-25`, `signoff-slice-12`, `release-5` | running |
 | Top | `top-route-13`, `top-eco-20`, `signoff-top-14` | not yet run |
 | Both, own scripts | `flat-final-9`, `own-top-9` | not yet run |
 
