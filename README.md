@@ -152,7 +152,7 @@ clock measurement passed, the top's scan shift of all 19 chains passed on
 (`own-top-6`, `flat-final-5`). On `top-eco-14`, with the flow's 60 ps margin
 at the slice pins, flat timing and the clock measurement pass, and so do the
 floorplan check, the reset simulation on gates, the SLVT share and the scan
-shift of all 19 chains (`flat-final-6`, `own-top-7`). On the ordering ECO'd databases (`slice-order-6` and the top's order variant) flat timing, the clock measurement, the reset simulation on gates, the SLVT share and the scan shift of all 19 chains pass (`flat-order-1`, `own-order-1`). In `make-signoff-4` (commit `cd16999`), on the closed databases, the floorplan checks at both levels, the slice's utilization and scan shift, the reset simulation on the RTL and on gates, the SLVT share (slice 4.66%, top 2.85%), flat timing, the clock measurement and the top's scan shift of all 19 chains (2,826 s) pass (`own-top-8`, `flat-final-8`); on its ordering ECO databases the reset simulation on gates, the SLVT share (slice 5.72%, top 2.85%), flat timing, the clock measurement and the top's scan shift of all 19 chains (2,896 s) pass (`own-order-3`, `flat-order-3`). Before it, in `make-signoff-3`, the same scripts passed on the clean build's closed slice, `top-eco-16` and `top-order-5` (`flat-final-7`, `flat-order-2`).
+shift of all 19 chains (`flat-final-6`, `own-top-7`). On the ordering ECO'd databases (`slice-order-6` and the top's order variant) flat timing, the clock measurement, the reset simulation on gates, the SLVT share and the scan shift of all 19 chains pass (`flat-order-1`, `own-order-1`). In `make-signoff-4` (commit `cd16999`), on the closed databases, the floorplan checks at both levels, the slice's utilization and scan shift, the reset simulation on the RTL and on gates, the SLVT share (slice 4.66%, top 2.85%), flat timing, the clock measurement and the top's scan shift of all 19 chains (2,826 s) pass (`own-top-8`, `flat-final-8`); on its ordering ECO databases the reset simulation on gates, the SLVT share (slice 5.72%, top 2.85%), flat timing, the clock measurement and the top's scan shift of all 19 chains (2,896 s) pass (`own-order-3`, `flat-order-3`). Before it, in `make-signoff-3`, the same scripts passed on the clean build's closed slice, `top-eco-16` and `top-order-5` (`flat-final-7`, `flat-order-2`). In `make-signoff-6` (commit `f5bcae7`), on the mended design's closed databases, the floorplan checks at both levels, the slice's utilization (52.4%) and scan shift, the reset simulation on the RTL and on gates, the SLVT share (slice 4.49%, top 3.13%), flat timing with hold at SS and at FF in both modes, the clock measurement and the top's scan shift of all 19 chains (2,608 s) pass (`own-top-9`, `flat-final-9`).
 
 ## Layout of the repository
 
