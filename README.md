@@ -11,7 +11,7 @@ snoop finds after its third retry, is made as an ECO on the closed databases.
 
 ![Routed top (the closed top of `top-eco-20` in `make-signoff-6`, written by `flow/common/picture.tcl`): four slices in one row between the strips](runs/top_final.png)
 
-**The design on main is not released.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), and the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`). The ordering ECO on it is not yet signed off at either level: its slice route was killed for memory in the run and is being run again by hand, and the top's ordering stage waits for it. The closed slice also passes the release bars (`release-5`). `signoff/pending` lists each open item.
+**The design on main is not released.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`), and the slice passes the release bars (`release-5`); the top's release run had not finished (`release-6`). The ordering ECO on it is not signed off at either level: the run's ordering route was killed for memory, and its second run by hand (`slice-order-10`) still held 1,184 router violations after 8 of its 30 passes when the session's runs stopped. `signoff/pending` lists each open item.
 
 Two faults of release 1.0 (commit `cd16999`) are mended in the RTL. The ring
 node leaves reset in the first `ring_clk` cycle that begins with `ring_rst_n`
@@ -28,7 +28,7 @@ Release 1.0's figures and runs stay in `runs/make_signoff.rst` and
 ## Targets
 
 Figures of the closed design are from `make-signoff-6` (commit `f5bcae7`),
-those of the ordering ECO'd design are not yet measured (the ordering ECO of `make-signoff-6` is still running). Each names its run;
+those of the ordering ECO'd design are not yet measured: the ordering ECO's slice route did not finish (`slice-order-10`). Each names its run;
 `runs/index.rst` gives every run's commit and `runs/make_signoff.rst` the
 tools' own lines.
 
@@ -57,19 +57,19 @@ tools' own lines.
 | Scan | full scan, every chain shifts | all 19 chains through the closed slice and top (`own-top-9`) | not yet signed off |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,136 per slice and 18,855 at the top at synthesis (`signoff-slice-12`, `signoff-top-14`); 128 tags stand (`runs/first_synthesis.rst`) | not yet signed off |
 | Late ECO (ordering flag) | signs off at every level | | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart (`eco-bench-6`, `eco-model-1`); `doc/eco.rst` has the changes; its layout is not yet signed off |
-| `make signoff` wall time | about 4 hours, 5 with the late ECO | not measured for the mended design: `make-signoff-6` reused `make-signoff-5`'s slice stages up to the GDS, and its ordering route was killed for memory; release 1.0's whole run took 22,904 s (6 h 22 min, `make-signoff-4`) | as for the closed design |
-| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS pwt_slice` (`release-5`); `pwt_top` not yet run | not yet run on the mended design |
+| `make signoff` wall time | about 4 hours, 5 with the late ECO | not measured for the mended design: `make-signoff-6` reused `make-signoff-5`'s slice stages up to the GDS, and its ordering route was killed for memory; its closed design's steps ended at 10,243 s of the run (its two sign-offs there failed only on a stale pending row and the old record, and passed when run again); release 1.0's whole run took 22,904 s (6 h 22 min, `make-signoff-4`) | as for the closed design |
+| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS pwt_slice` (`release-5`), with `signoff/pending` emptied in the run's work tree; its rows named only the ordering levels; `pwt_top` had not finished (`release-6`) | not run: the ordering levels are not built |
 
 The runs behind these figures (`runs/index.rst` has every run, earlier ones
 included):
 
 | Level | Closed design | Ordering ECO'd design |
 |---|---|---|
-| Slice | `slice-eco-25`, `signoff-slice-12`, `release-5` | running |
-| Top | `top-route-13`, `top-eco-20`, `signoff-top-14` | not yet run |
-| Both, own scripts | `flat-final-9`, `own-top-9` | not yet run |
+| Slice | `slice-eco-25`, `signoff-slice-12`, `release-5` | `slice-order-9` (killed for memory), `slice-order-10` (unfinished) |
+| Top | `top-route-13`, `top-eco-20`, `signoff-top-14` | not run |
+| Both, own scripts | `flat-final-9`, `own-top-9` | not run |
 
-CI: `ci-24`, 13 of 13 steps in about 930 s from a clean clone with an empty HOME at `918e711`; later commits change documents, run records, `signoff/pending`, `runs/signoff.csv` and the schedule of `scripts/signoff.sh`, which CI does not run.
+CI: `ci-25`, 13 of 13 steps in about 917 s from a clean clone with an empty HOME at `58da644`, beside the ordering route and the top's release run; later commits change only documents, run records and `signoff/pending`.
 
 Pictures: `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-6`) and `runs/slice_final.png`
 (the closed slice of `slice-eco-25`, written by its ECO stage with
@@ -79,7 +79,7 @@ Pictures: `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-
 
 Closed: the specification, interface, review table and integration guide (`doc/`), the two protocol models (`make model`), the RTL with its two mends, the self-checking bench with its runs, coverage, mutants and gate simulation; the mended closed slice and top, each `SIGNOFF PASS` in `make-signoff-6` with every own check passing on them, flat hold at SS included; the ordering change, specified, reviewed and verified on the RTL as patches in `eco/`, with its checks in CI.
 
-Open, each a row in `signoff/pending`: the ordering ECO's layout and sign-off at both levels on the mended design, with its own checks (flat hold at SS on the ordering databases among them), and the release runs. The wall time of one whole `make signoff` of the mended design is not measured. The pipeline model does not model the line reads, which can delay a snoop by a cycle (`doc/protocol_models.rst`). Listed weaknesses, none a failing check:
+Open, each a row in `signoff/pending`: the ordering ECO's layout and sign-off at both levels on the mended design, with its own checks (flat hold at SS on the ordering databases among them) and its release runs. Its slice route converged slowly on M2 spacing and shorts (`slice-order-10`: 1,184 violations after 8 of 30 passes, against 0 after 5 for release 1.0). The wall time of one whole `make signoff` of the mended design is not measured. The pipeline model does not model the line reads, which can delay a snoop by a cycle (`doc/protocol_models.rst`). Listed weaknesses, none a failing check:
 
 - The slice's views give each input scalar setup and hold constraints, written with no input transition, so the top's sign-off through the views is optimistic on paths into the slices. The top's flow repairs those paths with 60 ps more setup uncertainty at the slice clock pins, and flat timing passes (`flat-final-9`). Views written at a stated input transition are the cause-level fix and are not made.
 - One mutant survives at each level's sign-off: in the slice, the byte-enable memory's clock inverted at its pin (survivor 8), and at the top, the ring node's ask synchronizer stuck at 1 (survivor 23). `runs/function.rst` gives the reasoning for each.
