@@ -11,7 +11,7 @@ snoop finds after its third retry, is made as an ECO on the closed databases.
 
 ![Routed top (the closed top of `top-eco-20` in `make-signoff-6`, written by `flow/common/picture.tcl`): four slices in one row between the strips](runs/top_final.png)
 
-**The design on main is not released.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`), and the slice passes the release bars (`release-5`); the top's release run had not finished (`release-6`). The ordering ECO on it is not signed off at either level: the run's ordering route was killed for memory, and its second run by hand (`slice-order-10`) still held 1,184 router violations after 8 of its 30 passes when the session's runs stopped. `signoff/pending` lists each open item.
+**The design on main is not released.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`), and both levels pass the release bars (`release-5`, `release-6`). The ordering ECO on it is not signed off at either level: the run's ordering route was killed for memory, and its second run by hand (`slice-order-10`) still held 1,137 router violations after 10 of its 30 passes when the session's runs stopped. `signoff/pending` lists each open item.
 
 Two faults of release 1.0 (commit `cd16999`) are mended in the RTL. The ring
 node leaves reset in the first `ring_clk` cycle that begins with `ring_rst_n`
@@ -58,7 +58,7 @@ tools' own lines.
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,136 per slice and 18,855 at the top at synthesis (`signoff-slice-12`, `signoff-top-14`); 128 tags stand (`runs/first_synthesis.rst`) | not yet signed off |
 | Late ECO (ordering flag) | signs off at every level | | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart (`eco-bench-6`, `eco-model-1`); `doc/eco.rst` has the changes; its layout is not yet signed off |
 | `make signoff` wall time | about 4 hours, 5 with the late ECO | not measured for the mended design: `make-signoff-6` reused `make-signoff-5`'s slice stages up to the GDS, and its ordering route was killed for memory; its closed design's steps ended at 10,243 s of the run (its two sign-offs there failed only on a stale pending row and the old record, and passed when run again); release 1.0's whole run took 22,904 s (6 h 22 min, `make-signoff-4`) | as for the closed design |
-| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS pwt_slice` (`release-5`), with `signoff/pending` emptied in the run's work tree; its rows named only the ordering levels; `pwt_top` had not finished (`release-6`) | not run: the ordering levels are not built |
+| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS pwt_slice`, `SIGNOFF PASS pwt_top` (`release-5`, `release-6`), with `signoff/pending` emptied in the run's work tree; its rows named only the ordering levels | not run: the ordering levels are not built |
 
 The runs behind these figures (`runs/index.rst` has every run, earlier ones
 included):
@@ -66,7 +66,7 @@ included):
 | Level | Closed design | Ordering ECO'd design |
 |---|---|---|
 | Slice | `slice-eco-25`, `signoff-slice-12`, `release-5` | `slice-order-9` (killed for memory), `slice-order-10` (unfinished) |
-| Top | `top-route-13`, `top-eco-20`, `signoff-top-14` | not run |
+| Top | `top-route-13`, `top-eco-20`, `signoff-top-14`, `release-6` | not run |
 | Both, own scripts | `flat-final-9`, `own-top-9` | not run |
 
 CI: `ci-25`, 13 of 13 steps in about 917 s from a clean clone with an empty HOME at `58da644`, beside the ordering route and the top's release run; later commits change only documents, run records and `signoff/pending`.
@@ -79,7 +79,7 @@ Pictures: `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-
 
 Closed: the specification, interface, review table and integration guide (`doc/`), the two protocol models (`make model`), the RTL with its two mends, the self-checking bench with its runs, coverage, mutants and gate simulation; the mended closed slice and top, each `SIGNOFF PASS` in `make-signoff-6` with every own check passing on them, flat hold at SS included; the ordering change, specified, reviewed and verified on the RTL as patches in `eco/`, with its checks in CI.
 
-Open, each a row in `signoff/pending`: the ordering ECO's layout and sign-off at both levels on the mended design, with its own checks (flat hold at SS on the ordering databases among them) and its release runs. Its slice route converged slowly on M2 spacing and shorts (`slice-order-10`: 1,184 violations after 8 of 30 passes, against 0 after 5 for release 1.0). The wall time of one whole `make signoff` of the mended design is not measured. The pipeline model does not model the line reads, which can delay a snoop by a cycle (`doc/protocol_models.rst`). Listed weaknesses, none a failing check:
+Open, each a row in `signoff/pending`: the ordering ECO's layout and sign-off at both levels on the mended design, with its own checks (flat hold at SS on the ordering databases among them) and its release runs. Its slice route converged slowly on M2 spacing and shorts (`slice-order-10`: 1,137 violations after 10 of 30 passes, against 0 after 5 for release 1.0). The wall time of one whole `make signoff` of the mended design is not measured. The pipeline model does not model the line reads, which can delay a snoop by a cycle (`doc/protocol_models.rst`). Listed weaknesses, none a failing check:
 
 - The slice's views give each input scalar setup and hold constraints, written with no input transition, so the top's sign-off through the views is optimistic on paths into the slices. The top's flow repairs those paths with 60 ps more setup uncertainty at the slice clock pins, and flat timing passes (`flat-final-9`). Views written at a stated input transition are the cause-level fix and are not made.
 - One mutant survives at each level's sign-off: in the slice, the byte-enable memory's clock inverted at its pin (survivor 8), and at the top, the ring node's ask synchronizer stuck at 1 (survivor 23). `runs/function.rst` gives the reasoning for each.
@@ -112,7 +112,7 @@ took about 10 minutes on 15 cores (run `ci-5`, commit `675c0ed`), most of it
 the slice placement, and about 29 minutes at commit `53a3005` while other
 runs held most of the machine (`ci-7`). At commit `c775d86`, on an idle
 machine, it took about 20 minutes (`ci-8`): the slice's placement now runs
-routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), at `4942789` in about 28 minutes on an idle machine (`ci-14`), at `c4d795d`, `e8a97ce` and `9b362fe` in 12 to 21 minutes (`ci-15` to `ci-17`), at `df770be` in about 16 minutes beside the top's ordering sign-off (`ci-18`), at `ca998ac` in about 13 minutes on an idle machine (`ci-19`), at `adc0ba6` in 826 s beside the top's ECO and sign-off (`ci-20`), at `75ff5f9` in 997 s beside the last release run and scan shift (`ci-21`), and at `d442e74` in 815 s on an idle machine (`ci-22`). With the ordering change's checks added it passed 13 of 13 at `c012eef` in about 880 s beside the slice's global route and the top's placement (`ci-23`), and at `918e711` in about 930 s beside the top's ECO (`ci-24`).
+routability-driven and takes 867 s of it. At `d96f1f4` it passed 10 of 10 in about 25 minutes beside the top's routing (`ci-9`), at `6d1d3f8` in about 31 minutes beside a scan simulation (`ci-10`), at `89ddaeb` in about 19 minutes beside the top's ECO router (`ci-11`), at `871b3a1` in about 27 minutes beside the top's scan shift (`ci-12`), at `09024d6` beside two routing runs (`ci-13`), at `4942789` in about 28 minutes on an idle machine (`ci-14`), at `c4d795d`, `e8a97ce` and `9b362fe` in 12 to 21 minutes (`ci-15` to `ci-17`), at `df770be` in about 16 minutes beside the top's ordering sign-off (`ci-18`), at `ca998ac` in about 13 minutes on an idle machine (`ci-19`), at `adc0ba6` in 826 s beside the top's ECO and sign-off (`ci-20`), at `75ff5f9` in 997 s beside the last release run and scan shift (`ci-21`), and at `d442e74` in 815 s on an idle machine (`ci-22`). With the ordering change's checks added it passed 13 of 13 at `c012eef` in about 880 s beside the slice's global route and the top's placement (`ci-23`), at `918e711` in about 930 s beside the top's ECO (`ci-24`), and at `58da644` in about 917 s beside the ordering route and a release run (`ci-25`).
 
 ## Other targets
 
