@@ -78,15 +78,18 @@ $(ORDER_RESULTS)/5_1_edit.odb: $(ORDER_SOURCE)/6_final.odb $(ORDER_RESULTS)/1_2_
 	  ORDER_HOLD_BUFFER=$(ORDER_HOLD_BUFFER) ORDER_SDC="$(ORDER_SDC)"
 	test -f $@
 
-# Route the nets without wires around every other wire
-# The detailed router keeps the held wires through its first iterations and
-# may then reroute a held net only where a fault remains.
+# Route every net from guides: the held nets from the closed slice's own
+# global route, where their pins stand as they stood there, the rest from a
+# global route of their own
+# The detailed router never moves a held wire that has no guide, so faults
+# beside such wires stayed through every pass (order-route-diag-1).
 ORDER_ROUTE_ITERATIONS := 30
+ORDER_ROUTE_GUIDES ?= $(SLICE_RESULTS)/5_1_grt.odb
 
-$(ORDER_RESULTS)/5_2_route.odb: $(ORDER_RESULTS)/5_1_edit.odb flow/common/order_route.tcl
+$(ORDER_RESULTS)/5_2_route.odb: $(ORDER_RESULTS)/5_1_edit.odb $(ORDER_ROUTE_GUIDES) flow/common/order_route.tcl
 	rm -f $@
 	$(ORDER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/order_route.tcl RUN_LOG_NAME_STEM=5_2_route \
-	  ORDER_ROUTE_ITERATIONS=$(ORDER_ROUTE_ITERATIONS)
+	  ORDER_ROUTE_ITERATIONS=$(ORDER_ROUTE_ITERATIONS) ORDER_ROUTE_GUIDES=$(abspath $(ORDER_ROUTE_GUIDES))
 	test -f $@
 
 # Buffer the nets whose routed wires read over the slew limit less 5%, each

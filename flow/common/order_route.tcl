@@ -25,10 +25,66 @@ proc unwired_nets {block} {
   return $nets
 }
 
-# Route the nets without wires globally, around the held wires
-# The global router takes every existing wire as a blockage and routes only
-# the nets without one, whose guides the detailed router then follows. The
-# incremental mode would route only nets whose pins move while it tracks
+# Take the closed slice's own global routes for the held nets
+# A held net without a guide is one that the detailed router can never move:
+# it keeps such a wire as it stands, so a fault between it and a new wire
+# stays for every pass, and the router also judges the held clock wires'
+# pin stubs by their non-default rule's double spacing, which it had not
+# done as it routed them. On the mended slice 741 such faults stood in the
+# same places after each pass (order-route-diag-1), and the route held 1,137
+# violations after 10 of 30 passes (slice-order-10). With ORDER_ROUTE_GUIDES
+# naming the closed slice's global route database, every held net whose
+# pins stand as they stood there takes that net's guides and loses its
+# wire, the others lose their wires and are routed globally with the
+# changed nets, and the detailed router then routes every net from its
+# guides, as it routed the closed slice.
+set guide_block ""
+if {[info exists ::env(ORDER_ROUTE_GUIDES)] && $::env(ORDER_ROUTE_GUIDES) ne ""} {
+  set guide_db [odb::dbDatabase_create]
+  odb::read_db $guide_db $::env(ORDER_ROUTE_GUIDES)
+  set guide_block [[$guide_db getChip] getBlock]
+}
+
+# The pins of a net: instance, pin, origin, orientation and footprint
+# (a master's name without its threshold voltage, which keeps every pin
+# shape), and the block's own pins
+proc pin_key {net} {
+  set key {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set footprint [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] ""]
+    lappend key "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] $footprint"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend key "port [$bterm getName]"
+  }
+  return [lsort $key]
+}
+
+set guided {}
+if {$guide_block ne ""} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2
+        || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set old [$guide_block findNet [$net getName]]
+    if {$old ne "NULL" && [llength [$old getGuides]] > 0 && [pin_key $net] eq [pin_key $old]} {
+      lappend guided $net $old
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr moved
+    }
+  }
+  puts "order route: [expr {[llength $guided] / 2}] held nets take the closed slice's guides,\
+    $moved held nets whose pins changed since its global route are routed globally again"
+}
+
+# Route the nets without wires globally
+# The global router routes only the nets without a wire, and its usage
+# counts those alone (4.45% for the 1,986 changed nets of slice-order-10).
+# The incremental mode would route only nets whose pins move while it tracks
 # the block, which those of an edit read from disk never do.
 set unwired [unwired_nets $block]
 puts "order route: [llength $unwired] nets without wires"
@@ -51,9 +107,33 @@ if {$lost != 0} {
 }
 puts [format "order route: global route in %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 
+# Give the held nets their guides and drop their wires
+if {$guide_block ne ""} {
+  set tech [[ord::get_db] getTech]
+  set copied 0
+  foreach {net old} $guided {
+    foreach guide [$old getGuides] {
+      set box [$guide getBox]
+      set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
+        [$tech findLayer [[$guide getViaLayer] getName]] $box [$guide isCongested]]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+      incr copied
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "order route: $copied guides copied, [expr {[llength $guided] / 2}] held wires dropped"
+  foreach net [unwired_nets $block] {
+    if {[llength [$net getGuides]] == 0} {
+      error "order route: [$net getName] has no guide"
+    }
+  }
+}
+
 # Route in detail
-# The router keeps every existing wire through its first iterations and
-# routes the rest, then repairs the faults that remain.
+# Without ORDER_ROUTE_GUIDES the router keeps every existing wire through
+# its first iterations and routes the rest, then repairs the faults that
+# remain.
 set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
