@@ -23,9 +23,12 @@ RTL with the frozen slice's script and settings, and writes the order variant
 of the slice flow: ``1_2_yosys.v``, ``6_final.odb``, ``.spef``, ``.v``,
 ``.def`` and ``.gds``. ``make slice-order-views`` then writes its Liberty
 views and abstract for the top into ``build/slice/views_order``. Only new
-cells move. Every other cell keeps its place, and every net whose pins did
-not change keeps its wires, unless the router had to move one out of a new
-wire's way.
+cells move, and every other cell keeps its place. Every net is then routed
+again in detail: a net whose pins stand as they stood in the closed slice's
+global route follows that route's guides, and the other nets follow a
+global route of their own. The detailed router moves only nets that have
+guides, and the closed slice's database keeps none, so with its wires held
+a fault beside them could stay through every pass.
 
 The patch follows the two syntheses register by register. Each of the 256
 attempt count registers (two bits for each of the 128 tags) keeps its old
@@ -55,7 +58,8 @@ padding kept to its neighbour, and otherwise to the next faster threshold
 voltage of the same cell, whose footprint and pins are the same. After the
 route, each net whose routed wire reads over 304 ps at SS (the limit less
 5%) gets a new buffer beside its driver that takes all its loads, and the
-nets that changed are routed again around every other wire. The routed,
+nets that changed are routed again, globally and then in detail among the
+other nets' wires. The routed,
 filled database then takes threshold voltage swaps where setup or hold
 misses.
 
