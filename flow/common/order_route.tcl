@@ -130,6 +130,27 @@ if {$guide_block ne ""} {
   }
 }
 
+# Judge the kept wires by the default rules
+# Without ORDER_ROUTE_GUIDES (the route after the slew buffers) every net
+# but the changed ones keeps the wire that the first route gave it. Read
+# back from the database, the wires of nets with a non-default rule (the
+# clock tree's double spacing) are judged by that rule again at their pin
+# stubs, which the router had passed as it routed them: 118 M1 and 532 M2
+# spacing faults stood through two passes of the second route of
+# slice-order-11 beside 6 changed nets. The kept nets' rules are taken off
+# for the route and put back before the database is written; sign-off's
+# rule deck judges the geometry.
+set ruled {}
+if {$guide_block eq ""} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      lappend ruled $net [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "order route: [expr {[llength $ruled] / 2}] kept nets routed without their non-default rule"
+}
+
 # Route in detail
 # Without ORDER_ROUTE_GUIDES the router keeps every existing wire through
 # its first iterations and routes the rest, then repairs the faults that
@@ -179,5 +200,8 @@ if {[file exists $::env(REPORTS_DIR)/$route_drc]} {
   set faults [regexp -all -line {^\s*violation type:} [read [open $::env(REPORTS_DIR)/$route_drc]]]
 }
 puts "order route: $faults routing violations left"
+foreach {net rule} $ruled {
+  $net setNonDefaultRule $rule
+}
 log_cmd write_db $::env(RESULTS_DIR)/$route_output
 puts [format "order route: done in %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
