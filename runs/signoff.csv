@@ -25,18 +25,18 @@ pwt_slice_eco,bench_snoop_cycles,7
 pwt_slice_eco,bench_snoop_cycles_streaming,7
 pwt_slice_eco,bench_streams_cycles_per_line,2
 pwt_slice_eco,bench_tags_per_slice,128
-pwt_slice_eco,cell_area_um2,5009.18
+pwt_slice_eco,cell_area_um2,5000.98
 pwt_slice_eco,core_area_um2,15024.7
 pwt_slice_eco,die_area_um2,15605
 pwt_slice_eco,excepted_endpoints,0
 pwt_slice_eco,exceptions,4
-pwt_slice_eco,hold_slack_ns,0.004844
+pwt_slice_eco,hold_slack_ns,0.005485
 pwt_slice_eco,period_ns,0.941
-pwt_slice_eco,power_mw,42.6502
-pwt_slice_eco,setup_slack_ns,0.01053
-pwt_slice_eco,synth_cells,28582
-pwt_slice_eco,timed_endpoints,27854
-pwt_slice_eco,wire_length_um,334420
+pwt_slice_eco,power_mw,42.6432
+pwt_slice_eco,setup_slack_ns,0.010172
+pwt_slice_eco,synth_cells,28579
+pwt_slice_eco,timed_endpoints,27858
+pwt_slice_eco,wire_length_um,326124
 pwt_top,bench_cycles_per_line,2
 pwt_top,bench_interleave_cycles_per_line,2
 pwt_top,bench_round_trip_cycles,999
