@@ -65,17 +65,17 @@ pwt_top_eco,bench_snoop_cycles,7
 pwt_top_eco,bench_snoop_cycles_streaming,7
 pwt_top_eco,bench_streams_cycles_per_line,2
 pwt_top_eco,bench_tags_per_slice,128
-pwt_top_eco,cell_area_um2,5049.19
+pwt_top_eco,cell_area_um2,5044.08
 pwt_top_eco,core_area_um2,109054
 pwt_top_eco,die_area_um2,110532
-pwt_top_eco,excepted_endpoints,2664
+pwt_top_eco,excepted_endpoints,2502
 pwt_top_eco,exceptions,10
-pwt_top_eco,hold_slack_ns,0.028132
+pwt_top_eco,hold_slack_ns,0.023788
 pwt_top_eco,max_delays_ns,10.941
 pwt_top_eco,period_ns,0.941
-pwt_top_eco,power_mw,51.662
-pwt_top_eco,setup_slack_ns,0.012657
-pwt_top_eco,synth_cells,18653
-pwt_top_eco,timed_endpoints,27796
+pwt_top_eco,power_mw,51.6099
+pwt_top_eco,setup_slack_ns,0.011444
+pwt_top_eco,synth_cells,18855
+pwt_top_eco,timed_endpoints,27791
 pwt_top_eco,tolerated_round_trip_cycles,999
-pwt_top_eco,wire_length_um,604837
+pwt_top_eco,wire_length_um,607391
