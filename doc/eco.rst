@@ -10,9 +10,12 @@ the closed databases, so the frozen RTL and flow still rebuild the frozen
 design.
 
 The figures below are those of release 1.0's closed databases. On the closed
-slice of the mended design (``make-signoff-5``) the patch adds 890 cells and
-sweeps one, the tie on ``xmit_header[11]``. The rest of the stage has not yet
-been run to its end on that slice.
+slice of the mended design the stage adds 970 cells before its route and 3
+slew buffers after it, sweeps one, the tie on ``xmit_header[11]``, and
+strengthens 313 old drivers in place (``slice-order-11`` and
+``slice-order-12``); its sign-off counts 973 cells added, 1 removed, 335
+resized and 0 moved (``signoff-slice-eco-10``). The top's stage swaps 3
+cells to another threshold voltage (``top-order-7``).
 
 Slice
 -----
