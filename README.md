@@ -11,7 +11,7 @@ snoop finds after its third retry, is made as an ECO on the closed databases.
 
 ![Routed top (the closed top of `top-eco-20` in `make-signoff-6`, written by `flow/common/picture.tcl`): four slices in one row between the strips](runs/top_final.png)
 
-**The design on main is not released.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`), and both levels pass the release bars (`release-5`, `release-6`). The ordering ECO on it is signed off at both levels: its slice stage now routes every net from guides and routed clean by hand (`slice-order-11`, `slice-order-12`), `SIGNOFF PASS pwt_slice_eco` (`signoff-slice-eco-10`) and `SIGNOFF PASS pwt_top_eco` (`signoff-top-eco-8`), and the project's own scripts pass on the ordering databases, flat hold at SS included (`flat-order-4`, `own-order-4`). The release runs of the two ordering levels had not ended when this was written; `signoff/pending` lists what is open.
+**The mended design is released as release 1.1 (design commit `f5bcae7`, the ordering route's scripts at `1ed608e`); `signoff/pending` is empty.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`), and both levels pass the release bars (`release-5`, `release-6`). The ordering ECO on it is signed off at both levels: its slice stage now routes every net from guides and routed clean by hand (`slice-order-11`, `slice-order-12`), `SIGNOFF PASS pwt_slice_eco` (`signoff-slice-eco-10`) and `SIGNOFF PASS pwt_top_eco` (`signoff-top-eco-8`), and the project's own scripts pass on the ordering databases, flat hold at SS included (`flat-order-4`, `own-order-4`). The two ordering levels pass the release bars too (`release-7`, `release-8`).
 
 Two faults of release 1.0 (commit `cd16999`) are mended in the RTL. The ring
 node leaves reset in the first `ring_clk` cycle that begins with `ring_rst_n`
@@ -58,15 +58,15 @@ tools' own lines.
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,136 per slice and 18,855 at the top at synthesis (`signoff-slice-12`, `signoff-top-14`); 128 tags stand (`runs/first_synthesis.rst`) | 28,579 per slice and 18,855 at the top at synthesis of the patched RTL (same runs) |
 | Late ECO (ordering flag) | signs off at every level | | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart (`eco-bench-6`, `eco-model-1`); `doc/eco.rst` has the changes; `SIGNOFF PASS` at both levels (`signoff-slice-eco-10`, `signoff-top-eco-8`) |
 | `make signoff` wall time | about 4 hours, 5 with the late ECO | not measured for the mended design: `make-signoff-6` reused `make-signoff-5`'s slice stages up to the GDS, and its ordering route was killed for memory; its closed design's steps ended at 10,243 s of the run (its two sign-offs there failed only on a stale pending row and the old record, and passed when run again); release 1.0's whole run took 22,904 s (6 h 22 min, `make-signoff-4`) | as for the closed design |
-| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS pwt_slice`, `SIGNOFF PASS pwt_top` (`release-5`, `release-6`), with `signoff/pending` emptied in the run's work tree; its rows named only the ordering levels | not ended when this was written (`release-7`, `release-8`) |
+| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS pwt_slice`, `SIGNOFF PASS pwt_top` (`release-5`, `release-6`), with `signoff/pending` emptied in the run's work tree; its rows named only the ordering levels | `SIGNOFF PASS pwt_slice_eco`, `SIGNOFF PASS pwt_top_eco` with `release: true` (`release-7`, `release-8`), with `signoff/pending` emptied in the run's work tree; it is empty on main now |
 
 The runs behind these figures (`runs/index.rst` has every run, earlier ones
 included):
 
 | Level | Closed design | Ordering ECO'd design |
 |---|---|---|
-| Slice | `slice-eco-25`, `signoff-slice-12`, `release-5` | `slice-order-11` (its first route), `slice-order-12`, `signoff-slice-eco-10` |
-| Top | `top-route-13`, `top-eco-20`, `signoff-top-14`, `release-6` | `top-order-7`, `signoff-top-eco-8` |
+| Slice | `slice-eco-25`, `signoff-slice-12`, `release-5` | `slice-order-11` (its first route), `slice-order-12`, `signoff-slice-eco-10`, `release-7` |
+| Top | `top-route-13`, `top-eco-20`, `signoff-top-14`, `release-6` | `top-order-7`, `signoff-top-eco-8`, `release-8` |
 | Both, own scripts | `flat-final-9`, `own-top-9` | `flat-order-4`, `own-order-4` |
 
 CI: `ci-26`, 13 of 13 steps in 778 s from a clean clone with an empty HOME at `c1ed149`; later commits change the ordering route's script (outside CI), documents, run records, `runs/signoff.csv` and `signoff/pending`.
@@ -79,7 +79,7 @@ Pictures: `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-
 
 Closed: the specification, interface, review table and integration guide (`doc/`), the two protocol models (`make model`), the RTL with its two mends, the self-checking bench with its runs, coverage, mutants and gate simulation; the mended closed slice and top, each `SIGNOFF PASS` in `make-signoff-6` with every own check passing on them, flat hold at SS included; the ordering change, specified, reviewed and verified on the RTL as patches in `eco/`, with its checks in CI, and laid out on the mended closed design: `SIGNOFF PASS pwt_slice_eco` and `SIGNOFF PASS pwt_top_eco` (`signoff-slice-eco-10`, `signoff-top-eco-8`), with every own check passing on the ordering databases, flat hold at SS included (`flat-order-4`, `own-order-4`).
 
-Open, a row in `signoff/pending`: the release runs (`signoff run --release`) of the two ordering levels, which had not ended when this was written (`release-7`, `release-8`). The wall time of one whole `make signoff` of the mended design is not measured: its ordering steps ran by hand, and the ordering route's two changes (`d51aad4`, `1ed608e`) came after `make-signoff-6`. The pipeline model does not model the line reads, which can delay a snoop by a cycle (`doc/protocol_models.rst`). Listed weaknesses, none a failing check:
+Open: nothing in `signoff/pending`; the four levels pass `signoff run --release` (`release-5` to `release-8`). The wall time of one whole `make signoff` of the mended design is not measured: its ordering steps ran by hand, and the ordering route's two changes (`d51aad4`, `1ed608e`) came after `make-signoff-6`. The pipeline model does not model the line reads, which can delay a snoop by a cycle (`doc/protocol_models.rst`). Listed weaknesses, none a failing check:
 
 - The slice's views give each input scalar setup and hold constraints, written with no input transition, so the top's sign-off through the views is optimistic on paths into the slices. The top's flow repairs those paths with 60 ps more setup uncertainty at the slice clock pins, and flat timing passes (`flat-final-9`). Views written at a stated input transition are the cause-level fix and are not made.
 - One mutant survives at each level's sign-off, the ordering levels' included: in the slice, the byte-enable memory's clock inverted at its pin (survivor 8), and at the top, the ring node's ask synchronizer stuck at 1 (survivor 23). `runs/function.rst` gives the reasoning for each.
