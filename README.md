@@ -71,7 +71,7 @@ included):
 
 CI: `ci-26`, 13 of 13 steps in 778 s from a clean clone with an empty HOME at `c1ed149`; later commits change the ordering route's script (outside CI), documents, run records, `runs/signoff.csv` and `signoff/pending`.
 
-Pictures: `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-6`) and `runs/slice_final.png`
+Pictures: `runs/slice_order.png` (the ordering ECO'd slice of `slice-order-12`, written with `flow/common/picture.tcl` at 300 pixels with its wires), `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-6`) and `runs/slice_final.png`
 (the closed slice of `slice-eco-25`, written by its ECO stage with
 `flow/common/picture.tcl`).
 
