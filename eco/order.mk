@@ -10,8 +10,11 @@ ORDER_FROZEN_SYNTH ?= $(SLICE_RESULTS)/1_2_yosys.v
 ORDER_RESULTS := $(SLICE_WORK)/results/asap7/pwt_slice/order
 ORDER_REPORTS := $(SLICE_WORK)/reports/asap7/pwt_slice/order
 
-# Six threads, pinned so that runs repeat
-ORDER_CORES := 6
+# Fourteen threads, pinned so that runs repeat
+# The route's passes depend on the thread count: at 14 threads the slice's
+# route from guides converged to 0 violations after 9 passes
+# (slice-order-11). It peaked at 19.3 GB there.
+ORDER_CORES := 14
 ORDER_ORFS = $(SLICE_ORFS) FLOW_VARIANT=order NUM_CORES=$(ORDER_CORES)
 
 # Synthesize the patched slice with the frozen slice's script and settings

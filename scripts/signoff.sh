@@ -7,8 +7,8 @@ export TMPDIR=/tmp
 # Thread counts, pinned so that runs repeat
 # The slice and the top build side by side from the slice's placement on:
 # eight threads for the slice, six for the top's placement and eight for its
-# routing. The ordering ECO's route takes six (its own setting). Override only to
-# reproduce a run made at other counts.
+# routing. The ordering ECO's route takes fourteen (its own setting). Override
+# only to reproduce a run made at other counts.
 SLICE_PLACE_CORES=${SLICE_PLACE_CORES:-14}
 SLICE_CORES=${SLICE_CORES:-8}
 TOP_PLACE_CORES=${TOP_PLACE_CORES:-6}
@@ -25,6 +25,17 @@ mkdir -p $LOGS
 rm -f $LOGS/*.status $LOGS/*.done $LOGS/times.csv
 echo "step,branch,start,end,seconds,result" > $LOGS/times.csv
 begin=$SECONDS
+
+# Priorities
+# The slice's chain (route, ECO, ordering route) sets the wall time; the top
+# has hours in hand beside it (make-signoff-6: the top's ECO ended 5,388 s
+# after the slice's). The top's flow steps run at the lowest CPU priority,
+# so that the slice's route and the ordering route keep their threads, and
+# every step beside the ordering route (19.3 GB at its peak) is the kernel's
+# first choice when memory runs out, ahead of that route. Neither setting
+# changes a result: the tools' results depend on their thread counts alone.
+low() { choom -n 500 -- nice -n 19 "$@"; }
+spare() { choom -n 500 -- "$@"; }
 
 # Run one step, log it, and record its wall time and result
 step() {
@@ -65,10 +76,10 @@ slice_branch() {
       step slice slice-order-signoff signoff run signoff/pwt_slice_eco.toml -j $SLICE_SIGNOFF_JOBS \
         --out build/signoff/pwt_slice_eco ) &
     local order_job=$!
-    step slice slice-signoff signoff run signoff/pwt_slice.toml -j $SLICE_SIGNOFF_JOBS --out build/signoff/pwt_slice
-    step slice slice-floorplan make slice-check-floorplan SLICE_CHECK_STAGE=6_final
-    step slice slice-utilization make slice-utilization
-    step slice slice-scan-shift make scan-shift-slice SCAN_SHIFT_NETLIST=$SLICE_FINAL
+    step slice slice-signoff spare signoff run signoff/pwt_slice.toml -j $SLICE_SIGNOFF_JOBS --out build/signoff/pwt_slice
+    step slice slice-floorplan spare make slice-check-floorplan SLICE_CHECK_STAGE=6_final
+    step slice slice-utilization spare make slice-utilization
+    step slice slice-scan-shift spare make scan-shift-slice SCAN_SHIFT_NETLIST=$SLICE_FINAL
     wait $order_job
     return 0
 }
@@ -97,26 +108,26 @@ await() {
 # ECO rounds then take the closed slice's views.
 top_branch() {
     local views="TOP_PHYS_VIEWS=build/slice/views_grt TOP_SLICE_LATENCY="
-    step top top-synth make top-synth TOP_CORES=$TOP_PLACE_CORES || return 1
+    step top top-synth low make top-synth TOP_CORES=$TOP_PLACE_CORES || return 1
     await slice-grt slice || return 1
-    step top top-place make top-replace TOP_CORES=$TOP_PLACE_CORES $views &&
-    step top top-cts make top-cts TOP_CORES=$TOP_PLACE_CORES $views &&
-    step top top-route make top-route TOP_CORES=$TOP_ROUTE_CORES $views || return 1
+    step top top-place low make top-replace TOP_CORES=$TOP_PLACE_CORES $views &&
+    step top top-cts low make top-cts TOP_CORES=$TOP_PLACE_CORES $views &&
+    step top top-route low make top-route TOP_CORES=$TOP_ROUTE_CORES $views || return 1
     await slice-eco slice || return 1
-    step top top-gds make top-gds TOP_CORES=$TOP_ROUTE_CORES &&
-    step top top-eco make top-eco TOP_CORES=$TOP_ROUTE_CORES || return 1
+    step top top-gds low make top-gds TOP_CORES=$TOP_ROUTE_CORES &&
+    step top top-eco low make top-eco TOP_CORES=$TOP_ROUTE_CORES || return 1
 
     # Sign off the top at once, beside the project's own scripts on both
     # closed levels
     # The scan shift is the longest of them, so it starts first, beside the rest.
-    step top top-signoff signoff run signoff/pwt_top.toml -j $TOP_SIGNOFF_JOBS --out build/signoff/pwt_top &
+    step top top-signoff spare signoff run signoff/pwt_top.toml -j $TOP_SIGNOFF_JOBS --out build/signoff/pwt_top &
     local signoff_job=$!
-    step top top-scan-shift make scan-shift-top SCAN_TOP_NETLIST=$TOP_FINAL SCAN_TOP_SLICE=$SLICE_FINAL &
+    step top top-scan-shift spare make scan-shift-top SCAN_TOP_NETLIST=$TOP_FINAL SCAN_TOP_SLICE=$SLICE_FINAL &
     local scan_job=$!
-    step top top-floorplan make top-check-floorplan
-    step top reset-rtl make reset-xcheck
-    step top reset-gates make reset-xcheck RESET_XCHECK_SWAP="$TOP_FINAL $SLICE_FINAL"
-    step top vt-share make vt-share VT_DATABASES="$SLICE_FINAL $TOP_FINAL"
+    step top top-floorplan spare make top-check-floorplan
+    step top reset-rtl spare make reset-xcheck
+    step top reset-gates spare make reset-xcheck RESET_XCHECK_SWAP="$TOP_FINAL $SLICE_FINAL"
+    step top vt-share spare make vt-share VT_DATABASES="$SLICE_FINAL $TOP_FINAL"
     # Flat timing holds both levels' netlists and parasitics in six sessions
     # at once; beside the ordering ECO's slice route they overran the
     # machine's memory and the route was killed (make-signoff-6). It waits
