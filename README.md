@@ -11,7 +11,7 @@ snoop finds after its third retry, is made as an ECO on the closed databases.
 
 ![Routed top (the closed top of `top-eco-20` in `make-signoff-6`, written by `flow/common/picture.tcl`): four slices in one row between the strips](runs/top_final.png)
 
-**The mended design is released as release 1.1 (design commit `f5bcae7`, the ordering route's scripts at `1ed608e`); `signoff/pending` is empty.** `make-signoff-6` laid out the mended design (commit `f5bcae7`, `runs/make_signoff.rst`). Its closed design is signed off: `SIGNOFF PASS pwt_slice` (`signoff-slice-12`) and `SIGNOFF PASS pwt_top` (`signoff-top-14`), the project's own scripts pass on it, flat hold at SS included (`flat-final-9`, `own-top-9`), and both levels pass the release bars (`release-5`, `release-6`). The ordering ECO on it is signed off at both levels: its slice stage now routes every net from guides and routed clean by hand (`slice-order-11`, `slice-order-12`), `SIGNOFF PASS pwt_slice_eco` (`signoff-slice-eco-10`) and `SIGNOFF PASS pwt_top_eco` (`signoff-top-eco-8`), and the project's own scripts pass on the ordering databases, flat hold at SS included (`flat-order-4`, `own-order-4`). The two ordering levels pass the release bars too (`release-7`, `release-8`).
+**The mended design is not signed off: no `make signoff` run has built it from a clean checkout, and `signoff/pending` says so (`make_signoff_whole`).** The requirements (Verification and sign-off) sign a design off when one `make signoff` from a clean checkout rebuilds every level, ECOs included, gives `SIGNOFF PASS` at every level and the project's own scripts pass. For the mended design each level's `SIGNOFF PASS` below comes from runs partly by hand: `make-signoff-6` (commit `f5bcae7`) reused `make-signoff-5`'s slice stages up to the GDS and its ordering route was killed for memory; the closed levels' sign-offs were then run again by hand (`signoff-slice-12`, `signoff-top-14`), and the ordering ECO's slice route, with scripts changed after that run (`d51aad4`, `1ed608e`), its top stage, their sign-offs and the own scripts on its databases ran by hand (`slice-order-11`, `slice-order-12`, `top-order-7`, `signoff-slice-eco-10`, `signoff-top-eco-8`, `flat-order-4`, `own-order-4`). The release runs on those databases (`release-5` to `release-8`) ran with `signoff/pending` emptied in the clone's work tree. No commit is a release of the mended design; release 1.0 (commit `cd16999`) is the last design built and signed off by one `make signoff`.
 
 Two faults of release 1.0 (commit `cd16999`) are mended in the RTL. The ring
 node leaves reset in the first `ring_clk` cycle that begins with `ring_rst_n`
@@ -27,8 +27,11 @@ Release 1.0's figures and runs stay in `runs/make_signoff.rst` and
 
 ## Targets
 
-Figures of the closed design are from `make-signoff-6` (commit `f5bcae7`),
-those of the ordering ECO'd design from the ordering steps run by hand after it on the same databases (commit `1ed608e` for the flow's scripts). Each names its run;
+Figures of the closed design are from `make-signoff-6` (commit `f5bcae7`)
+and the closed levels' sign-offs run again by hand on its databases, those
+of the ordering ECO'd design from the ordering steps run by hand after it
+on the same databases (commit `1ed608e` for the flow's scripts). None of
+them comes from one whole `make signoff`. Each names its run;
 `runs/index.rst` gives every run's commit and `runs/make_signoff.rst` the
 tools' own lines.
 
@@ -57,8 +60,8 @@ tools' own lines.
 | Scan | full scan, every chain shifts | all 19 chains through the closed slice and top (`own-top-9`) | all 19 chains through the changed slice and top (`own-order-4`) |
 | Size | about 20,000 cells per slice, 12,000 at the top | 28,136 per slice and 18,855 at the top at synthesis (`signoff-slice-12`, `signoff-top-14`); 128 tags stand (`runs/first_synthesis.rst`) | 28,579 per slice and 18,855 at the top at synthesis of the patched RTL (same runs) |
 | Late ECO (ordering flag) | signs off at every level | | specified, reviewed, patched bench 12 of 12, model passes and fails without the count restart (`eco-bench-6`, `eco-model-1`); `doc/eco.rst` has the changes; `SIGNOFF PASS` at both levels (`signoff-slice-eco-10`, `signoff-top-eco-8`) |
-| `make signoff` wall time | about 4 hours, 5 with the late ECO | not measured for the mended design: `make-signoff-6` reused `make-signoff-5`'s slice stages up to the GDS, and its ordering route was killed for memory; its closed design's steps ended at 10,243 s of the run (its two sign-offs there failed only on a stale pending row and the old record, and passed when run again); release 1.0's whole run took 22,904 s (6 h 22 min, `make-signoff-4`) | as for the closed design |
-| Release bars (`signoff run --release`) | nothing open | `SIGNOFF PASS pwt_slice`, `SIGNOFF PASS pwt_top` (`release-5`, `release-6`), with `signoff/pending` emptied in the run's work tree; its rows named only the ordering levels | `SIGNOFF PASS pwt_slice_eco`, `SIGNOFF PASS pwt_top_eco` with `release: true` (`release-7`, `release-8`), with `signoff/pending` emptied in the run's work tree; it is empty on main now |
+| `make signoff` wall time | about 4 hours, 5 with the late ECO | not measured for the mended design, which no whole `make signoff` has built: `make-signoff-6` reused `make-signoff-5`'s slice stages up to the GDS, and its ordering route was killed for memory; its closed design's steps ended at 10,243 s of the run (its two sign-offs there failed only on a stale pending row and the old record, and passed when run again by hand); release 1.0's whole run took 22,904 s (6 h 22 min, `make-signoff-4`) | as for the closed design |
+| Release bars (`signoff run --release`) | nothing open | not met: `signoff/pending` lists `make_signoff_whole`. `SIGNOFF PASS pwt_slice` and `pwt_top` (`release-5`, `release-6`) ran with it emptied in the clone's work tree | not met, as for the closed design; `SIGNOFF PASS pwt_slice_eco` and `pwt_top_eco` with `release: true` (`release-7`, `release-8`) ran with `signoff/pending` emptied in the clone's work tree |
 
 The runs behind these figures (`runs/index.rst` has every run, earlier ones
 included):
@@ -77,13 +80,12 @@ Pictures: `runs/slice_order.png` (the ordering ECO'd slice of `slice-order-12`, 
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review table and integration guide (`doc/`), the two protocol models (`make model`), the RTL with its two mends, the self-checking bench with its runs, coverage, mutants and gate simulation; the mended closed slice and top, each `SIGNOFF PASS` in `make-signoff-6` with every own check passing on them, flat hold at SS included; the ordering change, specified, reviewed and verified on the RTL as patches in `eco/`, with its checks in CI, and laid out on the mended closed design: `SIGNOFF PASS pwt_slice_eco` and `SIGNOFF PASS pwt_top_eco` (`signoff-slice-eco-10`, `signoff-top-eco-8`), with every own check passing on the ordering databases, flat hold at SS included (`flat-order-4`, `own-order-4`).
+Closed: the specification, interface, review table and integration guide (`doc/`), the two protocol models (`make model`), the RTL with its two mends, the self-checking bench with its runs, coverage, mutants and gate simulation; and the ordering change, specified, reviewed and verified on the RTL as patches in `eco/`, with its checks in CI.
 
-Open: nothing in `signoff/pending`; the four levels pass `signoff run --release` (`release-5` to `release-8`). The wall time of one whole `make signoff` of the mended design is not measured: its ordering steps ran by hand, and the ordering route's two changes (`d51aad4`, `1ed608e`) came after `make-signoff-6`. The pipeline model does not model the line reads, which can delay a snoop by a cycle (`doc/protocol_models.rst`). Listed weaknesses, none a failing check:
+Open, in `signoff/pending`: `make_signoff_whole`, the sign-off itself. The mended design has not been built by one `make signoff` from a clean checkout. Each of its four levels passed `signoff run` and the release bars, and the project's own scripts passed on its databases, but in runs partly by hand (above), so none of that signs it off. The schedule change that makes flat timing wait for the ordering route (`f4ac8f1`) and the ordering route at the thread count that `make signoff` uses have not run within `make signoff`, and its wall time is not measured. The pipeline model does not model the line reads, which can delay a snoop by a cycle (`doc/protocol_models.rst`). Listed weaknesses, none a failing check:
 
 - The slice's views give each input scalar setup and hold constraints, written with no input transition, so the top's sign-off through the views is optimistic on paths into the slices. The top's flow repairs those paths with 60 ps more setup uncertainty at the slice clock pins, and flat timing passes (`flat-final-9`). Views written at a stated input transition are the cause-level fix and are not made.
 - One mutant survives at each level's sign-off, the ordering levels' included: in the slice, the byte-enable memory's clock inverted at its pin (survivor 8), and at the top, the ring node's ask synchronizer stuck at 1 (survivor 23). `runs/function.rst` gives the reasoning for each.
-- `make signoff` starts flat timing while the ordering ECO's slice route may run; together they overran the machine's 47 GB in `make-signoff-6`. The schedule now makes flat timing wait for that route (after `f5bcae7`), and has not yet run so.
 - The ordering route now routes every net of the slice again (22,284 nets' wires differ from the closed slice's, `signoff-slice-eco-10`), in about 2.5 hours at 14 threads (`slice-order-11`), where release 1.0 kept the held wires. Its second route takes the clock tree's non-default rule off the kept nets while it runs; sign-off judges every net by the LEF's spacing.
 
 ## Tools
