@@ -72,7 +72,7 @@ included):
 | Top | `top-route-13`, `top-eco-20`, `signoff-top-14`, `release-6` | `top-order-7`, `signoff-top-eco-8`, `release-8` |
 | Both, own scripts | `flat-final-9`, `own-top-9` | `flat-order-4`, `own-order-4` |
 
-CI: `ci-26`, 13 of 13 steps in 778 s from a clean clone with an empty HOME at `c1ed149`; later commits change the ordering route's script (outside CI), documents, run records, `runs/signoff.csv` and `signoff/pending`.
+CI: `ci-27`, 13 of 13 steps in about 795 s from a clean clone with an empty HOME at `2ad4075` (beside `make-signoff-7`'s slice placement); later commits change documents, run records and `signoff/pending`.
 
 Pictures: `runs/slice_order.png` (the ordering ECO'd slice of `slice-order-12`, written with `flow/common/picture.tcl` at 300 pixels with its wires), `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-6`) and `runs/slice_final.png`
 (the closed slice of `slice-eco-25`, written by its ECO stage with
