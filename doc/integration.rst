@@ -175,8 +175,8 @@ pin, are:
      - 100 ps
 
 Measured flat at SS with extracted parasitics on the closed block as
-``make signoff`` builds it (the top of ``top-eco-20`` with the slice of
-``slice-eco-25``, run ``flat-final-9`` in ``make-signoff-6``), the tree
+``make signoff`` builds it (the top of ``top-eco-21`` with the slice of
+``slice-eco-26``, run ``flat-final-10`` in ``make-signoff-7``), the tree
 gives:
 
 .. list-table::
@@ -339,14 +339,12 @@ these figures and their reserves of 36 ps and 75 ps. The slice keeps
 output register to its pin. Hold across the boundary is checked in flat timing
 of both levels.
 
-As laid out last, with the specification's 5% on-chip variation and the
-uncertainties above, each side of the boundary keeps the following slack.
-The mended design is not yet signed off, since no whole ``make signoff``
-has built it; these figures are from ``make-signoff-6`` and the sign-offs
-run again by hand on its databases (the slice's whole sign-off
-``signoff-slice-12`` on ``slice-eco-25``, the top's ``signoff-top-14`` on
-``top-eco-20`` through the slice's views, and flat timing of both levels
-``flat-final-9``):
+As signed off, with the specification's 5% on-chip variation and the
+uncertainties above, each side of the boundary keeps the following slack
+(the runs of ``make-signoff-7``: the slice's whole sign-off
+``signoff-slice-13`` on ``slice-eco-26``, the top's ``signoff-top-15`` on
+``top-eco-21`` through the slice's views, and flat timing of both levels
+``flat-final-10``):
 
 .. list-table::
    :header-rows: 1
