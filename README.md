@@ -71,7 +71,7 @@ included):
 
 CI: `ci-27`, 13 of 13 steps in about 795 s from a clean clone with an empty HOME at `2ad4075` (beside `make-signoff-7`'s slice placement); later commits change documents, run records and `signoff/pending`.
 
-Pictures: `runs/slice_order.png` (the ordering ECO'd slice of `slice-order-12`, written with `flow/common/picture.tcl` at 300 pixels with its wires), `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-6`) and `runs/slice_final.png`
+Pictures (each of a database that `make-signoff-7` rebuilt bit for bit): `runs/slice_order.png` (the ordering ECO'd slice of `slice-order-12`, written with `flow/common/picture.tcl` at 300 pixels with its wires), `runs/top_final.png` (the closed top of `top-eco-20` in `make-signoff-6`) and `runs/slice_final.png`
 (the closed slice of `slice-eco-25`, written by its ECO stage with
 `flow/common/picture.tcl`).
 
